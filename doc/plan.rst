@@ -1,0 +1,245 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst : implementation specification, floorplan and clocking
+.. ---------------------------------------------------------------------------
+
+=======================================
+btag_slice implementation specification
+=======================================
+
+1. Design
+=========
+
+``btag_slice`` is one phi-sector slice of a Level-1 track-trigger b-jet
+tagger. It takes each jet's track list and seed, fits two-track secondary
+vertices, forms vertex features and scores them with a 24-tree boosted
+ensemble. The tagger ASIC carries six slices. The block runs at 961.9 MHz
+(24 times the 40.079 MHz bunch clock) in ASAP7, accepts one jet every 24
+cycles with 16 fitted pairs, and is hardened flat: there are no partitions
+and no flat-timing step across levels. The ports, word formats, registers and
+arithmetic are specified in ``interface.rst``.
+
+2. Targets
+==========
+
+The targets of the statement of work are listed in the table below. The
+locked sign-off limits (``signoff/btag_slice.limits.toml``) hold the ones
+that the sign-off command measures.
+
+=============================== ============================================
+Target                          Value
+=============================== ============================================
+Core clock                      961.9 MHz (1039.6 ps) at SS, 0.63 V, 100 C,
+                                5% OCV; hold also at FF
+Scan shift clock                100 MHz, shift mode only
+Uncertainty                     setup 30 ps, hold 8 ps
+Input delay                     track streams 520 ps, jet seeds 420 ps
+Output delay                    decision stream 470 ps
+Outline                         rectangle 1.6:1 at 56% starting utilization
+Pin sides                       tracks west, seeds north, decisions east
+Signal layers                   M1 to M7
+Threshold voltage               LVT unrestricted, SLVT at most 28% of cells
+Static IR drop                  3% per rail
+Fit iteration loop              at most 16 cycles
+Decision latency                fixed, at most 160 cycles
+Throughput                      one jet per 24 cycles, 16 fitted pairs
+=============================== ============================================
+
+3. Clocks, modes and reset
+==========================
+
+There is one clock, ``clk``, and no asynchronous input. The two timing modes
+are given in the table below.
+
+======= =========== ================================ ==============
+Mode    Period      Case analysis                    Purpose
+======= =========== ================================ ==============
+func    1039.6 ps   ``scan_en`` = 0                  operation
+shift   10.0 ns     ``scan_en`` = 1, ``rst_n`` = 1   scan shift
+======= =========== ================================ ==============
+
+Timing is signed off at SS and FF, with TT for power and IR drop. The
+fakeram views are typical only and take a 10% derate.
+
+``rst_n`` is registered once at the south edge and once more in each unit
+region, so the reset tree is two cycles deep. The input data path has two
+unreset register stages ahead of any reset state, which lines a word in the
+first cycle after reset up with the reset release. The minimum reset of 8
+cycles covers the two tree stages, the cycle that a clock-gate enable needs
+to pass the reset to its registers, and the two input stages, with three
+cycles of margin.
+
+4. Stage budget
+===============
+
+The usable logic time of one stage at SS follows from the period. The figures
+of the SDFH flip-flop are those of the LVT SS library at a typical load and
+slew.
+
+============================================= ===========
+Item                                          ps
+============================================= ===========
+Period                                        1039.6
+Setup uncertainty                             -30.0
+SDFH clock to output                          -73
+SDFH setup                                    -24
+5% late derate on the remaining path          -46
+Usable logic time                             about 866
+Held at placement (85% of the period)         884 per stage
+============================================= ===========
+
+An 18 x 18 Booth multiplier needs 900 to 1,000 ps of LVT logic, so the fit
+operands are cut to 12 to 17 bits and the widest products take two stages.
+The measurement that fixed this is recorded in ``runs/r7_multiply_trial.rst``.
+
+5. Units and pipeline
+=====================
+
+5.1 Units
+---------
+
+The units are listed in data-flow order in the table below. The cell counts
+are the plan's estimates until the first synthesis replaces them
+(``runs/``).
+
+=========================================== ============== =========== ==========================
+Unit                                        Module         Estimate    Memories
+=========================================== ============== =========== ==========================
+Stream receiver and packet decode           ``trk_rx``     1,200
+Configuration registers, staging, readback  ``cfg_regs``   2,300
+Loader: significance, bank writes           ``trk_loader`` 1,800
+Pair selector: sort, top-16 pairs           ``pair_sel``   3,500
+Fit lane, two instances                     ``fit_lane``   2 x 16,500  4 x fakeram7_128x64 each
+Vertex ranker                               ``vtx_ranker`` 900
+Seed queue                                  ``seed_fifo``  600
+Feature unit                                ``feat_unit``  3,500
+Tree evaluator                              ``bdt_eval``   4,600       2 x fakeram7_64x256
+Decision transmitter                        ``dec_tx``     700
+Reset tree and clock gates                                 300
+Total                                       ``btag_slice`` 52,400      10
+=========================================== ============== =========== ==========================
+
+``FIT_LANES`` is 2. Jet n goes to lane n mod 2, so each lane takes a jet
+every 48 cycles. Three lanes would need the loop to carry the track words
+and a new latency table, and are not built.
+
+5.2 Banks and the fit loop
+--------------------------
+
+Each lane has two bank pairs, and each pair holds two copies (A and B) of one
+jet's list at address ``{3'b000, track}``. The loader writes jet n into both
+copies of the idle pair of its lane, and the lane reads track i from copy A
+and track j from copy B in one cycle. The bank read goes through a 2:1 pair
+select into a read register, with nothing else in that cycle.
+
+The loop has 16 stages, and the 16 pairs of a jet occupy its 16 slots. Pair
+k is read at cycle 12+k, 28+k and 44+k after the list's last word, once for
+each pass. The read words pass through the precompute stages (direction
+table, reference point) on every pass, so the reads never move with the loop
+and jet n's last read (cycle 59) stays ahead of jet n+2's first (cycle 60).
+
+5.3 Latency
+-----------
+
+The latency table below counts cycles after a jet's last track word on the
+port. The record's position is fixed by ``interface.rst`` section 5.3, and
+the transmitter pads the path to it, so every jet has the same latency.
+
+============================================== ============
+Step                                           Ends at cycle
+============================================== ============
+Input registers and decode                     2
+Significance and bank writes                   11
+First pair presented to the lane               12
+Last vertex leaves the lane (54-cycle lane)    81
+Ranker holds the best two vertices             83
+Features ready                                 about 93
+Score (24 trees, one a cycle)                  about 123
+Record header at the pin                       130
+Last record word at the pin                    134
+============================================== ============
+
+The margin against the 160-cycle limit is 26 cycles.
+
+6. Memories
+===========
+
+The ten macros are the kit's fakerams, behind the wrappers ``sram_128x64``
+and ``sram_64x256``. The kit ships no simulation model for these two sizes,
+so ``sim/`` holds the project's own. Their pins all lie on one vertical edge
+on M4, so a macro is never rotated, only mirrored.
+
+7. Floorplan
+============
+
+The outline is 1.6:1 and is sized for 56% starting utilization, counting
+standard cells, taps and macros over the core, with the scan netlist at the
+floorplan. The ten macros cover 6,001 um2. The outline figures come from the
+first synthesis and are recorded in ``runs/``.
+
+Data flows from west to east. The regions are given in the table below.
+
+=============================================== ==========================================
+Region                                          Place
+=============================================== ==========================================
+Receiver, configuration, loader, pair selector  west band, about 22 um wide, full height
+Lane-0 banks                                    north edge from x = 22 um: A0 (MY), channel,
+                                                A1 (R0), B0 (MY), channel, B1 (R0)
+Lane-1 banks                                    the same row mirrored on the south edge
+Lane logic                                      between the bank rows, lane 0 north, lane 1
+                                                south, to about x = 130 um
+Ranker, seed queue, feature unit                centre, east of the lanes
+Tree evaluator                                  west of the tree macros
+Tree macros                                     R0, flush with the north-east and south-east
+                                                corners, pins facing west
+Decision transmitter                            east edge, between the tree macros
+=============================================== ==========================================
+
+The two A copies face one channel of about 12 um and the two B copies
+another, so each copy's pair select and read register sit at one channel
+mouth within 20 um of both banks. A1 and B0 stand back to back with a 2 um
+halo. Each channel and the first 8 um in front of a tree macro are held to
+50% density by partial placement blockages.
+
+The pins are placed by side: the track streams on the west edge, the jet
+seeds on the north edge east of the lane-0 bank row, the decision stream on
+the east edge between the tree macros, and ``clk``, ``rst_n`` and the scan
+pins on the south edge at x = 115 to 140 um, clear of the lane-1 bank
+channels.
+
+8. Power grid
+=============
+
+M1 and M2 carry the rails, M5 straps run vertically and M6 straps
+horizontally, and M7 straps are the block's supply pins. The M5 straps cross
+the macros and join their M4 supply pins. The IR-drop limit of 3% per rail
+is taken at TT (0.7 V, so 21 mV) with 1.5 mW per 128x64 macro and 3 mW per
+64x256 macro.
+
+9. Clock
+========
+
+The root enters on the south edge, east of the lane-1 bank row. The register
+tree uses LVT buffers with M5 wire estimates. The gated groups are the
+control registers, the table staging register, each fit lane, the pair
+selector, the feature unit and the tree evaluator, each behind a
+``clock_gate`` whose test enable is ``scan_en``. The macro clock pins are
+driven from a tree level about 50 ps ahead of the flip-flops at SS, because
+the fakeram inputs need 50 ps of hold.
+
+10. Scan
+========
+
+Every flip-flop is a scan flip-flop (SDFH), swapped from the synthesized
+flip-flops by an odb script before placement and stitched by location into
+16 balanced chains after global placement. There is one clock and one edge,
+so no lockup latch is needed. The SDFH output is inverted, which the chain
+flush test allows for.
+
+11. Late change
+===============
+
+The z0 cut lands in each lane's read stage, where both track words already
+sit in registers, and acts on the pass-1 read only. Its window is a cut, so
+it changes only while idle. The base revision reserves control address 0x15
+for it (``interface.rst`` section 6.1), and keeps free sites near each read
+stage for the change.
