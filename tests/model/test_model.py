@@ -1,0 +1,214 @@
+# ---------------------------------------------------------------------------
+# test_model.py : self-checks of the btag_slice reference model
+# ---------------------------------------------------------------------------
+
+import math
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import btag_model as bm  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+RUNS = ("workload", "reset_mid", "reset_release", "config", "contract", "degenerate",
+        "spacing", "idle", "overflow")
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+def check_direction(angle, radians, tolerance=3):
+    sn, cs = bm.direction(angle)
+    want_sn = 2047 * math.sin(radians)
+    want_cs = 2047 * math.cos(radians)
+    assert abs(sn - want_sn) <= tolerance and abs(cs - want_cs) <= tolerance, \
+        f"direction({angle}) = ({sn}, {cs}), wanted about ({want_sn:.1f}, {want_cs:.1f})"
+
+
+def straight_track(vx, vy, heading):
+    d0 = -vx * math.sin(heading) + vy * math.cos(heading)
+    return {"d0": round(d0), "z0": 0, "phi": round(heading * 2048), "curv": 0, "tanl": 0}
+
+
+def check_vertex(vertex, headings, found_vertex=None, tolerance=4):
+    tables = ([16] * 16, [3] * 16)
+    track1, track2 = (bm.load_track(straight_track(*vertex, heading), *tables)
+                      for heading in headings)
+    fit = bm.fit_pair(track1, track2, cut_dmin=16)
+    found = found_vertex or (fit["vx"], fit["vy"])
+    assert fit["nov"] == 0, f"tracks at {headings} rad flagged parallel"
+    assert abs(found[0] - vertex[0]) <= tolerance and abs(found[1] - vertex[1]) <= tolerance, \
+        f"fit gives {found}, tracks come from {vertex}"
+
+
+def check_score(inputs, walks, leaves_by_hand):
+    nodes = [(0, 100)] * 15
+    nodes[0] = (1, 500)
+    nodes[2] = (0, 49)
+    nodes[5] = (3, 7)
+    nodes[12] = (12, 0)
+    rows = []
+    for t in range(bm.TREES):
+        leaves = [((t * 37 + 11 * l) % 4095) - 2047 for l in range(16)]
+        rows.append(bm.tree_row(nodes, leaves, spare=0xFFFFF))
+    score, found = bm.score_jet(rows, inputs)
+    leaf_numbers = [walk["leaf"] for walk in found]
+    assert leaf_numbers == walks, f"walks reach leaves {sorted(set(leaf_numbers))}, not {walks[0]}"
+    assert score == sum(leaves_by_hand), f"score {score}, leaves chosen by hand sum to {sum(leaves_by_hand)}"
+
+
+def check_pair_order(sigs, order):
+    found = bm.select_pairs(sigs)
+    assert found == order, f"pair order {found}, wanted {order}"
+
+
+def check_port_timing(read_cycles, dropped):
+    """A jet's record and reads in the cycles given, against the port rules."""
+    cycles = [(0,) + (0,) * 6] * 10
+    for index in range(16):
+        cycles.append((1, 1, bm.config_word(1, 1, index, 20), 1, bm.config_word(1, 1, 16 + index, 2), 0, 0))
+    row = bm.tree_row([(0, 0)] * 15, [1] * 16)
+    for t in range(bm.TREES):
+        cycles.append((1, 1, bm.config_word(1, 2, t, last=0), 0, 0, 0, 0))
+        cycles += [(1, 1, word, 0, 0, 0, 0) for word in bm.payload_words(row)]
+    cycles.append((1, 1, bm.config_word(1, 0, bm.CONTROL, 1), 0, 0, 0, 0))
+    start = len(cycles)
+    tracks = [bm.track_word(5, d0=40 * t, phi=60 * t, curv=9, first=t == 0, last=t == 3)
+              for t in range(4)]
+    cycles += [(1, 1, word, 0, 0, 0, 0) for word in tracks]
+    end = len(cycles) - 1
+    while len(cycles) < end + 140:
+        cycle = len(cycles) - start
+        read = bm.config_word(0, 0, bm.CONTROL) if cycle in read_cycles else 0
+        cycles.append((1, 1 if read else 0, read, 0, 0, 0, 0))
+    model = bm.run_stimulus(cycles)
+
+    record = [(cycle, word) for cycle, word in model.outputs if word >> 30 in (0, 1)]
+    assert [cycle - end for cycle, _ in record] == [130, 131, 132, 133, 134], \
+        f"record words at T + {[cycle - end for cycle, _ in record]}"
+    flags = 1 << bm.FLAG_SEED_MISSING | (1 << bm.FLAG_READ_DROP if dropped else 0)
+    assert record[0][1] & 0x1FF == flags, f"header flags {record[0][1] & 0x1FF:#05x}, wanted {flags:#05x}"
+    sent = [cycle - start for cycle, word in model.outputs if word >> 30 == bm.KIND_READBACK]
+    kept = [cycle for cycle in sorted(read_cycles) if cycle not in dropped]
+    wanted = []
+    for cycle in kept:
+        slot = max(cycle + 8, wanted[-1] + 1 if wanted else 0)
+        while slot + start in {c for c, _ in record}:
+            slot += 1
+        wanted.append(slot)
+    assert sent == wanted, f"readback words at {sent}, wanted {wanted}"
+    assert model.counters[bm.READ_DROPS] == len(dropped), \
+        f"READ_DROPS {model.counters[bm.READ_DROPS]}, wanted {len(dropped)}"
+
+
+def read_hex(path):
+    with open(path) as lines:
+        return [int(line, 16) for line in lines if line.strip()]
+
+
+def check_committed_run(name, stim_path=None):
+    """The committed expected words are those of the model for the committed stimulus."""
+    stimulus = read_hex(stim_path or os.path.join(CASES, f"{name}.stim.hex"))
+    expected = read_hex(os.path.join(CASES, f"{name}.exp.hex"))
+    assert stimulus[0] == len(stimulus) - 1, f"{name}: cycle count {stimulus[0]} in line 0"
+    model = bm.Slice()
+    for line in stimulus[1:]:
+        control = line >> 160
+        model.step(control >> 3 & 1,
+                   control >> 2 & 1, line >> 96 & (1 << 64) - 1,
+                   control >> 1 & 1, line >> 32 & (1 << 64) - 1,
+                   control & 1, line & 0xFFFFFFFF)
+    found = [cycle << 32 | word for cycle, word in model.outputs] + [0xFFFFFFFF00000000]
+    for line, (mine, theirs) in enumerate(zip(found, expected)):
+        assert mine == theirs, f"{name}: line {line} of the file is {theirs:016X}, the model gives {mine:016X}"
+    assert len(found) == len(expected), f"{name}: {len(found)} words from the model, {len(expected)} in the file"
+
+
+# ---------------------------------------------------------------------------
+# Tests
+# ---------------------------------------------------------------------------
+
+def test_direction_table():
+    check_direction(0, 0.0, tolerance=0)
+    check_direction(-2048, -1.0)
+    check_direction(2047, 2047 / 2048)
+    check_direction(1000, 1000 / 2048)
+
+
+def test_straight_tracks_vertex():
+    check_vertex((400, -300), (0.3, -0.2))
+    check_vertex((-900, 1200), (0.9, -0.3))
+    check_vertex((60, 40), (-0.5, 0.4))
+
+
+def test_score_sum():
+    # x1 = 600 > 500 goes right to node 2, x0 = 50 > 49 right to node 6,
+    # x0 > 100 fails so left to node 13, x0 <= 100 left to node 27: leaf 12
+    inputs = [50, 600, 0, 0] + [0] * 12
+    leaves = [((t * 37 + 11 * 12) % 4095) - 2047 for t in range(bm.TREES)]
+    check_score(inputs, [12] * bm.TREES, leaves)
+    # x1 = 9 <= 500 left to node 1, x0 = 500 > 100 right to node 4, then
+    # node 10 and node 22 with x0 > 100: leaf 7
+    inputs = [500, 9] + [0] * 14
+    leaves = [((t * 37 + 11 * 7) % 4095) - 2047 for t in range(bm.TREES)]
+    check_score(inputs, [7] * bm.TREES, leaves)
+
+
+def test_pair_order():
+    check_pair_order([10, 30, 30, 20],
+                     [(1, 2), (1, 3), (2, 3), (0, 1), (0, 2), (0, 3)])
+    check_pair_order([5] * 7, [(i, j) for i in range(7) for j in range(i + 1, 7)][:16])
+    check_pair_order([0, 0, 9, 0, 0, 0, 0, 0],
+                     [(0, 2), (1, 2), (2, 3), (2, 4), (2, 5), (2, 6), (2, 7), (0, 1),
+                      (0, 3), (0, 4), (0, 5), (0, 6), (0, 7), (1, 3), (1, 4), (1, 5)])
+
+
+def test_port_timing():
+    check_port_timing({6, 20}, set())
+    # five reads in a row: the fifth finds four waiting and is dropped
+    check_port_timing({30, 31, 32, 33, 34}, {34})
+    # reads that wait out a record leave after it
+    check_port_timing({125, 126}, set())
+
+
+def test_committed_runs():
+    for name in RUNS:
+        check_committed_run(name)
+
+
+def test_checks_fail_on_wrong_input():
+    wrong = [
+        lambda: check_direction(2047, -1.0),
+        lambda: check_vertex((400, -300), (0.3, -0.2), found_vertex=(412, -300)),
+        lambda: check_vertex((400, -300), (0.3, 0.3)),
+        lambda: check_score([50, 600] + [0] * 14, [12] * bm.TREES, [0] * bm.TREES),
+        lambda: check_score([500, 600] + [0] * 14, [12] * bm.TREES,
+                            [((t * 37 + 11 * 12) % 4095) - 2047 for t in range(bm.TREES)]),
+        lambda: check_pair_order([10, 30, 30, 20],
+                                 [(1, 2), (2, 3), (1, 3), (0, 1), (0, 2), (0, 3)]),
+        lambda: check_port_timing({30, 31, 32, 33, 34}, set()),
+        lambda: check_committed_run("overflow", os.path.join(CASES, "idle.stim.hex")),
+    ]
+    for number, case in enumerate(wrong):
+        try:
+            case()
+        except AssertionError:
+            continue
+        raise AssertionError(f"check {number} passed on a wrong input")
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, test in sorted((name, value) for name, value in globals().items()
+                             if name.startswith("test_")):
+        try:
+            test()
+            print(f"PASS {name}")
+        except AssertionError as error:
+            failures += 1
+            print(f"FAIL {name}: {error}")
+    print(f"{failures} failed")
+    sys.exit(1 if failures else 0)
