@@ -237,9 +237,12 @@ Bits   Field         Meaning
 0      seed_missing  no seed matched this list
 ====== ============= ==========================================================
 
-A flag that is marked "since the last header" is set by the event and cleared
-when a header is sent. An event in the header's own cycle is reported in the
-next header. The four body words carry the features of section 10:
+A flag that is marked "since the last header" reports the events since the
+previous header. An event is reported in the first header that leaves four or
+more cycles after it, because the input registers and the header's own
+pipeline stand between them. The cycle of an event is the port cycle of the
+word that causes it, the queue cycle (t + 3) of a dropped readback or status
+word, and the cycle of a seed's arrival or removal for a seed drop. The four body words carry the features of section 10:
 body word b (b = 0 .. 3) holds feature ``2b`` in bits 14:0 and feature
 ``2b+1`` in bits 29:15.
 

@@ -68,6 +68,9 @@ FLAG_FEW_TRACKS   = 2
 FLAG_DISCARD      = 1
 FLAG_SEED_MISSING = 0
 
+# an event reaches the first header that leaves four or more cycles after it
+FLAG_LAG = 4
+
 COUNTER_FLAG = {FRAME_DROPS: FLAG_FRAME_DROP, LIST_DISCARDS: FLAG_DISCARD,
                 PACKET_DISCARDS: FLAG_PACKET_DROP, CFG_REFUSED: FLAG_REFUSED,
                 READ_DROPS: FLAG_READ_DROP, SEED_DROPS: FLAG_SEED_DROP}
@@ -413,7 +416,7 @@ class Slice:
         self.run = 0
         self.cuts = dict(CUT_RESET)
         self.counters = {address: 0 for address in COUNTERS}
-        self.flags = 0
+        self.flag_events = []
         self.frame = None
         self.last_accepted = None
         self.accepted = 0
@@ -431,7 +434,7 @@ class Slice:
         self.note(cycle, f"count {address:#04x}")
         self.counters[address] = min(0xFFFF, self.counters[address] + 1)
         if address in COUNTER_FLAG:
-            self.flags |= 1 << COUNTER_FLAG[address]
+            self.flag_events.append((cycle, COUNTER_FLAG[address]))
         if window is not None:
             self.events.append((address, window[0], window[1], cycle))
 
@@ -518,14 +521,18 @@ class Slice:
                               self.rows, seed)
         record.update(result)
 
-        flags = self.flags
+        flags = 0
+        for event_cycle, bit in self.flag_events:
+            if event_cycle <= cycle - FLAG_LAG:
+                flags |= 1 << bit
+        self.flag_events = [(event_cycle, bit) for event_cycle, bit in self.flag_events
+                            if event_cycle > cycle - FLAG_LAG]
         if result["features"][6] == 0:
             flags |= 1 << FLAG_NO_VERTEX
         if len(result["tracks"]) < 2:
             flags |= 1 << FLAG_FEW_TRACKS
         if record["seed"] is None:
             flags |= 1 << FLAG_SEED_MISSING
-        self.flags = 0
         self.headers.append(cycle)
 
         header = KIND_HEADER << 30 | record["tag"] << 26 | (result["score"] & 0x1FFFF) << 9 | flags
@@ -802,11 +809,13 @@ class Slice:
                 if register == address and low <= cycle <= high:
                     found.append((cycle, f"register {address:#04x} accessed in "
                                          f"{low} .. {high} of an event at {source}"))
-        flag_events = [(COUNTER_FLAG[address], low, high, source)
+        # A dropped read is decided at its queue cycle, which is exact; the
+        # wider window of its counter covers only counter reads.
+        flag_events = [(COUNTER_FLAG[address], high if address == READ_DROPS else low, high, source)
                        for address, low, high, source in self.events if address in COUNTER_FLAG]
         for header in self.headers:
             for flag, low, high, source in flag_events:
-                if low < header <= high:
+                if low + FLAG_LAG - 1 < header <= high + FLAG_LAG - 1:
                     found.append((header, f"header flag {flag} of an event at {source} "
                                           f"may fall in {low} .. {high}"))
         return found
