@@ -121,11 +121,11 @@ module fit_lane (
 
   // Passes 2 and 3 are issued from FIT10, so the words meet the slot's
   // estimate at FIT1 exactly one loop trip after the previous pass.
-  assign reread     = stage_valid[FIT10] && (stage_pass[FIT10] != LAST_PASS);
-  assign read_issue = pair_valid || reread;
-  assign read_pass  = pair_valid ? FIRST_PASS  : stage_pass[FIT10] + 2'd1;
-  assign read_bank  = pair_valid ? pair_bank   : stage_bank[FIT10];
-  assign read_index = pair_valid ? pair_index  : stage_index[FIT10];
+  assign reread      = stage_valid[FIT10] && (stage_pass[FIT10] != LAST_PASS);
+  assign read_issue  = pair_valid || reread;
+  assign read_pass   = pair_valid ? FIRST_PASS  : stage_pass[FIT10] + 2'd1;
+  assign read_bank   = pair_valid ? pair_bank   : stage_bank[FIT10];
+  assign read_index  = pair_valid ? pair_index  : stage_index[FIT10];
   assign read_track1 = pair_valid ? pair_track1 : stage_track1[FIT10];
   assign read_track2 = pair_valid ? pair_track2 : stage_track2[FIT10];
 
@@ -306,9 +306,9 @@ module fit_lane (
   // Split products
   // ---------------------------------------------------------------------------
 
-  // Every product is formed as two partial products in one stage,
-  // x * y = ((x * y_high) << n) + x * y_low, and summed in the next, so that
-  // no stage holds a whole multiplier.
+  // Every product of two wide operands is formed as two partial products in
+  // one stage, x * y = ((x * y_high) << n) + x * y_low, and summed in the
+  // next, so that no stage holds a whole multiplier and a carry chain.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic signed [5:0] high_6(input logic signed [11:0] value);
     return value[11:6];
