@@ -248,6 +248,17 @@ def make_trees(rng, inputs, leaf_range=(-2048, 2047)):
     return rows
 
 
+def correction_edges():
+    """Angles whose direction correction product sits less than f above a floor step."""
+    edges = []
+    for angle in range(-2048, 2048):
+        k, f = angle >> 6, angle & 63
+        products = (bm.SIN_TABLE[k] * f, bm.COS_TABLE[k] * f)
+        if any(product % 2048 < f for product in products):
+            edges.append(angle)
+    return edges
+
+
 def provisional_trees():
     return [bm.tree_row([(0, 0)] * 15, [0] * 16) for _ in range(bm.TREES)]
 
@@ -421,9 +432,30 @@ def run_reset_mid(trees):
     for n in range(2):
         tracks, seed = physics_jet(rng, 10)
         jet(bench, after + 12 + 24 * n, 3 + n, tracks, seed, offset=0)
-    bench.extend(after + 12 + 24 + LATENCY + 12)
-    bench.marks["expect"] = {"records": 14, "status": 0, "broken": 0}
+
+    # Resets that land in each stage of a jet, from pair issue to the rise of
+    # idle. The first list after a reset always goes to lane 0.
+    cycle = after + 12 + 24 + LATENCY + 12
+    for delay in RESET_DELAYS + [None]:
+        bench.reset(cycle, 8)
+        after = cycle + 8
+        bench.write(after, 0, control, bm.CONTROL, 1)
+        bench.read(after, 1, control, bm.STATUS)
+        tracks, seed = physics_jet(rng, rng.randint(7, 16))
+        end = jet(bench, after + 9, 13 + (delay is None), tracks, seed,
+                  offset=rng.randint(-5, 5), slots=[(-8, 1)] + bench.layout(len(tracks) - 1, 8))
+        cycle = end + (delay if delay is not None else LATENCY + 12)
+    bench.extend(cycle)
+    bench.marks["expect"] = {"records": 22, "status": 0, "broken": 0}
     return bench
+
+
+# Cycles from a list's last word to the first reset cycle. The reset reaches
+# the units two cycles later, so these meet lane 0 issuing pairs (14, 40,
+# 59), the feature unit (88), the tree walk (103, 123) and the header
+# pipeline (128). From 130 to 133 the port keeps two to five words of the
+# record, and 134 to 136 meet the cycles that carry its end to idle.
+RESET_DELAYS = [14, 40, 59, 88, 103, 123, 128, 130, 131, 132, 133, 134, 135, 136]
 
 
 def run_reset_release(trees):
@@ -749,6 +781,31 @@ def run_contract(trees):
     end = good(cycle + 60, 9, offset=1)
     end = good(end + 24, 10, offset=-1)
 
+    # Lane-1 write queue at eight words: 16 tracks in 8 cycles on both
+    # streams, discarded as too close, and the next list opened in the cycle
+    # after on the same lane
+    full = bench.layout(16, 8)
+    end = good(end + 24, 11)
+    tracks, seed = physics_jet(rng, 16)
+    close_end = end + 10
+    bench.send_list(close_end, 12, tracks, slots=full)
+    tracks, seed = physics_jet(rng, 10)
+    end = jet(bench, close_end + 16, 13, tracks, seed, offset=1,
+              slots=[(-15, 0)] + bench.layout(9, 5))
+    lane_one = [end]
+
+    # The same queue at eight words with a 17th track in the next cycle
+    end = good(end + 24, 14)
+    tracks, _ = physics_jet(rng, 17)
+    extra_end = end + 30
+    bench.send_list(extra_end, 15, tracks, slots=[(offset - 1, stream) for offset, stream in full]
+                    + [(0, 0)])
+    tracks, seed = physics_jet(rng, 8)
+    end = jet(bench, extra_end + 6, 0, tracks, seed, offset=-2,
+              slots=[(-5, 1)] + bench.layout(7, 5))
+    lane_one.append(end)
+    bench.marks["lane_one"] = lane_one
+
     # Both headers in one cycle with run cleared, so the trk1 row is written
     cycle = end + LATENCY + 4
     bench.write(cycle, 0, control, bm.CONTROL, 0)
@@ -762,7 +819,7 @@ def run_contract(trees):
     for number, address in enumerate(range(bm.FRAME_DROPS, bm.SEEDS_MISSING + 1)):
         bench.read(cycle + 2 * number, 1, control, address)
     bench.extend(cycle + 30)
-    bench.marks["expect"] = {"records": 24, "status": 6, "broken": 2}
+    bench.marks["expect"] = {"records": 28, "status": 8, "broken": 2}
     return bench
 
 
@@ -808,6 +865,16 @@ def run_degenerate(trees):
         rng.shuffle(offsets)
         bench.seed(free_seed_cycle(bench, end, offsets), n & 0xF, seed)
         names.append(name)
+        end += 24
+
+    # Every track on a step of the direction correction, jets on both lanes
+    edges = correction_edges()
+    for n in range(len(names), len(names) + 24):
+        tracks, seed = physics_jet(rng, rng.randint(3, 8), vertices=1)
+        for track in tracks:
+            track["phi"] = min(edges, key=lambda angle: abs(angle - track["phi"]))
+        jet(bench, end, n & 0xF, tracks, seed, offset=rng.randint(-20, 20))
+        names.append(f"direction edge {n}")
         end += 24
     bench.extend(end + LATENCY + 10)
     bench.marks["expect"] = {"records": len(names), "status": 0, "broken": 0}
@@ -984,6 +1051,9 @@ def check(bench, model):
         assert all(record["flags"] == 0 and record["pairs"] == 16 for record in done)
         assert {b["T"] - a["T"] for a, b in zip(done, done[1:])} == {24}
         assert {record["header_cycle"] + 4 - record["T"] for record in done} == {LATENCY}
+    if "lane_one" in bench.marks:
+        lanes = {record["T"]: record["n"] & 1 for record in done}
+        assert all(lanes.get(end) == 1 for end in bench.marks["lane_one"]), "lane-1 lists moved"
     if bench.name == "overflow":
         headers = [bm.header_fields(word) for _, word in model.outputs if word >> 30 == 0]
         assert [header["score"] for header in headers[:2]] == [49128, -49152]
