@@ -97,26 +97,31 @@ The measurement that fixed this is recorded in ``runs/r7_multiply_trial.rst``.
 5.1 Units
 ---------
 
-The units are listed in data-flow order in the table below. The cell counts
-are the plan's estimates until the first synthesis replaces them
-(``runs/``).
+The units are listed in data-flow order in the table below, with the plan's
+estimate and the count of a quick synthesis of each unit (Yosys and ABC on
+the LVT SS library, before scan and placement repair). The whole slice came
+to 155,531 cells and 18,873 registers after placement in run ``trial``
+(``runs/place_trial.rst``), three times the planned 48,000. The fit lanes
+carry most of it: the fit of ``interface.rst`` section 8 has 33 products
+per pair, and each is split into two registered halves to meet the stage
+budget. The count is recorded here as measured.
 
-=========================================== ============== =========== ==========================
-Unit                                        Module         Estimate    Memories
-=========================================== ============== =========== ==========================
-Stream receiver and packet decode           ``trk_rx``     1,200
-Configuration registers, staging, readback  ``cfg_regs``   2,300
-Loader: significance, bank writes           ``trk_loader`` 1,800
-Pair selector: sort, top-16 pairs           ``pair_sel``   3,500
-Fit lane, two instances                     ``fit_lane``   2 x 16,500  4 x fakeram7_128x64 each
-Vertex ranker                               ``vtx_ranker`` 900
-Seed queue                                  ``seed_fifo``  600
-Feature unit                                ``feat_unit``  3,500
-Tree evaluator                              ``bdt_eval``   4,600       2 x fakeram7_64x256
-Decision transmitter                        ``dec_tx``     700
-Reset tree and clock gates                                 300
-Total                                       ``btag_slice`` 52,400      10
-=========================================== ============== =========== ==========================
+=========================================== ============== =========== ================ ==========================
+Unit                                        Module         Estimate    Quick synthesis  Memories
+=========================================== ============== =========== ================ ==========================
+Stream receiver and packet decode           ``trk_rx``     1,200       1,988
+Configuration registers, staging, readback  ``cfg_regs``   2,300       6,188
+Loader: significance, bank writes           ``trk_loader`` 1,800       6,572
+Pair selector: sort, top-16 pairs           ``pair_sel``   3,500       7,026
+Fit lane, two instances                     ``fit_lane``   2 x 16,500  2 x 56,314       4 x fakeram7_128x64 each
+Vertex ranker                               ``vtx_ranker`` 900         1,999
+Seed queue                                  ``seed_fifo``  600         1,436
+Feature unit                                ``feat_unit``  3,500       8,264
+Tree evaluator                              ``bdt_eval``   4,600       6,016            2 x fakeram7_64x256
+Decision transmitter                        ``dec_tx``     700         2,007
+Reset tree and clock gates                                 300         29
+Total                                       ``btag_slice`` 52,400      154,153          10
+=========================================== ============== =========== ================ ==========================
 
 ``FIT_LANES`` is 2. Jet n goes to lane n mod 2, so each lane takes a jet
 every 48 cycles. Three lanes would need the loop to carry the track words
@@ -173,8 +178,19 @@ on M4, so a macro is never rotated, only mirrored.
 
 The outline is 1.6:1 and is sized for 56% starting utilization, counting
 standard cells, taps and macros over the core, with the scan netlist at the
-floorplan. The ten macros cover 6,001 um2. The outline figures come from the
-first synthesis and are recorded in ``runs/``.
+floorplan. The outline is derived by ``scripts/core_outline.tcl`` from the
+synthesized netlist, as given in the table below for run ``trial``.
+
+=================================== =========================
+Item                                Figure
+=================================== =========================
+Standard cells, scan netlist        21,296 um2
+Macros                              6,001 um2
+Tap cells                           about 5,600
+Core                                280.1 x 175.0 um (1.601:1)
+Die                                 287.0 x 179.3 um
+Starting utilization                56.0%
+=================================== =========================
 
 Data flows from west to east. The regions are given in the table below.
 
