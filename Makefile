@@ -1,0 +1,193 @@
+# ---------------------------------------------------------------------------
+# Makefile : btag_slice build through OpenROAD-flow-scripts
+# ---------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+VARIANT   ?= base
+RTL       ?= $(shell cat rtl/files.f)
+
+WORK    := build/flow
+RESULTS := $(WORK)/results/asap7/btag_slice/$(VARIANT)
+REPORTS := $(WORK)/reports/asap7/btag_slice/$(VARIANT)
+LOGS    := $(WORK)/logs/asap7/btag_slice/$(VARIANT)
+OUTLINE := $(RESULTS)/core_outline.mk
+
+# The database that the checks and reports read
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+
+# DFFHQx4 has no scan twin. The platform sets this list with '=', so it is
+# given on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(WORK) \
+  FLOW_VARIANT=$(VARIANT) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  VERILOG_FILES="$(abspath $(RTL))" \
+  CORE_OUTLINE=$(CURDIR)/$(OUTLINE)
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+
+FLOOR_TCL  = flow/config.mk flow/setup.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
+CHECK_ENV  = FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb MIN_ROUTING_LAYER=$(MIN_LAYER) MAX_ROUTING_LAYER=$(MAX_LAYER)
+MIN_LAYER  = $(shell $(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p')
+MAX_LAYER  = $(shell $(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')
+
+.PHONY: synth floorplan place ci-place report-place picture check-constraints check-floorplan \
+        check-floorplan-selftest check-constraints-selftest check-slvt check-slvt-selftest \
+        early clean-flow
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(RTL) constraints/btag_slice_func.sdc flow/config.mk flow/synth.tcl flow/setup.tcl
+	@test -n "$(RTL)" || { echo "synth: no RTL files"; exit 1; }
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+# ---------------------------------------------------------------------------
+# Floorplan: outline, scan swap, pins, macros, taps, power grid
+# ---------------------------------------------------------------------------
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(OUTLINE): $(RESULTS)/1_synth.odb scripts/core_outline.tcl
+	SYNTH_ODB=$< OUTLINE=$@ $(OPENROAD) scripts/core_outline.tcl
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(OUTLINE) $(FLOOR_TCL) constraints/btag_slice_func.sdc
+	$(ORFS) do-floorplan
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+report-place: $(RESULTS)/3_place.odb
+	PLACED_ODB=$(CURDIR)/$< REPORT=$(CURDIR)/$(REPORTS)/place_timing.rpt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+picture: $(PLACED_ODB)
+	ODB_FILE=$(PLACED_ODB) DEF_FILE=$(REPORTS)/placed.def $(OPENROAD) $(FLOW_HOME)/scripts/write_def.tcl
+	klayout -b -r scripts/layout_picture.py -rd def=$(REPORTS)/placed.def -rd png=$(REPORTS)/placed.png
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+ci-place: $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-constraints check-floorplan check-slvt early PLACED_ODB=$(abspath $<)
+
+check-constraints: $(PLACED_ODB)
+	@for mode in flow func shift; do \
+	  PLACED_ODB=$(abspath $(PLACED_ODB)) CHECK_MODE=$$mode $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_$$mode \
+	    || exit 1; \
+	done
+
+check-floorplan: $(PLACED_ODB) $(RESULTS)/2_floorplan.odb
+	$(CHECK_ENV) PLACED_ODB=$(PLACED_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-slvt: $(PLACED_ODB)
+	PLACED_ODB=$(PLACED_ODB) $(OPENROAD) scripts/slvt_share.tcl
+
+# Each case damages the placed design in memory and names the failure that
+# the check must report. A case passes only when the check exits with 1
+# and prints that failure.
+FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_*.tcl)
+SLVT_CASES      = $(wildcard tests/cases/slvt_*.tcl)
+
+define selftest
+	@test -n "$(2)" || { echo "selftest: no cases"; exit 1; }
+	@mkdir -p $(LOGS)
+	@for case in $(2); do \
+	  log=$(LOGS)/selftest_$$(basename $$case .tcl).log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "selftest: $$case names no failure"; exit 1; }; \
+	  $(CHECK_ENV) PLACED_ODB=$(PLACED_ODB) DAMAGE=$$case $(OPENROAD) $(1) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -qF "$$expect" $$log; then \
+	    echo "selftest: $$case rejected ($$expect)"; \
+	  else \
+	    echo "selftest: $$case NOT rejected as expected (exit $$status, see $$log)"; exit 1; \
+	  fi; \
+	done
+endef
+
+check-floorplan-selftest: $(PLACED_ODB) $(RESULTS)/2_floorplan.odb
+	$(call selftest,scripts/check_floorplan.tcl,$(FLOORPLAN_CASES))
+
+CONSTRAINT_CASES = $(wildcard tests/cases/constraints_*.tcl)
+
+check-constraints-selftest: $(PLACED_ODB)
+	@test -n "$(CONSTRAINT_CASES)" || { echo "selftest: no cases"; exit 1; }
+	@for case in $(CONSTRAINT_CASES); do \
+	  log=$(LOGS)/selftest_$$(basename $$case .tcl).log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "selftest: $$case names no failure"; exit 1; }; \
+	  PLACED_ODB=$(abspath $(PLACED_ODB)) CHECK_MODE=func DAMAGE=$(CURDIR)/$$case $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=selftest_$$(basename $$case .tcl) \
+	    > /dev/null 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF "$$expect" $$log; then \
+	    echo "selftest: $$case rejected ($$expect)"; \
+	  else \
+	    echo "selftest: $$case NOT rejected as expected (exit $$status, see $$log)"; exit 1; \
+	  fi; \
+	done
+
+check-slvt-selftest: $(PLACED_ODB)
+	$(call selftest,scripts/slvt_share.tcl,$(SLVT_CASES))
+
+early: $(PLACED_ODB)
+	signoff run signoff/btag_slice.toml --early $(PLACED_ODB)
+
+clean-flow:
+	rm -rf $(WORK)/results/asap7/btag_slice/$(VARIANT) $(REPORTS) $(LOGS) \
+	  $(WORK)/objects/asap7/btag_slice/$(VARIANT)
+
+# ---------------------------------------------------------------------------
+# Four-state reset check (Icarus)
+# ---------------------------------------------------------------------------
+.PHONY: four-state four-state-selftest
+
+four-state:
+	scripts/four_state_check.sh
+
+four-state-selftest:
+	scripts/four_state_check.sh --self-test
+
+# ---------------------------------------------------------------------------
+# Continuous integration: the README's test command
+# ---------------------------------------------------------------------------
+.PHONY: ci ci-function ci-model
+
+ci-function:
+	signoff run signoff/btag_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci-model:
+	python3 tests/model/test_model.py
+
+CI_STEPS = ci-function ci-model four-state four-state-selftest ci-place check-floorplan-selftest check-slvt-selftest
+
+# Every step runs in order and the first failure stops the run; the last
+# line counts the steps in the plain form that CI reads.
+ci:
+	@passed=0; for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step PLACED_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; \
+	  fi; \
+	done; \
+	echo "$$passed passed, 0 failed"
