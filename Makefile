@@ -177,7 +177,8 @@ ci-function:
 ci-model:
 	python3 tests/model/test_model.py
 
-CI_STEPS = ci-function ci-model four-state four-state-selftest ci-place check-floorplan-selftest check-slvt-selftest
+CI_STEPS = ci-function ci-model four-state four-state-selftest ci-place check-constraints-selftest \
+           check-floorplan-selftest check-slvt-selftest
 
 # Every step runs in order and the first failure stops the run; the last
 # line counts the steps in the plain form that CI reads.
