@@ -44,8 +44,8 @@ what is still open.
        increments). Bits that drive enables are on the ungated clock.
      - Runs ``spacing`` (first list directly after reset, an empty list
        then a full one on the same lane) and ``config`` (readback of every
-       register after reset). The four-state Icarus simulation from an
-       unknown start is not written yet.
+       register after reset), and the four-state Icarus simulation
+       ``scripts/four_state_check.sh`` from an unknown start.
    * - R2
      - Reset released inside a tree-row packet makes a payload word look
        like a header; release inside a list gives a partial jet; reset in
