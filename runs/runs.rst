@@ -15,5 +15,6 @@ Run        Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC   Area (um
 ========== ============ ========= ========= ========== ========== ===== ============ =========================
 r7_trial   placement    n/a       n/a       n/a        n/a        n/a   n/a          ``r7_multiply_trial.rst``
 units      synthesis    n/a       n/a       n/a        n/a        n/a   n/a          ``first_synthesis.rst``
+bringup    placement    n/a       n/a       n/a        0          n/a   n/a          ``flow_bringup.rst``
 trial      placement    -33.7     -53.5     -12.5      0          n/a   27,454       ``place_trial.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ =========================
