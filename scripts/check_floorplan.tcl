@@ -449,6 +449,19 @@ foreach inst $scan_flops {
 }
 verdict [expr {$enable_misses == 0}] "scan enable" "$enable_misses scan registers not driven from scan_en"
 
+set gates 0
+set gate_misses 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx* [[$inst getMaster] getName]]} {
+    incr gates
+    lassign [source_of [[$inst findITerm SE] getNet]] kind what
+    if {$kind ne "port" || $what ne "scan_en"} {
+      incr gate_misses
+    }
+  }
+}
+verdict [expr {$gate_misses == 0}] "clock gate test enable" "$gate_misses of $gates clock gates not driven from scan_en"
+
 # Chains: from each scan_out back to its scan_in, register by register
 set chained {}
 set lengths {}
