@@ -31,13 +31,41 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
+# ---------------------------------------------------------------------------
+# Stage inputs by content
+# ---------------------------------------------------------------------------
+# A fresh checkout gives every file a new date, so each stage depends on a
+# stamp that holds the checksums of its inputs. The stamp is rewritten only
+# when a checksum changes, and a stage is then run again.
+STAMPS := $(RESULTS)/stamps
 
-FLOOR_TCL  = flow/config.mk flow/setup.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
+SYNTH_INPUTS     = rtl/files.f $(RTL) constraints/btag_slice_func.sdc flow/config.mk flow/synth.mk flow/synth.tcl
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/setup.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
+                   flow/pdn.tcl flow/pdn_check.tcl scripts/core_outline.tcl
+PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/place.tcl
+CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/btag_slice_func.sdc
+ROUTE_INPUTS     = flow/route.mk flow/grt_pre.tcl constraints/btag_slice_func.sdc
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+INPUTS_synth     = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place     = $(PLACE_INPUTS)
+INPUTS_cts       = $(CTS_INPUTS)
+INPUTS_route     = $(ROUTE_INPUTS)
+
+.PHONY: FORCE
+FORCE:
+
+# The flow's routing layers for the checks
 CHECK_ENV  = FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb MIN_ROUTING_LAYER=$(MIN_LAYER) MAX_ROUTING_LAYER=$(MAX_LAYER)
 MIN_LAYER  = $(shell $(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p')
 MAX_LAYER  = $(shell $(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')
 
-.PHONY: synth floorplan place ci-place report-place picture check-constraints check-floorplan \
+.PHONY: synth floorplan place cts grt route final ci-place report-place picture check-constraints check-floorplan \
         check-floorplan-selftest check-constraints-selftest check-slvt check-slvt-selftest \
         early clean-flow
 
@@ -46,7 +74,7 @@ MAX_LAYER  = $(shell $(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LA
 # ---------------------------------------------------------------------------
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(RTL) constraints/btag_slice_func.sdc flow/config.mk flow/synth.tcl flow/setup.tcl
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 	@test -n "$(RTL)" || { echo "synth: no RTL files"; exit 1; }
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -56,10 +84,10 @@ $(RESULTS)/1_synth.odb: $(RTL) constraints/btag_slice_func.sdc flow/config.mk fl
 # ---------------------------------------------------------------------------
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(OUTLINE): $(RESULTS)/1_synth.odb scripts/core_outline.tcl
+$(OUTLINE): $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
 	SYNTH_ODB=$< OUTLINE=$@ $(OPENROAD) scripts/core_outline.tcl
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(OUTLINE) $(FLOOR_TCL) constraints/btag_slice_func.sdc
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(OUTLINE) $(STAMPS)/floorplan.sum
 	$(ORFS) do-floorplan
 
 # ---------------------------------------------------------------------------
@@ -67,11 +95,34 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(OUTLINE) $(FLOOR_TCL) const
 # ---------------------------------------------------------------------------
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/place.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing, final database and GDS
+# ---------------------------------------------------------------------------
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
 
 report-place: $(RESULTS)/3_place.odb
 	PLACED_ODB=$(CURDIR)/$< REPORT=$(CURDIR)/$(REPORTS)/place_timing.rpt \
@@ -94,7 +145,7 @@ check-constraints: $(PLACED_ODB)
 	    || exit 1; \
 	done
 
-check-floorplan: $(PLACED_ODB) $(RESULTS)/2_floorplan.odb
+check-floorplan: $(PLACED_ODB)
 	$(CHECK_ENV) PLACED_ODB=$(PLACED_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 check-slvt: $(PLACED_ODB)
@@ -123,7 +174,7 @@ define selftest
 	done
 endef
 
-check-floorplan-selftest: $(PLACED_ODB) $(RESULTS)/2_floorplan.odb
+check-floorplan-selftest: $(PLACED_ODB)
 	$(call selftest,scripts/check_floorplan.tcl,$(FLOORPLAN_CASES))
 
 CONSTRAINT_CASES = $(wildcard tests/cases/constraints_*.tcl)
@@ -154,6 +205,32 @@ early: $(PLACED_ODB)
 clean-flow:
 	rm -rf $(WORK)/results/asap7/btag_slice/$(VARIANT) $(REPORTS) $(LOGS) \
 	  $(WORK)/objects/asap7/btag_slice/$(VARIANT)
+
+# ---------------------------------------------------------------------------
+# Sign-off: the block from a clean checkout to GDS, the command and the own
+# scripts
+# ---------------------------------------------------------------------------
+FINAL_ODB := $(CURDIR)/$(RESULTS)/6_final.odb
+
+SIGNOFF_SCRIPTS = check-constraints check-floorplan check-slvt four-state
+
+.PHONY: signoff signoff-run signoff-scripts
+
+signoff: final
+	@$(MAKE) --no-print-directory signoff-run; run=$$?; \
+	 $(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
+	 test $$run -eq 0 && test $$scripts -eq 0
+
+signoff-run: $(RESULTS)/6_final.gds
+	signoff run signoff/btag_slice.toml --out build/signoff/btag_slice
+
+# Every script runs, and the last line counts the misses.
+signoff-scripts:
+	@failed=0; for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff-scripts: $$step"; \
+	  $(MAKE) --no-print-directory $$step PLACED_ODB=$(FINAL_ODB) || { echo "signoff-scripts: $$step failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff-scripts: $$failed failed"; test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
 # Four-state reset check (Icarus)

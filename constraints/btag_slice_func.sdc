@@ -16,6 +16,12 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
   # Functional mode: scan shift is off. The flow sets SCAN_EN_FREE and so
   # leaves scan_en free, which makes its hold repair cover the shift paths.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Flow view only. Sign-off holds scan_en constant in both modes (0 here,
+  # 1 in shift), so no setup path starts at it. Left free, it would hold the
+  # scan enable to the core clock at the clock gates' SE pins, which the
+  # repair cannot meet and which stalls it. Hold from scan_en stays timed.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------

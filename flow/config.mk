@@ -39,48 +39,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---------------------------------------------------------------------------
-# Synthesis
-# ---------------------------------------------------------------------------
-export SYNTH_ARGS     = -noabc
-export ADDER_MAP_FILE =
-export ABC_AREA       = 0
-
-export POST_SYNTH_TCL = $(FLOW_DIR)/synth.tcl
-
-# ---------------------------------------------------------------------------
-# Floorplan
-# ---------------------------------------------------------------------------
-# DIE_AREA and CORE_AREA come from the core outline derived after synthesis.
--include $(CORE_OUTLINE)
-
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
-export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
-
-# Rows are cut 2 um around each macro, which is also the gap between the
-# back-to-back banks A1 and B0.
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
-
-export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
-
-# ---------------------------------------------------------------------------
-# Placement
-# ---------------------------------------------------------------------------
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
-export POST_RESIZE_TCL               = $(FLOW_DIR)/place.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
-
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.60
-
-# ---------------------------------------------------------------------------
 # Routing layers
 # ---------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
@@ -91,3 +49,12 @@ export MAX_ROUTING_LAYER     = M7
 # Reports
 # ---------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+include $(FLOW_DIR)/synth.mk
+include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
