@@ -212,7 +212,8 @@ clean-flow:
 # ---------------------------------------------------------------------------
 FINAL_ODB := $(CURDIR)/$(RESULTS)/6_final.odb
 
-SIGNOFF_SCRIPTS = check-constraints check-floorplan check-slvt four-state
+SIGNOFF_SCRIPTS = check-constraints check-floorplan check-slvt four-state scan-flush fit-loop clock-tree \
+                  clock-tree-selftest
 
 .PHONY: signoff signoff-run signoff-scripts
 
@@ -233,6 +234,92 @@ signoff-scripts:
 	echo "signoff-scripts: $$failed failed"; test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
+# Scan shift simulation (Verilator)
+# ---------------------------------------------------------------------------
+.PHONY: scan-flush scan-flush-selftest
+
+NETLIST ?= $(RESULTS)/6_final.v
+
+scan-flush:
+	NETLIST=$(abspath $(NETLIST)) scripts/scan_flush.sh
+
+scan-flush-selftest:
+	NETLIST=$(abspath $(NETLIST)) scripts/scan_flush.sh --self-test
+
+# Netlist of a placed database, for the flush and its self-test in CI
+$(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb
+	ODB_FILE=$< NETLIST_FILE=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+ci-scan: $(RESULTS)/3_3_place_gp.v
+	$(MAKE) --no-print-directory scan-flush scan-flush-selftest NETLIST=$<
+
+# ---------------------------------------------------------------------------
+# Clock tree targets at SS and FF
+# ---------------------------------------------------------------------------
+# One session for each corner, because with both corners loaded the
+# arrivals mix. SPEF_SS and SPEF_FF name the sign-off extraction, and
+# without them the parasitics are estimated.
+.PHONY: clock-tree clock-tree-selftest
+
+CLOCK_ODB   ?= $(RESULTS)/6_final.odb
+SPEF_SS     ?=
+SPEF_FF     ?=
+corner_libs  = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+CLOCK_SS     = CORNER=ss LIB_FILES="$(call corner_libs,SLOW)" ODB=$(CLOCK_ODB)
+CLOCK_FF     = CORNER=ff LIB_FILES="$(call corner_libs,FAST)" ODB=$(CLOCK_ODB)
+CLOCK_CASES  = $(wildcard tests/cases/clock_*.tcl)
+
+clock-tree: $(CLOCK_ODB)
+	@status=0; \
+	$(CLOCK_SS) SPEF=$(SPEF_SS) $(OPENROAD) scripts/clock_tree_check.tcl || status=1; \
+	$(CLOCK_FF) SPEF=$(SPEF_FF) $(OPENROAD) scripts/clock_tree_check.tcl || status=1; \
+	exit $$status
+
+# Each case damages the tree in memory and runs at SS. A case counts only
+# when its failure is absent from the undamaged run, so a target that the
+# design already misses cannot stand in for the damage. A missing database
+# must stop the check too.
+clock-tree-selftest: $(CLOCK_ODB)
+	@test -n "$(CLOCK_CASES)" || { echo "selftest: no cases"; exit 1; }
+	@mkdir -p $(LOGS)
+	@log=$(LOGS)/selftest_clock_missing_database.log; \
+	$(CLOCK_SS) ODB=$(CLOCK_ODB).missing $(OPENROAD) scripts/clock_tree_check.tcl > $$log 2>&1; \
+	if [ $$? -eq 1 ] && grep -qF "FAIL setup: missing file" $$log; then \
+	  echo "selftest: missing database rejected"; \
+	else \
+	  echo "selftest: missing database NOT rejected (see $$log)"; exit 1; \
+	fi
+	@base=$(LOGS)/selftest_clock_undamaged.log; \
+	$(CLOCK_SS) $(OPENROAD) scripts/clock_tree_check.tcl > $$base 2>&1; \
+	grep -q "^FIGURE clock_skew_ps_ss" $$base || { echo "selftest: the undamaged run did not finish (see $$base)"; exit 1; }; \
+	for case in $(CLOCK_CASES); do \
+	  log=$(LOGS)/selftest_$$(basename $$case .tcl).log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "selftest: $$case names no failure"; exit 1; }; \
+	  if grep -qF "$$expect" $$base; then \
+	    echo "selftest: $$case shows nothing, the undamaged design fails the same way ($$expect)"; exit 1; \
+	  fi; \
+	  $(CLOCK_SS) DAMAGE=$$case $(OPENROAD) scripts/clock_tree_check.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -qF "$$expect" $$log; then \
+	    echo "selftest: $$case rejected ($$expect)"; \
+	  else \
+	    echo "selftest: $$case NOT rejected as expected (exit $$status, see $$log)"; exit 1; \
+	  fi; \
+	done
+
+# ---------------------------------------------------------------------------
+# Fit loop length
+# ---------------------------------------------------------------------------
+.PHONY: fit-loop fit-loop-selftest
+
+fit-loop:
+	python3 scripts/fit_loop_check.py
+
+fit-loop-selftest:
+	python3 scripts/fit_loop_check.py --self-test
+
+# ---------------------------------------------------------------------------
 # Four-state reset check (Icarus)
 # ---------------------------------------------------------------------------
 .PHONY: four-state four-state-selftest
@@ -246,7 +333,7 @@ four-state-selftest:
 # ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ---------------------------------------------------------------------------
-.PHONY: ci ci-function ci-model
+.PHONY: ci ci-function ci-model ci-scan
 
 ci-function:
 	signoff run signoff/btag_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -254,8 +341,8 @@ ci-function:
 ci-model:
 	python3 tests/model/test_model.py
 
-CI_STEPS = ci-function ci-model four-state four-state-selftest ci-place check-constraints-selftest \
-           check-floorplan-selftest check-slvt-selftest
+CI_STEPS = ci-function ci-model four-state four-state-selftest fit-loop fit-loop-selftest ci-place \
+           check-constraints-selftest check-floorplan-selftest check-slvt-selftest ci-scan
 
 # Every step runs in order and the first failure stops the run; the last
 # line counts the steps in the plain form that CI reads.

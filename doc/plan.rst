@@ -242,6 +242,37 @@ selector, the feature unit and the tree evaluator, each behind a
 driven from a tree level about 50 ps ahead of the flip-flops at SS, because
 the fakeram inputs need 50 ps of hold.
 
+9.1 Tree targets
+----------------
+
+The clock tree is held to the figures in the table below. They follow from
+the stage budget of section 4. Each stage is held to 884 ps at placement,
+where the clock is still ideal, and the setup uncertainty takes 30 ps, so
+125.6 ps of the period are left for the tree and the routed wires. The skew
+over all registers may take 50 ps of it. The 5% derate on the clock network
+adds up to 10% of the insertion delay to a path whose launch and capture
+branches part at the root, so an insertion delay of 500 ps takes another
+50 ps. The remaining 25.6 ps cover the growth of the routed wires over their
+placement estimates. The stages of the fit loop lie inside one clock-gate
+group, and the skew there is held to 35 ps, which gives those stages 15 ps
+more. The FF figures are the SS ones scaled by 0.6, which is the ratio of
+the LVT BUFx12 delay at FF to that at SS. Each macro clock pin must lie
+within 10 ps of its set offset ahead of the register mean.
+
+========================================== =========== ===========
+Figure (ps)                                SS          FF
+========================================== =========== ===========
+Insertion delay, latest register           500         300
+Skew over all registers                    50          30
+Skew inside one clock-gate group           35          21
+Macro clock pin ahead of the register mean 40 to 60    20 to 40
+========================================== =========== ===========
+
+The figures are taken with the late clock arrivals at SS and the early ones
+at FF, on the registers' clock pins. The insertion delay is counted from the
+``clk`` port. The clock-pin slew and the skew of the port registers are
+sign-off limits and are not repeated here.
+
 10. Scan
 ========
 
@@ -250,6 +281,24 @@ flip-flops by an odb script before placement and stitched by location into
 16 balanced chains after global placement. There is one clock and one edge,
 so no lockup latch is needed. The SDFH output is inverted, which the chain
 flush test allows for.
+
+10.1 Chain flush
+----------------
+
+The chain flush (``make scan-flush``) checks every scan chain of a
+gate-level netlist in shift mode, by default the final netlist. Each chain is
+first traced from its ``scan_out`` back to a port through buffers and
+inverters, which gives its length. A chain that ends anywhere but its own
+``scan_in``, or a scan register that lies on no chain, fails. The netlist is
+then simulated with Verilator, with ``scan_en`` and ``rst_n`` held at 1 and
+``clk`` at 100 MHz. The standard cells take their Liberty functions, and the
+clock gate and the macros take the project's models. Each ``scan_in``
+carries its own pseudo-random sequence of 4,096 bits, so two crossed chains
+cannot pass for each other. For every chain, the shift that maps the input
+sequence onto ``scan_out`` in every later cycle must equal the traced
+length. Each SDFH inverts the bit, so a chain of odd length must return the
+complement of its input and a chain of even length the input itself. The
+simulation is two-state and covers shift mode only.
 
 11. Late change
 ===============

@@ -115,6 +115,9 @@ proc btag_subtree {root} {
     set todo [lrange $todo 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      if {[string match "clkbuf_macro_*" [$inst getName]]} {
+        continue
+      }
       if {[$iterm getIoType] eq "INPUT" && [btag_is_buffer $inst]} {
         foreach out [$inst getITerms] {
           if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
@@ -132,9 +135,6 @@ proc btag_subtree {root} {
 proc btag_candidates {root x y skip um_per_dbu} {
   set found {}
   foreach net [btag_subtree $root] {
-    if {[string match "$skip*" [$net getName]]} {
-      continue
-    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} {

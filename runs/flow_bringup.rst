@@ -108,14 +108,29 @@ cell's width for the site's and one tap per 25 um of every row. The
 derivation now counts one tap per 50 um of row and an end cap per row
 segment, which predicted 3,588 taps against 3,235 placed.
 
-4. Grid vias
-============
+4. Power grid
+=============
 
 The M7 straps are new to the kit's stock grid, so the via cuts of the grid
 were measured in the floorplan database. V6 cuts are 288 x 32 nm, the width
 of an M7 strap, and at the 80 nm pitch set by ``-cut_pitch`` they stand
 48 nm apart, against 45 nm in the kit's DRC deck. V4 and V5 cuts stand
 34 nm apart against 33 nm. The deck itself was not run.
+
+The strap pitches are the kit's stock ones (M5 and M6 at 5.4 um) with M7
+at 10.8 um. On the placed full-size slice, the flow's own analysis
+(``analyze_power_grid`` at SS with the default activity, no macro power,
+fed from every M7 strap) gave the figures in the table below. The drop is
+within the 3% limit, so the pitches were kept. This is an estimate: the
+limit applies at TT with the workload's activity and the macro powers of
+the specification.
+
+============ ============ ============ ==============
+Net          Power        Worst drop   Share of 0.63 V
+============ ============ ============ ==============
+VDD          105 mW       12.4 mV      2.0%
+VSS          105 mW       10.1 mV      1.6%
+============ ============ ============ ==============
 
 5. Not checked
 ==============

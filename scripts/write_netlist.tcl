@@ -1,0 +1,6 @@
+# ---------------------------------------------------------------------------
+# write_netlist.tcl : Verilog netlist of a database
+# ---------------------------------------------------------------------------
+
+read_db $::env(ODB_FILE)
+write_verilog $::env(NETLIST_FILE)
