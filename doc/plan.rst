@@ -308,3 +308,26 @@ sit in registers, and acts on the pass-1 read only. Its window is a cut, so
 it changes only while idle. The base revision reserves control address 0x15
 for it (``interface.rst`` section 6.1), and keeps free sites near each read
 stage for the change.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit 6e4eacf, the last change to ``rtl/``. From here
+on an RTL change needs a reason from a report, a review finding or a failing
+test, and CI runs coverage on every landing. The synthesized and floorplan
+figures of the frozen RTL are given in the table below. They come from
+``make synth`` and ``make floorplan`` of flow variant ``base``.
+
+=================================== ==============================================
+Figure                              Value
+=================================== ==============================================
+Synthesized cells                   157,959 (157,949 standard cells, 10 macros)
+Synthesized area                    25,706.7 um2 (macros about 5,780 um2)
+Scan registers                      18,873 SDFH
+Core                                280.098 x 174.960 um (1.601:1)
+Die                                 287.010 x 179.280 um
+Starting utilization                56.04% (cells after scan swap, taps, macros)
+=================================== ==============================================
+
+The cell count is three times the plan's 48,000 (section 5.1), which the
+sign-off size check reports as a miss.
