@@ -320,6 +320,72 @@ fit-loop-selftest:
 	python3 scripts/fit_loop_check.py --self-test
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Each corner's Liberty is written in an OpenROAD session of its own, since
+# with several corners loaded every model takes the slow clock-to-output.
+# SPEF_SS, SPEF_TT and SPEF_FF name sign-off's extraction, and without them
+# each session extracts the routed database. VIEW_ESTIMATE (global_routing
+# or placement) serves only a database that is not routed yet.
+.PHONY: views views-selftest
+
+VIEWS         ?= build/views
+VIEW_ODB      ?= $(RESULTS)/6_final.odb
+VIEW_GDS      ?= $(RESULTS)/6_final.gds
+VIEW_NETLIST  ?= $(RESULTS)/6_final.v
+VIEW_ESTIMATE ?=
+SPEF_TT       ?=
+
+orfs_value    = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+VIEW_LIBS_ss  = $(call orfs_value,WC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)
+VIEW_LIBS_tt  = $(call orfs_value,TC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)
+VIEW_LIBS_ff  = $(call orfs_value,BC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)
+VIEW_SPEF_ss  = $(SPEF_SS)
+VIEW_SPEF_tt  = $(SPEF_TT)
+VIEW_SPEF_ff  = $(SPEF_FF)
+
+VIEW_FILES = $(addprefix $(VIEWS)/btag_slice,.gds .lef .v _func.sdc _shift.sdc \
+               _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef)
+
+views: $(VIEW_FILES)
+	VIEWS=$(VIEWS) $(OPENROAD) scripts/check_views.tcl
+
+# The final stage writes its database and netlist before the GDS, so the
+# GDS stands for all three here.
+$(VIEWS)/btag_slice.gds: $(VIEW_GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/btag_slice.v: $(VIEW_GDS)
+	@mkdir -p $(VIEWS)
+	cp $(VIEW_NETLIST) $@
+
+$(VIEWS)/btag_slice_%.sdc: constraints/btag_slice_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/btag_slice.lef: $(VIEW_GDS) scripts/write_views.tcl
+	VIEW=lef VIEW_ODB=$(VIEW_ODB) VIEWS=$(VIEWS) $(OPENROAD) scripts/write_views.tcl
+
+$(VIEWS)/btag_slice_%.lib $(VIEWS)/btag_slice_%.spef: $(VIEW_GDS) constraints/btag_slice_func.sdc scripts/write_views.tcl
+	VIEW=$* VIEW_ODB=$(VIEW_ODB) VIEWS=$(VIEWS) LIB_FILES="$(VIEW_LIBS_$*)" SPEF="$(VIEW_SPEF_$*)" \
+	  ESTIMATE="$(VIEW_ESTIMATE)" FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/write_views.tcl
+
+# A copy of the views with the SS Liberty cut in half must fail the check
+views-selftest: views
+	@rm -rf $(VIEWS)_selftest
+	@cp -r $(VIEWS) $(VIEWS)_selftest
+	@head -c $$(( $$(stat -c %s $(VIEWS)/btag_slice_ss.lib) / 2 )) $(VIEWS)/btag_slice_ss.lib \
+	  > $(VIEWS)_selftest/btag_slice_ss.lib
+	@log=$(VIEWS)_selftest/check.log; \
+	VIEWS=$(VIEWS)_selftest $(OPENROAD) scripts/check_views.tcl > $$log 2>&1; \
+	if [ $$? -eq 1 ] && grep -qF "btag_slice_ss.lib does not parse" $$log; then \
+	  echo "selftest: truncated Liberty rejected"; \
+	else \
+	  echo "selftest: truncated Liberty NOT rejected (see $$log)"; exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------
 # Four-state reset check (Icarus)
 # ---------------------------------------------------------------------------
 .PHONY: four-state four-state-selftest

@@ -50,8 +50,44 @@ shifted at 100 MHz with ``scan_en`` high and ``rst_n`` held high. The SDFH
 flip-flops invert, so a chain's output is the complement of its input after
 an odd number of stages.
 
-5. Views
-========
+5. Hand-off views
+=================
+
+``make views`` collects the views below in ``build/views`` from the final
+database and then checks them. Each Liberty model is written by
+``write_timing_model`` in an OpenROAD session of its own, with only that
+corner's standard-cell libraries and the fakeram views loaded, because with
+several corners in one session every model takes the slow clock-to-output.
+The functional constraints are read with ``CLOCK_PORT_UNDRIVEN`` set, so that
+``clk`` has no driving cell and the chip's own clock driver is not counted
+twice. Clocks are propagated and the source latency is zero, so the arcs of
+``clk`` carry the insertion delay of the block's tree. The models are in
+functional mode, where ``scan_en`` is held at 0 and has no arc. ``VDD`` and
+``VSS`` are supply pins in the LEF and inputs without arcs in the models. The
+parasitics come from sign-off's extraction when ``SPEF_SS``, ``SPEF_TT`` and
+``SPEF_FF`` name it, and otherwise from OpenRCX with the kit's rules, and the
+SPEF that was used is delivered beside each model. The abstract obstructs M1
+to M7 over the whole block. The target fails when a view is missing or empty,
+when a model does not parse or does not hold the cell ``btag_slice`` with
+exactly the LEF's pins, or when a constraint file differs from its source.
+
+The views and their sources are listed in the table below.
+
+=========================== ==============================================
+View                        Source
+=========================== ==============================================
+``btag_slice.gds``          Final GDS of the flow
+``btag_slice.lef``          ``write_abstract_lef`` on the final database
+``btag_slice.v``            Final netlist of the flow
+``btag_slice_ss.lib``       ``write_timing_model`` at SS, 0.63 V, 100 C
+``btag_slice_tt.lib``       ``write_timing_model`` at TT, 0.70 V, 25 C
+``btag_slice_ff.lib``       ``write_timing_model`` at FF, 0.77 V, 0 C
+``btag_slice_ss.spef``      Parasitics of the SS model
+``btag_slice_tt.spef``      Parasitics of the TT model
+``btag_slice_ff.spef``      Parasitics of the FF model
+``btag_slice_func.sdc``     Functional constraints, as committed
+``btag_slice_shift.sdc``    Scan shift constraints, as committed
+=========================== ==============================================
 
 Only the placed database exists so far. The routed database, GDS, LEF,
 Liberty, final netlist and SPEF are not built yet, and the figures above
