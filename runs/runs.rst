@@ -7,8 +7,12 @@ Flow runs
 ==========
 
 Each run that decided something is listed in the table below, newest last.
-Times are in ps at SS with placement parasitics and an ideal clock. The
-record of each run is the ``.rst`` file named in the last column.
+Times are in ps at SS for setup and at FF for hold, as the flow estimates
+them: with placement parasitics and an ideal clock up to placement, with the
+built tree and placement parasitics after the tree, and with global-route
+parasitics after global routing. Area counts standard cells without taps
+and fill, plus the macros. The record of each run is the ``.rst`` file
+named in the last column.
 
 ========== ============ ========= ========= ========== ========== ===== ============ =========================
 Run        Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC   Area (um2)   Record
@@ -17,4 +21,7 @@ r7_trial   placement    n/a       n/a       n/a        n/a        n/a   n/a     
 units      synthesis    n/a       n/a       n/a        n/a        n/a   n/a          ``first_synthesis.rst``
 bringup    placement    n/a       n/a       n/a        0          n/a   n/a          ``flow_bringup.rst``
 trial      placement    -33.7     -53.5     -12.5      0          n/a   27,454       ``place_trial.rst``
+base       placement    n/a       n/a       n/a        n/a        n/a   27,230       ``cts_base.rst``
+base       clock tree   +5.0      0         +10.0      n/a        n/a   28,256       ``cts_base.rst``
+base       global route +5.0      0         +10.0      0          n/a   28,356       ``route_base.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ =========================

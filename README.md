@@ -9,31 +9,37 @@ flat with ten SRAM macros.
 
 ![Placed slice, run trial](runs/place_trial.png)
 
-The block is placed but not yet routed, and it is **not signed off**.
+The block has a clock tree and a global route with no overflow, and it is
+**not signed off**. The block is one flat level, so there is no flat-timing
+step across levels.
 
 ## Results
 
 The table below compares the targets with the measured results. Each figure
-names the run that made it; the placement figures come from run `trial`
-(`runs/place_trial.rst`) on the RTL of commit 56c2dbc, and the function
-figures from `signoff run --only lock,design,bench,coverage,mutants` on
-commit 851a8a3.
+names the run that made it. Flow figures come from flow variant `base` on
+the frozen RTL (commit 6e4eacf, see `doc/plan.rst` section 12); the records
+are in `runs/`. Function figures come from `signoff run --only
+lock,design,bench,coverage,mutants`.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput | 24 cycles per jet | 24 | bench `workload` | met |
 | Fitted pairs per jet | 16 | 16 | bench `workload` | met |
 | Decision latency | fixed, at most 160 | 134, spread 0 | bench `workload` | met |
-| Fit iteration loop | at most 16 cycles | 16 stages (RTL) | `rtl/fit_lane.sv` | met by design, no own check yet |
+| Fit iteration loop | at most 16 cycles | 16 register stages on every loop | `make fit-loop` | met |
 | Bench runs against the model | all pass | 9 of 9 | `signoff --only bench` | met |
 | Line and branch coverage | 90% | 99.1% and 97.4% | `signoff --only coverage` | met |
 | Mutants caught | 85% and 70% (control) | 90.0% and 90.0% | `signoff --only mutants` | met |
-| Core clock at SS, placed | 1039.6 ps, WNS within 52 ps | WNS -33.7 ps, TNS -53.5 ps | `trial` | within the placement target |
-| Global-route overflow | 0 | 0 | `trial` | met |
-| Outline and utilization | 1.6:1 at 56% | 280.1 x 175.0 um, 56.0% | `trial` | met |
+| Scan chains | 16, every register | 16 chains of 1179 and 1180, flush passes | `make scan-flush`, placed netlist | met |
+| Core clock at SS after the tree | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` clock tree, flow estimate | met in the flow |
+| Core clock at SS, global route | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` global route, flow estimate | met in the flow |
+| Global-route overflow | 0 | 0 | `base` global route | met |
+| Clock skew over all registers | 50 ps at SS, 30 ps at FF | 72.4 ps and 34.3 ps | `make clock-tree`, `base` tree | missed |
+| Macro clock lead at FF | 20 to 40 ps | -4.7 to 29.7 ps | `make clock-tree`, `base` tree | missed for 9 of 10 |
+| Outline and utilization | 1.6:1 at 56% | 280.1 x 175.0 um, 56.0% | `base` floorplan | met |
 | SLVT share | at most 28% | 6.0% | `trial` | met |
-| Cell count | about 48,000 (sign-off allows 96,000) | 155,531 | `trial` | missed, see below |
-| Hold at FF, setup after the tree, routing, DRC, LVS, IR drop | sign-off | not run | | open |
+| Cell count | about 48,000 (sign-off allows 96,000) | 157,959 synthesized | `base` synthesis | missed, see below |
+| Setup and hold after extraction, routing, DRC, LVS, IR drop | sign-off | not run | | open |
 
 The slice is about three times the planned cell count. Each fit lane is
 about 56,000 cells, because the three-pass fit of the specification needs 33
@@ -44,23 +50,26 @@ of the size check in `signoff/pending`.
 ## What is closed and open
 
 Closed: the specification (`doc/interface.rst`), the reference model, the
-full-size RTL, the testbench with nine runs against the model, coverage and
-mutants, the four-state reset check, constraints for both modes, and the flow
-through detailed placement with scan swap and stitching.
+full-size RTL (frozen), the testbench with nine runs against the model,
+coverage and mutants, the four-state reset check, the chain flush, the
+fit-loop check, constraints for both modes, and the flow through global
+routing with scan swap, stitching, the clock tree and timing repair at SS
+and FF.
 
-Open: the clock tree, routing, GDS, the whole sign-off run in both modes,
-the scan shift simulation, the skew and insertion checks, static IR drop and
-the hand-off views. Five mutants survive; `tb/README.rst` gives the reason
-for each. The block is one flat level, so there is no flat-timing step
-across levels.
+Open: detailed routing, the GDS and the whole sign-off run in both modes,
+static IR drop, the clock tree's skew and macro-lead misses, and the
+hand-off views of the final database. Five mutants survive;
+`tb/README.rst` gives the reason for each. Every open item stands in
+`signoff/pending`.
 
 ## Documents
 
 | File | Contents |
 |---|---|
-| `doc/plan.rst` | implementation specification, floorplan and clocking |
+| `doc/plan.rst` | implementation specification, floorplan, clocking and RTL freeze |
 | `doc/interface.rst` | ports, word formats, registers and arithmetic |
 | `doc/design_review.rst` | review findings and the runs that cover them |
+| `doc/integration.rst` | integration notes and the hand-off views |
 | `runs/runs.rst` | table of flow runs and their records |
 | `tb/README.rst` | testbench runs and open weaknesses |
 
@@ -75,9 +84,15 @@ record, with Yosys, Verilator, Icarus Verilog, OpenROAD, OpenROAD-flow-scripts
     make ci
 
 It runs the bench, coverage and mutants through `signoff`, the model's
-self-checks, the four-state reset check and its self-test, the flow through
-global placement, the constraint, floorplan and SLVT checks with their
-self-tests, and `signoff run --early` on the placed database.
+self-checks, the four-state reset check, the fit-loop check and the chain
+flush, each with its self-test, the flow through global placement, the
+constraint, floorplan and SLVT checks with their self-tests, and
+`signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`,
-`make report-place` and `make picture`. Results go to `build/`.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
+and `final` build the block stage by stage; each stage reruns only when the
+content of its inputs changes. `make signoff` builds the block to GDS and
+runs `signoff` and the project's own checks (constraints, floorplan, SLVT
+share, four-state, chain flush, fit loop, clock tree). `make views` writes
+the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC).
+Results go to `build/`.
