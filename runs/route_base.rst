@@ -82,3 +82,12 @@ compiling a Verilator model at the time, which took the last few GB of the
 that the workers free stays in those arenas, so the route stage now runs
 with ``MALLOC_ARENA_MAX`` set to 2 (``flow/route.mk``), and nothing else was
 run beside the second attempt.
+
+4. Picture
+==========
+
+``runs/grt_base.png`` shows the database after global routing (``make
+picture`` on ``5_1_grt.odb``): the four banks of lane 0 along the north
+edge and of lane 1 along the south edge, each pair facing its channel with
+the hatched keep-out, the two tree macros in the east corners, and the
+track, seed and decision pins on the west, north and east edges.

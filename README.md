@@ -7,7 +7,7 @@ two fixed-point fit lanes, forms vertex features and scores every jet with a
 ASAP7, accepts one jet every 24 cycles with 16 fitted pairs, and is hardened
 flat with ten SRAM macros.
 
-![Placed slice, run trial](runs/place_trial.png)
+![Slice after global routing, flow variant base](runs/grt_base.png)
 
 The block has a clock tree and a global route with no overflow, and it is
 **not signed off**. The block is one flat level, so there is no flat-timing
