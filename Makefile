@@ -116,13 +116,8 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 
 route: $(RESULTS)/5_route.odb
 
-# Detailed routing at 8 threads grew past 43 GB in its first pass and was
-# stopped by the kernel. Allocations of 128 kB and more are mapped on their
-# own there, so that the memory that the router's workers free goes back to
-# the system. Holding the malloc arenas to two instead slowed pin access
-# threefold.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	MALLOC_MMAP_THRESHOLD_=131072 $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 

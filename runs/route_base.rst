@@ -10,9 +10,8 @@ Routing of the full-size slice
 ======
 
 Flow variant ``base`` was taken from its clock tree (``runs/cts_base.rst``)
-through global routing with ``make grt`` and through detailed routing, fill
-and the final database with ``make route`` and ``make final``, at 8
-threads. Before global routing ``flow/grt_pre.tcl`` reads the project's SDC
+through global routing with ``make grt``, and into detailed routing with
+``make route``, at 8 threads. Before global routing ``flow/grt_pre.tcl`` reads the project's SDC
 again, so that the repair after global routing sees the port budgets
 against the tree's mean arrival and the flow's false path from ``scan_en``.
 
@@ -63,8 +62,11 @@ Stage time                         50 min 47 s
 3. Detailed route
 =================
 
-The first detailed route, at 8 threads, was stopped by the kernel after
-54 minutes, 80% into its first pass:
+Detailed routing did not finish. Three attempts were made at 8 threads, all
+from the same global route.
+
+The first was stopped by the kernel after 54 minutes, 80% into its first
+pass:
 
 ::
 
@@ -75,13 +77,52 @@ The first detailed route, at 8 threads, was stopped by the kernel after
   Command terminated by signal 9
   Out of memory: Killed process 32499 (openroad.bin) total-vm:43969988kB, anon-rss:43284128kB
 
-The router held 4.5 GB after pin access and track assignment, and grew in
-steps as its workers ran, with no step down. A CI run beside it was
-compiling a Verilator model at the time, which took the last few GB of the
-48 GB machine. glibc gives each thread a malloc arena of its own, and memory
-that the workers free stays in those arenas, so the route stage now runs
-with ``MALLOC_ARENA_MAX`` set to 2 (``flow/route.mk``), and nothing else was
-run beside the second attempt.
+A CI run beside it was compiling a Verilator model at the time. On the
+guess that freed worker memory was held in glibc's per-thread arenas, the
+second attempt held them to two (``MALLOC_ARENA_MAX``). Pin access then ran
+about three times slower, and the attempt was stopped. The third attempt,
+with nothing else on the machine, mapped allocations of 128 kB and more on
+their own (``MALLOC_MMAP_THRESHOLD_``). Its memory followed the first
+attempt's almost exactly, so the growth is data that the router keeps and
+not allocator overhead. The setting was taken out again.
+
+::
+
+  [INFO DRT-0267] cpu time = 01:58:23, elapsed time = 00:14:52, memory = 2004.15 (MB)   (pin access)
+      Completing 20% with 0 violations.
+      elapsed time = 00:05:36, memory = 28692.02 (MB).
+      Completing 100% with 29786 violations.
+      elapsed time = 00:41:23, memory = 42908.11 (MB).
+  [INFO DRT-0267] cpu time = 05:14:28, elapsed time = 00:41:33, memory = 42872.30 (MB), peak = 44633.49 (MB)
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 20% with 46439 violations.
+      elapsed time = 00:10:07, memory = 44237.30 (MB).
+
+The first pass left 29,786 violations and peaked at 44.6 GB of the
+machine's 48 GB. The second pass ran at about 5 minutes per tenth, so the
+route would have needed several more hours, with 1.8 GB of memory left. It
+was stopped so that the records could land.
+
+The table below compares the three attempts.
+
+========================== ============== ============== ==============
+Figure                     First          Second         Third
+========================== ============== ============== ==============
+Allocator setting          none           2 arenas       mmap >= 128 kB
+Other load                 CI run         none           none
+Pin access                 13 min 22 s    not finished   14 min 52 s
+First pass, 80% done       37 min 40 s    not reached    31 min 19 s
+Memory at 80%              42.0 GB        not reached    41.6 GB
+Outcome                    killed (OOM)   stopped        stopped in pass 2
+========================== ============== ============== ==============
+
+The memory rises most in the first fifth of the first pass (4.1 GB to
+28.7 GB), which suggests that it follows the dense regions rather than the
+thread count, but no run at fewer threads was made to show it. M2 carries
+45% of the global-route demand, and the router's first pass left 29,786
+violations. The next attempt needs a machine with more memory or a lighter
+route: fewer cells (the slice is three times its planned size), lower M2
+demand, or fewer threads, each judged at global route first.
 
 4. Picture
 ==========

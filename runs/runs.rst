@@ -11,7 +11,8 @@ Times are in ps at SS for setup and at FF for hold, as the flow estimates
 them: with placement parasitics and an ideal clock up to placement, with the
 built tree and placement parasitics after the tree, and with global-route
 parasitics after global routing. Area counts standard cells without taps
-and fill, plus the macros. The record of each run is the ``.rst`` file
+and fill, plus the macros. The detailed route of ``base`` did not finish
+(29,786 violations after its first pass, 44.6 GB peak). The record of each run is the ``.rst`` file
 named in the last column.
 
 ========== ============ ========= ========= ========== ========== ===== ============ =========================
@@ -24,4 +25,5 @@ trial      placement    -33.7     -53.5     -12.5      0          n/a   27,454  
 base       placement    n/a       n/a       n/a        n/a        n/a   27,230       ``cts_base.rst``
 base       clock tree   +5.0      0         +10.0      n/a        n/a   28,256       ``cts_base.rst``
 base       global route +5.0      0         +10.0      0          n/a   28,356       ``route_base.rst``
+base       detail route n/a       n/a       n/a        0          n/a   28,356       ``route_base.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ =========================

@@ -58,7 +58,10 @@ and FF.
 
 Open: detailed routing, the GDS and the whole sign-off run in both modes,
 static IR drop, the clock tree's skew and macro-lead misses, and the
-hand-off views of the final database. Five mutants survive;
+hand-off views of the final database. Detailed routing did not finish: its
+first pass left 29,786 violations and took 44.6 GB of the machine's 48 GB,
+and the second pass would have needed several more hours
+(`runs/route_base.rst`). Five mutants survive;
 `tb/README.rst` gives the reason for each. Every open item stands in
 `signoff/pending`.
 
