@@ -59,6 +59,17 @@ Overflow                           0
 Stage time                         50 min 47 s
 ================================== ================
 
+The chain flush (``make scan-flush``) was run on the netlist of the
+global-routed database, which holds the 6,319 hold buffers of the tree and
+global-route stages, many of them on scan paths. All 16 chains passed:
+
+::
+
+  scan flush: 18873 scan registers, trace 10 s, build 195 s, shift 2 s, 4 threads
+  chain  0  traced 1179  shifted 1179  inverted  PASS
+  chain 15  traced 1180  shifted 1180  true      PASS
+  scan flush: PASS 16 chains
+
 3. Detailed route
 =================
 

@@ -30,7 +30,7 @@ lock,design,bench,coverage,mutants`.
 | Bench runs against the model | all pass | 9 of 9 | `signoff --only bench` | met |
 | Line and branch coverage | 90% | 99.1% and 97.4% | `signoff --only coverage` | met |
 | Mutants caught | 85% and 70% (control) | 90.0% and 90.0% | `signoff --only mutants` | met |
-| Scan chains | 16, every register | 16 chains of 1179 and 1180, flush passes | `make scan-flush`, placed netlist | met |
+| Scan chains | 16, every register | 16 chains of 1179 and 1180, flush passes | `make scan-flush`, `base` netlist after global routing | met |
 | Core clock at SS after the tree | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` clock tree, flow estimate | met in the flow |
 | Core clock at SS, global route | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` global route, flow estimate | met in the flow |
 | Global-route overflow | 0 | 0 | `base` global route | met |
