@@ -9,9 +9,11 @@ First clock tree of the full-size slice
 1. Run
 ======
 
-The tree was built on the placed database of flow variant ``base`` (the
-placement of run ``trial``'s RTL, rebuilt by ``make place``) with
-``make cts`` at 8 threads. ``flow/cts_pre.tcl`` sets the M5 clock wire
+The tree was built on the placed database of flow variant ``base``, made
+by ``make place`` from the frozen RTL (commit 6e4eacf), with ``make cts``
+at 8 threads. The synthesis results of that variant were deleted once by a
+stray clean and made again from the same inputs; the new netlist has the
+same size (20,205,337 bytes) and cell count (157,959) as the one placed. ``flow/cts_pre.tcl`` sets the M5 clock wire
 estimate and takes the ten macro clock pins off their nets. The tree
 builder then makes one tree of LVT BUFx12 from ``clk`` with the seven clock
 gates as its first sinks. ``flow/cts_post.tcl`` hangs the macro pins back on
