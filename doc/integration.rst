@@ -89,6 +89,9 @@ View                        Source
 ``btag_slice_shift.sdc``    Scan shift constraints, as committed
 =========================== ==============================================
 
-Only the placed database exists so far. The routed database, GDS, LEF,
-Liberty, final netlist and SPEF are not built yet, and the figures above
-rest on the placed design and on typical-only fakeram views.
+The flow has reached global routing, so the final views are not built
+yet. The target was tried on a copy of the global-routed database with
+global-route parasitics in place of an extraction and with a stand-in GDS.
+Its models then held 411 arcs each, and ``clk`` to ``dec_valid`` was
+607.5 ps at SS, 445.5 ps at TT and 352.6 ps at FF. These figures rest on
+estimated parasitics and on typical-only fakeram views.
