@@ -116,8 +116,13 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing runs under jemalloc when the machine has it (package
+# libjemalloc2): with the system allocator the router held 44.6 GB.
+JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib64/libjemalloc.so.2))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
+	$(if $(JEMALLOC),,@echo "route: jemalloc not found, the router uses the system allocator")
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 
@@ -222,8 +227,9 @@ signoff: final
 	 $(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
 	 test $$run -eq 0 && test $$scripts -eq 0
 
+# A whole run writes its figures to runs/signoff.csv.
 signoff-run: $(RESULTS)/6_final.gds
-	signoff run signoff/btag_slice.toml --out build/signoff/btag_slice
+	signoff run signoff/btag_slice.toml --record -j $(NUM_CORES) --out build/signoff/btag_slice
 
 # Every script runs, and the last line counts the misses.
 signoff-scripts:
