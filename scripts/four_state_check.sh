@@ -71,6 +71,7 @@ command -v vvp > /dev/null || fail "vvp not found"
 SELF_TEST_CASES=(
   "output_reset|rtl/dec_tx.sv|      dec_valid <= 1'b0;|unknown dec_valid"
   "register_reset|rtl/cfg_regs.sv|      state_q.cut_chi2  <= 15'h0400;|unknown dec_data"
+  "scan_tie|rtl/btag_slice.sv|  assign scan_out = 16'h0000;|scan_out is"
 )
 
 self_test() {

@@ -26,11 +26,12 @@ picture.dbu = source.dbu
 canvas = picture.create_cell("placement")
 layers = {name: picture.layer(index, 0) for index, name in enumerate(["die", "cells", "macros", "keepouts", "pins"], 1)}
 
-# Instances: macros apart, taps and power vias left out
+# Instances: macros apart; taps, filler, decap and power vias left out, so
+# that a filled database shows its logic
 cells = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("TAPCELL") or name.upper().startswith("VIA"):
+    if name.startswith(("TAPCELL", "FILLER", "DECAP")) or name.upper().startswith("VIA"):
         continue
     if name.startswith("fakeram"):
         canvas.shapes(layers["macros"]).insert(instance.bbox())

@@ -428,10 +428,11 @@ module btag_slice_tb;
       expected_index++;
     end
 
-    // Scan outputs
-    if (scan_out !== 16'd0) begin
-      report($sformatf("cycle %0d: scan_out is %h, not 0", cycle, scan_out));
-    end
+    // Scan outputs are not checked here. They are low only in the RTL; in
+    // the stitched netlist each one is the last register of its chain, in
+    // functional mode too (interface specification, section on scan). The
+    // RTL's tie is checked by the four-state testbench, which runs on the
+    // RTL alone.
 
     // Outputs before the first reset acts
     if (cycle < RESET_OUTPUT) begin

@@ -143,8 +143,9 @@ module four_state_tb;
     index       = offset / READ_SPACING;
     expect_word = (offset >= 0 && offset % READ_SPACING == 0 && index < REGISTERS);
 
-    if ($isunknown(scan_out)) begin
-      report($sformatf("cycle %0d: unknown scan_out %b", cycle, scan_out));
+    // The RTL holds scan_out low; the flow stitches the chains to it.
+    if (scan_out !== 16'd0) begin
+      report($sformatf("cycle %0d: scan_out is %b, not 0", cycle, scan_out));
     end
     if ($isunknown(dec_valid)) begin
       report($sformatf("cycle %0d: unknown dec_valid %b", cycle, dec_valid));
