@@ -263,13 +263,14 @@ ci-scan: $(RESULTS)/3_3_place_gp.v
 # Clock tree targets at SS and FF
 # ---------------------------------------------------------------------------
 # One session for each corner, because with both corners loaded the
-# arrivals mix. SPEF_SS and SPEF_FF name the sign-off extraction, and
+# arrivals mix. SPEF_SS and SPEF_FF name the sign-off extraction (by
+# default that of the last whole run under build/signoff), and
 # without them the parasitics are estimated.
 .PHONY: clock-tree clock-tree-selftest
 
 CLOCK_ODB   ?= $(RESULTS)/6_final.odb
-SPEF_SS     ?=
-SPEF_FF     ?=
+SPEF_SS     ?= $(wildcard $(CURDIR)/build/signoff/btag_slice/parasitics/SS.spef)
+SPEF_FF     ?= $(wildcard $(CURDIR)/build/signoff/btag_slice/parasitics/FF.spef)
 corner_libs  = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 CLOCK_SS     = CORNER=ss LIB_FILES="$(call corner_libs,SLOW)" ODB=$(CLOCK_ODB)
 CLOCK_FF     = CORNER=ff LIB_FILES="$(call corner_libs,FAST)" ODB=$(CLOCK_ODB)
@@ -296,7 +297,7 @@ clock-tree-selftest: $(CLOCK_ODB)
 	  echo "selftest: missing database NOT rejected (see $$log)"; exit 1; \
 	fi
 	@base=$(LOGS)/selftest_clock_undamaged.log; \
-	$(CLOCK_SS) $(OPENROAD) scripts/clock_tree_check.tcl > $$base 2>&1; \
+	$(CLOCK_SS) SPEF=$(SPEF_SS) $(OPENROAD) scripts/clock_tree_check.tcl > $$base 2>&1; \
 	grep -q "^FIGURE clock_skew_ps_ss" $$base || { echo "selftest: the undamaged run did not finish (see $$base)"; exit 1; }; \
 	for case in $(CLOCK_CASES); do \
 	  log=$(LOGS)/selftest_$$(basename $$case .tcl).log; \
@@ -305,7 +306,7 @@ clock-tree-selftest: $(CLOCK_ODB)
 	  if grep -qF "$$expect" $$base; then \
 	    echo "selftest: $$case shows nothing, the undamaged design fails the same way ($$expect)"; exit 1; \
 	  fi; \
-	  $(CLOCK_SS) DAMAGE=$$case $(OPENROAD) scripts/clock_tree_check.tcl > $$log 2>&1; \
+	  $(CLOCK_SS) SPEF=$(SPEF_SS) DAMAGE=$$case $(OPENROAD) scripts/clock_tree_check.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 1 ] && grep -qF "$$expect" $$log; then \
 	    echo "selftest: $$case rejected ($$expect)"; \

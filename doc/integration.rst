@@ -89,9 +89,11 @@ View                        Source
 ``btag_slice_shift.sdc``    Scan shift constraints, as committed
 =========================== ==============================================
 
-The flow has reached global routing, so the final views are not built
-yet. The target was tried on a copy of the global-routed database with
-global-route parasitics in place of an extraction and with a stand-in GDS.
-Its models then held 411 arcs each, and ``clk`` to ``dec_valid`` was
-607.5 ps at SS, 445.5 ps at TT and 352.6 ps at FF. These figures rest on
-estimated parasitics and on typical-only fakeram views.
+The views were built from the final database of flow variant ``base``
+(``make views`` with ``SPEF_SS``, ``SPEF_TT`` and ``SPEF_FF`` naming the
+extraction of the whole sign-off run in ``runs/signoff_base.rst``), and the
+check passed: 11 views present and readable, each model 411 timing arcs and
+the LEF's 233 ports. The first entry of the rise table from ``clk`` to
+``dec_valid`` is 535.4 ps at SS, 393.6 ps at TT and 312.5 ps at FF. The
+paths through the fakerams rest on their typical-only views. The views are
+build results and are not committed.

@@ -231,6 +231,30 @@ the macros and join their M4 supply pins. The IR-drop limit of 3% per rail
 is taken at TT (0.7 V, so 21 mV) with 1.5 mW per 128x64 macro and 3 mW per
 64x256 macro.
 
+8.1 Strap pitch from the first power figure
+-------------------------------------------
+
+The first whole sign-off run on the routed block (``runs/signoff_base.rst``)
+gave 111.2 mW at TT on the workload, macros included, so each rail carries
+about 159 mA. With M5 and M6 straps at 5.4 um and M7 pins at 10.8 um the
+static drop was 5.63 mV (0.80%) on VDD and 4.84 mV (0.69%) on VSS, against
+the limit of 21 mV.
+
+The drop from a pin to a cell grows with the strap pitch: linearly in the
+strap mesh, and with the square of the pitch along the M1 and M2 rails
+between two M5 straps, which is the larger share at this pitch. Taking the
+square as the bound, the largest M5 and M6 pitch that keeps the worse rail
+at 3% is 5.4 um x sqrt(3.0 / 0.80) = 10.5 um. The pitch stays at 5.4 um:
+signal routing uses only 4.6% of M5 and 4.2% of M6 at global routing
+(``runs/route_base.rst``), so a wider pitch would free tracks that are not
+needed, and the margin of
+3.7 times covers activity above the workload's, glitch power (not counted
+by the run) and the macro powers, which are assumptions. The flow's own
+vectorless estimate at SS (447 mW, 0.63 V) read 4.0% on VDD and 4.5% on
+VSS with the same grid; that activity is about four times the workload's
+and is not the sign-off condition, but it shows that the margin is not
+large against a much busier workload.
+
 9. Clock
 ========
 

@@ -73,8 +73,11 @@ global-route stages, many of them on scan paths. All 16 chains passed:
 3. Detailed route
 =================
 
-Detailed routing did not finish. Three attempts were made at 8 threads, all
-from the same global route.
+3.1 Attempts under the system allocator
+----------------------------------------
+
+Three attempts were made at 8 threads with glibc's allocator, all from the
+same global route, and none finished.
 
 The first was stopped by the kernel after 54 minutes, 80% into its first
 pass:
@@ -88,52 +91,81 @@ pass:
   Command terminated by signal 9
   Out of memory: Killed process 32499 (openroad.bin) total-vm:43969988kB, anon-rss:43284128kB
 
-A CI run beside it was compiling a Verilator model at the time. On the
-guess that freed worker memory was held in glibc's per-thread arenas, the
-second attempt held them to two (``MALLOC_ARENA_MAX``). Pin access then ran
-about three times slower, and the attempt was stopped. The third attempt,
-with nothing else on the machine, mapped allocations of 128 kB and more on
-their own (``MALLOC_MMAP_THRESHOLD_``). Its memory followed the first
-attempt's almost exactly, so the growth is data that the router keeps and
-not allocator overhead. The setting was taken out again.
+A CI run beside it was compiling a Verilator model at the time. The second
+attempt held glibc to two arenas (``MALLOC_ARENA_MAX``); pin access then ran
+about three times slower, and the attempt was stopped. The third, with
+nothing else on the machine, mapped allocations of 128 kB and more on their
+own (``MALLOC_MMAP_THRESHOLD_``). Its memory followed the first attempt's
+almost exactly. It ended its first pass at a 44.6 GB peak and was stopped
+20% into the second pass, at 44.2 GB, because it would have needed several
+more hours:
 
 ::
 
-  [INFO DRT-0267] cpu time = 01:58:23, elapsed time = 00:14:52, memory = 2004.15 (MB)   (pin access)
-      Completing 20% with 0 violations.
-      elapsed time = 00:05:36, memory = 28692.02 (MB).
-      Completing 100% with 29786 violations.
-      elapsed time = 00:41:23, memory = 42908.11 (MB).
   [INFO DRT-0267] cpu time = 05:14:28, elapsed time = 00:41:33, memory = 42872.30 (MB), peak = 44633.49 (MB)
   [INFO DRT-0195] Start 1st optimization iteration.
       Completing 20% with 46439 violations.
       elapsed time = 00:10:07, memory = 44237.30 (MB).
 
-The first pass left 29,786 violations and peaked at 44.6 GB of the
-machine's 48 GB. The second pass ran at about 5 minutes per tenth, so the
-route would have needed several more hours, with 1.8 GB of memory left. It
-was stopped so that the records could land.
+Under glibc the memory never fell between the router's batches, so the
+record then read it as data that the router keeps.
 
-The table below compares the three attempts.
+3.2 Run under jemalloc
+----------------------
 
-========================== ============== ============== ==============
-Figure                     First          Second         Third
-========================== ============== ============== ==============
-Allocator setting          none           2 arenas       mmap >= 128 kB
-Other load                 CI run         none           none
-Pin access                 13 min 22 s    not finished   14 min 52 s
-First pass, 80% done       37 min 40 s    not reached    31 min 19 s
-Memory at 80%              42.0 GB        not reached    41.6 GB
-Outcome                    killed (OOM)   stopped        stopped in pass 2
-========================== ============== ============== ==============
+The fourth attempt, from the same global route at 8 threads, preloaded
+jemalloc (the route rule of the Makefile, package ``libjemalloc2``) and
+bounded the router at 24 passes (``flow/route.mk``). The memory now fell
+back between batches, to 12 GB at 80% of the first pass and to 4.6 GB at the
+end of each pass. The growth is thus memory of the router's workers in
+flight, which glibc did not hand back. The peak within a pass stayed at
+about 42 GB, so the machine's 48 GB still serve one route at a time and
+nothing large beside it. A CI run (with the kernel told to kill it first)
+ran beside passes 1 and 2 and passed.
 
-The memory rises most in the first fifth of the first pass (4.1 GB to
-28.7 GB), which suggests that it follows the dense regions rather than the
-thread count, but no run at fewer threads was made to show it. M2 carries
-45% of the global-route demand, and the router's first pass left 29,786
-violations. The next attempt needs a machine with more memory or a lighter
-route: fewer cells (the slice is three times its planned size), lower M2
-demand, or fewer threads, each judged at global route first.
+The router's own lines, one per pass:
+
+::
+
+  [INFO DRT-0267] cpu time = 01:29:02, elapsed time = 00:11:15, memory = 1819.22 (MB), peak = 1958.61 (MB)   (pin access)
+  [INFO DRT-0195] Start 0th optimization iteration.
+  [INFO DRT-0199]   Number of violations = 46439.
+  [INFO DRT-0267] cpu time = 04:44:46, elapsed time = 00:37:02, memory = 4578.06 (MB), peak = 42358.03 (MB)
+  [INFO DRT-0199]   Number of violations = 5985.
+  [INFO DRT-0267] cpu time = 05:20:06, elapsed time = 00:41:46, memory = 4616.52 (MB), peak = 42824.35 (MB)
+  [INFO DRT-0199]   Number of violations = 3824.
+  [INFO DRT-0267] cpu time = 03:03:19, elapsed time = 00:24:03, memory = 4706.76 (MB), peak = 42824.35 (MB)
+  [INFO DRT-0199]   Number of violations = 134.
+  [INFO DRT-0267] cpu time = 01:15:00, elapsed time = 00:09:56, memory = 6455.92 (MB), peak = 42824.35 (MB)
+  [INFO DRT-0199]   Number of violations = 5.
+  [INFO DRT-0267] cpu time = 00:06:51, elapsed time = 00:01:11, memory = 4628.78 (MB), peak = 42824.35 (MB)
+  [INFO DRT-0195] Start 5th guides tiles iteration.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0198] Complete detail routing.
+  Total wire length = 756650 um.
+  Total number of vias = 1605857.
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO ANT-0001] Found 0 pin violations.
+  Elapsed time: 2:08:09[h:]min:sec. CPU time: user 56387.39 sys 1883.04 (757%). Peak memory: 43852132KB.
+
+The route ended clean after six passes, with no antenna violation, so the
+antenna repair after routing inserted nothing. Fill then placed 193,291
+filler and decap cells. The table below compares the attempts.
+
+========================== ============== ============== ============== ==============
+Figure                     First          Second         Third          Fourth
+========================== ============== ============== ============== ==============
+Allocator                  glibc          glibc, 2       glibc, mmap    jemalloc
+                                          arenas         >= 128 kB
+Other load                 CI run         none           none           CI run
+Pin access                 13 min 22 s    not finished   14 min 52 s    11 min 15 s
+First pass                 not finished   not reached    41 min 33 s    37 min 02 s
+Memory at 80% of pass 1    42.0 GB        not reached    41.6 GB        12.0 GB
+Peak memory                killed         n/a            44.6 GB        43.9 GB
+Outcome                    killed (OOM)   stopped        stopped        0 violations
+                                                                        after 6 passes,
+                                                                        2 h 08 min
+========================== ============== ============== ============== ==============
 
 4. Picture
 ==========

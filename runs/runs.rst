@@ -11,13 +11,14 @@ Times are in ps at SS for setup and at FF for hold, as the flow estimates
 them: with placement parasitics and an ideal clock up to placement, with the
 built tree and placement parasitics after the tree, and with global-route
 parasitics after global routing. Area counts standard cells without taps
-and fill, plus the macros. The detailed route of ``base`` did not finish
-(29,786 violations after its first pass, 44.6 GB peak). The record of each run is the ``.rst`` file
+and fill, plus the macros. After detailed routing the times are the
+sign-off command's, on its own extraction of the routed layout, and DRC
+counts the router's markers. The record of each run is the ``.rst`` file
 named in the last column.
 
-========== ============ ========= ========= ========== ========== ===== ============ =========================
+========== ============ ========= ========= ========== ========== ===== ============ ==========================================
 Run        Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC   Area (um2)   Record
-========== ============ ========= ========= ========== ========== ===== ============ =========================
+========== ============ ========= ========= ========== ========== ===== ============ ==========================================
 r7_trial   placement    n/a       n/a       n/a        n/a        n/a   n/a          ``r7_multiply_trial.rst``
 units      synthesis    n/a       n/a       n/a        n/a        n/a   n/a          ``first_synthesis.rst``
 bringup    placement    n/a       n/a       n/a        0          n/a   n/a          ``flow_bringup.rst``
@@ -25,5 +26,5 @@ trial      placement    -33.7     -53.5     -12.5      0          n/a   27,454  
 base       placement    n/a       n/a       n/a        n/a        n/a   27,230       ``cts_base.rst``
 base       clock tree   +5.0      0         +10.0      n/a        n/a   28,256       ``cts_base.rst``
 base       global route +5.0      0         +10.0      0          n/a   28,356       ``route_base.rst``
-base       detail route n/a       n/a       n/a        0          n/a   28,356       ``route_base.rst``
-========== ============ ========= ========= ========== ========== ===== ============ =========================
+base       detail route -2.8      -18.7     -3.6       0          0     28,508       ``route_base.rst``, ``signoff_base.rst``
+========== ============ ========= ========= ========== ========== ===== ============ ==========================================

@@ -7,9 +7,10 @@ two fixed-point fit lanes, forms vertex features and scores every jet with a
 ASAP7, accepts one jet every 24 cycles with 16 fitted pairs, and is hardened
 flat with ten SRAM macros.
 
-![Slice after global routing, flow variant base](runs/grt_base.png)
+![Routed slice, flow variant base: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/final_base.png)
 
-The block has a clock tree and a global route with no overflow, and it is
+The block is routed to GDS, and a whole sign-off run on it ends **SIGNOFF
+OPEN** (25 checks pass; size, slack and clock slew are open), so it is
 **not signed off**. The block is one flat level, so there is no flat-timing
 step across levels.
 
@@ -30,16 +31,22 @@ lock,design,bench,coverage,mutants`.
 | Bench runs against the model | all pass | 9 of 9 | `signoff --only bench` | met |
 | Line and branch coverage | 90% | 99.1% and 97.4% | `signoff --only coverage` | met |
 | Mutants caught | 85% and 70% (control) | 90.0% and 90.0% | `signoff --only mutants` | met |
-| Scan chains | 16, every register | 16 chains of 1179 and 1180, flush passes | `make scan-flush`, `base` netlist after global routing | met |
+| Scan chains | 16, every register | 16 chains of 1179 and 1180, flush passes | `make scan-flush`, `base` final netlist | met |
 | Core clock at SS after the tree | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` clock tree, flow estimate | met in the flow |
 | Core clock at SS, global route | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` global route, flow estimate | met in the flow |
 | Global-route overflow | 0 | 0 | `base` global route | met |
-| Clock skew over all registers | 50 ps at SS, 30 ps at FF | 72.4 ps and 34.3 ps | `make clock-tree`, `base` tree | missed |
-| Macro clock lead at FF | 20 to 40 ps | -4.7 to 29.7 ps | `make clock-tree`, `base` tree | missed for 9 of 10 |
+| Clock skew over all registers | 50 ps at SS, 30 ps at FF | 76.1 ps and 38.1 ps | `make clock-tree` on the final database, extracted | missed |
+| Macro clock lead at FF | 20 to 40 ps | -3.0 to 12.8 ps (9 pins), 1 in range | `make clock-tree` on the final database, extracted | missed for 9 of 10 |
 | Outline and utilization | 1.6:1 at 56% | 280.1 x 175.0 um, 56.0% | `base` floorplan | met |
-| SLVT share | at most 28% | 6.0% | `trial` | met |
+| SLVT share | at most 28% | 6.81% | `make check-slvt`, `base` final database | met |
 | Cell count | about 48,000 (sign-off allows 96,000) | 157,959 synthesized | `base` synthesis | missed, see below |
-| Setup and hold after extraction, routing, DRC, LVS, IR drop | sign-off | not run | | open |
+| Setup at SS, extracted | 1039.6 ps | WNS -2.8 ps, 9 endpoints | whole sign-off run, `runs/signoff_base.rst` | missed |
+| Hold at SS and FF, extracted | 0 | -2.7 ps (SS), -3.6 ps (FF), both modes | whole sign-off run | missed |
+| Clock slew | 60 ps | 69.5 ps at TT on 2 of 18,873 clock pins | whole sign-off run | missed |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off run | met |
+| Equivalence, gate simulation of both netlists | pass | pass | whole sign-off run | met |
+| Power on the workload at TT | | 111.2 mW | whole sign-off run | figure |
+| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | whole sign-off run | met |
 
 The slice is about three times the planned cell count. Each fit lane is
 about 56,000 cells, because the three-pass fit of the specification needs 33
@@ -52,18 +59,19 @@ of the size check in `signoff/pending`.
 Closed: the specification (`doc/interface.rst`), the reference model, the
 full-size RTL (frozen), the testbench with nine runs against the model,
 coverage and mutants, the four-state reset check, the chain flush, the
-fit-loop check, constraints for both modes, and the flow through global
-routing with scan swap, stitching, the clock tree and timing repair at SS
-and FF.
+fit-loop check, constraints for both modes, the flow to GDS with scan swap,
+stitching, the clock tree, timing repair at SS and FF and a clean detailed
+route, the hand-off views of the final database, and a whole sign-off run
+(`runs/signoff_base.rst`).
 
-Open: detailed routing, the GDS and the whole sign-off run in both modes,
-static IR drop, the clock tree's skew and macro-lead misses, and the
-hand-off views of the final database. Detailed routing did not finish: its
-first pass left 29,786 violations and took 44.6 GB of the machine's 48 GB,
-and the second pass would have needed several more hours
-(`runs/route_base.rst`). Five mutants survive;
-`tb/README.rst` gives the reason for each. Every open item stands in
-`signoff/pending`.
+Open: timing closure after extraction (a few picoseconds of setup and hold
+on 26 endpoints, to be fixed by an ECO on the routed database), the clock
+slew on two pins behind the table staging gate, the clock tree's skew and
+macro-lead misses, and the size. Detailed routing under the system allocator
+did not fit in 48 GB; under jemalloc it routed clean in 2 h 08 min with a
+43.9 GB peak (`runs/route_base.rst`), so the machine serves one route at a
+time. Five mutants survive; `tb/README.rst` gives the reason for each.
+Every open item stands in `signoff/pending`.
 
 ## Documents
 
@@ -80,7 +88,9 @@ and the second pass would have needed several more hours
 
 The project needs the installed `signoff` command, which is the sign-off of
 record, with Yosys, Verilator, Icarus Verilog, OpenROAD, OpenROAD-flow-scripts
-(`$FLOW_HOME`) with its ASAP7 platform, KLayout and Python 3.
+(`$FLOW_HOME`) with its ASAP7 platform, KLayout and Python 3. Detailed
+routing preloads jemalloc (Debian package `libjemalloc2`) when it is
+installed; without it the router needs more than 44 GB.
 
 ## Test command
 
