@@ -45,6 +45,8 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/setup.tcl flow/scan_swap.tcl flow/pins
 PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/place.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/btag_slice_func.sdc
 ROUTE_INPUTS     = flow/route.mk flow/grt_pre.tcl constraints/btag_slice_func.sdc
+ECO_INPUTS       = flow/eco.tcl constraints/btag_slice_func.sdc
+ECO_ROUTE_INPUTS = flow/eco_route.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -56,6 +58,8 @@ INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_eco       = $(ECO_INPUTS)
+INPUTS_eco_route = $(ECO_ROUTE_INPUTS)
 
 .PHONY: FORCE
 FORCE:
@@ -65,7 +69,7 @@ CHECK_ENV  = FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb MIN_ROUTING_LAYER=$(MIN_LA
 MIN_LAYER  = $(shell $(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p')
 MAX_LAYER  = $(shell $(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')
 
-.PHONY: synth floorplan place cts grt route final ci-place report-place picture check-constraints check-floorplan \
+.PHONY: synth floorplan place cts grt route eco final ci-place report-place picture check-constraints check-floorplan \
         check-floorplan-selftest check-constraints-selftest check-slvt check-slvt-selftest \
         early clean-flow
 
@@ -124,10 +128,26 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(if $(JEMALLOC),,@echo "route: jemalloc not found, the router uses the system allocator")
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Timing ECO on the routed database: extraction, clock slew, setup and hold
+# repair, then the changed nets routed again (flow/eco.tcl, eco_route.tcl);
+# 'make eco' then reports the slack of the result (flow/eco_report.tcl).
+# Its output takes the place of the flow's 6_1_fill.odb, which on this
+# platform is a copy of 5_route.odb (no metal fill).
+eco: $(RESULTS)/6_1_fill.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@test -f $@ || { echo "eco: $@ not written"; exit 1; }
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_route.sum
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	@grep -q "^eco_route: wrote" $(LOGS)/5_5_eco_route.log || { echo "eco: $@ not written"; exit 1; }
+
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 report-place: $(RESULTS)/3_place.odb
 	PLACED_ODB=$(CURDIR)/$< REPORT=$(CURDIR)/$(REPORTS)/place_timing.rpt \
