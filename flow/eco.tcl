@@ -9,9 +9,11 @@
 # the extracted parasitics, and then:
 #
 #   1. splits each clock leaf net whose far register clock pins exceed the
-#      slew target at TT: one buffer beside those pins drives them;
-#   2. repairs setup and hold with margins (ECO_SETUP_MARGIN,
-#      ECO_HOLD_MARGIN, ps);
+#      slew target at TT: a copy of the leaf's buffer, on the same parent
+#      net and so on the same tree level, drives them from beside them;
+#   2. repairs slew and capacitance with a margin (ECO_DESIGN_MARGIN, %),
+#      since the full route again lengthens some long nets, and then setup
+#      and hold with margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ps);
 #   3. legalises only the new and resized cells, the rest held in place;
 #   4. takes the wires off every net whose pins changed or moved and
 #      routes them globally again.
@@ -28,6 +30,8 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 10}]
 # Clock slew target at TT (ps): the specification's limit is 60 ps
 set slew_target  [expr {[info exists ::env(ECO_CLOCK_SLEW)]   ? $::env(ECO_CLOCK_SLEW)   : 52}]
+# Slew and capacitance margin of repair_design (% of the Liberty limits)
+set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 10}]
 
 proc eco_log {text} {
   puts "eco: $text"
@@ -99,6 +103,9 @@ proc eco_report {label} {
   eco_log [format "%-9s setup TNS %.2f ps, %d setup and %d hold endpoints miss" $label \
              [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
              [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  eco_log [format "%-9s %d slew and %d capacitance misses, worst slew slack %.3f of its limit" $label \
+             [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+             [sta::max_slew_check_slack_limit]]
 }
 
 # Slew of a pin at TT (ps), the worse of rise and fall
@@ -162,9 +169,11 @@ global_route -start_incremental
 # 1. Clock slew on leaf nets
 # ---------------------------------------------------------------------------
 # A leaf net of the tree whose register clock pins see more than the target
-# at TT gets one buffer (the tree's own cell) at the centroid of those pins,
-# which then drive from it. The buffer's input is not a register clock pin.
-set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+# at TT gets a copy of its buffer at the centroid of those pins, which then
+# drive from it. The copy's input joins the leaf buffer's input net, so the
+# moved pins keep their tree level and lose the long leaf wire; a buffer
+# hung on the leaf net itself (the first form of this stage) clocked them
+# one buffer later and broke the staging gate group's skew target.
 set slewed 0
 set index 0
 foreach net [$block getNets] {
@@ -198,7 +207,12 @@ foreach net [$block getNets] {
   }
   set cx [expr {$sx / [llength $far]}]
   set cy [expr {$sy / [llength $far]}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "eco_clkbuf_$index"]
+  set leaf_buffer [$driver getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    error "eco: clock buffer [$leaf_buffer getName] has no input net"
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "eco_clkbuf_$index"]
   $buffer setLocation $cx $cy
   $buffer setPlacementStatus PLACED
   set leaf [odb::dbNet_create $block "eco_clknet_$index"]
@@ -207,9 +221,10 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $leaf
   }
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $leaf
-  eco_log "clock slew: [llength $far] pins of [$net getName] moved to eco_clkbuf_$index"
+  eco_log "clock slew: [llength $far] pins of [$net getName] moved to eco_clkbuf_$index\
+           ([[$leaf_buffer getMaster] getName] on [$parent getName])"
   incr index
   incr slewed [llength $far]
 }
@@ -217,8 +232,10 @@ eco_log "clock slew: $slewed register clock pins above $slew_target ps at TT, $i
 global_connect
 
 # ---------------------------------------------------------------------------
-# 2. Setup and hold
+# 2. Slew and capacitance, then setup and hold
 # ---------------------------------------------------------------------------
+repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
+eco_report "design"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 eco_report "repaired"

@@ -45,6 +45,9 @@ foreach corner {ss tt ff} {
 }
 eco_log [format "after ECO %d setup and %d hold endpoints miss" \
            [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+eco_log [format "after ECO %d slew and %d capacitance misses, worst slew slack %.3f of its limit" \
+           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+           [sta::max_slew_check_slack_limit]]
 set worst 0.0
 foreach pin [get_pins -hierarchical */CLK] {
   set vertex [lindex [sta::Pin_vertices $pin] 0]

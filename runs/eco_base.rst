@@ -87,8 +87,84 @@ The router reads the wires of a routed database back with some 1.6
 million violations in its first pass whether or not those nets have
 guides, so the stage routes every signal net again from its guides: the
 changed nets from the incremental global route, the rest from the flow's
-own. Each attempt spends 9 to 11 minutes on pin access first. The first
-pass held 42 GB at 20% with the existing wires loaded, as the flow's own
-route did at its peak (``runs/route_base.rst``), so the machine needs swap
-beside its 48 GB for this stage; a 24 GB swap file was added for these
-runs.
+own. Each attempt spends 7 to 11 minutes on pin access first. The first
+attempt held 49 GB when the kernel stopped it, with the libraries and the
+existing wires loaded; the libraries are since read only by
+``eco_report.tcl``. The last attempt peaked at 43.2 GB, as the flow's own
+route did (42.8 GB, ``runs/route_base.rst``); a 24 GB swap file was present
+for the last three attempts, and 2 GB of it was in use while the CI run
+shared the machine. Its passes left:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 46604.
+  [INFO DRT-0199]   Number of violations = 6167.
+  [INFO DRT-0199]   Number of violations = 4149.
+  [INFO DRT-0199]   Number of violations = 158.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 14:16:57, elapsed time = 01:52:38, memory = 3022.97 (MB), peak = 43191.18 (MB)
+
+5. Result of the stage
+======================
+
+``flow/eco_report.tcl`` on ``6_1_fill.odb`` (``5_6_eco_report.log``, the
+flow's view with ``scan_en`` free):
+
+::
+
+  eco_report: after ECO SS setup     8.69 ps  hold    11.18 ps
+  eco_report: after ECO TT setup   289.24 ps  hold    11.20 ps
+  eco_report: after ECO FF setup   336.43 ps  hold     3.20 ps
+  eco_report: after ECO 0 setup and 0 hold endpoints miss
+  eco_report: after ECO worst clock pin slew at TT 42.8 ps
+
+The route again from guides took 1.5 ps of the setup margin and 6.8 ps of
+the hold margin. The worst hold is now at the scan inputs of the two
+registers that moved to the new clock buffer (``u_cfg.table_data[100]``
+and ``[103]``), whose clock arrives later.
+
+6. Sign-off on the result
+=========================
+
+``make final`` wrote ``6_final.odb`` and the GDS from ``6_1_fill.odb``, and
+a whole sign-off run (``make signoff-run``, 8 threads) was started on them.
+The machine was shut down while that run was in its routing check, so it
+recorded nothing in ``runs/signoff.csv`` and its report is lost. The groups
+that had reported by then, as its log printed them:
+
+* pass: lock, bench, structure, design, coverage, equiv, mutants,
+  placement, lvs, gatesim, rtl, drc, power, parasitics, corners,
+  crossings; not applicable: frozen, rebuilt, antenna; open: size;
+* slack: every item passes in both modes and at every corner, and the tool
+  asked for the pending row of the slack misses to be removed;
+* electrical: fails on slew at FF, 0.3282 ns against 0.32 ns on 24 pins in
+  both modes, all on one net: a BUFx10 at the output of
+  ``u_bdt.row_q[57]`` that drives 107 loads. The same net met the limit
+  after the flow's route; the full route of the ECO made its wire longer.
+
+The clocks, routing and timing groups had not reported. The stage's own
+extraction (section 5) puts the worst register clock pin at 42.8 ps at TT,
+against the limit of 60 ps. ``make clock-tree`` on ``6_final.odb`` gave the
+figures in the pending row ``clock_tree``: skew over all registers 79.1 ps
+at SS and 41.4 ps at FF, and the staging gate group 44.9 ps at SS and
+23.8 ps at FF against 35 and 21 ps, which it had met before the ECO. The
+two registers that the ECO buffer drives are clocked one buffer later than
+the rest of their group.
+
+7. Revised stage
+================
+
+Two changes to ``flow/eco.tcl`` follow from section 6:
+
+* the buffer for the far clock pins is a copy of the leaf's own buffer on
+  the leaf buffer's input net, at the centroid of those pins, so that they
+  keep their tree level and lose only the long leaf wire;
+* ``repair_design`` runs with a 10% slew and capacitance margin ahead of
+  the timing repair (``ECO_DESIGN_MARGIN``), so that nets near a limit on
+  the flow's route keep room for the full route again. The stage and
+  ``flow/eco_report.tcl`` print the slew and capacitance misses.
+
+The revised stage has not yet been run on a routed database: the machine
+that held the databases of sections 3 to 6 was replaced, and the flow is
+being rebuilt from the committed files.

@@ -13,7 +13,8 @@ built tree and placement parasitics after the tree, and with global-route
 parasitics after global routing. Area counts standard cells without taps
 and fill, plus the macros. After detailed routing the times are the
 sign-off command's, on its own extraction of the routed layout, and DRC
-counts the router's markers. The record of each run is the ``.rst`` file
+counts the router's markers; the timing ECO's times are its own extraction
+of the routed result, with ``scan_en`` free. The record of each run is the ``.rst`` file
 named in the last column.
 
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
@@ -27,4 +28,5 @@ base       placement    n/a       n/a       n/a        n/a        n/a   27,230  
 base       clock tree   +5.0      0         +10.0      n/a        n/a   28,256       ``cts_base.rst``
 base       global route +5.0      0         +10.0      0          n/a   28,356       ``route_base.rst``
 base       detail route -2.8      -18.7     -3.6       0          0     28,508       ``route_base.rst``, ``signoff_base.rst``
+base       timing ECO   +8.7      0         +3.2       0          0     n/a          ``eco_base.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================

@@ -9,10 +9,14 @@ flat with ten SRAM macros.
 
 ![Routed slice, flow variant base: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/final_base.png)
 
-The block is routed to GDS, and a whole sign-off run on it ends **SIGNOFF
-OPEN** (25 checks pass; size, slack and clock slew are open), so it is
-**not signed off**. The block is one flat level, so there is no flat-timing
-step across levels.
+The block is routed to GDS, and the last whole sign-off run that finished
+ends **SIGNOFF OPEN** (25 checks pass; size, slack and clock slew are open,
+`runs/signoff_base.rst`), so it is **not signed off**. A timing ECO on the
+routed database has since met setup and hold in its own extraction; a
+sign-off run on its result was cut off before it finished, after its slack
+group had passed and its electrical group had failed on one net's slew at
+FF (`runs/eco_base.rst`). The block is one flat level, so there is no
+flat-timing step across levels.
 
 ## Results
 
@@ -35,14 +39,16 @@ lock,design,bench,coverage,mutants`.
 | Core clock at SS after the tree | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` clock tree, flow estimate | met in the flow |
 | Core clock at SS, global route | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` global route, flow estimate | met in the flow |
 | Global-route overflow | 0 | 0 | `base` global route | met |
-| Clock skew over all registers | 50 ps at SS, 30 ps at FF | 76.1 ps and 38.1 ps | `make clock-tree` on the final database, extracted | missed |
-| Macro clock lead at FF | 20 to 40 ps | -3.0 to 12.8 ps (9 pins), 1 in range | `make clock-tree` on the final database, extracted | missed for 9 of 10 |
+| Clock skew over all registers | 50 ps at SS, 30 ps at FF | 76.1 ps and 38.1 ps; 79.1 ps and 41.4 ps after the ECO | `make clock-tree` on the final database, extracted | missed |
+| Staging gate group skew | 35 ps at SS, 21 ps at FF | met before the ECO; 44.9 ps and 23.8 ps after it | `make clock-tree`, ECO database | missed |
+| Macro clock lead at FF | 20 to 40 ps | -3.0 to 12.8 ps (9 pins), 1 in range; -3.3 to 12.8 ps after the ECO | `make clock-tree` on the final database, extracted | missed for 9 of 10 |
 | Outline and utilization | 1.6:1 at 56% | 280.1 x 175.0 um, 56.0% | `base` floorplan | met |
 | SLVT share | at most 28% | 6.81% | `make check-slvt`, `base` final database | met |
 | Cell count | about 48,000 (sign-off allows 96,000) | 157,959 synthesized | `base` synthesis | missed, see below |
-| Setup at SS, extracted | 1039.6 ps | WNS -2.8 ps, 9 endpoints | whole sign-off run, `runs/signoff_base.rst` | missed |
-| Hold at SS and FF, extracted | 0 | -2.7 ps (SS), -3.6 ps (FF), both modes | whole sign-off run | missed |
-| Clock slew | 60 ps | 69.5 ps at TT on 2 of 18,873 clock pins | whole sign-off run | missed |
+| Setup at SS, extracted | 1039.6 ps | WNS -2.8 ps, 9 endpoints; +8.7 ps after the ECO | whole sign-off run, `runs/signoff_base.rst`; ECO report, `runs/eco_base.rst` | met after the ECO (sign-off slack group passed) |
+| Hold at SS and FF, extracted | 0 | -2.7 ps (SS), -3.6 ps (FF), both modes; +11.2 ps (SS), +3.2 ps (FF) after the ECO | as above | met after the ECO (sign-off slack group passed) |
+| Clock slew | 60 ps | 69.5 ps at TT on 2 of 18,873 clock pins; 42.8 ps after the ECO | whole sign-off run; ECO report | met in the ECO report; sign-off's clocks group had not reported when its run was cut off |
+| Slew and capacitance limits | Liberty limits | slew 0.328 ns at FF against 0.32 ns on one net after the ECO | cut-off sign-off run on the ECO database | missed |
 | Routing, antennas, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off run | met |
 | Equivalence, gate simulation of both netlists | pass | pass | whole sign-off run | met |
 | Power on the workload at TT | | 111.2 mW | whole sign-off run | figure |
@@ -64,10 +70,10 @@ stitching, the clock tree, timing repair at SS and FF and a clean detailed
 route, the hand-off views of the final database, and a whole sign-off run
 (`runs/signoff_base.rst`).
 
-Open: timing closure after extraction (a few picoseconds of setup and hold
-on 26 endpoints, to be fixed by an ECO on the routed database), the clock
-slew on two pins behind the table staging gate, the clock tree's skew and
-macro-lead misses, and the size. Detailed routing under the system allocator
+Open: a whole sign-off run on the ECO's result, the slew of one net at FF
+that the ECO's full route made (the revised ECO stage repairs slew with a
+margin and has not yet been routed), the clock tree's skew and macro-lead
+misses, and the size. Detailed routing under the system allocator
 did not fit in 48 GB; under jemalloc it routed clean in 2 h 08 min with a
 43.9 GB peak (`runs/route_base.rst`), so the machine serves one route at a
 time. Five mutants survive; `tb/README.rst` gives the reason for each.
@@ -90,7 +96,9 @@ The project needs the installed `signoff` command, which is the sign-off of
 record, with Yosys, Verilator, Icarus Verilog, OpenROAD, OpenROAD-flow-scripts
 (`$FLOW_HOME`) with its ASAP7 platform, KLayout and Python 3. Detailed
 routing preloads jemalloc (Debian package `libjemalloc2`) when it is
-installed; without it the router needs more than 44 GB.
+installed; without it the router needs more than 44 GB. The ECO stage
+routes every net again, with the same peak (43.2 GB in
+`runs/eco_base.rst`).
 
 ## Test command
 
@@ -102,8 +110,9 @@ flush, each with its self-test, the flow through global placement, the
 constraint, floorplan and SLVT checks with their self-tests, and
 `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`
-and `final` build the block stage by stage; each stage reruns only when the
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
+`eco` (the timing ECO on the routed database, `runs/eco_base.rst`) and
+`final` build the block stage by stage; each stage reruns only when the
 content of its inputs changes. `make signoff` builds the block to GDS and
 runs `signoff` and the project's own checks (constraints, floorplan, SLVT
 share, four-state, chain flush, fit loop, clock tree). `make views` writes
