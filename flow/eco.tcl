@@ -8,18 +8,19 @@
 # the platform's RC rules, times it at SS, TT and FF in one session with
 # the extracted parasitics, and then:
 #
-#   1. splits each clock leaf net whose far register clock pins exceed the
+#   1. repairs slew and capacitance with a margin (ECO_DESIGN_MARGIN, %),
+#      since the full route again lengthens some long nets;
+#   2. splits each clock leaf net whose far register clock pins exceed the
 #      slew target at TT: a copy of the leaf's buffer, on the same parent
 #      net and so on the same tree level, drives them from beside them;
-#   2. repairs slew and capacitance with a margin (ECO_DESIGN_MARGIN, %),
-#      since the full route again lengthens some long nets, and then setup
-#      and hold with margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ps);
-#   3. legalises only the new and resized cells, the rest held in place;
-#   4. takes the wires off every net whose pins changed or moved and
+#   3. repairs setup and hold with margins (ECO_SETUP_MARGIN,
+#      ECO_HOLD_MARGIN, ps);
+#   4. legalises only the new and resized cells, the rest held in place;
+#   5. takes the wires off every net whose pins changed or moved and
 #      routes them globally again.
 #
-# It writes 5_4_eco.odb. eco_route.tcl routes the changed
-# nets in detail, puts the fillers back and writes 6_1_fill.odb.
+# It writes 5_4_eco.odb. eco_route.tcl routes every signal net again in
+# detail, puts the fillers back and writes 6_1_fill.odb.
 # Nets that this stage adds have no extracted parasitics in the session;
 # the margins allow for that, and the final report extracts again.
 
@@ -166,7 +167,18 @@ remove_fillers
 global_route -start_incremental
 
 # ---------------------------------------------------------------------------
-# 1. Clock slew on leaf nets
+# 1. Slew and capacitance
+# ---------------------------------------------------------------------------
+# Nets within the margin of a Liberty limit are repaired first: the full
+# route again can lengthen a net (one high-fanout net went from within the
+# slew limit at FF to 2.5% over it in the first form of this stage). This
+# runs before the clock changes: after them, repair_design stops with
+# EST-0104 (inconsistent parasitics state), while repair_timing does not.
+repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
+eco_report "design"
+
+# ---------------------------------------------------------------------------
+# 2. Clock slew on leaf nets
 # ---------------------------------------------------------------------------
 # A leaf net of the tree whose register clock pins see more than the target
 # at TT gets a copy of its buffer at the centroid of those pins, which then
@@ -174,8 +186,10 @@ global_route -start_incremental
 # moved pins keep their tree level and lose the long leaf wire; a buffer
 # hung on the leaf net itself (the first form of this stage) clocked them
 # one buffer later and broke the staging gate group's skew target.
+# All is measured before anything changes, since a changed net loses its
+# extracted parasitics; the changes are made in step 2b.
 set slewed 0
-set index 0
+set slew_jobs {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -212,6 +226,17 @@ foreach net [$block getNets] {
   if {$parent eq "NULL"} {
     error "eco: clock buffer [$leaf_buffer getName] has no input net"
   }
+  lappend slew_jobs [list $net $leaf_buffer $parent $far $cx $cy]
+  incr slewed [llength $far]
+}
+eco_log "clock slew: $slewed register clock pins above $slew_target ps at TT on [llength $slew_jobs] leaf nets"
+
+# ---------------------------------------------------------------------------
+# 2b. Clock changes
+# ---------------------------------------------------------------------------
+set index 0
+foreach job $slew_jobs {
+  lassign $job net leaf_buffer parent far cx cy
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "eco_clkbuf_$index"]
   $buffer setLocation $cx $cy
   $buffer setPlacementStatus PLACED
@@ -226,22 +251,18 @@ foreach net [$block getNets] {
   eco_log "clock slew: [llength $far] pins of [$net getName] moved to eco_clkbuf_$index\
            ([[$leaf_buffer getMaster] getName] on [$parent getName])"
   incr index
-  incr slewed [llength $far]
 }
-eco_log "clock slew: $slewed register clock pins above $slew_target ps at TT, $index buffers"
 global_connect
 
 # ---------------------------------------------------------------------------
-# 2. Slew and capacitance, then setup and hold
+# 3. Setup and hold
 # ---------------------------------------------------------------------------
-repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
-eco_report "design"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 eco_report "repaired"
 
 # ---------------------------------------------------------------------------
-# 3. Legalise the new and resized cells only
+# 4. Legalise the new and resized cells only
 # ---------------------------------------------------------------------------
 set held {}
 foreach inst [$block getInsts] {
@@ -259,7 +280,7 @@ foreach inst $held {
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
-# 4. Wires off the changed nets, global route again
+# 5. Wires off the changed nets, global route again
 # ---------------------------------------------------------------------------
 set changed_insts {}
 set new 0

@@ -157,14 +157,55 @@ the rest of their group.
 
 Two changes to ``flow/eco.tcl`` follow from section 6:
 
+* ``repair_design`` runs first, with a 10% slew and capacitance margin
+  (``ECO_DESIGN_MARGIN``), so that nets near a limit on the flow's route
+  keep room for the full route again. It runs before the clock changes:
+  after them it stops with EST-0104 (inconsistent parasitics state), while
+  ``repair_timing`` does not. The stage and ``flow/eco_report.tcl`` print
+  the slew and capacitance misses and the worst slew slack as a share of
+  its limit;
 * the buffer for the far clock pins is a copy of the leaf's own buffer on
   the leaf buffer's input net, at the centroid of those pins, so that they
-  keep their tree level and lose only the long leaf wire;
-* ``repair_design`` runs with a 10% slew and capacitance margin ahead of
-  the timing repair (``ECO_DESIGN_MARGIN``), so that nets near a limit on
-  the flow's route keep room for the full route again. The stage and
-  ``flow/eco_report.tcl`` print the slew and capacitance misses.
+  keep their tree level and lose only the long leaf wire. Every clock pin
+  is measured before any net changes, since a changed net loses its
+  extracted parasitics.
 
-The revised stage has not yet been run on a routed database: the machine
-that held the databases of sections 3 to 6 was replaced, and the flow is
-being rebuilt from the committed files.
+These were tried on the rebuilt ``5_1_grt.odb`` (``runs/rebuild_base.rst``)
+by a copy of the stage in which global-route estimates, written to SPEF and
+read at each corner, stand in for the extraction, and the clock slew target
+was lowered to 35 ps so that the clock step has a pin to move. That copy
+is not kept in the repository. It ran to the end and wrote its database:
+
+::
+
+  eco: routed    SS setup     8.93 ps  hold    13.58 ps
+  eco: routed    FF setup   350.56 ps  hold     8.64 ps
+  eco: routed    0 slew and 0 capacitance misses, worst slew slack 0.095 of its limit
+  [INFO RSZ-0034] Found 2 slew violations.
+  [INFO RSZ-0038] Inserted 4 buffers in 2 nets.
+  eco: design    0 slew and 0 capacitance misses, worst slew slack 0.131 of its limit
+  eco: clock slew: 1 pins of clknet_5_12_0_clk_regs moved to eco_clkbuf_0 (BUFx12_ASAP7_75t_L on clknet_3_3_0_clk_regs)
+  [INFO RSZ-0032] Inserted 423 hold buffers.
+  eco: repaired  SS setup    10.79 ps  hold    18.79 ps
+  eco: repaired  FF setup   333.02 ps  hold    10.00 ps
+  eco: 428 new, 0 resized and 0 moved cells; 859 nets changed, 0 wires removed
+
+(The two slew violations are those under the 10% margin.)
+
+A third change was tried and left out: moving each macro clock buffer to
+the tree net of its own subtree that gives the plan's 30 ps lead at FF
+(pending row ``clock_tree``). The trial ran a form of the stage with that
+step (not kept in the repository) on the rebuilt ``4_cts.odb``, with
+placement estimates in place of the extraction and new branches of at most
+80 um. It measured leads of 0.1 to 9.0 ps, and found a feed that gives
+about 40 ps for two macros only, on the two first-level tree nets 75 to
+77 um away; for six macros the best feed within 80 um stayed their own, on
+a second-level net. After its three moves, setup at SS stood at -22.5 ps
+on 223 endpoints before repair. The second-level nets arrive with the
+register mean and the first-level nets lead it by about 40 ps, but they run
+far from the macros, and an unbuffered branch of that length adds wire
+delay that grows with the square of its length. The lead therefore needs a
+change in the tree stage, not in the ECO.
+
+The revised stage has not yet been run on a routed database. The rebuilt
+flow reaches it after the detailed route (``runs/rebuild_base.rst``).

@@ -29,4 +29,6 @@ base       clock tree   +5.0      0         +10.0      n/a        n/a   28,256  
 base       global route +5.0      0         +10.0      0          n/a   28,356       ``route_base.rst``
 base       detail route -2.8      -18.7     -3.6       0          0     28,508       ``route_base.rst``, ``signoff_base.rst``
 base       timing ECO   +8.7      0         +3.2       0          0     n/a          ``eco_base.rst``
+rebuild    clock tree   +5.2      0         +10.0      n/a        n/a   n/a          ``rebuild_base.rst``
+rebuild    global route +1.3      0         +10.0      0          n/a   n/a          ``rebuild_base.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================

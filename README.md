@@ -73,7 +73,12 @@ route, the hand-off views of the final database, and a whole sign-off run
 Open: a whole sign-off run on the ECO's result, the slew of one net at FF
 that the ECO's full route made (the revised ECO stage repairs slew with a
 margin and has not yet been routed), the clock tree's skew and macro-lead
-misses, and the size. Detailed routing under the system allocator
+misses (the lead needs a change in the tree stage, `runs/eco_base.rst`
+section 7), and the size. A rebuild from the committed files on a second
+machine gave the same synthesis but other figures from the clock tree on
+(7,702 hold buffers in the tree stage against 6,053, and +1.3 ps against
++5.0 ps after global routing, `runs/rebuild_base.rst`), so the records of
+the routed runs belong to the first machine's databases. Detailed routing under the system allocator
 did not fit in 48 GB; under jemalloc it routed clean in 2 h 08 min with a
 43.9 GB peak (`runs/route_base.rst`), so the machine serves one route at a
 time. Five mutants survive; `tb/README.rst` gives the reason for each.
