@@ -207,5 +207,8 @@ far from the macros, and an unbuffered branch of that length adds wire
 delay that grows with the square of its length. The lead therefore needs a
 change in the tree stage, not in the ECO.
 
-The revised stage has not yet been run on a routed database. The rebuilt
-flow reaches it after the detailed route (``runs/rebuild_base.rst``).
+The revised stage then ran on the rebuilt routed database
+(``runs/rebuild_base.rst`` section 5): it repaired three nets within the
+slew margin, had no clock pin to move, and met its setup and hold margins
+with 550 hold buffers. Its detailed route had not finished when this record
+was written.

@@ -13,8 +13,10 @@ built tree and placement parasitics after the tree, and with global-route
 parasitics after global routing. Area counts standard cells without taps
 and fill, plus the macros. After detailed routing the times are the
 sign-off command's, on its own extraction of the routed layout, and DRC
-counts the router's markers; the timing ECO's times are its own extraction
-of the routed result, with ``scan_en`` free. The record of each run is the ``.rst`` file
+counts the router's markers; the timing ECO's times, and those of the
+rebuild's detailed route, are the ECO stage's own extraction with
+``scan_en`` free, and the rebuild's placed ECO row gives that stage's
+figures after repair, where the new nets have no parasitics. The record of each run is the ``.rst`` file
 named in the last column.
 
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
@@ -31,4 +33,6 @@ base       detail route -2.8      -18.7     -3.6       0          0     28,508  
 base       timing ECO   +8.7      0         +3.2       0          0     n/a          ``eco_base.rst``
 rebuild    clock tree   +5.2      0         +10.0      n/a        n/a   n/a          ``rebuild_base.rst``
 rebuild    global route +1.3      0         +10.0      0          n/a   n/a          ``rebuild_base.rst``
+rebuild    detail route +2.0      0         -1.9       0          0     n/a          ``rebuild_base.rst``
+rebuild    ECO, placed  +10.5     0         +10.0      n/a        n/a   n/a          ``rebuild_base.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================

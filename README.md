@@ -78,7 +78,10 @@ section 7), and the size. A rebuild from the committed files on a second
 machine gave the same synthesis but other figures from the clock tree on
 (7,702 hold buffers in the tree stage against 6,053, and +1.3 ps against
 +5.0 ps after global routing, `runs/rebuild_base.rst`), so the records of
-the routed runs belong to the first machine's databases. Detailed routing under the system allocator
+the routed runs belong to the first machine's databases. The rebuilt block
+routed clean, and the revised ECO stage met its setup and hold margins on
+it; the ECO's detailed route, the final database and a sign-off run on
+them are not yet measured. Detailed routing under the system allocator
 did not fit in 48 GB; under jemalloc it routed clean in 2 h 08 min with a
 43.9 GB peak (`runs/route_base.rst`), so the machine serves one route at a
 time. Five mutants survive; `tb/README.rst` gives the reason for each.
