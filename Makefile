@@ -131,6 +131,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 # Timing ECO on the routed database: extraction, clock slew, setup and hold
 # repair, then the changed nets routed again (flow/eco.tcl, eco_route.tcl);
 # 'make eco' then reports the slack of the result (flow/eco_report.tcl).
+# Where the extraction shows no miss, the routed database passes unchanged.
 # Its output takes the place of the flow's 6_1_fill.odb, which on this
 # platform is a copy of 5_route.odb (no metal fill).
 eco: $(RESULTS)/6_1_fill.odb

@@ -21,6 +21,11 @@
 #
 # It writes 5_4_eco.odb. eco_route.tcl routes every signal net again in
 # detail, puts the fillers back and writes 6_1_fill.odb.
+#
+# Where the extracted routed database has no setup, hold, slew or
+# capacitance miss at any corner and no register clock pin above the slew
+# target, there is nothing to repair: the stage then writes the routed
+# database unchanged as 5_4_eco.odb, and eco_route.tcl keeps its wires.
 # Nets that this stage adds have no extracted parasitics in the session;
 # the margins allow for that, and the final report extracts again.
 
@@ -127,6 +132,74 @@ eco_extract $results/5_4_eco_before.spef
 eco_report "routed"
 
 # ---------------------------------------------------------------------------
+# Clock slew on leaf nets (measured here, changed in step 2)
+# ---------------------------------------------------------------------------
+# A leaf net of the tree whose register clock pins see more than the target
+# at TT gets a copy of its buffer at the centroid of those pins, which then
+# drive from it. The copy's input joins the leaf buffer's input net, so the
+# moved pins keep their tree level and lose the long leaf wire; a buffer
+# hung on the leaf net itself (the first form of this stage) clocked them
+# one buffer later and broke the staging gate group's skew target.
+# All is measured before anything changes, since a changed net loses its
+# extracted parasitics; the changes are made in step 2.
+set slewed 0
+set slew_jobs {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [eco_slew_tt $pin]
+    if {$slew > $slew_target} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $far {
+    set box [[$iterm getInst] getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set cx [expr {$sx / [llength $far]}]
+  set cy [expr {$sy / [llength $far]}]
+  set leaf_buffer [$driver getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    error "eco: clock buffer [$leaf_buffer getName] has no input net"
+  }
+  lappend slew_jobs [list $net $leaf_buffer $parent $far $cx $cy]
+  incr slewed [llength $far]
+}
+eco_log "clock slew: $slewed register clock pins above $slew_target ps at TT on [llength $slew_jobs] leaf nets"
+
+# ---------------------------------------------------------------------------
+# Anything to repair?
+# ---------------------------------------------------------------------------
+set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
+                  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                  + $slewed}]
+if {$misses == 0} {
+  eco_log "nothing to repair: the routed database is written unchanged"
+  write_db $results/5_4_eco.odb
+  eco_log "wrote $results/5_4_eco.odb"
+  exit 0
+}
+eco_log "$misses misses to repair"
+
+# ---------------------------------------------------------------------------
 # State before the changes
 # ---------------------------------------------------------------------------
 # Each instance's master and location, and each net's pins, so that the
@@ -178,61 +251,7 @@ repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 eco_report "design"
 
 # ---------------------------------------------------------------------------
-# 2. Clock slew on leaf nets
-# ---------------------------------------------------------------------------
-# A leaf net of the tree whose register clock pins see more than the target
-# at TT gets a copy of its buffer at the centroid of those pins, which then
-# drive from it. The copy's input joins the leaf buffer's input net, so the
-# moved pins keep their tree level and lose the long leaf wire; a buffer
-# hung on the leaf net itself (the first form of this stage) clocked them
-# one buffer later and broke the staging gate group's skew target.
-# All is measured before anything changes, since a changed net loses its
-# extracted parasitics; the changes are made in step 2b.
-set slewed 0
-set slew_jobs {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || ![string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set slew [eco_slew_tt $pin]
-    if {$slew > $slew_target} {
-      lappend far $iterm
-    }
-  }
-  if {![llength $far]} {
-    continue
-  }
-  set sx 0
-  set sy 0
-  foreach iterm $far {
-    set box [[$iterm getInst] getBBox]
-    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set cx [expr {$sx / [llength $far]}]
-  set cy [expr {$sy / [llength $far]}]
-  set leaf_buffer [$driver getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  if {$parent eq "NULL"} {
-    error "eco: clock buffer [$leaf_buffer getName] has no input net"
-  }
-  lappend slew_jobs [list $net $leaf_buffer $parent $far $cx $cy]
-  incr slewed [llength $far]
-}
-eco_log "clock slew: $slewed register clock pins above $slew_target ps at TT on [llength $slew_jobs] leaf nets"
-
-# ---------------------------------------------------------------------------
-# 2b. Clock changes
+# 2. Clock changes
 # ---------------------------------------------------------------------------
 set index 0
 foreach job $slew_jobs {

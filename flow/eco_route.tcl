@@ -4,9 +4,12 @@
 # Reads 5_4_eco.odb, whose changed nets have global routes but no wires,
 # routes every signal net in detail again from its guides with the flow's
 # own router settings, puts the fillers back and writes 6_1_fill.odb
-# and its SDC for the flow's final report. No library is read here, so
-# that the router has the machine's memory to itself; eco_report.tcl then
-# extracts the result and reports slack at SS, TT and FF.
+# and its SDC for the flow's final report. Where the ECO stage found
+# nothing to repair, every net still has its wires: the routed database is
+# then written as it stands, with no detailed route. No library is read
+# here, so that the router has the machine's memory to itself;
+# eco_report.tcl then extracts the result and reports slack at SS, TT
+# and FF.
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -27,6 +30,16 @@ foreach net [$block getNets] {
   }
 }
 eco_log "$unrouted nets to route"
+
+if {$unrouted == 0} {
+  eco_log "no net changed: the routed wires stand"
+  check_antennas -report_file $reports/5_5_eco_antennas.log
+  check_placement -verbose
+  write_db $results/6_1_fill.odb
+  file copy -force $results/5_route.sdc $results/6_1_fill.sdc
+  eco_log "wrote $results/6_1_fill.odb"
+  exit 0
+}
 
 # Given the routed nets' wires, the router read them back with over 1.6
 # million violations in its first pass, with or without their guides
