@@ -15,8 +15,9 @@ and fill, plus the macros. After detailed routing the times are the
 sign-off command's, on its own extraction of the routed layout, and DRC
 counts the router's markers; the timing ECO's times, and those of the
 rebuild's detailed route, are the ECO stage's own extraction with
-``scan_en`` free, and the rebuild's placed ECO row gives that stage's
-figures after repair, where the new nets have no parasitics. The record of each run is the ``.rst`` file
+``scan_en`` free (on run ``margins`` they equal the sign-off command's),
+and the placed ECO rows give that stage's figures after repair, where the
+new nets have no parasitics. The record of each run is the ``.rst`` file
 named in the last column.
 
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
@@ -35,4 +36,7 @@ rebuild    clock tree   +5.2      0         +10.0      n/a        n/a   n/a     
 rebuild    global route +1.3      0         +10.0      0          n/a   n/a          ``rebuild_base.rst``
 rebuild    detail route +2.0      0         -1.9       0          0     n/a          ``rebuild_base.rst``
 rebuild    ECO, placed  +10.5     0         +10.0      n/a        n/a   n/a          ``rebuild_base.rst``
+margins    global route -0.4      n/a       +15.0      0          n/a   n/a          ``margins_base.rst``
+margins    detail route -0.36     -0.36     -1.51      0          0     n/a          ``margins_base.rst``
+margins    ECO, placed  +10.3     0         +10.0      n/a        n/a   n/a          ``margins_base.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================

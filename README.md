@@ -7,23 +7,28 @@ two fixed-point fit lanes, forms vertex features and scores every jet with a
 ASAP7, accepts one jet every 24 cycles with 16 fitted pairs, and is hardened
 flat with ten SRAM macros.
 
-![Routed slice, flow variant base: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/final_base.png)
+![Routed slice, flow variant base with the repair margins at global route: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/margins_base.png)
 
-The block is routed to GDS, and the last whole sign-off run that finished
-ends **SIGNOFF OPEN** (25 checks pass; size, slack and clock slew are open,
-`runs/signoff_base.rst`), so it is **not signed off**. A timing ECO on the
-routed database has since met setup and hold in its own extraction; a
-sign-off run on its result was cut off before it finished, after its slack
-group had passed and its electrical group had failed on one net's slew at
-FF (`runs/eco_base.rst`). The block is one flat level, so there is no
-flat-timing step across levels.
+The block is routed to GDS and is **not signed off**. The last whole
+sign-off run, on the detailed route before the timing ECO, ends **SIGNOFF
+FAIL** (`runs/margins_base.rst` section 6): 25 checks pass; slack misses by
+0.36 ps of setup at SS on one endpoint and 1.51 ps of hold at FF on four;
+the electrical check failed only on a pending row that nothing fails under
+any more (no pin over its slew or capacitance limit), and that row is
+removed; size is open. The timing ECO on that route meets setup and hold
+in its own extraction, which gave the sign-off command's slack figures to
+the hundredth of a picosecond on the route; its database has not been
+through sign-off. The block is one flat level, so there is no flat-timing
+step across levels.
 
 ## Results
 
 The table below compares the targets with the measured results. Each figure
 names the run that made it. Flow figures come from flow variant `base` on
 the frozen RTL (commit 6e4eacf, see `doc/plan.rst` section 12); the records
-are in `runs/`. Function figures come from `signoff run --only
+are in `runs/`. Run `margins` is the build with the repair margins at
+global route (`runs/margins_base.rst`); the earlier figures come from the
+first machine's databases (`runs/signoff_base.rst`, `runs/eco_base.rst`). Function figures come from `signoff run --only
 lock,design,bench,coverage,mutants`.
 
 | Target | Required | Measured | Run | State |
@@ -35,24 +40,24 @@ lock,design,bench,coverage,mutants`.
 | Bench runs against the model | all pass | 9 of 9 | `signoff --only bench` | met |
 | Line and branch coverage | 90% | 99.1% and 97.4% | `signoff --only coverage` | met |
 | Mutants caught | 85% and 70% (control) | 90.0% and 90.0% | `signoff --only mutants` | met |
-| Scan chains | 16, every register | 16 chains of 1179 and 1180, flush passes | `make scan-flush`, `base` final netlist | met |
+| Scan chains | 16, every register | 16 chains of 1179 and 1180, flush passes | `make scan-flush`, final netlist of run `margins` | met |
 | Core clock at SS after the tree | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` clock tree, flow estimate | met in the flow |
-| Core clock at SS, global route | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` global route, flow estimate | met in the flow |
+| Core clock at SS, global route | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps; run `margins`: WNS -0.4 ps, hold +15.0 ps | `base` global route, flow estimate | met in the flow on the first machine; 0.4 ps short in run `margins` |
 | Global-route overflow | 0 | 0 | `base` global route | met |
-| Clock skew over all registers | 50 ps at SS, 30 ps at FF | 76.1 ps and 38.1 ps; 79.1 ps and 41.4 ps after the ECO | `make clock-tree` on the final database, extracted | missed |
-| Staging gate group skew | 35 ps at SS, 21 ps at FF | met before the ECO; 44.9 ps and 23.8 ps after it | `make clock-tree`, ECO database | missed |
-| Macro clock lead at FF | 20 to 40 ps | -3.0 to 12.8 ps (9 pins), 1 in range; -3.3 to 12.8 ps after the ECO | `make clock-tree` on the final database, extracted | missed for 9 of 10 |
+| Clock skew over all registers | 50 ps at SS, 30 ps at FF | 78.0 ps and 37.5 ps (run `margins`, before its ECO); first machine 76.1 and 38.1 ps, 79.1 and 41.4 ps after its ECO | `make clock-tree` on the final database, sign-off extraction | missed |
+| Staging gate group skew | 35 ps at SS, 21 ps at FF | 9.6 ps and 6.6 ps (run `margins`); every gate group at most 25.5 and 14.9 ps; first machine 44.9 and 23.8 ps after its ECO | `make clock-tree` on the final database | met in run `margins` |
+| Macro clock lead at FF | 20 to 40 ps | 1.1 to 14.0 ps, none in range (run `margins`); first machine -3.3 to 12.8 ps after its ECO | `make clock-tree` on the final database, extracted | missed for 10 of 10 |
 | Outline and utilization | 1.6:1 at 56% | 280.1 x 175.0 um, 56.0% | `base` floorplan | met |
-| SLVT share | at most 28% | 6.81% | `make check-slvt`, `base` final database | met |
+| SLVT share | at most 28% | 6.41% (10,987 of 171,482 cells) | `make check-slvt`, final database of run `margins` | met |
 | Cell count | about 48,000 (sign-off allows 96,000) | 157,959 synthesized | `base` synthesis | missed, see below |
-| Setup at SS, extracted | 1039.6 ps | WNS -2.8 ps, 9 endpoints; +8.7 ps after the ECO | whole sign-off run, `runs/signoff_base.rst`; ECO report, `runs/eco_base.rst` | met after the ECO (sign-off slack group passed) |
-| Hold at SS and FF, extracted | 0 | -2.7 ps (SS), -3.6 ps (FF), both modes; +11.2 ps (SS), +3.2 ps (FF) after the ECO | as above | met after the ECO (sign-off slack group passed) |
-| Clock slew | 60 ps | 69.5 ps at TT on 2 of 18,873 clock pins; 42.8 ps after the ECO | whole sign-off run; ECO report | met in the ECO report; sign-off's clocks group had not reported when its run was cut off |
-| Slew and capacitance limits | Liberty limits | slew 0.328 ns at FF against 0.32 ns on one net after the ECO | cut-off sign-off run on the ECO database | missed |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off run | met |
+| Setup at SS, extracted | 1039.6 ps | WNS -0.36 ps, 1 endpoint (run `margins`, before its ECO); +10.3 ps in the ECO stage's placed figures | whole sign-off run, `runs/margins_base.rst` | missed; the ECO's result not yet through sign-off |
+| Hold at SS and FF, extracted | 0 | -1.51 ps at FF on 4 endpoints, both modes; met at SS (+0.47 ps in the ECO stage's extraction) (run `margins`, before its ECO) | as above | missed; the first machine's ECO result passed the slack group |
+| Clock slew | 60 ps | 41.8 ps at TT, 0 of 18,873 pins over | whole sign-off run of run `margins` | met |
+| Slew and capacitance limits | Liberty limits | worst slew 0.2986 ns against 0.32 ns, worst capacitance 18.61 fF against 23.04 fF, no pin over | whole sign-off run of run `margins` | met |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off run of run `margins` | met |
 | Equivalence, gate simulation of both netlists | pass | pass | whole sign-off run | met |
-| Power on the workload at TT | | 111.2 mW | whole sign-off run | figure |
-| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | whole sign-off run | met |
+| Power on the workload at TT | | 111.7 mW | whole sign-off run of run `margins` | figure |
+| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | whole sign-off run of run `margins` | met |
 
 The slice is about three times the planned cell count. Each fit lane is
 about 56,000 cells, because the three-pass fit of the specification needs 33
@@ -67,23 +72,26 @@ full-size RTL (frozen), the testbench with nine runs against the model,
 coverage and mutants, the four-state reset check, the chain flush, the
 fit-loop check, constraints for both modes, the flow to GDS with scan swap,
 stitching, the clock tree, timing repair at SS and FF and a clean detailed
-route, the hand-off views of the final database, and a whole sign-off run
-(`runs/signoff_base.rst`).
+route, the hand-off views of the final database, and whole sign-off runs
+(`runs/signoff_base.rst`, `runs/margins_base.rst`).
 
-Open: a whole sign-off run on the ECO's result, the slew of one net at FF
-that the ECO's full route made (the revised ECO stage repairs slew with a
-margin and has not yet been routed), the clock tree's skew and macro-lead
-misses (the lead needs a change in the tree stage, `runs/eco_base.rst`
-section 7), and the size. A rebuild from the committed files on a second
-machine gave the same synthesis but other figures from the clock tree on
-(7,702 hold buffers in the tree stage against 6,053, and +1.3 ps against
-+5.0 ps after global routing, `runs/rebuild_base.rst`), so the records of
-the routed runs belong to the first machine's databases. The rebuilt block
-routed clean, and the revised ECO stage met its setup and hold margins on
-it; the ECO's detailed route, the final database and a sign-off run on
-them are not yet measured. Detailed routing under the system allocator
-did not fit in 48 GB; under jemalloc it routed clean in 2 h 08 min with a
-43.9 GB peak (`runs/route_base.rst`), so the machine serves one route at a
+Open: slack, the clock tree's skew and macro-lead misses, and the size.
+The repair after global routing now keeps 15 ps of hold and 10% of slew
+and capacitance; the route that followed met every electrical limit and
+the clock slew at sign-off, but still missed hold at FF by 1.51 ps and
+setup at SS by 0.36 ps: the estimate at global route had every endpoint
+at least 15.0 ps above zero, so some lost 16.5 ps or more of hold to the
+extraction (`runs/margins_base.rst`
+section 5). The timing ECO repairs them and then routes every net again;
+that route, the final database and a sign-off run on them are not yet
+measured. Skew over all registers misses by 28 ps at SS and 7.5 ps at FF,
+and every macro clock pin leads the register mean by less than the plan's
+20 to 40 ps at FF; the lead needs a change in the tree stage
+(`runs/eco_base.rst` section 7). On a third machine the flow gave the
+same cell and buffer counts up to the tree stage as the rebuild on the
+second (`runs/rebuild_base.rst`). Detailed routing under
+the system allocator did not fit in 48 GB; under jemalloc it routed clean
+in 1 h 12 min with a 44.3 GB peak, so the machine serves one route at a
 time. Five mutants survive; `tb/README.rst` gives the reason for each.
 Every open item stands in `signoff/pending`.
 
@@ -104,9 +112,10 @@ The project needs the installed `signoff` command, which is the sign-off of
 record, with Yosys, Verilator, Icarus Verilog, OpenROAD, OpenROAD-flow-scripts
 (`$FLOW_HOME`) with its ASAP7 platform, KLayout and Python 3. Detailed
 routing preloads jemalloc (Debian package `libjemalloc2`) when it is
-installed; without it the router needs more than 44 GB. The ECO stage
-routes every net again, with the same peak (43.2 GB in
-`runs/eco_base.rst`).
+installed; without it the router needs more than 44 GB. Where the
+extracted route has a miss, the ECO stage routes every net again, with the
+same peak (43.2 GB in `runs/eco_base.rst`); where it has none, the routed
+database passes unchanged.
 
 ## Test command
 
