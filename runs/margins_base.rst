@@ -234,3 +234,52 @@ group, which broke its target after the first machine's ECO, stands at
 little: 1.6 to 32.7 ps at SS (target 40 to 60) and 1.1 to 14.0 ps at FF
 (target 20 to 40). Both misses stand in ``signoff/pending`` under
 ``clock_tree``.
+
+8. The ECO's second route
+=========================
+
+``flow/eco_route.tcl`` routed every signal net again from its guides
+(643 changed nets, wires removed from 170,945), with the machine shared
+with the sign-off run of section 6 and the continuous-integration run; it
+ran from 08:31 to 09:46 and ended with no violation after six passes
+(47,344 / 5,788 / 4,164 / 161 / 3 / 0). ``flow/eco_report.tcl`` then
+extracted the result (``5_6_eco_report.log``, ``scan_en`` free):
+
+::
+
+  eco_report: after ECO SS setup   -10.42 ps  hold    15.88 ps
+  eco_report: after ECO TT setup   283.61 ps  hold    14.78 ps
+  eco_report: after ECO FF setup   351.71 ps  hold     8.88 ps
+  eco_report: after ECO 12 setup and 0 hold endpoints miss
+  eco_report: after ECO 0 slew and 0 capacitance misses, worst slew slack 0.083 of its limit
+  eco_report: after ECO worst clock pin slew at TT 42.2 ps
+
+  u_pairs.sorted_q[158]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1373.23 1383.65  -10.42 (VIOLATED)
+  u_pairs.sorted_q[159]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1369.10 1376.24   -7.14 (VIOLATED)
+  u_pairs.sorted_q[160]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1368.20 1375.10   -6.90 (VIOLATED)
+
+Hold now meets with 8.88 ps at FF, slew and capacitance stay inside their
+limits, and the clock slew is 42.2 ps. Setup at SS, which the stage had
+repaired to +10.30 ps on the first route's parasitics, misses by 10.42 ps
+on 12 endpoints of the pair sorter (``u_pairs.sorted_q``), the register
+group whose path from ``u_loader.sig_value`` was the worst before the
+ECO. Routing every net again from its guides moved these paths by about
+20 ps, twice the stage's setup margin. This database was not taken
+through the final stage or sign-off.
+
+What the two routes show:
+
+* The ECO's full second route does not converge on this block: each
+  detailed route of the same guides gives the sorter's paths another
+  delay, by up to about 20 ps, so that a repair made on one route's
+  extraction does not hold on the next. An ECO route that keeps the
+  unchanged nets' wires needs the cause of the router's 1.6 million
+  violations on reading them back (``runs/eco_base.rst``) found first.
+* The sorter's paths from ``u_loader.sig_value`` to ``u_pairs.sorted_q``
+  end each route within a few picoseconds of zero at SS; they need
+  margin before routing, not after it.
+* The hold margin at global route does not carry through routing for
+  every endpoint (section 5).
+
+Neither database is signed off. The route of section 6 is the one whose
+whole sign-off run is recorded, and ``signoff/pending`` gives its figures.

@@ -39,4 +39,5 @@ rebuild    ECO, placed  +10.5     0         +10.0      n/a        n/a   n/a     
 margins    global route -0.4      n/a       +15.0      0          n/a   n/a          ``margins_base.rst``
 margins    detail route -0.36     -0.36     -1.51      0          0     n/a          ``margins_base.rst``
 margins    ECO, placed  +10.3     0         +10.0      n/a        n/a   n/a          ``margins_base.rst``
+margins    ECO, routed  -10.42    n/a       +8.88      0          0     n/a          ``margins_base.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================

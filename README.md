@@ -15,10 +15,11 @@ FAIL** (`runs/margins_base.rst` section 6): 25 checks pass; slack misses by
 0.36 ps of setup at SS on one endpoint and 1.51 ps of hold at FF on four;
 the electrical check failed only on a pending row that nothing fails under
 any more (no pin over its slew or capacitance limit), and that row is
-removed; size is open. The timing ECO on that route meets setup and hold
-in its own extraction, which gave the sign-off command's slack figures to
-the hundredth of a picosecond on the route; its database has not been
-through sign-off. The block is one flat level, so there is no flat-timing
+removed; size is open. The timing ECO repaired that route in its own
+extraction (which gave the sign-off command's slack figures to the
+hundredth of a picosecond), but its second full route took setup at SS to
+-10.42 ps on 12 endpoints, so that database was not taken through
+sign-off. The block is one flat level, so there is no flat-timing
 step across levels.
 
 ## Results
@@ -50,8 +51,8 @@ lock,design,bench,coverage,mutants`.
 | Outline and utilization | 1.6:1 at 56% | 280.1 x 175.0 um, 56.0% | `base` floorplan | met |
 | SLVT share | at most 28% | 6.41% (10,987 of 171,482 cells) | `make check-slvt`, final database of run `margins` | met |
 | Cell count | about 48,000 (sign-off allows 96,000) | 157,959 synthesized | `base` synthesis | missed, see below |
-| Setup at SS, extracted | 1039.6 ps | WNS -0.36 ps, 1 endpoint (run `margins`, before its ECO); +10.3 ps in the ECO stage's placed figures | whole sign-off run, `runs/margins_base.rst` | missed; the ECO's result not yet through sign-off |
-| Hold at SS and FF, extracted | 0 | -1.51 ps at FF on 4 endpoints, both modes; met at SS (+0.47 ps in the ECO stage's extraction) (run `margins`, before its ECO) | as above | missed; the first machine's ECO result passed the slack group |
+| Setup at SS, extracted | 1039.6 ps | WNS -0.36 ps, 1 endpoint (run `margins`, before its ECO); -10.42 ps on 12 endpoints after the ECO's second route | whole sign-off run and ECO report, `runs/margins_base.rst` | missed |
+| Hold at SS and FF, extracted | 0 | -1.51 ps at FF on 4 endpoints, both modes; met at SS (+0.47 ps in the ECO stage's extraction) (run `margins`, before its ECO); +8.88 ps at FF after the ECO's second route | as above | missed before the ECO, met after it in the ECO report |
 | Clock slew | 60 ps | 41.8 ps at TT, 0 of 18,873 pins over | whole sign-off run of run `margins` | met |
 | Slew and capacitance limits | Liberty limits | worst slew 0.2986 ns against 0.32 ns, worst capacitance 18.61 fF against 23.04 fF, no pin over | whole sign-off run of run `margins` | met |
 | Routing, antennas, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off run of run `margins` | met |
@@ -82,9 +83,11 @@ the clock slew at sign-off, but still missed hold at FF by 1.51 ps and
 setup at SS by 0.36 ps: the estimate at global route had every endpoint
 at least 15.0 ps above zero, so some lost 16.5 ps or more of hold to the
 extraction (`runs/margins_base.rst`
-section 5). The timing ECO repairs them and then routes every net again;
-that route, the final database and a sign-off run on them are not yet
-measured. Skew over all registers misses by 28 ps at SS and 7.5 ps at FF,
+section 5). The timing ECO repaired both, but its second full route moved
+the pair sorter's paths by about 20 ps and missed setup at SS by 10.42 ps
+(section 8): each full route of the same guides gives these paths another
+delay, so the ECO needs a route that keeps the unchanged nets' wires, and
+the sorter's paths need margin before routing. Skew over all registers misses by 28 ps at SS and 7.5 ps at FF,
 and every macro clock pin leads the register mean by less than the plan's
 20 to 40 ps at FF; the lead needs a change in the tree stage
 (`runs/eco_base.rst` section 7). On a third machine the flow gave the
