@@ -19,15 +19,24 @@
 #   5. takes the wires off every net whose pins changed or moved and
 #      routes them globally again.
 #
-# It writes 5_4_eco.odb. eco_route.tcl routes every signal net again in
-# detail, puts the fillers back and writes 6_1_fill.odb.
+# Before any of these, the stage swaps LVT cells for their SLVT twins,
+# which have the same outline and pin shapes, so that no wire changes:
+# cells on the data path for setup, and the capturing register's clock
+# buffer or the register itself for hold (section "Threshold-voltage
+# swaps" below). Where the swaps leave no setup, hold, slew or capacitance
+# miss at any corner and no register clock pin above the slew target, the
+# stage writes the database with every wire as 5_4_eco.odb, and
+# eco_route.tcl keeps the wires. Steps 1 to 5 run only where misses remain
+# and ECO_REROUTE is 1, since routing every net again from its guides
+# moved the pair sorter's paths by about 20 ps (runs/margins_base.rst);
+# otherwise the stage writes the swapped database and reports how many
+# misses remain.
 #
-# Where the extracted routed database has no setup, hold, slew or
-# capacitance miss at any corner and no register clock pin above the slew
-# target, there is nothing to repair: the stage then writes the routed
-# database unchanged as 5_4_eco.odb, and eco_route.tcl keeps its wires.
-# Nets that this stage adds have no extracted parasitics in the session;
-# the margins allow for that, and the final report extracts again.
+# After steps 1 to 5, it writes 5_4_eco.odb, and eco_route.tcl routes
+# every signal net again in detail, puts the fillers back and writes
+# 6_1_fill.odb. Nets that those steps add have no extracted parasitics in
+# the session; the margins allow for that, and the final report extracts
+# again.
 
 set root     [file normalize [file join [file dirname [info script]] ..]]
 set results  $::env(RESULTS_DIR)
@@ -186,13 +195,226 @@ foreach net [$block getNets] {
 eco_log "clock slew: $slewed register clock pins above $slew_target ps at TT on [llength $slew_jobs] leaf nets"
 
 # ---------------------------------------------------------------------------
+# Threshold-voltage swaps (no wire changes)
+# ---------------------------------------------------------------------------
+# Each LVT cell of the kit has an SLVT twin with the same outline and the
+# same pin shapes; their LEF macros differ only in the implant layers. A
+# swap from one to the other therefore leaves every wire as it is, and the
+# extracted parasitics stay valid. Since a full route again from guides
+# moved the pair sorter's paths by some 20 ps (runs/margins_base.rst),
+# the stage first closes what it can by such swaps alone:
+#
+#   setup: on each path under ECO_VT_SETUP_MARGIN at any corner, the LVT
+#          cell with the largest delay on the data path goes to SLVT;
+#   hold:  for each endpoint under ECO_VT_HOLD_MARGIN at any corner, the
+#          LVT clock buffer that drives the capturing register, and then
+#          the capturing register itself, go to SLVT, so that the capture
+#          clock edge comes earlier.
+#
+# A swap stands only if the number of endpoints under the margins falls,
+# or stays and the worst slack of the kind repaired improves, and neither
+# the other kind's count nor its worst slack gets worse than the margin;
+# otherwise the cell goes back to LVT.
+set vt_setup_margin [expr {[info exists ::env(ECO_VT_SETUP_MARGIN)] ? $::env(ECO_VT_SETUP_MARGIN) : 3}]
+set vt_hold_margin  [expr {[info exists ::env(ECO_VT_HOLD_MARGIN)]  ? $::env(ECO_VT_HOLD_MARGIN)  : 2}]
+set vt_max_swaps    [expr {[info exists ::env(ECO_VT_MAX_SWAPS)]    ? $::env(ECO_VT_MAX_SWAPS)    : 400}]
+set db [ord::get_db]
+
+# Endpoints under a margin, over all corners: count and worst slack (ps)
+proc eco_vt_under {kind margin} {
+  set ends [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
+              -slack_max $margin]
+  set worst 1e9
+  foreach end $ends {
+    set slack [expr {[get_property $end slack]}]
+    set worst [expr {min($worst, $slack)}]
+  }
+  return [list [llength $ends] $worst $ends]
+}
+
+proc eco_vt_state {} {
+  lassign [eco_vt_under max $::vt_setup_margin] setup_count setup_worst
+  lassign [eco_vt_under min $::vt_hold_margin]  hold_count hold_worst
+  return [list $setup_count $setup_worst $hold_count $hold_worst]
+}
+
+proc eco_vt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  set master [$::db findMaster $twin]
+  if {$master eq "NULL" || [llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $master
+}
+
+proc eco_vt_worst {count worst} {
+  return [expr {$count ? [format "%.2f ps" $worst] : "none"}]
+}
+
+# Swap one instance to SLVT; keep it if the state improves as described
+array set vt_tried {}
+set vt_swaps {}
+proc eco_vt_try {inst kind} {
+  set name [$inst getName]
+  if {[info exists ::vt_tried($name)]} {
+    return 0
+  }
+  set ::vt_tried($name) 1
+  set twin [eco_vt_twin $inst]
+  if {$twin eq ""} {
+    return 0
+  }
+  set before [eco_vt_state]
+  set old [$inst getMaster]
+  $inst swapMaster $twin
+  set after [eco_vt_state]
+  lassign $before s0 sw0 h0 hw0
+  lassign $after  s1 sw1 h1 hw1
+  if {$kind eq "setup"} {
+    set better [expr {$s1 < $s0 || ($s1 == $s0 && $sw1 > $sw0)}]
+    set harmless [expr {$h1 <= $h0 && $hw1 >= min($hw0, $::vt_hold_margin)}]
+  } else {
+    set better [expr {$h1 < $h0 || ($h1 == $h0 && $hw1 > $hw0)}]
+    set harmless [expr {$s1 <= $s0 && $sw1 >= min($sw0, $::vt_setup_margin)}]
+  }
+  if {$better && $harmless} {
+    lappend ::vt_swaps [list $name [$old getName] [$twin getName] $kind]
+    eco_log [format "vt: %s %s to SLVT (%s): setup %d under %.1f ps, worst %s; hold %d under %.1f ps, worst %s" \
+               $kind $name [$old getName] $s1 $::vt_setup_margin [eco_vt_worst $s1 $sw1] \
+               $h1 $::vt_hold_margin [eco_vt_worst $h1 $hw1]]
+    return 1
+  }
+  eco_log [format "vt: %s %s to SLVT (%s) not kept: setup %d under, worst %s; hold %d under, worst %s" \
+             $kind $name [$old getName] $s1 [eco_vt_worst $s1 $sw1] $h1 [eco_vt_worst $h1 $hw1]]
+  $inst swapMaster $old
+  return 0
+}
+
+# The database keeps brackets that are not bus indices escaped
+# ("u_rx.payload_data\[37\]$_DFF_P_"); the timer's names have them plain.
+proc eco_db_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+# Path objects lapse once timing is updated, so each round reads the cells
+# of one path, the worst whose endpoint still has untried cells, before it
+# tries any of them.
+proc eco_vt_endpoint {end} {
+  return [get_full_name [get_property [lindex [get_property $end points] end] pin]]
+}
+
+# Setup: the slowest LVT cell on the worst path under the margin
+array set vt_done {}
+while {[llength $vt_swaps] < $vt_max_swaps} {
+  lassign [eco_vt_under max $vt_setup_margin] count worst ends
+  set target ""
+  foreach end $ends {
+    set endpoint [eco_vt_endpoint $end]
+    if {[info exists vt_done(max,$endpoint)]} {
+      continue
+    }
+    set target $endpoint
+    set cells {}
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [expr {[get_property $point arrival]}]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        regsub {/[^/]+$} [get_full_name $pin] {} iname
+        set inst [eco_db_inst $iname]
+        if {$inst ne "NULL" && [eco_vt_twin $inst] ne ""} {
+          lappend cells [list $inst [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+    break
+  }
+  if {$target eq ""} {
+    break
+  }
+  set swapped 0
+  foreach cell [lsort -real -decreasing -index 1 $cells] {
+    if {[eco_vt_try [lindex $cell 0] setup]} {
+      set swapped 1
+      break
+    }
+  }
+  if {!$swapped} {
+    set vt_done(max,$target) 1
+  }
+}
+
+# Hold: the capturing register's clock buffer, then the register
+while {[llength $vt_swaps] < $vt_max_swaps} {
+  lassign [eco_vt_under min $vt_hold_margin] count worst ends
+  set target ""
+  foreach end $ends {
+    set endpoint [eco_vt_endpoint $end]
+    if {![info exists vt_done(min,$endpoint)]} {
+      set target $endpoint
+      break
+    }
+  }
+  if {$target eq ""} {
+    break
+  }
+  regsub {/[^/]+$} $target {} iname
+  set register [eco_db_inst $iname]
+  set candidates {}
+  if {$register ne "NULL"} {
+    foreach iterm [$register getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk}} {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+          lappend candidates [[$net getFirstOutput] getInst]
+        }
+      }
+    }
+    lappend candidates $register
+  }
+  set swapped 0
+  foreach inst $candidates {
+    if {[eco_vt_try $inst hold]} {
+      set swapped 1
+      break
+    }
+  }
+  if {!$swapped} {
+    set vt_done(min,$target) 1
+  }
+}
+eco_log "vt: [llength $vt_swaps] cells to SLVT"
+eco_report "vt"
+
+# ---------------------------------------------------------------------------
 # Anything to repair?
 # ---------------------------------------------------------------------------
 set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
                   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                   + $slewed}]
 if {$misses == 0} {
-  eco_log "nothing to repair: the routed database is written unchanged"
+  if {[llength $vt_swaps]} {
+    eco_log "nothing left to repair after [llength $vt_swaps] swaps: every wire stands"
+  } else {
+    eco_log "nothing to repair: the routed database is written unchanged"
+  }
+  write_db $results/5_4_eco.odb
+  eco_log "wrote $results/5_4_eco.odb"
+  exit 0
+}
+# What the swaps leave is repaired with buffers and new routing only on
+# request (ECO_REROUTE = 1), since a full route again from guides moved
+# the sorter's paths by about 20 ps (runs/margins_base.rst).
+if {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) != 1} {
+  eco_log "$misses misses remain after the swaps; ECO_REROUTE is not 1, so every wire stands"
   write_db $results/5_4_eco.odb
   eco_log "wrote $results/5_4_eco.odb"
   exit 0
