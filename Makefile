@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/setup.tcl flow/scan_swap.tcl flow/pins
 PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/place.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/btag_slice_func.sdc
 ROUTE_INPUTS     = flow/route.mk flow/grt_pre.tcl constraints/btag_slice_func.sdc
-ECO_INPUTS       = flow/eco.tcl constraints/btag_slice_func.sdc
+ECO_INPUTS       = flow/eco.tcl flow/eco_swap.tcl constraints/btag_slice_func.sdc
 ECO_ROUTE_INPUTS = flow/eco_route.tcl
 
 $(STAMPS)/%.sum: FORCE
@@ -128,17 +128,24 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(if $(JEMALLOC),,@echo "route: jemalloc not found, the router uses the system allocator")
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed database: extraction, clock slew, setup and hold
-# repair, then the changed nets routed again (flow/eco.tcl, eco_route.tcl);
-# 'make eco' then reports the slack of the result (flow/eco_report.tcl).
-# Where the extraction shows no miss, the routed database passes unchanged.
+# Timing ECO on the routed database: extraction, threshold-voltage swaps
+# that change no wire, and with ECO_REROUTE=1 clock slew, setup and hold
+# repair with buffers and every net routed again (flow/eco.tcl,
+# eco_swap.tcl, eco_route.tcl); 'make eco' then reports the slack of the
+# result (flow/eco_report.tcl). Where the extraction shows no miss, the
+# routed database passes unchanged.
 # Its output takes the place of the flow's 6_1_fill.odb, which on this
 # platform is a copy of 5_route.odb (no metal fill).
 eco: $(RESULTS)/6_1_fill.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 
+# Where every wire is to stand, eco.tcl writes only its list of
+# threshold-voltage swaps, and eco_swap.tcl makes them on 5_route.odb.
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
+	rm -f $@ $(RESULTS)/5_4_eco_swaps.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@test -f $@ || test -f $(RESULTS)/5_4_eco_swaps.txt || { echo "eco: neither $@ nor its swap list written"; exit 1; }
+	test -f $@ || $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	@test -f $@ || { echo "eco: $@ not written"; exit 1; }
 
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_route.sum

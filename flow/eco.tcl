@@ -25,11 +25,12 @@
 # buffer or the register itself for hold (section "Threshold-voltage
 # swaps" below). Where the swaps leave no setup, hold, slew or capacitance
 # miss at any corner and no register clock pin above the slew target, the
-# stage writes the database with every wire as 5_4_eco.odb, and
-# eco_route.tcl keeps the wires. Steps 1 to 5 run only where misses remain
+# stage lists the swaps, eco_swap.tcl makes them on the routed database
+# read afresh and writes it as 5_4_eco.odb, and eco_route.tcl keeps the
+# wires. Steps 1 to 5 run only where misses remain
 # and ECO_REROUTE is 1, since routing every net again from its guides
 # moved the pair sorter's paths by about 20 ps (runs/margins_base.rst);
-# otherwise the stage writes the swapped database and reports how many
+# otherwise the stage lists the swaps in the same way and reports how many
 # misses remain.
 #
 # After steps 1 to 5, it writes 5_4_eco.odb, and eco_route.tcl routes
@@ -400,14 +401,27 @@ eco_report "vt"
 set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]
                   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
                   + $slewed}]
+# The extraction above rewrites each net's wire encoding and drops the
+# router's patch shapes (277,365 RECT entries in the routed DEF, 242 after
+# it; runs/vt_eco_base.rst), so where every wire is to stand, this
+# session's database is not written. The swaps go to a list, which
+# eco_swap.tcl applies to 5_route.odb read afresh.
+proc eco_write_swaps {} {
+  set file [open $::results/5_4_eco_swaps.txt w]
+  foreach swap $::vt_swaps {
+    lassign $swap name old new
+    puts $file [list $name $old $new]
+  }
+  close $file
+  eco_log "wrote [llength $::vt_swaps] swaps to $::results/5_4_eco_swaps.txt"
+}
 if {$misses == 0} {
   if {[llength $vt_swaps]} {
     eco_log "nothing left to repair after [llength $vt_swaps] swaps: every wire stands"
   } else {
-    eco_log "nothing to repair: the routed database is written unchanged"
+    eco_log "nothing to repair: the routed database stands unchanged"
   }
-  write_db $results/5_4_eco.odb
-  eco_log "wrote $results/5_4_eco.odb"
+  eco_write_swaps
   exit 0
 }
 # What the swaps leave is repaired with buffers and new routing only on
@@ -415,8 +429,7 @@ if {$misses == 0} {
 # the sorter's paths by about 20 ps (runs/margins_base.rst).
 if {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) != 1} {
   eco_log "$misses misses remain after the swaps; ECO_REROUTE is not 1, so every wire stands"
-  write_db $results/5_4_eco.odb
-  eco_log "wrote $results/5_4_eco.odb"
+  eco_write_swaps
   exit 0
 }
 eco_log "$misses misses to repair"
