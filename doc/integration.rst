@@ -89,11 +89,12 @@ View                        Source
 ``btag_slice_shift.sdc``    Scan shift constraints, as committed
 =========================== ==============================================
 
-The views were built from the final database of flow variant ``base``
-(``make views`` with ``SPEF_SS``, ``SPEF_TT`` and ``SPEF_FF`` naming the
-extraction of the whole sign-off run in ``runs/signoff_base.rst``), and the
-check passed: 11 views present and readable, each model 411 timing arcs and
-the LEF's 233 ports. The first entry of the rise table from ``clk`` to
-``dec_valid`` is 535.4 ps at SS, 393.6 ps at TT and 312.5 ps at FF. The
+The views were built from the final database of flow variant ``base``,
+run ``margins`` after its threshold-voltage ECO (``make views`` with
+``SPEF_SS``, ``SPEF_TT`` and ``SPEF_FF`` naming the extraction of the
+whole sign-off run in ``runs/vt_eco_base.rst`` section 6), and the check
+passed: 11 views present and readable, each model 411 timing arcs and the
+LEF's 233 ports. The first entry of the rise table from ``clk`` to
+``dec_valid`` is 524.6 ps at SS, 386.5 ps at TT and 308.3 ps at FF. The
 paths through the fakerams rest on their typical-only views. The views are
 build results and are not committed.

@@ -9,18 +9,16 @@ flat with ten SRAM macros.
 
 ![Routed slice, flow variant base with the repair margins at global route: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/margins_base.png)
 
-The block is routed to GDS and is **not signed off**. The last whole
-sign-off run, on the detailed route before the timing ECO, ends **SIGNOFF
-FAIL** (`runs/margins_base.rst` section 6): 25 checks pass; slack misses by
-0.36 ps of setup at SS on one endpoint and 1.51 ps of hold at FF on four;
-the electrical check failed only on a pending row that nothing fails under
-any more (no pin over its slew or capacitance limit), and that row is
-removed; size is open. The timing ECO repaired that route in its own
-extraction (which gave the sign-off command's slack figures to the
-hundredth of a picosecond), but its second full route took setup at SS to
--10.42 ps on 12 endpoints, so that database was not taken through
-sign-off. The block is one flat level, so there is no flat-timing
-step across levels.
+The block is routed to GDS and is **not signed off**, by one open item:
+its size. The last whole sign-off run, on run `margins`' detailed route
+after its threshold-voltage ECO, ends **SIGNOFF OPEN** with 27 checks
+passed and only size open (`runs/vt_eco_base.rst` section 6): setup at
+SS meets with 3.73 ps and hold at FF with 0.49 ps in both modes, and
+layout, LVS, DRC, the electrical limits, clocks and IR drop pass. The ECO
+swapped 22 LVT cells for their SLVT twins, which have the same outline
+and pin shapes, so no wire changed. The project's own clock tree check
+still misses its skew and macro-lead targets. The block is one flat
+level, so there is no flat-timing step across levels.
 
 ## Results
 
@@ -28,7 +26,8 @@ The table below compares the targets with the measured results. Each figure
 names the run that made it. Flow figures come from flow variant `base` on
 the frozen RTL (commit 6e4eacf, see `doc/plan.rst` section 12); the records
 are in `runs/`. Run `margins` is the build with the repair margins at
-global route (`runs/margins_base.rst`); the earlier figures come from the
+global route (`runs/margins_base.rst`), and its threshold-voltage ECO on
+the routed database is recorded in `runs/vt_eco_base.rst`; the earlier figures come from the
 first machine's databases (`runs/signoff_base.rst`, `runs/eco_base.rst`). Function figures come from `signoff run --only
 lock,design,bench,coverage,mutants`.
 
@@ -41,24 +40,24 @@ lock,design,bench,coverage,mutants`.
 | Bench runs against the model | all pass | 9 of 9 | `signoff --only bench` | met |
 | Line and branch coverage | 90% | 99.1% and 97.4% | `signoff --only coverage` | met |
 | Mutants caught | 85% and 70% (control) | 90.0% and 90.0% | `signoff --only mutants` | met |
-| Scan chains | 16, every register | 16 chains of 1179 and 1180, flush passes | `make scan-flush`, final netlist of run `margins` | met |
+| Scan chains | 16, every register | 16 chains of 1179 and 1180, flush passes | `make scan-flush`, final netlist of run `margins` after its ECO | met |
 | Core clock at SS after the tree | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps | `base` clock tree, flow estimate | met in the flow |
 | Core clock at SS, global route | 1039.6 ps | WNS +5.0 ps, hold at FF +10.0 ps; run `margins`: WNS -0.4 ps, hold +15.0 ps | `base` global route, flow estimate | met in the flow on the first machine; 0.4 ps short in run `margins` |
 | Global-route overflow | 0 | 0 | `base` global route | met |
-| Clock skew over all registers | 50 ps at SS, 30 ps at FF | 78.0 ps and 37.5 ps (run `margins`, before its ECO); first machine 76.1 and 38.1 ps, 79.1 and 41.4 ps after its ECO | `make clock-tree` on the final database, sign-off extraction | missed |
-| Staging gate group skew | 35 ps at SS, 21 ps at FF | 9.6 ps and 6.6 ps (run `margins`); every gate group at most 25.5 and 14.9 ps; first machine 44.9 and 23.8 ps after its ECO | `make clock-tree` on the final database | met in run `margins` |
-| Macro clock lead at FF | 20 to 40 ps | 1.1 to 14.0 ps, none in range (run `margins`); first machine -3.3 to 12.8 ps after its ECO | `make clock-tree` on the final database, extracted | missed for 10 of 10 |
+| Clock skew over all registers | 50 ps at SS, 30 ps at FF | 78.0 ps and 37.5 ps (run `margins` after its threshold-voltage ECO, as before it); first machine 76.1 and 38.1 ps, 79.1 and 41.4 ps after its ECO | `make clock-tree` on the final database, sign-off extraction | missed |
+| Staging gate group skew | 35 ps at SS, 21 ps at FF | 9.6 ps and 6.6 ps (run `margins` after its ECO); every gate group at most 25.5 and 14.9 ps; first machine 44.9 and 23.8 ps after its ECO | `make clock-tree` on the final database | met in run `margins` |
+| Macro clock lead at FF | 20 to 40 ps | 1.1 to 14.0 ps, none in range (run `margins` after its ECO); first machine -3.3 to 12.8 ps after its ECO | `make clock-tree` on the final database, extracted | missed for 10 of 10 |
 | Outline and utilization | 1.6:1 at 56% | 280.1 x 175.0 um, 56.0% | `base` floorplan | met |
-| SLVT share | at most 28% | 6.41% (10,987 of 171,482 cells) | `make check-slvt`, final database of run `margins` | met |
+| SLVT share | at most 28% | 6.42% (11,009 of 171,482 cells) | `make check-slvt`, final database of run `margins` after its ECO | met |
 | Cell count | about 48,000 (sign-off allows 96,000) | 157,959 synthesized | `base` synthesis | missed, see below |
-| Setup at SS, extracted | 1039.6 ps | WNS -0.36 ps, 1 endpoint (run `margins`, before its ECO); -10.42 ps on 12 endpoints after the ECO's second route | whole sign-off run and ECO report, `runs/margins_base.rst` | missed |
-| Hold at SS and FF, extracted | 0 | -1.51 ps at FF on 4 endpoints, both modes; met at SS (+0.47 ps in the ECO stage's extraction) (run `margins`, before its ECO); +8.88 ps at FF after the ECO's second route | as above | missed before the ECO, met after it in the ECO report |
-| Clock slew | 60 ps | 41.8 ps at TT, 0 of 18,873 pins over | whole sign-off run of run `margins` | met |
-| Slew and capacitance limits | Liberty limits | worst slew 0.2986 ns against 0.32 ns, worst capacitance 18.61 fF against 23.04 fF, no pin over | whole sign-off run of run `margins` | met |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off run of run `margins` | met |
+| Setup at SS, extracted | 1039.6 ps | WNS +3.73 ps, both modes (run `margins` after its threshold-voltage ECO); before it -0.36 ps on 1 endpoint; -10.42 ps on 12 endpoints after the earlier buffer ECO's second route | whole sign-off run, `runs/vt_eco_base.rst` | met |
+| Hold at SS and FF, extracted | 0 | +0.49 ps at FF, +3.12 ps at SS, both modes (run `margins` after its threshold-voltage ECO); before it -1.51 ps at FF on 4 endpoints | whole sign-off run, `runs/vt_eco_base.rst` | met |
+| Clock slew | 60 ps | 41.9 ps at TT, 0 of 18,873 pins over | whole sign-off run of run `margins` after its ECO | met |
+| Slew and capacitance limits | Liberty limits | worst slew 0.2986 ns against 0.32 ns, worst capacitance 18.61 fF against 23.04 fF, no pin over | whole sign-off run of run `margins` after its ECO | met |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, DRC and LVS pass | whole sign-off run of run `margins` after its ECO | met |
 | Equivalence, gate simulation of both netlists | pass | pass | whole sign-off run | met |
-| Power on the workload at TT | | 111.7 mW | whole sign-off run of run `margins` | figure |
-| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | whole sign-off run of run `margins` | met |
+| Power on the workload at TT | | 111.8 mW (leakage 1.6 mW) | whole sign-off run of run `margins` after its ECO | figure |
+| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | whole sign-off run of run `margins` after its ECO | met |
 
 The slice is about three times the planned cell count. Each fit lane is
 about 56,000 cells, because the three-pass fit of the specification needs 33
@@ -72,31 +71,29 @@ Closed: the specification (`doc/interface.rst`), the reference model, the
 full-size RTL (frozen), the testbench with nine runs against the model,
 coverage and mutants, the four-state reset check, the chain flush, the
 fit-loop check, constraints for both modes, the flow to GDS with scan swap,
-stitching, the clock tree, timing repair at SS and FF and a clean detailed
-route, the hand-off views of the final database, and whole sign-off runs
-(`runs/signoff_base.rst`, `runs/margins_base.rst`).
+stitching, the clock tree, timing repair at SS and FF, a clean detailed
+route, a timing ECO that changes no wire, the hand-off views of the final
+database, and whole sign-off runs (`runs/signoff_base.rst`,
+`runs/margins_base.rst`, `runs/vt_eco_base.rst`), the last with every
+check but size passing.
 
-Open: slack, the clock tree's skew and macro-lead misses, and the size.
-The repair after global routing now keeps 15 ps of hold and 10% of slew
-and capacitance; the route that followed met every electrical limit and
-the clock slew at sign-off, but still missed hold at FF by 1.51 ps and
-setup at SS by 0.36 ps: the estimate at global route had every endpoint
-at least 15.0 ps above zero, so some lost 16.5 ps or more of hold to the
-extraction (`runs/margins_base.rst`
-section 5). The timing ECO repaired both, but its second full route moved
-the pair sorter's paths by about 20 ps and missed setup at SS by 10.42 ps
-(section 8): each full route of the same guides gives these paths another
-delay, so the ECO needs a route that keeps the unchanged nets' wires, and
-the sorter's paths need margin before routing. Skew over all registers misses by 28 ps at SS and 7.5 ps at FF,
-and every macro clock pin leads the register mean by less than the plan's
-20 to 40 ps at FF; the lead needs a change in the tree stage
-(`runs/eco_base.rst` section 7). On a third machine the flow gave the
-same cell and buffer counts up to the tree stage as the rebuild on the
-second (`runs/rebuild_base.rst`). Detailed routing under
-the system allocator did not fit in 48 GB; under jemalloc it routed clean
-in 1 h 12 min with a 44.3 GB peak, so the machine serves one route at a
-time. Five mutants survive; `tb/README.rst` gives the reason for each.
-Every open item stands in `signoff/pending`.
+Open: the size, and the clock tree's skew and macro-lead misses. Skew
+over all registers misses by 28 ps at SS and 7.5 ps at FF: the registers
+behind the configuration's control gate are the latest at both corners,
+while every gate group meets its own target; and every macro clock pin
+leads the register mean by less than the plan's 20 to 40 ps at FF. Both
+need a change in the tree stage (`runs/vt_eco_base.rst` sections 7 and 8).
+Hold at FF meets with 0.49 ps: four endpoints stay under the ECO's 2 ps
+margin, since no threshold-voltage swap of theirs passed its rule. The
+ECO's earlier form, with buffers and a full route again, does not converge
+on this block (`runs/margins_base.rst` section 8), and the router did not
+route around kept wires here (`runs/vt_eco_base.rst` section 9). On a
+third machine the flow gave the same cell and buffer counts up to the
+tree stage as the rebuild on the second (`runs/rebuild_base.rst`).
+Detailed routing under the system allocator did not fit in 48 GB; under
+jemalloc it routed clean in 1 h 12 min with a 44.3 GB peak, so the machine
+serves one route at a time. Five mutants survive; `tb/README.rst` gives
+the reason for each. Every open item stands in `signoff/pending`.
 
 ## Documents
 
@@ -115,10 +112,10 @@ The project needs the installed `signoff` command, which is the sign-off of
 record, with Yosys, Verilator, Icarus Verilog, OpenROAD, OpenROAD-flow-scripts
 (`$FLOW_HOME`) with its ASAP7 platform, KLayout and Python 3. Detailed
 routing preloads jemalloc (Debian package `libjemalloc2`) when it is
-installed; without it the router needs more than 44 GB. Where the
-extracted route has a miss, the ECO stage routes every net again, with the
-same peak (43.2 GB in `runs/eco_base.rst`); where it has none, the routed
-database passes unchanged.
+installed; without it the router needs more than 44 GB. The timing ECO
+swaps cells for their threshold-voltage twins and changes no wire; only
+with `ECO_REROUTE=1` does it add buffers and route every net again, with
+the same peak (43.2 GB in `runs/eco_base.rst`).
 
 ## Test command
 
@@ -131,7 +128,7 @@ constraint, floorplan and SLVT checks with their self-tests, and
 `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
-`eco` (the timing ECO on the routed database, `runs/eco_base.rst`) and
+`eco` (the timing ECO on the routed database, `runs/vt_eco_base.rst`) and
 `final` build the block stage by stage; each stage reruns only when the
 content of its inputs changes. `make signoff` builds the block to GDS and
 runs `signoff` and the project's own checks (constraints, floorplan, SLVT
