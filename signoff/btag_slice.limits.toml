@@ -3,9 +3,12 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size 48,000 cells; the size check allows 1.5 x 64,000 = 96,000,
-# twice the plan, since synthesis settings alone move the count by half
-cells = 64000
+# Planned size corrected at RTL freeze to the first full-size synthesis:
+# about 150,000 cells, buffers and ties aside, because the three-pass fit
+# needs 33 products a pair in each of the two lanes. The size check allows
+# 1.5 x 200,000 = 300,000, twice the plan, since synthesis settings alone
+# move the count by half
+cells = 200000
 
 [limits]
 ir_drop_pct = 3.0
@@ -93,3 +96,9 @@ max    = 160
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max    = 0
+
+# Outline at RTL freeze: 1.6:1 at 56% starting utilization, die
+# 287.0 x 179.3 um, since six slices set the die cost
+[[goal]]
+figure = "die_area_um2"
+max    = 51500
