@@ -310,7 +310,11 @@ Address Name            Access Reset     Description
 0x13    CUT_DISP        CUT    0x0040    displaced-track significance cut, u10
 0x14    SIGMA_L         CUT    0x0040    flight-distance significance scale, u8
 0x15    Z0_WINDOW       CUT    0x0000    reserved for the z0 cut; reads 0, writes ignored
+0x15    Z0_WINDOW       CUT    0x00FF    ECO revision only: z0 pair window, u8 (section 13)
 ======= =============== ====== ========= ============================================
+
+Address 0x15 has two rows. The first holds in the base revision, the second
+in the ECO revision, which section 13 describes.
 
 RO registers ignore writes. RC counters count up to 0xFFFF and hold there,
 and any write clears them. A write to a CUT register keeps only the register's
@@ -527,3 +531,109 @@ these five.
 and stitches 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Clock gates
 pass the clock while ``scan_en`` is 1. Scan shift runs at 100 MHz with
 ``rst_n`` held at 1.
+
+13. ECO revision: z0 compatibility cut
+======================================
+
+13.1 Revisions
+--------------
+
+The slice is delivered in two revisions. The base revision is described by
+sections 1 to 12. The ECO revision adds a z0 compatibility cut to the pair
+selection and is the base revision with exactly the changes of this section.
+Ports, word formats, framing, seed matching, record and readback timing,
+latency, ``idle``, reset and scan are the same in both revisions.
+
+13.2 Window register
+--------------------
+
+The ECO revision gives control address 0x15 the register in the table below.
+
+======= ========= ====== ====== ===================================================
+Address Name      Access Reset  Description
+======= ========= ====== ====== ===================================================
+0x15    Z0_WINDOW CUT    0x00FF z0 window in bits 7:0, u8, in z units (32 um)
+======= ========= ====== ====== ===================================================
+
+Z0_WINDOW follows the rules of the other CUT registers. A write keeps data
+bits 7:0, and a read returns the window with bits 15:8 at 0. It can be read
+or written only while ``run`` = 0 and ``idle`` = 1 (section 6.2). Any other
+access to it is refused, has no effect and is counted in CFG_REFUSED, and a
+refused read sends no readback word. Because ``idle`` is 0 from the first word
+of a taken list until its record has left, every jet is cut with one window
+value. A reset of ``rst_n`` (section 11) returns the window to 0xFF, which is
+255 z units (8.16 mm).
+
+13.3 The cut
+------------
+
+The cut is applied to each of the fitted pairs of section 7.2. For pair k
+with tracks i and j, the z0 fields of the two track words (section 3.2, s13)
+give the distance
+
+* ``dz = |z0_i - z0_j|``
+
+which is formed exactly, in the range 0 .. 8191, without wrap or saturation.
+The pair is *rejected* if ``dz > Z0_WINDOW`` and *kept* if ``dz <= Z0_WINDOW``.
+A distance equal to the window is kept. The cut uses the z0 fields as
+received, not the ``zt`` of the fit.
+
+The pair selection of section 7.2 is not changed. The cut acts on the pairs
+that it has already chosen, so a rejected pair keeps its number k and its
+place is not given to a later candidate pair. A jet therefore fits at most
+``min(16, n(n-1)/2)`` pairs in both revisions, and fewer in the ECO revision
+when some are rejected.
+
+A rejected pair has no vertex. It is never a passing vertex of section 9.1,
+and it is not ranked, whatever its fit would give. A kept pair is fitted
+exactly as in section 8, and its result does not depend on the window or on
+the other pairs.
+
+The cut is made in each fit lane when the lane reads the pair's two track
+words for pass 1. A rejected pair's slot stays empty in passes 2 and 3.
+This placement changes no timing at the ports.
+
+13.4 Features and record
+------------------------
+
+Vertices A and B are the best two passing vertices of the kept pairs, ranked
+as in section 9.1 by chi2 and then by pair number k. Feature 6 counts the
+passing vertices of the kept pairs. Feature 7 counts tracks and does not
+depend on the cut, and the tree input ``x11`` is the list's track count n,
+as in the base revision.
+
+When a jet has fitted pairs and every one of them is rejected, the jet has
+no vertex, like a jet of the base revision whose fitted pairs all fail the
+vertex cuts. Its record then shows the values in the table below.
+
+============= ===================================================================
+Field         Value
+============= ===================================================================
+features 0..6 0, so body words 0, 1 and 2 are 0x40000000 and body word 3 holds
+              0 in bits 14:0
+feature 7     the list's count of tracks with ``sig >= CUT_DISP``, in body word 3
+              bits 29:15
+no_vertex     1
+few_tracks    0, since every such list has at least two tracks
+score         sum of the 24 tree leaves for these features, the seed fields and n
+other flags   as in the base revision
+============= ===================================================================
+
+The record of such a jet leaves at ``T + 130`` to ``T + 134`` like every
+other record, and the next jet is not affected.
+
+13.5 Fitted pairs per jet
+-------------------------
+
+A pair of a jet *enters the fit* if it is one of the pairs chosen in section
+7.2 and, in the ECO revision, it is kept by the cut. The figure
+``fitted_pairs_per_jet`` of the workload run is the smallest count, over the
+run's jets, of the pairs that enter the fit. The count of one jet with n
+tracks is given in the table below.
+
+=========== ===================================================================
+Revision    Pairs that enter the fit
+=========== ===================================================================
+base        ``min(16, n(n-1)/2)``
+ECO         ``min(16, n(n-1)/2)`` less the jet's rejected pairs
+=========== ===================================================================
