@@ -57,6 +57,10 @@ CUT_WIDTH = {CUT_CHI2: 15, CUT_DMIN: 8, CUT_RMIN: 12, CUT_DISP: 10, SIGMA_L: 8}
 CUT_RESET = {CUT_CHI2: 0x0400, CUT_DMIN: 0x0010, CUT_RMIN: 0x0019,
              CUT_DISP: 0x0040, SIGMA_L: 0x0040}
 
+# ECO revision: z0 pair window
+Z0_WINDOW_WIDTH = 8
+Z0_WINDOW_RESET = 0x00FF
+
 # header flag bits
 FLAG_REFUSED      = 8
 FLAG_PACKET_DROP  = 7
@@ -314,12 +318,20 @@ def vertex_passes(fit, cuts):
             and abs(fit["vx"]) + abs(fit["vy"]) >= cuts[CUT_RMIN])
 
 
-def jet_fits(tracks, cuts):
+def z0_rejected(track1, track2, window):
+    return window is not None and abs(track1["z0"] - track2["z0"]) > window
+
+
+def jet_fits(tracks, cuts, z0_window=None):
     pairs = select_pairs([track["sig"] for track in tracks])
     fits = []
     for k, (i, j) in enumerate(pairs):
+        if z0_rejected(tracks[i], tracks[j], z0_window):
+            fits.append({"k": k, "i": i, "j": j, "rejected": True, "passes_cuts": False})
+            continue
         fit = fit_pair(tracks[i], tracks[j], cuts[CUT_DMIN])
-        fit.update({"k": k, "i": i, "j": j, "passes_cuts": vertex_passes(fit, cuts)})
+        fit.update({"k": k, "i": i, "j": j, "rejected": False,
+                    "passes_cuts": vertex_passes(fit, cuts)})
         fits.append(fit)
     ranked = sorted((fit for fit in fits if fit["passes_cuts"]),
                     key=lambda fit: (fit["chi2"], fit["k"]))
@@ -370,9 +382,9 @@ def score_jet(rows, inputs):
     return sum(walk["value"] for walk in walks), walks
 
 
-def evaluate_jet(track_words, invsig, zcode, cuts, rows, seed):
+def evaluate_jet(track_words, invsig, zcode, cuts, rows, seed, z0_window=None):
     tracks = [load_track(decode_track(word), invsig, zcode) for word in track_words]
-    fits, ranked = jet_fits(tracks, cuts)
+    fits, ranked = jet_fits(tracks, cuts, z0_window)
     features = jet_features(tracks, fits, ranked, cuts, seed)
     inputs = tree_inputs(features, seed, len(tracks))
     score, walks = score_jet(rows, inputs)
@@ -390,9 +402,18 @@ def body_words(features):
 # ---------------------------------------------------------------------------
 
 class Slice:
-    """One call of step() per rising edge of clk; returns dec_data or None."""
+    """One call of step() per rising edge of clk; returns dec_data or None.
 
-    def __init__(self):
+    eco=True models the ECO revision, with the z0 pair cut and Z0_WINDOW.
+    """
+
+    def __init__(self, eco=False):
+        self.eco = eco
+        self.cut_width = dict(CUT_WIDTH)
+        self.cut_reset = dict(CUT_RESET)
+        if eco:
+            self.cut_width[Z0_WINDOW] = Z0_WINDOW_WIDTH
+            self.cut_reset[Z0_WINDOW] = Z0_WINDOW_RESET
         self.cycle = 0
         self.invsig = [None] * 16
         self.zcode = [None] * 16
@@ -414,7 +435,7 @@ class Slice:
 
     def _clear(self):
         self.run = 0
-        self.cuts = dict(CUT_RESET)
+        self.cuts = dict(self.cut_reset)
         self.counters = {address: 0 for address in COUNTERS}
         self.flag_events = []
         self.frame = None
@@ -518,7 +539,7 @@ class Slice:
             raise ModelError(f"tables changed under the jet accepted at {record['T']}")
         seed = record["seed"] if record["seed"] is not None else NO_SEED
         result = evaluate_jet(record["words"], self.invsig, self.zcode, self.cuts,
-                              self.rows, seed)
+                              self.rows, seed, self.z0_window())
         record.update(result)
 
         flags = 0
@@ -653,9 +674,13 @@ class Slice:
                              dict(self.cuts))}
         tracks = [load_track(decode_track(word), self.invsig, self.zcode)
                   for word in record["words"]]
-        record["pairs"] = len(select_pairs([track["sig"] for track in tracks]))
+        pairs = select_pairs([track["sig"] for track in tracks])
+        record["pairs"] = len(pairs)
+        record["fitted"] = sum(1 for i, j in pairs
+                               if not z0_rejected(tracks[i], tracks[j], self.z0_window()))
         self.note(cycle, f"list {self.accepted} tag {frame['tag']} accepted with "
-                         f"{len(tracks)} tracks, {record['pairs']} pairs")
+                         f"{len(tracks)} tracks, {record['pairs']} pairs, "
+                         f"{record['fitted']} fitted")
         self.accepted += 1
         self.last_accepted = cycle
         self.records.append(record)
@@ -721,6 +746,9 @@ class Slice:
             return
         self._access(cycle, write, space, address, data, payload)
 
+    def z0_window(self):
+        return self.cuts[Z0_WINDOW] if self.eco else None
+
     def _guarded(self, space, address):
         if space in (SPACE_TRACK, SPACE_TREE):
             return True
@@ -765,9 +793,9 @@ class Slice:
             if write:
                 self.counters[register] = 0
             return self.counters[register]
-        if register in CUT_RESET:
+        if register in self.cut_reset:
             if write:
-                self.cuts[register] = data & ((1 << CUT_WIDTH[register]) - 1)
+                self.cuts[register] = data & ((1 << self.cut_width[register]) - 1)
             return self.cuts[register]
         return 0
 
@@ -821,9 +849,9 @@ class Slice:
         return found
 
 
-def run_stimulus(cycles):
+def run_stimulus(cycles, eco=False):
     """cycles: iterable of (rst_n, trk0_valid, trk0_data, trk1_valid, trk1_data, jet_valid, jet_data)."""
-    model = Slice()
+    model = Slice(eco)
     for inputs in cycles:
         model.step(*inputs)
     return model

@@ -104,17 +104,89 @@ def check_port_timing(read_cycles, dropped):
         f"READ_DROPS {model.counters[bm.READ_DROPS]}, wanted {len(dropped)}"
 
 
+def prologue(cuts=()):
+    """Reset, both track tables, 24 tree rows of leaf 1 and the cuts given, with run still 0."""
+    cycles = [(0,) + (0,) * 6] * 10
+    for index in range(16):
+        cycles.append((1, 1, bm.config_word(1, 1, index, 20), 1, bm.config_word(1, 1, 16 + index, 2), 0, 0))
+    row = bm.tree_row([(0, 0)] * 15, [1] * 16)
+    for t in range(bm.TREES):
+        cycles.append((1, 1, bm.config_word(1, 2, t, last=0), 0, 0, 0, 0))
+        cycles += [(1, 1, word, 0, 0, 0, 0) for word in bm.payload_words(row)]
+    for address, value in cuts:
+        cycles.append((1, 1, bm.config_word(1, 0, address, value), 0, 0, 0, 0))
+    return cycles
+
+
+def config_cycle(write, address, data=0):
+    return (1, 1, bm.config_word(write, 0, address, data), 0, 0, 0, 0)
+
+
+def readbacks(model, address):
+    return [word & 0xFFFF for _, word in model.outputs
+            if word >> 30 == bm.KIND_READBACK and (word >> 16) & 0x3FFF == address]
+
+
+def z0_tracks(z0s):
+    """Straight tracks from (400, -300) with the z0 fields given, loaded with flat tables."""
+    tables = ([16] * 16, [3] * 16)
+    headings = [0.3 - 0.6 * t / max(1, len(z0s) - 1) for t in range(len(z0s))]
+    tracks = []
+    for heading, z0 in zip(headings, z0s):
+        track = straight_track(400, -300, heading)
+        track["z0"] = z0
+        tracks.append(bm.load_track(track, *tables))
+    return tracks
+
+
+def check_z0_pair(z0_1, z0_2, window, rejected):
+    cuts = {bm.CUT_CHI2: 0x7FFF, bm.CUT_DMIN: 16, bm.CUT_RMIN: 30}
+    tracks = z0_tracks([z0_1, z0_2])
+    fits, ranked = bm.jet_fits(tracks, cuts, window)
+    base_fits, base_ranked = bm.jet_fits(tracks, cuts)
+    assert len(base_ranked) == 1, f"pair ({z0_1}, {z0_2}) has no vertex without the cut"
+    assert fits[0]["rejected"] == rejected, \
+        f"pair ({z0_1}, {z0_2}) at window {window}: rejected {fits[0]['rejected']}, wanted {rejected}"
+    assert len(ranked) == (0 if rejected else 1), f"pair ({z0_1}, {z0_2}) ranked {len(ranked)}"
+    if not rejected:
+        assert (fits[0]["vx"], fits[0]["vy"], fits[0]["chi2"]) == \
+            (base_fits[0]["vx"], base_fits[0]["vy"], base_fits[0]["chi2"]), "kept pair fitted differently"
+
+
+def check_all_rejected(z0s, window):
+    """A jet whose every pair is rejected: no vertex, and the base revision has some."""
+    cycles = prologue([(bm.CUT_CHI2, 0x7FFF), (bm.Z0_WINDOW, window)])
+    cycles.append(config_cycle(1, bm.CONTROL, 1))
+    tracks = [bm.track_word(7, d0=40 * t, z0=z0, phi=300 - 60 * t, curv=9, first=t == 0,
+                            last=t == len(z0s) - 1) for t, z0 in enumerate(z0s)]
+    end = len(cycles) + len(tracks) - 1
+    cycles += [(1, 1, word, 0, 0, 0, 0) for word in tracks]
+    cycles += [(1,) + (0,) * 6] * 140
+    eco = bm.run_stimulus(cycles, eco=True)
+    base = bm.run_stimulus(cycles)
+    record = [word for cycle, word in eco.outputs if cycle >= end + 130 and word >> 30 in (0, 1)]
+    base_record = [word for cycle, word in base.outputs if cycle >= end + 130 and word >> 30 in (0, 1)]
+    assert len(record) == 5, f"{len(record)} record words"
+    assert record[1:4] == [0x40000000] * 3, f"body words {[hex(word) for word in record[1:4]]}"
+    assert record[4] & 0x7FFF == 0 and record[4] >> 15 == base_record[4] >> 15, \
+        f"body word 3 is {record[4]:#010x}, base {base_record[4]:#010x}"
+    flags = record[0] & 0x1FF
+    assert flags == 1 << bm.FLAG_NO_VERTEX | 1 << bm.FLAG_SEED_MISSING, f"header flags {flags:#05x}"
+    assert base_record[4] & 0x7FFF > 0, "the base revision finds no vertex either"
+    assert eco.records[0]["fitted"] == 0 and base.records[0]["fitted"] == base.records[0]["pairs"]
+
+
 def read_hex(path):
     with open(path) as lines:
         return [int(line, 16) for line in lines if line.strip()]
 
 
-def check_committed_run(name, stim_path=None):
+def check_committed_run(name, stim_path=None, eco=False):
     """The committed expected words are those of the model for the committed stimulus."""
     stimulus = read_hex(stim_path or os.path.join(CASES, f"{name}.stim.hex"))
     expected = read_hex(os.path.join(CASES, f"{name}.exp.hex"))
     assert stimulus[0] == len(stimulus) - 1, f"{name}: cycle count {stimulus[0]} in line 0"
-    model = bm.Slice()
+    model = bm.Slice(eco)
     for line in stimulus[1:]:
         control = line >> 160
         model.step(control >> 3 & 1,
@@ -179,6 +251,42 @@ def test_committed_runs():
         check_committed_run(name)
 
 
+def test_z0_cut_pairs():
+    for window in (0, 1, 37, 255):
+        check_z0_pair(100, 100 + window, window, False)
+        check_z0_pair(100 + window, 100, window, False)
+        check_z0_pair(100, 101 + window, window, True)
+        check_z0_pair(101 + window, 100, window, True)
+    check_z0_pair(-4096, 4095, 255, True)
+    check_z0_pair(4095, -4096, 255, True)
+    check_z0_pair(4095, -1, 255, True)
+    check_z0_pair(-4096, -3841, 255, False)
+    check_z0_pair(4095, 4095, 0, False)
+
+
+def test_z0_all_rejected():
+    check_all_rejected([0, 300, 600, 900], 255)
+    check_all_rejected([5, 6], 0)
+
+
+def test_z0_window_register():
+    cycles = prologue()
+    cycles.append(config_cycle(0, bm.Z0_WINDOW))
+    cycles.append(config_cycle(1, bm.Z0_WINDOW, 0x1234))
+    cycles.append(config_cycle(0, bm.Z0_WINDOW))
+    cycles.append(config_cycle(1, bm.CONTROL, 1))
+    cycles.append(config_cycle(1, bm.Z0_WINDOW, 0x0077))
+    cycles.append(config_cycle(0, bm.Z0_WINDOW))
+    cycles.append(config_cycle(0, bm.CFG_REFUSED))
+    cycles += [(1,) + (0,) * 6] * 20
+    eco = bm.run_stimulus(cycles, eco=True)
+    base = bm.run_stimulus(cycles)
+    assert readbacks(eco, bm.Z0_WINDOW) == [0xFF, 0x34], f"ECO reads {readbacks(eco, bm.Z0_WINDOW)}"
+    assert readbacks(base, bm.Z0_WINDOW) == [0, 0], f"base reads {readbacks(base, bm.Z0_WINDOW)}"
+    for model in (eco, base):
+        assert readbacks(model, bm.CFG_REFUSED) == [2], f"CFG_REFUSED {readbacks(model, bm.CFG_REFUSED)}"
+
+
 def test_checks_fail_on_wrong_input():
     wrong = [
         lambda: check_direction(2047, -1.0),
@@ -191,6 +299,9 @@ def test_checks_fail_on_wrong_input():
                                  [(1, 2), (2, 3), (1, 3), (0, 1), (0, 2), (0, 3)]),
         lambda: check_port_timing({30, 31, 32, 33, 34}, set()),
         lambda: check_committed_run("overflow", os.path.join(CASES, "idle.stim.hex")),
+        lambda: check_z0_pair(100, 137, 37, True),
+        lambda: check_z0_pair(4095, -4096, 255, False),
+        lambda: check_all_rejected([0, 255], 255),
     ]
     for number, case in enumerate(wrong):
         try:
