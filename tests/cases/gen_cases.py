@@ -1005,25 +1005,262 @@ def overflow_trees(rng, records):
     return fixed
 
 
+# ---------------------------------------------------------------------------
+# ECO revision runs
+# ---------------------------------------------------------------------------
+
+Z0_LOW, Z0_HIGH = -4096, 4095
+
+# Every chi2 passes, so each rejected pair shows in feature 6.
+WIDE_CUTS = dict(DEFAULT_CUTS)
+WIDE_CUTS[bm.CUT_CHI2] = 0x7FFF
+
+
+def vertex_jet(rng, z0s):
+    """Tracks of one displaced vertex, in list order, with the given z0 fields."""
+    flight = rng.uniform(150, 900)
+    heading = rng.uniform(-0.3, 0.3)
+    vx, vy = flight * math.cos(heading), flight * math.sin(heading)
+    count = len(z0s)
+    spread = 1.1 if count > 2 else rng.uniform(0.3, 0.9)
+    tracks = []
+    for t, z0 in enumerate(z0s):
+        psi = heading - spread / 2 + spread * t / max(1, count - 1) + rng.uniform(-0.01, 0.01)
+        curv = rng.randint(-60, 60)
+        tanl = rng.randint(-40, 40)
+        d0, phi, _ = helix(vx, vy, 0, psi, curv, tanl)
+        tracks.append({"d0": clamp(round(d0), -2048, 2047), "z0": z0,
+                       "phi": clamp(round(phi * 2048), -2048, 2047),
+                       "curv": curv, "tanl": tanl})
+    seed = {"pt": rng.randint(10, 200), "eta": rng.randint(-12, 12),
+            "phi": clamp(round(heading * 128), -128, 127),
+            "z0": clamp(round(z0s[0] * 0.032 / 5), -32, 31)}
+    return tracks, seed
+
+
+def boundary_lists(rng, window):
+    """Two-track lists at the window and one above it, in both orders."""
+    low = rng.randint(Z0_LOW, Z0_HIGH - window - 1)
+    return [((low, low + window), 0), ((low + window, low), 0),
+            ((low, low + window + 1), 1), ((low + window + 1, low), 1)]
+
+
+def extreme_lists(window):
+    """Two-track lists at the ends of the s13 range."""
+    if window == 0:
+        return [((Z0_LOW, Z0_LOW), 0), ((Z0_HIGH, Z0_HIGH), 0),
+                ((Z0_HIGH, Z0_LOW), 1), ((Z0_LOW, Z0_LOW + 1), 1)]
+    return [((Z0_LOW, Z0_HIGH), 1), ((Z0_HIGH, Z0_LOW), 1),
+            ((Z0_LOW, Z0_LOW + window), 0), ((Z0_HIGH, Z0_HIGH - window), 0),
+            ((Z0_LOW + window + 1, Z0_LOW), 1), ((Z0_HIGH - window - 1, Z0_HIGH), 1),
+            ((Z0_LOW, 0), 1), ((Z0_HIGH, -1), 1), ((0, Z0_HIGH), 1), ((-1, Z0_LOW), 1)]
+
+
+def rejected_list(rng, window):
+    """16 tracks whose z0 fields all lie more than the window apart."""
+    step = window + 1 if window else rng.randint(1, 3)
+    low = rng.randint(Z0_LOW, Z0_HIGH - 15 * step)
+    z0s = [low + step * t for t in range(16)]
+    rng.shuffle(z0s)
+    return tuple(z0s), 16
+
+
+def mixed_list(rng, window):
+    """16 tracks spread over about twice the window, with both boundary distances."""
+    low = rng.randint(Z0_LOW, Z0_HIGH - 2 * window - 2)
+    z0s = [low, low + window, low + window + 1]
+    z0s += [low + rng.randint(0, 2 * window + 2) for _ in range(13)]
+    rng.shuffle(z0s)
+    return tuple(z0s), None
+
+
+def cut_jets(bench, end, tag, lists):
+    """One jet every 24 cycles; returns the end of the last one and the next tag."""
+    for z0s, rejected in lists:
+        tracks, seed = vertex_jet(bench.rng, z0s)
+        bench.send_list(end, tag & 0xF, tracks)
+        offsets = list(range(-24, 25))
+        bench.rng.shuffle(offsets)
+        bench.seed(free_seed_cycle(bench, end, offsets), tag & 0xF, seed)
+        if rejected is not None:
+            bench.marks["rejected"][end] = rejected
+        tag += 1
+        end += 24
+    return end - 24, tag
+
+
+def new_window(bench, last_end, window, cuts=()):
+    """Clear run after the last list, write the window once idle, read it back, set run."""
+    control = bm.SPACE_CONTROL
+    bench.write(last_end + 1, 0, control, bm.CONTROL, 0)
+    cycle = last_end + LATENCY + 4
+    bench.write(cycle, 0, control, bm.Z0_WINDOW, window)
+    bench.read(cycle, 1, control, bm.Z0_WINDOW)
+    for number, (address, value) in enumerate(cuts):
+        bench.write(cycle + 1 + number, 1, control, address, value)
+    bench.write(cycle + 1, 0, control, bm.CONTROL, 1)
+    return cycle + 12 + len(cuts)
+
+
+def run_z0_cut(trees):
+    bench = Bench("z0_cut", 1101)
+    rng = bench.rng
+    bench.marks["rejected"] = {}
+    cycle = setup(bench, trees, cuts=WIDE_CUTS, run=0)
+    bench.read(cycle, 0, bm.SPACE_CONTROL, bm.Z0_WINDOW)
+    bench.write(cycle + 1, 0, bm.SPACE_CONTROL, bm.CONTROL, 1)
+    end, tag = cycle + 12, 0
+    phases = 0
+    for window in (None, 0, 1, 37, 127, 128, 254, 255):
+        if window is not None:
+            end = new_window(bench, end, window)
+        limit = 0xFF if window is None else window
+        lists = boundary_lists(rng, limit) + [mixed_list(rng, limit)]
+        if window in (None, 0):
+            lists += extreme_lists(limit) + [rejected_list(rng, limit)]
+        if window in (254, 128):
+            lists.append(rejected_list(rng, limit))
+        end, tag = cut_jets(bench, end, tag, lists)
+        phases += 1
+    bench.extend(end + LATENCY + 10)
+    bench.marks["expect"] = {"records": tag, "status": 0, "broken": 0, "readback": phases}
+    return bench
+
+
+def run_z0_window(trees):
+    bench = Bench("z0_window", 1202)
+    rng = bench.rng
+    control = bm.SPACE_CONTROL
+    bench.marks["rejected"] = {}
+    cycle = setup(bench, trees, cuts=WIDE_CUTS, run=0)
+    reads = 0
+
+    # Reset value, width mask and port order of a write and a read in one cycle
+    bench.read(cycle, 0, control, bm.Z0_WINDOW)
+    cycle += 4
+    for data in (0x0000, 0x0001, 0xFFFF, 0x1234, 0xFF80, 0x00FE):
+        bench.write(cycle, 0, control, bm.Z0_WINDOW, data)
+        bench.read(cycle, 1, control, bm.Z0_WINDOW)
+        bench.read(cycle + 2, 0, control, bm.Z0_WINDOW)
+        cycle += 4
+    bench.write(cycle, 1, control, bm.Z0_WINDOW, 0x0040)
+    bench.read(cycle, 0, control, bm.Z0_WINDOW)
+    bench.read(cycle + 2, 1, control, bm.Z0_WINDOW)
+    cycle += 4
+
+    # Address 0x115 is reserved and never reaches the window
+    bench.write(cycle, 0, control, 0x100 | bm.Z0_WINDOW, 0x0011)
+    bench.read(cycle + 1, 0, control, 0x100 | bm.Z0_WINDOW)
+    bench.read(cycle + 3, 1, control, bm.Z0_WINDOW)
+    bench.read(cycle + 5, 0, bm.SPACE_SPARE, bm.Z0_WINDOW)
+    cycle += 8
+    reads += 1 + 6 * 2 + 2 + 3
+
+    # Refused while run = 1: the write in the cycle that sets run is already refused
+    bench.write(cycle, 0, control, bm.CONTROL, 1)
+    bench.write(cycle, 1, control, bm.Z0_WINDOW, 0x0010)
+    bench.write(cycle + 2, 0, control, bm.Z0_WINDOW, 0x0011)
+    bench.read(cycle + 2, 1, control, bm.Z0_WINDOW)
+    bench.read(cycle + 4, 0, control, bm.CFG_REFUSED)
+    reads += 1
+    end, tag = cut_jets(bench, cycle + 14, 0, boundary_lists(rng, 0x40))
+
+    # Refused while run = 0 and idle = 0: every cycle until idle rises
+    end, tag = cut_jets(bench, end + 24, tag, boundary_lists(rng, 0x40) + [mixed_list(rng, 0x40)])
+    bench.write(end + 1, 0, control, bm.CONTROL, 0)
+    idle_edge = end + LATENCY
+    for cycle in range(end + 2, idle_edge):
+        bench.write(cycle, 0, control, bm.Z0_WINDOW, (0x00, 0x10, 0x3F, 0xFF)[cycle % 4])
+        if cycle % 8 == 0:
+            bench.read(cycle, 1, control, bm.Z0_WINDOW)
+
+    # Accepted in the first cycle after idle rises
+    bench.write(idle_edge + 1, 0, control, bm.Z0_WINDOW, 0x0005)
+    bench.read(idle_edge + 1, 1, control, bm.Z0_WINDOW)
+    bench.read(idle_edge + 3, 0, control, bm.CFG_REFUSED)
+    bench.write(idle_edge + 4, 0, control, bm.CONTROL, 1)
+    reads += 2
+    end, tag = cut_jets(bench, idle_edge + 16, tag,
+                        boundary_lists(rng, 0x05) + [rejected_list(rng, 0x05)])
+
+    # A reset returns the window to 0xFF and the cuts to their defaults
+    bench.write(end + 1, 0, control, bm.CONTROL, 0)
+    cycle = end + LATENCY + 4
+    bench.write(cycle, 0, control, bm.Z0_WINDOW, 0x0007)
+    bench.read(cycle, 1, control, bm.Z0_WINDOW)
+    reads += 1
+    bench.reset(cycle + 14, 8)
+    after = cycle + 22
+    bench.read(after, 0, control, bm.Z0_WINDOW)
+    bench.read(after, 1, control, bm.CUT_CHI2)
+    for number, (address, value) in enumerate(WIDE_CUTS.items()):
+        bench.write(after + 1 + number, 0, control, address, value)
+    bench.write(after + 1 + len(WIDE_CUTS), 0, control, bm.CONTROL, 1)
+    reads += 2
+    end, tag = cut_jets(bench, after + 16, tag,
+                        boundary_lists(rng, 0xFF) + [mixed_list(rng, 0xFF)])
+    bench.extend(end + LATENCY + 10)
+    bench.marks["expect"] = {"records": tag, "status": 0, "broken": 0, "readback": reads}
+    return bench
+
+
+def run_z0_rate(trees):
+    bench = Bench("z0_rate", 1303)
+    rng = bench.rng
+    cuts = dict(DEFAULT_CUTS)
+    cuts[bm.Z0_WINDOW] = 20
+    start = setup(bench, trees, cuts=cuts)
+    first_end = start + 40
+    for n in range(48):
+        end = first_end + 24 * n
+        tracks, seed = physics_jet(rng, 16)
+        if n % 6 == 5:
+            low = clamp(min(track["z0"] for track in tracks), Z0_LOW, Z0_HIGH - 15 * 21)
+            z0s = [low + 21 * t for t in range(16)]
+            rng.shuffle(z0s)
+            for track, z0 in zip(tracks, z0s):
+                track["z0"] = z0
+        elif n % 3 == 1:
+            for track in rng.sample(tracks, 4):
+                track["z0"] = clamp(track["z0"] + rng.choice((-21, -20, 20, 21)), Z0_LOW, Z0_HIGH)
+        bench.send_list(end, n & 0xF, tracks, slots=bench.layout(16))
+        offsets = list(range(-24, 25))
+        rng.shuffle(offsets)
+        bench.seed(free_seed_cycle(bench, end, offsets), n & 0xF, seed)
+    cycle = end + LATENCY + 2
+    bench.write(cycle, 0, bm.SPACE_CONTROL, bm.CONTROL, 0)
+    bench.read(cycle + 4, 1, bm.SPACE_CONTROL, bm.Z0_WINDOW)
+    bench.read(cycle + 6, 0, bm.SPACE_CONTROL, bm.CFG_REFUSED)
+    bench.extend(cycle + 30)
+    bench.marks["expect"] = {"records": 48, "status": 0, "broken": 0, "readback": 2}
+    return bench
+
+
+# Base runs whose expected words change in the ECO revision at the reset
+# window. Each gets a copy named z0_<run> with the ECO revision's words.
+ECO_CHANGED = ("config",)
+
 RUNS = [("workload", run_workload), ("reset_mid", run_reset_mid),
         ("reset_release", run_reset_release), ("config", run_config),
         ("contract", run_contract), ("degenerate", run_degenerate),
         ("spacing", run_spacing), ("idle", run_idle), ("overflow", run_overflow)]
+
+ECO_RUNS = [("z0_cut", run_z0_cut), ("z0_window", run_z0_window), ("z0_rate", run_z0_rate)]
 
 
 # ---------------------------------------------------------------------------
 # Model runs and files
 # ---------------------------------------------------------------------------
 
-def simulate(bench):
-    model = bm.Slice()
+def simulate(bench, eco=False):
+    model = bm.Slice(eco)
     for inputs in bench.stimulus():
         model.step(*inputs)
     return model
 
 
-def build(name, function):
-    first = simulate(function(provisional_trees()))
+def build(name, function, eco=False):
+    first = simulate(function(provisional_trees()), eco)
     done = [record for record in first.records if "inputs" in record]
     rng = random.Random(name)
     if name == "overflow":
@@ -1031,12 +1268,18 @@ def build(name, function):
     else:
         trees = make_trees(rng, [record["inputs"] for record in done])
     bench = function(trees)
-    model = simulate(bench)
+    model = simulate(bench, eco)
+    free_order(name, model)
+    check(bench, model)
+    if eco:
+        check_cut(bench, model, simulate(bench))
+    return bench, model
+
+
+def free_order(name, model):
     problems = model.order_free()
     if problems:
         raise SystemExit(f"{name}: expected words depend on a free order: {problems[:5]}")
-    check(bench, model)
-    return bench, model
 
 
 def check(bench, model):
@@ -1044,11 +1287,14 @@ def check(bench, model):
     kinds = [word >> 30 for _, word in model.outputs]
     found = {"records": kinds.count(bm.KIND_HEADER), "status": kinds.count(bm.KIND_STATUS),
              "broken": sum(1 for _, text in model.trace if text.startswith("list opened"))}
+    if "readback" in bench.marks["expect"]:
+        found["readback"] = kinds.count(bm.KIND_READBACK)
     if found != bench.marks["expect"]:
         raise SystemExit(f"{bench.name}: found {found}, written for {bench.marks['expect']}")
     done = [record for record in model.records if "header_cycle" in record]
     if bench.name == "workload":
-        assert all(record["flags"] == 0 and record["pairs"] == 16 for record in done)
+        assert all(record["flags"] == 0 and record["pairs"] == record["fitted"] == 16
+                   for record in done)
         assert {b["T"] - a["T"] for a, b in zip(done, done[1:])} == {24}
         assert {record["header_cycle"] + 4 - record["T"] for record in done} == {LATENCY}
     if "lane_one" in bench.marks:
@@ -1059,14 +1305,38 @@ def check(bench, model):
         assert [header["score"] for header in headers[:2]] == [49128, -49152]
 
 
-def write_files(bench, model):
+def rejected_pairs(record):
+    return sum(1 for fit in record["fits"] if fit["rejected"])
+
+
+def check_cut(bench, model, base):
+    """Each jet rejects the pairs it was written for, and the base revision differs."""
+    done = {record["T"]: record for record in model.records if "header_cycle" in record}
+    base_done = {record["T"]: record for record in base.records if "header_cycle" in record}
+    assert done.keys() == base_done.keys(), f"{bench.name}: jets differ between revisions"
+    for end, count in bench.marks.get("rejected", {}).items():
+        found = rejected_pairs(done[end])
+        assert found == count, f"{bench.name}: jet ending at {end} rejects {found}, written for {count}"
+    changed = [end for end in done if done[end]["header"] != base_done[end]["header"]
+               or done[end]["body"] != base_done[end]["body"]]
+    if bench.name == "z0_rate":
+        assert len(changed) >= len(done) // 2, f"{bench.name}: only {len(changed)} records differ"
+        return
+    for end, record in done.items():
+        lost = base_done[end]["features"][6] - record["features"][6]
+        assert lost == rejected_pairs(record), \
+            f"{bench.name}: jet ending at {end} rejects {rejected_pairs(record)}, feature 6 shows {lost}"
+
+
+def write_files(bench, model, name=None):
+    name = name or bench.name
     stimulus = list(bench.stimulus())
-    with open(os.path.join(HERE, f"{bench.name}.stim.hex"), "w") as out:
+    with open(os.path.join(HERE, f"{name}.stim.hex"), "w") as out:
         out.write(f"{len(stimulus):041X}\n")
         for rst_n, v0, d0, v1, d1, vj, dj in stimulus:
             control = rst_n << 3 | v0 << 2 | v1 << 1 | vj
             out.write(f"{control:01X}{d0:016X}{d1:016X}{dj:08X}\n")
-    with open(os.path.join(HERE, f"{bench.name}.exp.hex"), "w") as out:
+    with open(os.path.join(HERE, f"{name}.exp.hex"), "w") as out:
         for cycle, word in model.outputs:
             out.write(f"{cycle:08X}{word:08X}\n")
         out.write("FFFFFFFF00000000\n")
@@ -1084,27 +1354,70 @@ def summary(name, bench, model, cycles):
         ends = [record["T"] for record in done]
         spacing = {b - a for a, b in zip(ends, ends[1:])}
         latency = {record["header_cycle"] + bm.RECORD_WORDS - 1 - record["T"] for record in done}
-        pairs = [record["pairs"] for record in done]
+        pairs = [record["fitted"] for record in done]
         print(f"    cycles per jet {sorted(spacing)}  decision latency {sorted(latency)}  "
               f"spread {max(latency) - min(latency)}  pairs per jet {sorted(set(pairs))}")
         print(f"    fitted pairs per jet: {' '.join(str(count) for count in pairs)}")
         print(f"    passing vertices per jet: "
               f"{' '.join(str(record['features'][6]) for record in done)}")
         print(f"    flags: {sorted({record['flags'] for record in done})}")
+        distance = max(abs(record["tracks"][fit["i"]]["z0"] - record["tracks"][fit["j"]]["z0"])
+                       for record in done for fit in record["fits"])
+        print(f"    largest z0 distance of a fitted pair: {distance}")
+    if model.eco:
+        fitted = [record["fitted"] for record in done]
+        print(f"    rejected pairs {sum(rejected_pairs(record) for record in done)}  "
+              f"jets with every pair rejected "
+              f"{sum(1 for record in done if record['fits'] and record['fitted'] == 0)}  "
+              f"fitted pairs per jet {min(fitted)} to {max(fitted)}")
+
+
+def limit_cycles(name, cycles):
+    if cycles > MAX_RUN_CYCLES:
+        raise SystemExit(f"{name}: {cycles} cycles exceed {MAX_RUN_CYCLES}")
 
 
 def main():
-    total = 0
+    base_total = 0
+    eco_total = 0
+    changed = []
+
+    # Base runs, each also replayed on the ECO revision at the reset window
     for name, function in RUNS:
         bench, model = build(name, function)
         cycles = write_files(bench, model)
-        if cycles > MAX_RUN_CYCLES:
-            raise SystemExit(f"{name}: {cycles} cycles exceed {MAX_RUN_CYCLES}")
-        total += cycles
+        limit_cycles(name, cycles)
+        base_total += cycles
         summary(name, bench, model, cycles)
-    print(f"total cycles {total}")
-    if total > MAX_TOTAL_CYCLES:
-        raise SystemExit(f"total of {total} cycles exceeds {MAX_TOTAL_CYCLES}")
+        eco_model = simulate(bench, eco=True)
+        check(bench, eco_model)
+        rejected = sum(rejected_pairs(record) for record in eco_model.records
+                       if "header_cycle" in record)
+        same = eco_model.outputs == model.outputs
+        print(f"    ECO revision: {'same' if same else 'other'} words, {rejected} rejected pairs")
+        if same:
+            eco_total += cycles
+            continue
+        changed.append(name)
+        free_order(f"z0_{name}", eco_model)
+        eco_total += write_files(bench, eco_model, f"z0_{name}")
+        summary(f"z0_{name}", bench, eco_model, cycles)
+    if tuple(changed) != ECO_CHANGED:
+        raise SystemExit(f"base runs that change in the ECO revision: {changed}, "
+                         f"listed {list(ECO_CHANGED)}")
+
+    # ECO revision runs
+    for name, function in ECO_RUNS:
+        bench, model = build(name, function, eco=True)
+        cycles = write_files(bench, model)
+        limit_cycles(name, cycles)
+        eco_total += cycles
+        summary(name, bench, model, cycles)
+
+    print(f"total cycles {base_total} base, {eco_total} ECO")
+    for revision, total in (("base", base_total), ("ECO", eco_total)):
+        if total > MAX_TOTAL_CYCLES:
+            raise SystemExit(f"{revision} runs total {total} cycles, over {MAX_TOTAL_CYCLES}")
 
 
 if __name__ == "__main__":

@@ -14,6 +14,8 @@ import btag_model as bm  # noqa: E402
 CASES = os.path.join(ROOT, "tests", "cases")
 RUNS = ("workload", "reset_mid", "reset_release", "config", "contract", "degenerate",
         "spacing", "idle", "overflow")
+ECO_RUNS = ("z0_config", "z0_cut", "z0_window", "z0_rate")
+ECO_CHANGED = ("config",)
 
 
 # ---------------------------------------------------------------------------
@@ -251,6 +253,22 @@ def test_committed_runs():
         check_committed_run(name)
 
 
+def test_committed_eco_runs():
+    for name in ECO_RUNS:
+        check_committed_run(name, eco=True)
+
+
+def test_base_runs_on_eco():
+    for name in RUNS:
+        if name in ECO_CHANGED:
+            stimulus = os.path.join(CASES, f"{name}.stim.hex")
+            assert read_hex(stimulus) == read_hex(os.path.join(CASES, f"z0_{name}.stim.hex")), \
+                f"z0_{name} has another stimulus than {name}"
+            check_committed_run(f"z0_{name}", stimulus, eco=True)
+        else:
+            check_committed_run(name, eco=True)
+
+
 def test_z0_cut_pairs():
     for window in (0, 1, 37, 255):
         check_z0_pair(100, 100 + window, window, False)
@@ -299,6 +317,8 @@ def test_checks_fail_on_wrong_input():
                                  [(1, 2), (2, 3), (1, 3), (0, 1), (0, 2), (0, 3)]),
         lambda: check_port_timing({30, 31, 32, 33, 34}, set()),
         lambda: check_committed_run("overflow", os.path.join(CASES, "idle.stim.hex")),
+        lambda: check_committed_run("z0_cut"),
+        lambda: check_committed_run("z0_config", os.path.join(CASES, "config.stim.hex")),
         lambda: check_z0_pair(100, 137, 37, True),
         lambda: check_z0_pair(4095, -4096, 255, False),
         lambda: check_all_rejected([0, 255], 255),
