@@ -579,10 +579,10 @@ A distance equal to the window is kept. The cut uses the z0 fields as
 received, not the ``zt`` of the fit.
 
 The pair selection of section 7.2 is not changed. The cut acts on the pairs
-that it has already chosen, so a rejected pair keeps its number k and its
-place is not given to a later candidate pair. A jet therefore fits at most
-``min(16, n(n-1)/2)`` pairs in both revisions, and fewer in the ECO revision
-when some are rejected.
+that the selection has already chosen, so a rejected pair keeps its number k
+and its place is not given to a later candidate pair. A jet therefore fits
+at most ``min(16, n(n-1)/2)`` pairs in both revisions, and fewer in the ECO
+revision when some are rejected.
 
 A rejected pair has no vertex. It is never a passing vertex of section 9.1,
 and it is not ranked, whatever its fit would give. A kept pair is fitted
