@@ -11,7 +11,6 @@ WORK    := build/flow
 RESULTS := $(WORK)/results/asap7/btag_slice/$(VARIANT)
 REPORTS := $(WORK)/reports/asap7/btag_slice/$(VARIANT)
 LOGS    := $(WORK)/logs/asap7/btag_slice/$(VARIANT)
-OUTLINE := $(RESULTS)/core_outline.mk
 
 # The database that the checks and reports read
 PLACED_ODB ?= $(RESULTS)/3_place.odb
@@ -26,8 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(VARIANT) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)" \
-  VERILOG_FILES="$(abspath $(RTL))" \
-  CORE_OUTLINE=$(CURDIR)/$(OUTLINE)
+  VERILOG_FILES="$(abspath $(RTL))"
 
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
@@ -41,7 +39,7 @@ STAMPS := $(RESULTS)/stamps
 
 SYNTH_INPUTS     = rtl/files.f $(RTL) constraints/btag_slice_func.sdc flow/config.mk flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/setup.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
-                   flow/pdn.tcl flow/pdn_check.tcl scripts/core_outline.tcl
+                   flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/place.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/btag_slice_func.sdc
 ROUTE_INPUTS     = flow/route.mk flow/grt_pre.tcl constraints/btag_slice_func.sdc
@@ -88,10 +86,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 # ---------------------------------------------------------------------------
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(OUTLINE): $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
-	SYNTH_ODB=$< OUTLINE=$@ $(OPENROAD) scripts/core_outline.tcl
-
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(OUTLINE) $(STAMPS)/floorplan.sum
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
 	$(ORFS) do-floorplan
 
 # ---------------------------------------------------------------------------

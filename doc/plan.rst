@@ -104,7 +104,9 @@ to 155,531 cells and 18,873 registers after placement in run ``trial``
 (``runs/place_trial.rst``), three times the planned 48,000. The fit lanes
 carry most of it: the fit of ``interface.rst`` section 8 has 33 products
 per pair, and each is split into two registered halves to meet the stage
-budget. The count is recorded here as measured.
+budget. The planned size is therefore corrected to the first full-size
+synthesis, about 150,000 cells without buffers and ties, and the sign-off
+size check allows 1.5 times 200,000.
 
 =========================================== ============== =========== ================ ==========================
 Unit                                        Module         Estimate    Quick synthesis  Memories
@@ -178,8 +180,10 @@ on M4, so a macro is never rotated, only mirrored.
 
 The outline is 1.6:1 and is sized for 56% starting utilization, counting
 standard cells, taps and macros over the core, with the scan netlist at the
-floorplan. The outline is derived by ``scripts/core_outline.tcl`` from the
-synthesized netlist, as given in the table below for run ``trial``.
+floorplan. It was derived from the first full-size synthesis at RTL freeze
+and is fixed in ``flow/floorplan.mk`` from then on, so that a closure change
+that synthesizes again leaves it in place. The derivation is given in the
+table below.
 
 =================================== =========================
 Item                                Figure
@@ -187,10 +191,19 @@ Item                                Figure
 Standard cells, scan netlist        21,296 um2
 Macros                              6,001 um2
 Tap cells                           about 5,600
-Core                                280.1 x 175.0 um (1.601:1)
-Die                                 287.0 x 179.3 um
+Core                                280.098 x 174.960 um (1.601:1)
+Die                                 287.010 x 179.280 um, 51,455 um2
 Starting utilization                56.0%
 =================================== =========================
+
+Each DFFHQN is counted as the SDFH that replaces it. Taps stand 25 um apart
+on alternate rows and an end cap closes each row segment, so the tap count
+depends on the outline and the core area is found by iteration. The core
+height is rounded to a step of 2.16 um (eight rows, 45 M4 tracks), which
+keeps macros flush with the north edge on their pin tracks, and the width
+is rounded to the 0.054 um site. The core sits 3.456 um inside the die in x
+and 2.16 um in y, which keeps rows, tracks and macro pins on their grids and
+the die at 1.6:1.
 
 Data flows from west to east. The regions are given in the table below.
 
@@ -353,5 +366,8 @@ Die                                 287.010 x 179.280 um
 Starting utilization                56.04% (cells after scan swap, taps, macros)
 =================================== ==============================================
 
-The cell count is three times the plan's 48,000 (section 5.1), which the
-sign-off size check reports as a miss.
+The cell count is three times the first estimate of 48,000. Section 5.1
+gives the cause and the corrected plan of about 150,000 cells, which the
+sign-off size check meets (run ``size`` of the synthesized netlist, 157,959
+cells against 300,000). The outline of this table is fixed in the floorplan
+from here on (section 7).

@@ -2,8 +2,9 @@
 # floorplan.mk : floorplan settings
 # ---------------------------------------------------------------------------
 
-# DIE_AREA and CORE_AREA come from the core outline derived after synthesis.
--include $(CORE_OUTLINE)
+# Outline at RTL freeze (doc/plan.rst, section 7)
+export DIE_AREA  = 0 0 287.010 179.280
+export CORE_AREA = 3.456 2.160 283.554 177.120
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
