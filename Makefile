@@ -432,6 +432,14 @@ four-state-selftest:
 	scripts/four_state_check.sh --self-test
 
 # ---------------------------------------------------------------------------
+# Fitted-pair figure against a damaged design (Verilator)
+# ---------------------------------------------------------------------------
+.PHONY: pair-figure-selftest
+
+pair-figure-selftest:
+	scripts/pair_figure_selftest.sh
+
+# ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ---------------------------------------------------------------------------
 .PHONY: ci ci-function ci-model ci-scan
@@ -442,7 +450,7 @@ ci-function:
 ci-model:
 	python3 tests/model/test_model.py
 
-CI_STEPS = ci-function ci-model four-state four-state-selftest fit-loop fit-loop-selftest ci-place \
+CI_STEPS = ci-function ci-model four-state four-state-selftest pair-figure-selftest fit-loop fit-loop-selftest ci-place \
            check-constraints-selftest check-floorplan-selftest check-slvt-selftest ci-scan
 
 # Every step runs in order and the first failure stops the run; the last

@@ -20,6 +20,7 @@ module btag_slice_tb;
   localparam int RECORD_BODY    = 4;
   localparam int MAX_TRACKS     = 16;
   localparam int MAX_PAIRS      = 16;
+  localparam int LANES          = 2;
 
   localparam logic [63:0] END_MARK = 64'hFFFF_FFFF_0000_0000;
 
@@ -27,6 +28,10 @@ module btag_slice_tb;
   localparam logic [1:0] KIND_BODY     = 2'd1;
   localparam logic [1:0] KIND_READBACK = 2'd2;
   localparam logic [1:0] KIND_STATUS   = 2'd3;
+
+  localparam logic [11:0] CUT_CHI2 = 12'h010;
+  localparam logic [11:0] CUT_DMIN = 12'h011;
+  localparam logic [11:0] CUT_RMIN = 12'h012;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -295,6 +300,7 @@ module btag_slice_tb;
   logic [14:0] features      [2][8];
   int          header_count  = 0;
   int          header_cycle  [MAX_LISTS];
+  int          record_vertices [MAX_LISTS];
 
   task automatic check_record(input int source, input int cycle);
     string       origin;
@@ -331,6 +337,10 @@ module btag_slice_tb;
     if (record_header[source][2] && (vertices != 0 || displaced > 1)) begin
       report($sformatf("%s, record ending at cycle %0d: few_tracks with %0d vertices and %0d displaced",
                        origin, cycle, vertices, displaced));
+    end
+
+    if (source == 0 && header_count > 0) begin
+      record_vertices[header_count - 1] = vertices;
     end
   endtask
 
@@ -376,7 +386,8 @@ module btag_slice_tb;
         body_left[source]     = RECORD_BODY;
         record_header[source] = word;
         if (source == 0 && header_count < MAX_LISTS) begin
-          header_cycle[header_count] = cycle;
+          header_cycle[header_count]    = cycle;
+          record_vertices[header_count] = -1;
           header_count++;
         end
       end
@@ -490,26 +501,37 @@ module btag_slice_tb;
   task automatic workload_figures();
     int          list_count;
     int          list_end    [MAX_LISTS];
-    int          list_tracks [MAX_LISTS];
     bit          list_open;
-    int          tracks;
+    bit          lists_started;
+    bit          cuts_changed;
+    logic [14:0] cut_chi2;
+    logic [7:0]  cut_dmin;
+    logic [11:0] cut_rmin;
     logic [63:0] word;
     logic        valid;
     int          jets;
     int          latency;
     int          latency_min;
     int          latency_max;
-    int          pairs;
+    int          unmeasured;
     int          pairs_min;
+    int          lane_pairs_min [LANES];
     real         cycles_per_jet;
 
-    // Lists from the stimulus
-    list_count = 0;
-    list_open  = 1'b0;
-    tracks     = 0;
+    // Lists and cuts from the stimulus
+    // Only single-word control writes can set a cut. A reset or a cut write
+    // after the first list starts counts as a change of the cuts.
+    list_count    = 0;
+    list_open     = 1'b0;
+    lists_started = 1'b0;
+    cuts_changed  = 1'b0;
+    cut_chi2      = 15'h0400;
+    cut_dmin      = 8'h10;
+    cut_rmin      = 12'h019;
     for (int cycle = 0; cycle < stimulus_cycles; cycle++) begin
       if (stimulus[cycle][163] == 1'b0) begin
-        list_open = 1'b0;
+        list_open     = 1'b0;
+        cuts_changed |= lists_started;
         continue;
       end
       for (int stream = 0; stream < 2; stream++) begin
@@ -519,20 +541,25 @@ module btag_slice_tb;
           continue;
         end
         if (word[63]) begin
+          if (word[62:60] == 3'b111 && word[59:58] == 2'd0 &&
+              (word[55:44] == CUT_CHI2 || word[55:44] == CUT_DMIN || word[55:44] == CUT_RMIN)) begin
+            cuts_changed |= lists_started;
+            case (word[55:44])
+              CUT_CHI2: cut_chi2 = word[14:0];
+              CUT_DMIN: cut_dmin = word[7:0];
+              default:  cut_rmin = word[11:0];
+            endcase
+          end
           list_open = 1'b0;
           continue;
         end
         if (word[62]) begin
-          list_open = 1'b1;
-          tracks    = 0;
-        end
-        if (list_open && word[56]) begin
-          tracks++;
+          list_open     = 1'b1;
+          lists_started = 1'b1;
         end
         if (list_open && word[61]) begin
           if (list_count < MAX_LISTS) begin
-            list_end[list_count]    = cycle;
-            list_tracks[list_count] = tracks;
+            list_end[list_count] = cycle;
             list_count++;
           end
           list_open = 1'b0;
@@ -550,23 +577,35 @@ module btag_slice_tb;
       return;
     end
 
+    // Latency and fitted pairs
+    // Feature 6 of the design's record counts the jet's fitted pairs that
+    // pass the cuts. Jet n went to lane n mod 2, because every list of the
+    // run is accepted.
     latency_min = 0;
     latency_max = 0;
-    pairs_min   = MAX_PAIRS;
+    unmeasured  = 0;
+    pairs_min   = MAX_PAIRS + 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pairs_min[lane] = MAX_PAIRS + 1;
+    end
     for (int jet = 0; jet < jets; jet++) begin
       latency = header_cycle[jet] + RECORD_BODY - list_end[jet];
-      pairs   = list_tracks[jet] * (list_tracks[jet] - 1) / 2;
-      if (pairs > MAX_PAIRS) begin
-        pairs = MAX_PAIRS;
-      end
       if (jet == 0 || latency < latency_min) begin
         latency_min = latency;
       end
       if (jet == 0 || latency > latency_max) begin
         latency_max = latency;
       end
-      if (pairs < pairs_min) begin
-        pairs_min = pairs;
+      if (record_vertices[jet] < 0) begin
+        unmeasured++;
+      end
+      else begin
+        if (record_vertices[jet] < pairs_min) begin
+          pairs_min = record_vertices[jet];
+        end
+        if (record_vertices[jet] < lane_pairs_min[jet % LANES]) begin
+          lane_pairs_min[jet % LANES] = record_vertices[jet];
+        end
       end
     end
     cycles_per_jet = real'(header_cycle[jets - 1] - header_cycle[0]) / real'(jets - 1);
@@ -574,6 +613,22 @@ module btag_slice_tb;
     $display("FIGURE cycles_per_jet %0.3f", cycles_per_jet);
     $display("FIGURE decision_latency_cycles %0d", latency_max);
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+
+    // The pair figure stands only where every fitted pair passes the cuts
+    // and every record was read whole. Otherwise it is left out and the run
+    // fails, with the reason printed past the report limit.
+    if (cut_chi2 != 15'h7FFF || cut_dmin > 8'd1 || cut_rmin != 12'd0 || cuts_changed) begin
+      errors++;
+      $display("ERROR workload: cuts CUT_CHI2 %h, CUT_DMIN %0d, CUT_RMIN %0d (changed during the lists: %0d) let a fitted pair fail, so the fitted pairs were not counted",
+               cut_chi2, cut_dmin, cut_rmin, cuts_changed);
+      return;
+    end
+    if (unmeasured > 0) begin
+      errors++;
+      $display("ERROR workload: %0d records without a complete body, so their fitted pairs were not counted", unmeasured);
+      return;
+    end
+    $display("workload: fewest fitted pairs per jet on lane 0 %0d, on lane 1 %0d", lane_pairs_min[0], lane_pairs_min[1]);
     $display("FIGURE fitted_pairs_per_jet %0d", pairs_min);
   endtask
 

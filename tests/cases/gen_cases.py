@@ -266,6 +266,12 @@ def provisional_trees():
 DEFAULT_CUTS = {bm.CUT_CHI2: 300, bm.CUT_DMIN: 12, bm.CUT_RMIN: 30,
                 bm.CUT_DISP: 150, bm.SIGMA_L: 24}
 
+# The workload opens the vertex cuts, so that feature 6 of each record counts
+# every pair that entered the fit. With CUT_DMIN at 1 only a pair with dd = 0
+# has no vertex, and a jet that holds one is drawn again.
+WORKLOAD_CUTS = dict(DEFAULT_CUTS)
+WORKLOAD_CUTS.update({bm.CUT_CHI2: 0x7FFF, bm.CUT_DMIN: 1, bm.CUT_RMIN: 0})
+
 
 def setup(bench, trees, cuts=None, run=1, tables=None):
     """Tables, tree rows 0 to 23, cuts and run bit from cycle 10."""
@@ -308,14 +314,22 @@ def jet(bench, end, tag, tracks, seed, offset=None, **options):
 # Runs
 # ---------------------------------------------------------------------------
 
+def every_pair_counts(bench, tracks):
+    loaded = [bm.load_track(track, bench.marks["invsig"], bench.marks["zcode"]) for track in tracks]
+    _, ranked = bm.jet_fits(loaded, WORKLOAD_CUTS)
+    return len(ranked) == bm.MAX_PAIRS
+
+
 def run_workload(trees):
     bench = Bench("workload", 101)
-    start = setup(bench, trees)
+    start = setup(bench, trees, cuts=WORKLOAD_CUTS)
     first_end = start + 40
     ends = []
     for n in range(60):
         end = first_end + 24 * n
         tracks, seed = physics_jet(bench.rng, 16)
+        while not every_pair_counts(bench, tracks):
+            tracks, seed = physics_jet(bench.rng, 16)
         bench.send_list(end, n & 0xF, tracks, slots=bench.layout(16))
         offsets = list(range(-24, 25))
         bench.rng.shuffle(offsets)
@@ -1049,6 +1063,7 @@ def check(bench, model):
     done = [record for record in model.records if "header_cycle" in record]
     if bench.name == "workload":
         assert all(record["flags"] == 0 and record["pairs"] == 16 for record in done)
+        assert all(record["features"][6] == 16 for record in done)
         assert {b["T"] - a["T"] for a, b in zip(done, done[1:])} == {24}
         assert {record["header_cycle"] + 4 - record["T"] for record in done} == {LATENCY}
     if "lane_one" in bench.marks:
