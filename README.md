@@ -123,9 +123,10 @@ the same peak (43.2 GB in `runs/eco_base.rst`).
 
 It runs the bench, coverage and mutants through `signoff`, the model's
 self-checks, the four-state reset check, the fit-loop check and the chain
-flush, each with its self-test, the flow through global placement, the
-constraint, floorplan and SLVT checks with their self-tests, and
-`signoff run --early` on the placed database.
+flush, each with its self-test, the self-test of the testbench's
+fitted-pair figure against a damaged lane, the flow through global
+placement, the constraint, floorplan and SLVT checks with their self-tests,
+and `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco` (the timing ECO on the routed database, `runs/vt_eco_base.rst`) and
