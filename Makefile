@@ -457,3 +457,6 @@ ci:
 	  fi; \
 	done; \
 	echo "$$passed passed, 0 failed"
+
+# Functional ECO: patched RTL copy, its synthesis and checks
+include eco/eco.mk
