@@ -117,18 +117,19 @@
      end
    end
  
-@@ -302,6 +307,15 @@
+@@ -302,6 +307,16 @@
      end
    end
  
 +  // z0 cut on the pass-1 read
-+  logic signed [13:0] z0_difference;
-+  logic signed [13:0] z0_limit;
++  // z0_above is not negative when z0_1 - z0_2 exceeds the window, and
++  // z0_below is negative when z0_1 - z0_2 lies below minus the window.
++  logic [14:0] z0_above;
++  logic [14:0] z0_below;
 +
-+  assign z0_difference = 14'(z0_pipe[0][READ]) - 14'(z0_pipe[1][READ]);
-+  assign z0_limit      = {6'd0, z0_window};
-+  assign z0_reject     = (stage_pass[READ] == FIRST_PASS)
-+                      && ((z0_difference > z0_limit) || (z0_difference < -z0_limit));
++  assign z0_above  = 15'(z0_pipe[0][READ]) - 15'(z0_pipe[1][READ]) - {7'd0, z0_window} - 15'd1;
++  assign z0_below  = 15'(z0_pipe[0][READ]) - 15'(z0_pipe[1][READ]) + {7'd0, z0_window};
++  assign z0_reject = (stage_pass[READ] == FIRST_PASS) && (!z0_above[14] || z0_below[14]);
 +
    // ---------------------------------------------------------------------------
    // Split products
