@@ -37,7 +37,11 @@
       "+test=degenerate",
       "+test=spacing",
       "+test=idle",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=z0_config",
+      "+test=z0_cut",
+      "+test=z0_window",
+      "+test=z0_rate"
     ]
   },
   "spec": "doc/interface.rst",
