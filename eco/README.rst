@@ -1,0 +1,180 @@
+.. ---------------------------------------------------------------------------
+.. README.rst : functional ECO of btag_slice, the z0 pair cut
+.. ---------------------------------------------------------------------------
+
+==============================
+btag_slice z0 cut ECO
+==============================
+
+1. Change
+=========
+
+The ECO revision rejects a fitted pair whose two tracks differ in z0 by more
+than the window in Z0_WINDOW (control address 0x15). The behaviour is
+specified in section 13 of the interface specification (btag_slice interface
+and behaviour). The frozen RTL in ``rtl/`` stays as it is, so the base
+database is still rebuilt exactly, and the change is a patch that make
+applies to a copy.
+
+Each fit lane makes the cut in its read stage, where both track words already
+sit in the READ registers. On a pass-1 read the lane forms
+``z0_1 - z0_2 - Z0_WINDOW - 1`` and ``z0_1 - z0_2 + Z0_WINDOW`` at 15 bits, so
+no sum wraps, and clears the slot's valid bit on its way into PRE1 when the
+distance lies outside the window. The slot then stays empty, the pair is never
+read for passes 2 and 3, and no vertex reaches the ranker. The ranker closes a
+jet by time, so a missing vertex needs no other change.
+
+The window is the first field of the configuration block's control state, so
+it is loaded by the control-register clock gate and every other field keeps
+its bit position and register name. It is written and read back like the
+other CUT registers, and the existing refusal rule for addresses 0x10 to 0x15
+already covers it. The block's ports are unchanged, and no memory is added.
+The files that the patch touches are listed in the table below.
+
+================== ===================================================
+File               Change
+================== ===================================================
+``cfg_regs.sv``    window field, its write, readback and reset to 0xFF,
+                   output ``z0_window``
+``fit_lane.sv``    input ``z0_window``, cut on the pass-1 read
+``btag_slice.sv``  window wire from the configuration block to both lanes
+================== ===================================================
+
+2. Build
+========
+
+The ECO's rules stand in ``eco/eco.mk``, which the Makefile includes. The
+targets are listed in the table below.
+
+================ ==========================================================
+Target           Result
+================ ==========================================================
+``eco-rtl``      ``build/eco/rtl`` and ``build/eco/tb``: copies of ``rtl/``
+                 and ``tb/`` with every ``eco/*.patch`` applied, in name
+                 order, with no fuzz
+``eco-synth``    synthesis of the copy as flow variant ``eco``, with the
+                 base's settings and scripts
+                 (``build/flow/results/asap7/btag_slice/eco/1_2_yosys.v``)
+``eco-count``    logic cells that only the changed registers read, in the
+                 base and the ECO netlist (``eco/cone_count.py``)
+``eco-function`` the function groups of ``signoff/btag_slice_eco.toml``
+================ ==========================================================
+
+A patch that does not apply stops ``eco-rtl`` and removes the copy. This was
+seen once with a copy of ``rtl.patch`` whose first hunk had one context line
+altered:
+
+.. code-block:: text
+
+   patching file rtl/btag_slice.sv
+   Hunk #1 FAILED at 79.
+   1 out of 4 hunks FAILED
+   eco-rtl: build/scratch/damaged.patch does not apply
+
+``eco-count`` stops in the same way when a register pattern matches nothing.
+The makefile keeps synthesis at 8 cores. The synthesis runs quoted below were
+made with ``NUM_CORES=4`` on the command line.
+
+3. Changed registers
+====================
+
+The registers whose next state the patch changes are listed in the table
+below, by their names in the base synthesis. Every other register keeps its
+name and next-state function.
+
+======================================== ====================================================
+Register                                 Change
+======================================== ====================================================
+``u_lane0.stage_valid[1]$_SDFF_PN0_``    cleared by the cut, and named
+``u_lane1.stage_valid[1]$_SDFF_PN0_``    ``stage_valid[1]$_SDFF_PP0_`` in the ECO synthesis,
+                                         since Yosys folds the cut into the register's
+                                         synchronous reset
+``u_cfg.push_word[0..7]$_DFF_P_``        low byte of each readback queue push, which now
+                                         returns the window at address 0x15
+``u_cfg.push_word[32..39]$_SDFF_PN0_``
+``u_cfg.push_word[64..71]$_DFF_P_``
+``u_cfg.push_word[96..103]$_SDFF_PN0_``
+``u_cfg.z0_window[0..7]$_SDFF_PN1_``     new, clocked by ``u_cfg.control_clk``
+======================================== ====================================================
+
+For the configuration block this was shown by a Yosys equivalence run
+(``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2``) of the base
+and patched ``cfg_regs`` with the clock gate replaced by a wire, which both
+sides share unchanged. Of 3,333 equivalence points 64 were left unproven, all
+of them bits 7:0 of the readback words of the two stream slots and of the four
+queue entries. For the lanes the list rests on the RTL difference, in which
+only the assignment of ``stage_valid[PRE1]`` changes, and on the count in
+section 4, where the new logic is read by ``stage_valid[1]`` alone. The cut
+was also proved equal to the plain reading of the specification,
+``|z0_1 - z0_2| > Z0_WINDOW`` on exact integers, by a SAT miter of the two
+forms (Yosys ``miter -equiv``, ``sat -prove``). These runs are not part of
+the flow.
+
+4. Size
+=======
+
+The cells that the patch adds are counted in the table below by
+``make eco-count``, on the ECO synthesis (``make eco-synth``) against the base
+synthesis of the frozen revision. A logic cell counts for a group when the
+group's registers are its only readers. Flat synthesis maps the whole slice
+in one ABC run, so the two netlists differ almost everywhere (157,959 against
+159,047 cells), and only this cone count measures the patch.
+
+=============================== ========== ========== ==========
+Group                           Budget     Registers  Cells added
+=============================== ========== ========== ==========
+Lane 0                          100        0          93
+Lane 1                          100        0          88
+Configuration block             30         8          21
+Total                           250                   202
+=============================== ========== ========== ==========
+
+The configuration block's figure is the least certain, because the readback
+cones hold about 950 cells of base logic that ABC maps afresh in every run.
+With the same ``cfg_regs`` and a first form of the lane cut (a signed
+difference compared against plus and minus the window) the count gave 108 and
+101 cells in the lanes and 58 in the configuration block, 267 in all. The
+form in the patch replaced it for that reason. The figures count synthesized
+cells only. Cells that the ECO's placement moves, and any buffers it adds,
+come on top and count against the same limit of 250.
+
+5. Sign-off
+===========
+
+``signoff/btag_slice_eco.toml`` holds the ECO revision. It includes the same
+locked limits as the base, reads the patched copy through ``eco/design.json``
+and the ECO synthesis as ``files.synth``, so that ``equiv`` and ``rtl`` compare
+the ECO database with the patched RTL. Its ``[frozen]`` table starts from the
+base's final database and keeps ports, pins, outline and clock tree, with the
+eight window flip-flops excepted as new sinks of the control-register leaf.
+Its own goal bounds cells added plus cells moved by 250. The bench runs the
+eight base runs whose words the cut does not change and the four ``z0_*``
+runs. The base run ``config`` is left out, because it reads 0 at address 0x15
+and ``z0_config`` replaces it.
+
+The function groups (``signoff run signoff/btag_slice_eco.toml --only
+lock,design,bench -j 2``) gave SIGNOFF PARTIAL with design (14 items) and
+bench (15 items) passed and the figures of the base (24 cycles per jet,
+latency 134 cycles, spread 0, 16 fitted pairs). The run was made on a copy of
+this revision to which the ``z0_*`` runs, the model and the interface
+specification of the ECO revision had been added. Without those runs the
+bench fails on their missing files. The lock was not compared (N/A), because
+that copy has no lock folder beside it.
+
+6. Open points
+==============
+
+The points below were not checked or are left to later steps.
+
+* The layout, timing, logic and project groups of the ECO configuration wait
+  for the ECO database (``files.odb``, ``files.gds``), which this patch does
+  not build. The names under ``[frozen] except`` are those of the ECO
+  synthesis and must match the flip-flops that the ECO script creates.
+* The four-state reset check (``make four-state``) reads every control
+  register and expects 0 at address 0x15, the base value. The ECO revision
+  has no four-state run of its own yet.
+* Coverage, mutants and gate-level simulation were not run on the patched
+  RTL.
+* In the base runs the cut rejects pairs only in ``degenerate`` (26 pairs),
+  none of which passes the vertex cuts, so only the ``z0_*`` runs can show a
+  fault of the cut.
