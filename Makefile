@@ -460,3 +460,6 @@ ci:
 	  fi; \
 	done; \
 	echo "$$passed passed, 0 failed"
+
+# Functional ECO: patched RTL copy, its synthesis and checks
+include eco/eco.mk
