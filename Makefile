@@ -434,26 +434,91 @@ four-state-selftest:
 # ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ---------------------------------------------------------------------------
-.PHONY: ci ci-function ci-model ci-scan
-
-ci-function:
-	signoff run signoff/btag_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function
+.PHONY: ci ci-model ci-scan
 
 ci-model:
 	python3 tests/model/test_model.py
 
-CI_STEPS = ci-function ci-model four-state four-state-selftest fit-loop fit-loop-selftest ci-place \
-           check-constraints-selftest check-floorplan-selftest check-slvt-selftest ci-scan
+# Every part runs beside the others as its own counted step, with its log in
+# CI_LOGS. A part starts when the part that it follows has passed and its
+# threads fit within CI_THREADS, the size of the CI machine. The threads
+# column must match what the part's command uses. Parts start in the order
+# of the table, so the longest come first.
+CI_THREADS := 15
+CI_LOGS    := build/ci/logs
 
-# Every step runs in order and the first failure stops the run; the last
-# line counts the steps in the plain form that CI reads.
+CI_MAKE     = $(MAKE) --no-print-directory
+CI_ODB      = $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+CI_NETLIST  = $(CURDIR)/$(RESULTS)/3_3_place_gp.v
+CI_SIGNOFF  = signoff run signoff/btag_slice.toml
+
+# The checks read the placed database by its absolute path, which no rule
+# builds, so NUM_CORES=1 sets only their own OpenROAD sessions and never
+# reaches placement.
+CI_CHECK    = PLACED_ODB=$(CI_ODB) NUM_CORES=1
+
+# Floorplan self-test, one part per case
+CI_FLOORPLAN_PARTS = $(or $(patsubst tests/cases/%.tcl,selftest-%,$(FLOORPLAN_CASES)),check-floorplan-selftest)
+
+# part                           threads  after
+CI_PARTS = \
+  place-gp                       8        -         \
+  signoff-mutants                4        -         \
+  signoff-bench                  1        -         \
+  signoff-coverage               1        -         \
+  fit-loop-selftest              1        -         \
+  fit-loop                       1        -         \
+  four-state                     1        -         \
+  four-state-selftest            1        -         \
+  ci-model                       1        -         \
+  scan-flush-selftest            4        place-gp  \
+  scan-flush                     4        place-gp  \
+  early                          4        place-gp  \
+  $(foreach part,$(CI_FLOORPLAN_PARTS),$(part) 1 place-gp) \
+  check-constraints              1        place-gp  \
+  check-constraints-selftest     1        place-gp  \
+  check-floorplan                1        place-gp  \
+  check-slvt                     1        place-gp  \
+  check-slvt-selftest            1        place-gp
+
+# Flow through global placement, with the placed netlist for the flush
+CI_COMMAND_place-gp                   = $(CI_MAKE) $(RESULTS)/3_3_place_gp.v
+
+# Function groups of the sign-off command
+CI_COMMAND_signoff-mutants            = $(CI_SIGNOFF) -j 4 --only mutants --out build/ci/mutants
+CI_COMMAND_signoff-bench              = $(CI_SIGNOFF) -j 1 --only lock,design,bench --out build/ci/bench
+CI_COMMAND_signoff-coverage           = $(CI_SIGNOFF) -j 1 --only coverage --out build/ci/coverage
+
+# Checks on the sources
+CI_COMMAND_ci-model                   = $(CI_MAKE) ci-model
+CI_COMMAND_four-state                 = $(CI_MAKE) four-state
+CI_COMMAND_four-state-selftest        = $(CI_MAKE) four-state-selftest
+CI_COMMAND_fit-loop                   = $(CI_MAKE) fit-loop
+CI_COMMAND_fit-loop-selftest          = $(CI_MAKE) fit-loop-selftest
+
+# Checks on the placed design; scan_flush.sh uses 4 threads
+CI_COMMAND_scan-flush                 = $(CI_MAKE) scan-flush NETLIST=$(CI_NETLIST)
+CI_COMMAND_scan-flush-selftest        = $(CI_MAKE) scan-flush-selftest NETLIST=$(CI_NETLIST)
+CI_COMMAND_early                      = $(CI_SIGNOFF) -j 4 --early $(CI_ODB)
+CI_COMMAND_check-constraints          = $(CI_MAKE) check-constraints $(CI_CHECK)
+CI_COMMAND_check-floorplan            = $(CI_MAKE) check-floorplan $(CI_CHECK)
+CI_COMMAND_check-slvt                 = $(CI_MAKE) check-slvt $(CI_CHECK)
+CI_COMMAND_check-constraints-selftest = $(CI_MAKE) check-constraints-selftest $(CI_CHECK)
+CI_COMMAND_check-slvt-selftest        = $(CI_MAKE) check-slvt-selftest $(CI_CHECK)
+CI_COMMAND_check-floorplan-selftest   = $(CI_MAKE) check-floorplan-selftest $(CI_CHECK)
+$(foreach part,$(filter selftest-%,$(CI_FLOORPLAN_PARTS)),$(eval \
+  CI_COMMAND_$(part) = $$(CI_MAKE) check-floorplan-selftest $$(CI_CHECK) FLOORPLAN_CASES=tests/cases/$(part:selftest-%=%).tcl))
+
+# A part's command can be replaced on the command line, for example
+# 'make ci CI_COMMAND_fit-loop=false'.
+ci-part-%:
+	$(if $(CI_COMMAND_$*),,$(error ci: part $* has no command))
+	$(CI_COMMAND_$*)
+
+# Every part is counted, and the last line gives the count in the plain
+# form that CI reads. The make program is passed by a variable of its own,
+# so that 'make -n ci' lists the parts and starts none.
+CI_MAKE_PROGRAM := $(MAKE)
+
 ci:
-	@passed=0; for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step PLACED_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    echo "ci: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; \
-	  fi; \
-	done; \
-	echo "$$passed passed, 0 failed"
+	@MAKE="$(CI_MAKE_PROGRAM)" scripts/ci_parallel.sh $(CI_THREADS) $(CI_LOGS) $(CI_PARTS)
