@@ -442,8 +442,8 @@ ci-model:
 # Every part runs beside the others as its own counted step, with its log in
 # CI_LOGS. A part starts when the part that it follows has passed and its
 # threads fit within CI_THREADS, the size of the CI machine. The threads
-# column must match what the part's command uses. Parts start in the order
-# of the table, so the longest come first.
+# column must match what the part's command uses. Parts are tried in the
+# order of the table, so the longest come first.
 CI_THREADS := 15
 CI_LOGS    := build/ci/logs
 

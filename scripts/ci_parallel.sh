@@ -162,11 +162,11 @@ while :; do
         *) continue ;;
       esac
     fi
-    # Parts start in the order of the table: one that waits for threads
-    # holds back the rest, so a wide part is not kept out by narrow ones.
-    # A part wider than the whole budget runs alone.
-    [ $((used + threads[i])) -le "$budget" ] || [ "$used" -eq 0 ] || break
-    start_part "$i"
+    # Parts are tried in the order of the table, and each starts when its
+    # threads fit. A part wider than the whole budget runs alone.
+    if [ $((used + threads[i])) -le "$budget" ] || [ "$used" -eq 0 ]; then
+      start_part "$i"
+    fi
   done
   [ ${#running[@]} -gt 0 ] || break
 
