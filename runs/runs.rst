@@ -19,7 +19,9 @@ rebuild's detailed route, are the ECO stage's own extraction with
 and the placed ECO rows give that stage's figures after repair, where the
 new nets have no parasitics. The threshold-voltage ECO changes no wire;
 its row gives the sign-off command's times on the result. The record of each run is the ``.rst`` file
-named in the last column.
+named in the last column. The time that CI takes is recorded in
+``ci_time.rst``, which has no row here because it measures none of these
+figures.
 
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
 Run        Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC   Area (um2)   Record

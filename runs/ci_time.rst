@@ -1,0 +1,186 @@
+.. ---------------------------------------------------------------------------
+.. ci_time.rst : CI run time, serial and in parallel parts
+.. ---------------------------------------------------------------------------
+
+=========================================
+CI run time, serial and in parallel parts
+=========================================
+
+1. Cause
+========
+
+``make ci`` ran its eleven steps one after another and took 49 min 19 s
+on commit 0c75a09, against the statement of work's aim of 20 min. Its times were read from the
+dates of the files in that run's ``build/`` and from its log. The flow
+through global placement takes more than half of it, and every other step
+waited for it or for the one before.
+
+The steps of that run are listed in the table below.
+
+============================== ========= ===========================================
+Step                           Time      Note
+============================== ========= ===========================================
+ci-function                    6:28      bench 27 s, coverage 28 s, mutants 388 s (``-j 4``)
+ci-model                       0:02
+four-state                     0:00
+four-state-selftest            0:01
+fit-loop                       0:37
+fit-loop-selftest              1:35
+ci-place                       26:21     synthesis 9:09, floorplan 1:51, global placement 11:37,
+                                         constraint check 0:53, floorplan and SLVT checks 0:43,
+                                         early sign-off run 2:02
+check-constraints-selftest     0:50
+check-floorplan-selftest       6:09      nine cases of about 40 s
+check-slvt-selftest            0:08
+ci-scan                        7:08      netlist 0:02, flush 3:25, self-test 3:43
+Whole run                      49:19     18:17:37 to 19:06:56, ``11 passed, 0 failed``
+============================== ========= ===========================================
+
+Synthesis and global placement hardly use their threads, as their own
+lines in that log show:
+
+::
+
+  Elapsed time: 8:30.88[h:]min:sec. CPU time: user 538.85 sys 4.37 (106%). Peak memory: 790544KB.
+  Elapsed time: 10:22.80[h:]min:sec. CPU time: user 1448.48 sys 103.21 (249%). Peak memory: 2636612KB.
+
+2. Fix
+======
+
+``make ci`` now hands a table of parts to ``scripts/ci_parallel.sh``,
+which runs them side by side. Each part is one make target with its own
+log in ``build/ci/logs``, and the table gives its thread count and the
+part that it follows. A part starts when that part has passed and its
+threads fit within 15, the size of the CI machine. A part whose
+predecessor failed is not run and counts as failed, as does a part that
+exits with an error or is killed. ``build/ci/logs/parts.txt`` lists every
+part's start, time and result, and the last line keeps the form
+``N passed, M failed``.
+
+The parts and their threads are listed in the table below.
+
+================================= ======= ========= ==========================================
+Part                              Threads After     Command
+================================= ======= ========= ==========================================
+place-gp                          8                 flow through global placement and the
+                                                    placed netlist, ``NUM_CORES`` 8 as before
+signoff-mutants                   4                 ``signoff run --only mutants -j 4``
+signoff-bench                     1                 ``--only lock,design,bench -j 1``
+signoff-coverage                  1                 ``--only coverage -j 1``
+fit-loop and its self-test        1 each            as before
+four-state and its self-test      1 each            as before
+ci-model                          1                 as before
+scan-flush and its self-test      4 each  place-gp  as before (``scan_flush.sh`` uses 4)
+early                             4       place-gp  ``signoff run --early -j 4``
+selftest-floorplan_* (nine)       1 each  place-gp  one case of the floorplan self-test
+check-constraints, -floorplan,    1 each  place-gp  as before, with ``NUM_CORES=1``
+-slvt and their self-tests
+================================= ======= ========= ==========================================
+
+The old step ``ci-function`` is now three parts, ``ci-place`` is
+``place-gp`` and its four checks, ``ci-scan`` is ``place-gp`` and the two
+flush parts, and the floorplan self-test is one part per case, so 26 parts
+are counted where there were 11 steps. No check was dropped.
+
+The checks on the placed design get ``NUM_CORES=1`` for their own OpenROAD
+sessions. They name the database by its absolute path, which no rule
+builds, so the setting cannot reach placement, which keeps its 8 threads.
+The early run was tried beside other parts at 3 and 4 threads. At 3 its
+two audits ran one after the other and it took 5:16, and at 4 it took
+3:31.
+
+3. Result
+=========
+
+The whole CI was run once from a fresh clone of commit 2f2b7e1, with an
+empty home folder as ``.ci/run`` has it::
+
+  env -i PATH=$PATH HOME=... FLOW_HOME=$FLOW_HOME PDK_ROOT=$PDK_ROOT PYTHON_EXE=$PYTHON_EXE CI=true bash .ci/run
+
+It passed, and ``.ci/run`` took 28 min 35 s, of which ``make ci`` took
+28 min 30 s. The machine was shared with other flow and sign-off runs
+throughout. Its one-minute load average, read every minute, stood between
+11 and 16 on 15 cores. The placed database is bit for bit the one of the
+serial run (SHA-1 ``75d88bd2e86c...`` for ``3_3_place_gp.odb`` in both).
+
+The table below sets the old steps against the parts that now do their
+work. Times are min:s, and the start is counted from the start of
+``make ci``.
+
+============================== ======= ======================================== ======= =======
+Step before                    Before  Part after                               Start   Time
+============================== ======= ======================================== ======= =======
+ci-function                    6:28    signoff-mutants                          0:00    7:15
+\                                      signoff-bench                            0:00    0:40
+\                                      signoff-coverage                         0:00    0:45
+ci-model                       0:02    ci-model                                 0:46    0:00
+four-state                     0:00    four-state                               0:45    0:00
+four-state-selftest            0:01    four-state-selftest                      0:45    0:01
+fit-loop                       0:37    fit-loop                                 0:40    0:38
+fit-loop-selftest              1:35    fit-loop-selftest                        0:00    2:00
+ci-place                       26:21   place-gp (synthesis 10:08, floorplan     0:00    25:00
+                                       1:49, global placement 13:00, netlist
+                                       0:03)
+\                                      check-constraints                        27:09   1:18
+\                                      check-floorplan                          27:12   1:00
+\                                      check-slvt                               27:50   0:04
+\                                      early                                    25:00   2:50
+check-constraints-selftest     0:50    check-constraints-selftest               27:10   1:06
+check-floorplan-selftest       6:09    selftest-floorplan_* (nine parts)        25:00   0:36 to
+                                                                                        0:51
+check-slvt-selftest            0:08    check-slvt-selftest                      27:50   0:07
+ci-scan                        7:08    scan-flush                               25:00   3:18
+\                                      scan-flush-selftest                      25:00   3:30
+Whole run                      49:19   ``26 passed, 0 failed``                          28:30
+============================== ======= ======================================== ======= =======
+
+The run now lasts as long as ``place-gp`` and the longest part after it
+(``scan-flush-selftest``). Every part beside the flow had finished by
+7:15, and from then until 25:00 only the flow's 8 threads were held.
+
+4. Failure of one part
+======================
+
+``make ci CI_THREADS=7 CI_COMMAND_fit-loop=false`` replaced the fit-loop
+part's command on the command line, in a checkout whose flow was already
+placed. The run failed with exit 2 and named the part:
+
+::
+
+  ci: FAIL  fit-loop in 0:00 (exit 2), last lines of build/ci/logs/fit-loop.log:
+      false
+      make[1]: *** [Makefile:515: ci-part-fit-loop] Error 1
+  ...
+  ci: fit-loop failed
+  25 passed, 1 failed
+
+That run used a budget of 7 threads, since the machine was shared, and
+took 19:10. With a stand-in make file of ``sleep`` commands, a part whose
+make was killed was reported as ``failed, killed by signal 9``, and a
+scheduler stopped by ``SIGTERM`` ended the process group of each running
+part and counted it as failed.
+
+5. Open and unchecked
+=====================
+
+* The aim of 20 min is not met. Synthesis, floorplan and global placement
+  take 22:37 in the serial run and 24:57 in this one, one after the other,
+  and the chain flush must follow them. A shorter CI needs a faster flow
+  through placement, which this change does not touch.
+* The new times were taken under load (section 3). The load during the
+  serial run is not known, so part of the difference in the flow's own
+  times (synthesis 9:09 against 10:08, global placement 11:37 against
+  13:00) may come from the machine.
+* The thread counts are the settings given to each tool (``-j``,
+  ``NUM_CORES``, the 4 threads of ``scan_flush.sh``), not measured use.
+  The sign-off command's layout export in the early run starts OpenROAD
+  with ``-threads 0`` for about 8 s (its ``export.log.cmd``), which the
+  table does not count.
+* The failure in section 4 was shown on commit 1eb86fe, where a part that
+  waited for threads held back the parts behind it. Commit 2f2b7e1 lets
+  narrower parts start past it. The count, the naming of failed parts and
+  the exit status are handled alike in both. A killed part was tried only
+  with the stand-in make file, outside the repository.
+* The targets ``ci-place`` and ``ci-scan`` still run their steps in
+  series for use by hand. ``ci-function`` is gone, since its three
+  groups are now parts.

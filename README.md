@@ -125,7 +125,12 @@ It runs the bench, coverage and mutants through `signoff`, the model's
 self-checks, the four-state reset check, the fit-loop check and the chain
 flush, each with its self-test, the flow through global placement, the
 constraint, floorplan and SLVT checks with their self-tests, and
-`signoff run --early` on the placed database.
+`signoff run --early` on the placed database. These run as 26 parts side
+by side within 15 threads, each with its own log in `build/ci/logs`, and
+every part is counted in the last line. A whole run from a fresh clone
+took 28 min 35 s on a shared, loaded machine (`runs/ci_time.rst`).
+Synthesis, floorplan and global placement alone take 22 to 25 min in
+series, so the statement of work's aim of 20 min is not met.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco` (the timing ECO on the routed database, `runs/vt_eco_base.rst`) and
