@@ -496,7 +496,7 @@ CI_COMMAND_four-state-selftest        = $(CI_MAKE) four-state-selftest
 CI_COMMAND_fit-loop                   = $(CI_MAKE) fit-loop
 CI_COMMAND_fit-loop-selftest          = $(CI_MAKE) fit-loop-selftest
 
-# Checks on the placed design; scan_flush.sh uses 4 threads
+# Checks on the placed design. scan_flush.sh sets its own 4 threads.
 CI_COMMAND_scan-flush                 = $(CI_MAKE) scan-flush NETLIST=$(CI_NETLIST)
 CI_COMMAND_scan-flush-selftest        = $(CI_MAKE) scan-flush-selftest NETLIST=$(CI_NETLIST)
 CI_COMMAND_early                      = $(CI_SIGNOFF) -j 4 --early $(CI_ODB)
