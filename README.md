@@ -126,7 +126,13 @@ self-checks, the four-state reset check, the fit-loop check and the chain
 flush, each with its self-test, the self-test of the testbench's
 fitted-pair figure against a damaged lane, the flow through global
 placement, the constraint, floorplan and SLVT checks with their self-tests,
-and `signoff run --early` on the placed database.
+and `signoff run --early` on the placed database. These run as 27 parts
+side by side within 15 threads, each with its own log in `build/ci/logs`,
+and every part is counted in the last line. A whole run of 26 parts from a
+fresh clone took 28 min 35 s on a shared, loaded machine
+(`runs/ci_time.rst`). Synthesis, floorplan and global placement alone take
+22 to 25 min in series, so the statement of work's aim of 20 min is not
+met.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `eco` (the timing ECO on the routed database, `runs/vt_eco_base.rst`) and
