@@ -16,7 +16,9 @@ between slices.
 2. Placement and pins
 =====================
 
-The die is 287.0 x 179.3 um (run ``trial``). The pins stand by side as given
+The die is 287.010 x 179.280 um (51,455 um2) with the core at 3.456 um
+and 2.160 um inside it, as fixed in the floorplan at RTL freeze. The pins
+stand by side as given
 in the table below, so that the six slices can be tiled with their track
 inputs facing the track finder.
 
@@ -31,6 +33,19 @@ South          ``clk``, ``rst_n``, ``scan_*`` at x = 115 to 140 um
 
 The block's supply pins are M7 straps, and its signals use M1 to M7, so the
 chip grid lands on the whole block from M8 up.
+
+The static IR-drop limit of 3% per rail is shared between the block and the
+chip grid, since their drops add. The block's own share, with every M7 strap
+held at the supply, is given in the table below for the TT workload of the
+last whole sign-off run (run ``margins`` after its threshold-voltage ECO,
+commit 0c75a09), with what is left for the chip grid up to the M7 straps.
+
+======== ================ =================
+Rail     Block drop       Left for the chip
+======== ================ =================
+VDD      0.80%            2.20%
+VSS      0.69%            2.31%
+======== ================ =================
 
 3. Timing at the boundary
 =========================

@@ -272,12 +272,45 @@ large against a much busier workload.
 ========
 
 The root enters on the south edge, east of the lane-1 bank row. The register
-tree uses LVT buffers with M5 wire estimates. The gated groups are the
+tree uses LVT BUFx12 buffers with M5 wire estimates. The gated groups are the
 control registers, the table staging register, each fit lane, the pair
 selector, the feature unit and the tree evaluator, each behind a
 ``clock_gate`` whose test enable is ``scan_en``. The macro clock pins are
 driven from a tree level about 50 ps ahead of the flip-flops at SS, because
 the fakeram inputs need 50 ps of hold.
+
+The tree builder balances each gated subtree and the ungated register tree
+against the deepest one (a fit lane) with chains of delay buffers in whole
+buffer steps. On this block it overshot the two shallow gated groups, so
+that the control registers arrived 50 ps and the pair selector 35 ps after
+the fit lanes at SS. After the tree is built, the branch that holds the
+latest register is moved up its chain one buffer at a time while the
+spread of register arrivals falls. The tree stage then builds the macro
+branches and balances the leaves, as given in the table below.
+
+=============================== ==================================================
+Step                            Rule
+=============================== ==================================================
+Balancing chains                latest branch moved up one delay buffer while the
+                                spread at SS falls, three rounds with new arrivals
+Macro branch                    BUFx4 tap beside the driver of an ungated tree net,
+                                BUFx12 repeaters at most 40 um apart, BUFx12 beside
+                                the pin; tap and length chosen for 30 ps at FF and
+                                50 ps at SS ahead of the register mean
+Branch delay model              fixed part plus a part per segment at each corner,
+                                fitted to the measured branches, four rounds
+Leaf balance                    leaf buffers more than 35 ps at SS before the
+                                latest register made smaller, down to BUFx2, while
+                                the clock-pin slew at SS stays under 65 ps
+=============================== ==================================================
+
+A macro pin on an inner tree net, or a long branch wire hung on one, slows
+every register below it, so the tree nets see only a tap's input. With
+BUFx12 taps on the root net of the ungated tree its registers were 17 ps
+later at SS, and with BUFx4 taps 10 ps. Repeaters make the branch delay
+mostly cell delay, which scales between SS and FF as the register tree
+does. A single long wire scaled by 1.35 against the tree's 1.85, so no
+branch met both offsets.
 
 9.1 Tree targets
 ----------------
