@@ -44,4 +44,5 @@ margins    detail route -0.36     -0.36     -1.51      0          0     n/a     
 margins    ECO, placed  +10.3     0         +10.0      n/a        n/a   n/a          ``margins_base.rst``
 margins    ECO, routed  -10.42    n/a       +8.88      0          0     n/a          ``margins_base.rst``
 margins    Vt ECO       +3.73     0         +0.49      0          0     n/a          ``vt_eco_base.rst``
+tree       clock tree   +4.37     0         +9.27      n/a        n/a   n/a          ``tree_base.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================

@@ -1,0 +1,132 @@
+.. ---------------------------------------------------------------------------
+.. tree_base.rst : clock tree rebuilt to its skew and macro targets
+.. ---------------------------------------------------------------------------
+
+================================================
+Clock tree rebuilt to its skew and macro targets
+================================================
+
+1. Why
+======
+
+On the routed database of run ``margins`` the project's clock tree check
+missed skew over all registers (78.0 ps at SS against 50, 37.5 ps at FF
+against 30) and put every macro clock pin 1.1 to 14.0 ps ahead of the
+register mean at FF, against 20 to 40 (``runs/vt_eco_base.rst`` section 7).
+The tree stage of that run inserted 7,702 hold buffers. The figures below
+come from ``make clock-tree`` with placement parasitics, the same check
+that sign-off's extraction feeds on the routed database.
+
+2. Diagnosis
+============
+
+A probe of the tree printed, for each clock gate and each macro, the chain
+of clock cells from the root with the arrival at SS on the sign-off
+extraction of run ``margins``:
+
+::
+
+  u_cfg.u_control_gate.u_icg(ICGx2 178,83 in=327.8)
+     delaybuf_1_clk in=301.8   delaybuf_0_clk in=269.1   delaybuf_5_clk in=233.8
+     delaybuf_4_clk in=209.5   delaybuf_3_clk in=185.4   delaybuf_2_clk in=157.6
+     delaybuf_6_clk in=123.7   clkbuf_1_0__f_clk in=89.8  clkbuf_0_clk in=40.9
+  u_lane0.u_lane_gate.u_icg(ICGx2 136,110 in=126.8)
+     clkbuf_1_0__f_clk in=89.8  clkbuf_0_clk in=40.9
+  u_lane0.u_bank_a0.u_macro(fakeram7_128x64 in=391.9)
+     clkbuf_macro_2(BUFx4 in=315.2)  clkbuf_2_1_0_clk_regs in=265.8  ...
+
+The tree builder balances each gated subtree, and the ungated register
+tree, against the deepest one (a fit lane with 6,127 registers) by chains
+of delay buffers of about 25 to 30 ps each at SS. The two shallow groups
+got one buffer too many: the control registers arrived at 447 to 457 ps and
+the pair selector at 436 to 442 ps, against 379 to 407 ps for the lanes.
+The macro buffers hung on level-2 nets of the ungated tree, whose arrival
+left almost no lead after the BUFx4 and its feed wire.
+
+3. Fix
+======
+
+``flow/cts_post.tcl`` gained three steps after the tree builder, in the
+order given in ``doc/plan.rst`` section 9:
+
+* the branch holding the latest register moves up its delay chain one
+  buffer at a time while the predicted spread at SS falls. The control
+  gate moved up two buffers (54 ps) and the pair selector's gate one
+  (30 ps);
+* each macro gets a branch of its own: a BUFx4 tap beside the driver of an
+  ungated tree net, BUFx12 repeaters at most 40 um apart, and a BUFx12
+  beside the pin. The tap and the number of segments are chosen for 30 ps
+  at FF and 50 ps at SS ahead of the register mean, with a branch delay
+  model fitted to the measured branches in four rounds;
+* leaf buffers more than 35 ps before the latest register at SS are made
+  smaller (5 of 1,622 in this run).
+
+Trials on the tree database of run ``margins``, with the repair skipped,
+settled the branch design:
+
+============================================ ============ ============ ==========================
+Macro branch                                 Skew SS (ps) Skew FF (ps) Macro lead, FF and SS (ps)
+============================================ ============ ============ ==========================
+Feed on the nearest tree net, BUFx12         113.4        58.9         -107 to 192 (diverged)
+Tap beside a tree driver, one long wire      53.4         27.3         11 to 29 and 34 to 70
+Repeaters every 40 um, BUFx12 tap            52.4         27.3         14 to 32 and 36 to 58
+Repeaters, BUFx4 tap, segments chosen        49.7         27.3         23 to 36 and 41 to 60
+============================================ ============ ============ ==========================
+
+Feeds of macro buffers on the balancing chains delayed every tree below
+them. A single long wire scaled by 1.35 between SS and FF against the
+tree's 1.85, so no branch met both corners. Five BUFx12 taps on the root
+net of the ungated tree made its registers 17 ps later at SS.
+
+4. Result
+=========
+
+Run ``tree``: ``make place`` and ``make cts`` of flow variant ``base`` at
+8 threads, on the outline now fixed in the floorplan. The placed database
+is byte for byte that of run ``margins``. The tree stage took 14 minutes.
+Its log:
+
+::
+
+  cts_post: u_cfg.u_control_gate.u_icg moved up 1 delay buffers to delaynet_0_clk (25.4 ps earlier at SS)
+  cts_post: u_pairs.u_gate.u_icg moved up 1 delay buffers to delaynet_4_clk (30.4 ps earlier at SS)
+  cts_post: u_cfg.u_control_gate.u_icg moved up 1 delay buffers to delaynet_5_clk (28.7 ps earlier at SS)
+  cts_post: branch model round 3, FF 29.7 ps + 16.5 ps a segment, SS 60.6 ps + 30.0 ps a segment
+  cts_post: 5 of 1622 leaf buffers made smaller, floor 432.4 ps at SS below the latest register at 467.4 ps
+  [INFO RSZ-0032] Inserted 4918 hold buffers.
+  worst slack max 4.37
+  worst slack min 9.27
+
+The tree stage's figures before and after are given in the table below,
+both from ``make clock-tree`` on ``4_cts.odb`` with placement parasitics.
+
+============================================ ================ ================
+Figure                                       Run ``margins``  Run ``tree``
+============================================ ================ ================
+Skew over all registers, SS (target 50)      71.3 ps          49.7 ps
+Skew over all registers, FF (target 30)      38.1 ps          27.3 ps
+Latest register, SS (target 500)             499.2 ps         474.7 ps
+Macro lead at FF (target 20 to 40)           0.1 to 9.0 ps    22.8 to 36.3 ps
+Macro lead at SS (target 40 to 60)           1.7 to 24.0 ps   40.7 to 59.7 ps
+Largest gate-group skew, SS (target 35)      28.5 ps          28.5 ps
+Hold buffers of the tree stage               7,702            4,918
+Flow WNS at SS and hold at FF after repair   +5.0, +10.0 ps   +4.37, +9.27 ps
+============================================ ================ ================
+
+Every item of the check passes at both corners at the tree stage. The
+earliest and the latest register at SS now both lie in the loader
+(``write_data[16]`` at 425.0 ps, ``write_data[4]`` at 474.7 ps), on the
+ungated tree's own spread. The pair selector's earlier clock costs its
+sorter setup: repair began at -74.1 ps on ``u_pairs.sorted_q[61]`` and met
+the 5 ps margin.
+
+5. Open
+=======
+
+The SS skew meets by 0.3 ps at the tree stage. On run ``margins`` the
+sign-off extraction read 6.7 ps more SS skew than the tree stage's
+estimate and 0.6 ps less at FF, so the routed figure may miss. The leaf
+step measures with both corners loaded and before legalisation, and saw
+the latest register 7 ps earlier than the check does, so it resized only
+5 leaves. Global and detailed routing of this tree, and its sign-off, had
+not been run when this record was written.
