@@ -91,6 +91,36 @@ An 18 x 18 Booth multiplier needs 900 to 1,000 ps of LVT logic, so the fit
 operands are cut to 12 to 17 bits and the widest products take two stages.
 The measurement that fixed this is recorded in ``runs/r7_multiply_trial.rst``.
 
+4.1 Margins for the late change
+-------------------------------
+
+The z0 cut is routed on the signed-off base with every other wire held.
+On a trial change of its size (190 gates and two flops beside the read
+stages, one flop on a control leaf, 384 nets routed), the endpoints with
+under 10 ps in the base lost at most 0.01 ps of setup at SS and 0.28 ps of
+hold at FF. The read stage's own fan-out lost up to 26 ps of setup, on
+paths with over 300 ps, and up to 8.2 ps of hold at FF
+(``runs/eco_route_trial.rst`` section 6). The trial left 18 router
+markers, whose repair reroutes some held neighbours as well, so their loss
+is taken at the fan-out's figure. The base must therefore keep the
+sign-off margins in the table below.
+
+============================================= ============ ============
+Margin kept at sign-off                       Setup SS     Hold FF
+============================================= ============ ============
+Every endpoint                                3 ps         3 ps
+Read-stage fan-out and the control leaf       30 ps        10 ps
+============================================= ============ ============
+
+The flow's repair sees global-route parasitics, not the extraction. From
+global route to the sign-off extraction, hold at FF fell by 13.6, 11.9 and
+16.5 ps on the routes of runs ``base``, ``rebuild`` and ``margins``, and
+setup at SS moved by -7.8, +0.7 and +0.1 ps (``runs/runs.rst``). The
+repair margins at global route are therefore the sign-off margins plus the
+largest of these gaps, 20 ps for hold and 11 ps for setup. The
+threshold-voltage ECO on the routed database repairs to the sign-off
+margins of the first row.
+
 5. Units and pipeline
 =====================
 

@@ -215,9 +215,10 @@ eco_log "clock slew: $slewed register clock pins above $slew_target ps at TT on 
 # A swap stands only if the number of endpoints under the margins falls,
 # or stays and the worst slack of the kind repaired improves, and neither
 # the other kind's count nor its worst slack gets worse than the margin;
-# otherwise the cell goes back to LVT.
+# otherwise the cell goes back to LVT. Both margins default to the 3 ps
+# that the base keeps at sign-off for the late change.
 set vt_setup_margin [expr {[info exists ::env(ECO_VT_SETUP_MARGIN)] ? $::env(ECO_VT_SETUP_MARGIN) : 3}]
-set vt_hold_margin  [expr {[info exists ::env(ECO_VT_HOLD_MARGIN)]  ? $::env(ECO_VT_HOLD_MARGIN)  : 2}]
+set vt_hold_margin  [expr {[info exists ::env(ECO_VT_HOLD_MARGIN)]  ? $::env(ECO_VT_HOLD_MARGIN)  : 3}]
 set vt_max_swaps    [expr {[info exists ::env(ECO_VT_MAX_SWAPS)]    ? $::env(ECO_VT_MAX_SWAPS)    : 400}]
 set db [ord::get_db]
 
