@@ -179,6 +179,30 @@ if {$label ne "base"} {
   }
 }
 
+# Slack lost where the base had little
+if {$label ne "base"} {
+  set ends [dict get $groups all]
+  foreach limit {10 25 50 100} {
+    set count 0
+    set worst_loss 0.0
+    set worst_end ""
+    dict for {endpoint slack} [dict get $base all] {
+      if {$slack >= $limit || ![dict exists $ends $endpoint]} {
+        continue
+      }
+      incr count
+      set loss [expr {$slack - [lindex [dict get $ends $endpoint] 0]}]
+      if {$loss > $worst_loss} {
+        set worst_loss $loss
+        set worst_end $endpoint
+      }
+    }
+    eco_trial_log [format "%s %s: %6d endpoints under %3d ps in the base, most %s slack lost %.2f ps%s" $label \
+                     [string toupper $corner] $count $limit $kind $worst_loss \
+                     [expr {$worst_end eq "" ? "" : " at $worst_end"}]]
+  }
+}
+
 report_checks -path_delay $check -group_path_count 3 -format end
 if {$label ne "base"} {
   report_checks -path_delay $check -to [get_cells $flops] -format end

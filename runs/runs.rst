@@ -18,7 +18,9 @@ rebuild's detailed route, are the ECO stage's own extraction with
 ``scan_en`` free (on run ``margins`` they equal the sign-off command's),
 and the placed ECO rows give that stage's figures after repair, where the
 new nets have no parasitics. The threshold-voltage ECO changes no wire;
-its row gives the sign-off command's times on the result. The record of each run is the ``.rst`` file
+its row gives the sign-off command's times on the result. The ECO
+routing trial's row gives OpenROAD's extraction of the trial database and
+the router's own markers. The record of each run is the ``.rst`` file
 named in the last column.
 
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
@@ -42,4 +44,5 @@ margins    detail route -0.36     -0.36     -1.51      0          0     n/a     
 margins    ECO, placed  +10.3     0         +10.0      n/a        n/a   n/a          ``margins_base.rst``
 margins    ECO, routed  -10.42    n/a       +8.88      0          0     n/a          ``margins_base.rst``
 margins    Vt ECO       +3.73     0         +0.49      0          0     n/a          ``vt_eco_base.rst``
+eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
