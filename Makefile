@@ -67,7 +67,7 @@ CHECK_ENV  = FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb MIN_ROUTING_LAYER=$(MIN_LA
 MIN_LAYER  = $(shell $(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p')
 MAX_LAYER  = $(shell $(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')
 
-.PHONY: synth floorplan place cts grt route eco final ci-place report-place picture check-constraints check-floorplan \
+.PHONY: synth floorplan place cts grt route timing-eco final ci-place report-place picture check-constraints check-floorplan \
         check-floorplan-selftest check-constraints-selftest check-slvt check-slvt-selftest \
         early clean-flow
 
@@ -126,12 +126,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 # Timing ECO on the routed database: extraction, threshold-voltage swaps
 # that change no wire, and with ECO_REROUTE=1 clock slew, setup and hold
 # repair with buffers and every net routed again (flow/eco.tcl,
-# eco_swap.tcl, eco_route.tcl); 'make eco' then reports the slack of the
+# eco_swap.tcl, eco_route.tcl); 'make timing-eco' then reports the slack of the
 # result (flow/eco_report.tcl). Where the extraction shows no miss, the
 # routed database passes unchanged.
 # Its output takes the place of the flow's 6_1_fill.odb, which on this
 # platform is a copy of 5_route.odb (no metal fill).
-eco: $(RESULTS)/6_1_fill.odb
+timing-eco: $(RESULTS)/6_1_fill.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_6_eco_report
 
 # Where every wire is to stand, eco.tcl writes only its list of

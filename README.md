@@ -105,7 +105,8 @@ fresh clone took 28 min 35 s on a shared, loaded machine
 met.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
-`eco` (the timing ECO on the routed database, `runs/vt_eco_base.rst`) and
+`timing-eco` (the threshold-voltage ECO on the routed database,
+`runs/vt_eco_base.rst`; earlier records call it `make eco`) and
 `final` build the block stage by stage; each stage reruns only when the
 content of its inputs changes. `make signoff` builds the block to GDS and
 runs `signoff` and the project's own checks (constraints, floorplan, SLVT
