@@ -73,10 +73,12 @@ with the flow's configuration, 4 threads and jemalloc preloaded, as below:
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
     run RUN_SCRIPT=$PWD/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=route2
 
-The timing stage also takes ``ECO_TRIAL_LABEL`` (``base`` or ``trial``),
-``ECO_TRIAL_CORNER`` (``ss`` or ``ff``) and ``ECO_TRIAL_ODB``, and ran with
-``NUM_CORES=1``. Every stage ran under ``/usr/bin/time -v`` with a watch
-that would have stopped it above 16 GB. The table below lists the stages.
+The edit stage ran once, and each route read its files. The timing stage
+also takes ``ECO_TRIAL_LABEL`` (``base`` or ``trial``), ``ECO_TRIAL_CORNER``
+(``ss`` or ``ff``) and ``ECO_TRIAL_ODB``, and ran with ``NUM_CORES=1``.
+Every stage ran under ``/usr/bin/time -v``, and its resident memory was
+sampled every 20 s so that it could be stopped above 16 GB. The table
+below lists the stages.
 
 ============================ =====================================================
 Script                       Work
@@ -137,8 +139,8 @@ The route stage now creates a box of odd width without a direction, stops
 when a box is refused, and stops when any held net's boxes differ after the
 detailed route. It also reads the slow corner's Liberty and the SDC, after
 which the global router found 1,956 clock nets. The three changed leaf
-nets still take the signal layers. The base's leaves lie on M1 to M3 as
-well.
+nets still take the signal layers, as the base's leaf nets do
+(``clknet_leaf_0_u_cfg.control_clk`` runs on M2 and M3).
 
 4. Second route: every held wire stands
 =======================================
@@ -201,7 +203,42 @@ By type there are 5 shorts, 2 metal spacings, 2 end-of-line spacings and
 9 end-of-line keep-outs. The router cannot move a held wire, so these
 markers stay. The first route left the same 18.
 
-5. Run time and memory
+5. Third route: the marked nets released
+=========================================
+
+The eight held nets of the table above were added to the changed list
+(392 nets, 203 of them with wires to remove) and the route stage ran
+again on the same patched DEF (``run/route3.log``, 15 min 55 s, at most
+10,517,196 kB):
+
+::
+
+  eco_trial: 171109 held nets made special with 3138795 boxes
+  [INFO GRT-0014] Routed nets: 392
+  [INFO DRT-0199]   Number of violations = 437.
+  [INFO DRT-0199]   Number of violations = 34.
+  [INFO DRT-0199]   Number of violations = 13.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 3581 um.
+  Total number of vias = 5536.
+  eco_trial: 0 changed nets unrouted; 171109 held nets, 0 with changed boxes
+
+The check stage on its spliced DEF (``run/check3.log``):
+
+::
+
+  eco_trial: 0 signal nets with two or more pins have no wire
+  eco_trial: 171501 routed nets in the result; of 171109 unchanged nets of the base, 171109 have the same shapes, 0 differ and 0 are missing
+
+This form routes clean with every other wire held. The released nets
+include the clock leaf ``clknet_leaf_161_u_lane0.lane_clk``, so a fourth
+clock leaf is routed anew. The timing of section 7 is that of the second
+route; the third route's own extraction had not finished when this record
+was written.
+
+6. Run time and memory
 ======================
 
 Figures are from ``/usr/bin/time -v``. The route's peak came in the
@@ -215,6 +252,7 @@ Stage                      Threads Wall time  Peak memory (kB)
 edit                       4       1 min 21 s 1,221,964
 route, first form          4       32 min 19  14,483,896
 route                      4       25 min 57  15,419,428
+route, marked nets freed   4       15 min 55  10,517,196
 check                      1       1 min 11 s 1,478,972
 timing, base SS (extract)  1       3 min 29 s 2,624,256
 timing, base FF            1       2 min 19 s 2,500,288
@@ -226,7 +264,7 @@ The route's 15.4 million kB (14.7 GiB) leaves little of the 16 GB allowed
 for it. The closing help's 22 s for 20 gates in 17,000 cells does not
 scale to this block.
 
-6. Timing of the neighbours
+7. Timing of the neighbours
 ===========================
 
 Both databases were extracted by OpenROAD. The base's slack equals the
@@ -234,7 +272,7 @@ sign-off command's (setup +3.729 ps at SS and hold +0.487 ps at FF). In the
 table below, "from taps" covers paths launched by the 192 tapped registers
 and "to taps" covers paths into their D. "From leaves" and "to leaves"
 cover the 31 existing registers on the three changed clock leaves. Times
-are in ps.
+are in ps (second route).
 
 ============== ============ ============ =========== ============ ============ ===========
 Group          Setup SS     Setup SS     Most setup  Hold FF      Hold FF      Most hold
@@ -272,13 +310,12 @@ therefore keep at least 10 ps of hold at FF on the paths launched by the
 read stage and on the changed leaves' registers, and about 30 ps of setup
 at SS on the read stage's fan-out, which it now has with 300 ps to spare.
 
-7. Not done or not met
+8. Not done or not met
 ======================
 
-* The 18 router markers of section 4 are not repaired. The next variant
-  would release the held nets named there, taking them into the changed
-  list so that they are routed anew, and route again. Each route of this
-  block takes about 26 minutes at 4 threads, and no time was left for it.
+* The 18 router markers of the second route stand in that result. The
+  third route, which released the eight held nets named in them, ended
+  with none, but its slack was not measured.
 * Sign-off was not run on the trial database. This is a trial on copies,
   and its new flops are plain ``DFFHQNx1`` cells that no scan chain holds.
 * No GDS was written and no KLayout DRC was run. The edit stage replaced
