@@ -234,9 +234,11 @@ The check stage on its spliced DEF (``run/check3.log``):
 
 This form routes clean with every other wire held. The released nets
 include the clock leaf ``clknet_leaf_161_u_lane0.lane_clk``, so a fourth
-clock leaf is routed anew. The timing of section 7 is that of the second
-route; the third route's own extraction had not finished when this record
-was written.
+clock leaf is routed anew. Its own extraction (``run/trial3_ss.log`` and
+``trial3_ff.log``) gave setup +3.76 ps at SS and hold +0.48 ps at FF, with
+no endpoint missing. The most that any endpoint lost was 25.92 ps of setup
+and 8.23 ps of hold, and where the base had under 10 ps the loss was
+0.01 ps and 0.28 ps, as after the second route (section 7).
 
 6. Run time and memory
 ======================
@@ -315,7 +317,7 @@ at SS on the read stage's fan-out, which it now has with 300 ps to spare.
 
 * The 18 router markers of the second route stand in that result. The
   third route, which released the eight held nets named in them, ended
-  with none, but its slack was not measured.
+  with none. Its group figures are in its logs and not in section 7.
 * Sign-off was not run on the trial database. This is a trial on copies,
   and its new flops are plain ``DFFHQNx1`` cells that no scan chain holds.
 * No GDS was written and no KLayout DRC was run. The edit stage replaced

@@ -45,5 +45,5 @@ margins    ECO, placed  +10.3     0         +10.0      n/a        n/a   n/a     
 margins    ECO, routed  -10.42    n/a       +8.88      0          0     n/a          ``margins_base.rst``
 margins    Vt ECO       +3.73     0         +0.49      0          0     n/a          ``vt_eco_base.rst``
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
-eco_trial  ECO route 3  n/a       n/a       n/a        0          0     n/a          ``eco_route_trial.rst``
+eco_trial  ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
