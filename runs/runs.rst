@@ -48,4 +48,5 @@ margins    ECO, routed  -10.42    n/a       +8.88      0          0     n/a     
 margins    Vt ECO       +3.73     0         +0.49      0          0     n/a          ``vt_eco_base.rst``
 tree       clock tree   +4.37     0         +9.27      n/a        n/a   n/a          ``tree_base.rst``
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
+eco_trial  ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
