@@ -100,9 +100,9 @@ stages, one flop on a control leaf, 384 nets routed), the endpoints with
 under 10 ps in the base lost at most 0.01 ps of setup at SS and 0.28 ps of
 hold at FF. The read stage's own fan-out lost up to 26 ps of setup, on
 paths with over 300 ps, and up to 8.2 ps of hold at FF
-(``runs/eco_route_trial.rst`` section 6). The trial left 18 router
-markers, whose repair reroutes some held neighbours as well, so their loss
-is taken at the fan-out's figure. The base must therefore keep the
+(``runs/eco_route_trial.rst`` section 6). With the eight held nets that
+the router marked released and routed again, the router left no marker and
+the largest losses stayed the same. The base must therefore keep the
 sign-off margins in the table below.
 
 ============================================= ============ ============

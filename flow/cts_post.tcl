@@ -226,6 +226,9 @@ proc btag_trim_chains {block} {
     set net [lindex $chain $steps 0]
     puts [format "cts_post: %s moved up %d delay buffers to %s (%.1f ps earlier at SS)" $name $steps \
       [$net getName] [dict get $shift $name]]
+    if {$name ni $::btag_moved} {
+      lappend ::btag_moved $name
+    }
     $input disconnect
     $input connect $net
   }
@@ -269,11 +272,76 @@ proc btag_by_depth {names above} {
   }} $depth] $names]
 }
 
+set ::btag_moved {}
 for {set round 0} {$round < 3} {incr round} {
   if {[btag_trim_chains $block] == 0} {
     break
   }
   estimate_parasitics -placement
+}
+
+# A delay buffer is 25 to 30 ps at SS, so a moved branch can land well
+# before the latest of the other registers, and paths into it from later
+# registers lose that much setup (the pair sorter's paths from the loader
+# lost 30 ps). Ahead of each moved gate a buffer is put back, the first of
+# BUFx12 down to BUFx2 that keeps the branch's latest register 2 ps before
+# the others' latest.
+proc btag_latest {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr {max($latest, [btag_arrival $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match {SDFHx*} [[$inst getMaster] getName]]} {
+    lappend registers "[$inst getName]/CLK"
+  }
+}
+set index 0
+foreach name $::btag_moved {
+  set gate [$block findInst $name]
+  set pins [btag_registers_below $gate]
+  set others [btag_latest [lmap pin $registers {expr {$pin in $pins ? [continue] : $pin}}]]
+  set room [expr {$others - 2.0 - [btag_latest $pins]}]
+  if {$room < 5.0} {
+    continue
+  }
+  set input [btag_clock_input $gate]
+  set feed [$input getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "clkbuf_give_back_$index"]
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_give_back_$index"]
+  $net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  incr index
+  set kept ""
+  foreach size {BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    if {[btag_latest $pins] <= $others - 2.0} {
+      set kept $size
+      break
+    }
+  }
+  if {$kept eq ""} {
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $input connect $feed
+    estimate_parasitics -placement
+    puts [format "cts_post: no buffer fits the %.1f ps ahead of %s" $room $name]
+  } else {
+    puts [format "cts_post: %s put back ahead of %s, room %.1f ps, latest register now %.1f ps against %.1f ps" \
+      $kept $name $room [btag_latest $pins] $others]
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -311,7 +379,7 @@ puts [format "cts_post: %d registers, mean clock arrival %.1f ps at FF, %.1f ps 
 # nets see only the input of a BUFx4 tap. Five BUFx12 taps on the root net
 # of the ungated tree delayed its registers by 17 ps at SS. The tap net is the one whose
 # arrival, plus the branch delay, comes closest to the targets at both
-# corners, and the tap with the smallest measured error is kept.
+# corners.
 set offset_ff 30.0
 set um_per_dbu [expr {1.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -465,16 +533,19 @@ proc btag_build_branch {index tap buffer net driver segments um_per_dbu} {
   return [expr {$repeaters + 1}]
 }
 
-proc btag_residual {residuals name} {
-  return [expr {[dict exists $residuals $name] ? [dict get $residuals $name] : 0.0}]
+proc btag_residual {residuals key} {
+  return [expr {[dict exists $residuals $key] ? [dict get $residuals $key] : 0.0}]
 }
 
 # Rounds of tap choice and measurement. The branch delay is modelled at
 # each corner as a fixed part plus a part for each segment, fitted to the
-# branches measured so far, and each macro's own residual of the last
-# round is added. A branch may take up to three segments more than its
-# length needs. The error of a choice is the larger of its FF and SS misses
-# of the plan's offsets.
+# branches measured so far. A tap already tried for a macro adds its own
+# measured residual, which is not carried to other taps, since it depends
+# on the tap's place. A branch may take up to three segments more than its
+# length needs, and no two macros share a tap net, so that the branches do
+# not load each other (five taps on one chain net made all five late). A
+# round's error is its largest FF or SS miss of the plan's offsets, and
+# the round with the smallest error is kept.
 set offset_ss 50.0
 set target_ff [expr {$mean_ff - $offset_ff}]
 set target_ss [expr {$mean_ss - $offset_ss}]
@@ -485,8 +556,10 @@ set points_ss {}
 set residual_ff {}
 set residual_ss {}
 set branches {}
-set kept {}
-for {set round 0} {$round < 4} {incr round} {
+set kept ""
+set kept_error 1e30
+for {set round 0} {$round < 6} {incr round} {
+  set used {}
   foreach macro $macros {
     lassign $macro name root tap
     set pin [[[$block findInst $name] findITerm clk] getBBox]
@@ -496,13 +569,16 @@ for {set round 0} {$round < 4} {incr round} {
     set best_error 1e30
     foreach candidate [btag_taps $root] {
       lassign $candidate net driver arrival_ff arrival_ss
+      if {[$net getName] in $used} {
+        continue
+      }
       lassign [$driver getLocation] dx dy
       set shortest [expr {max(1, int(ceil((abs($dx - $px) + abs($dy - $py)) * $um_per_dbu / 40.0)))}]
       for {set segments $shortest} {$segments <= $shortest + 3} {incr segments} {
         set error_ff [expr {$arrival_ff + [lindex $model_ff 0] + [lindex $model_ff 1] * $segments \
-                              + [btag_residual $residual_ff $name] - $target_ff}]
+                              + [btag_residual $residual_ff "$name [$net getName]"] - $target_ff}]
         set error_ss [expr {$arrival_ss + [lindex $model_ss 0] + [lindex $model_ss 1] * $segments \
-                              + [btag_residual $residual_ss $name] - $target_ss}]
+                              + [btag_residual $residual_ss "$name [$net getName]"] - $target_ss}]
         set error [expr {max(abs($error_ff), abs($error_ss))}]
         if {$error < $best_error} {
           set best_error $error
@@ -517,8 +593,10 @@ for {set round 0} {$round < 4} {incr round} {
     set index [lindex [split [$tap getName] _] end]
     set segments [btag_build_branch $index $tap [$block findInst "clkbuf_macro_$index"] $net $driver $segments $um_per_dbu]
     dict set chosen $name [list $net $driver $arrival_ff $arrival_ss $segments]
+    lappend used [$net getName]
   }
   estimate_parasitics -placement
+  set round_error 0.0
   foreach macro $macros {
     lassign $macro name root tap
     lassign [dict get $chosen $name] net driver arrival_ff arrival_ss segments
@@ -529,11 +607,12 @@ for {set round 0} {$round < 4} {incr round} {
     set branch_ss [expr {$measured_ss - [btag_pin_arrival $tap_pin arrival_max_rise]}]
     lappend points_ff [list $segments $branch_ff]
     lappend points_ss [list $segments $branch_ss]
-    dict set branches $name [list $segments $branch_ff $branch_ss]
-    set error [expr {max(abs($measured_ff - $target_ff), abs($measured_ss - $target_ss))}]
-    if {![dict exists $kept $name] || $error < [lindex [dict get $kept $name] 1]} {
-      dict set kept $name [list [dict get $chosen $name] $error]
-    }
+    dict set branches "$name [$net getName]" [list $segments $branch_ff $branch_ss]
+    set round_error [expr {max($round_error, abs($measured_ff - $target_ff), abs($measured_ss - $target_ss))}]
+  }
+  if {$round_error < $kept_error} {
+    set kept $chosen
+    set kept_error $round_error
   }
   foreach corner {ff ss} {
     set fit [btag_fit [set points_$corner]]
@@ -541,10 +620,10 @@ for {set round 0} {$round < 4} {incr round} {
       set model_$corner $fit
     }
   }
-  dict for {name branch} $branches {
+  dict for {key branch} $branches {
     lassign $branch segments branch_ff branch_ss
-    dict set residual_ff $name [expr {$branch_ff - [lindex $model_ff 0] - [lindex $model_ff 1] * $segments}]
-    dict set residual_ss $name [expr {$branch_ss - [lindex $model_ss 0] - [lindex $model_ss 1] * $segments}]
+    dict set residual_ff $key [expr {$branch_ff - [lindex $model_ff 0] - [lindex $model_ff 1] * $segments}]
+    dict set residual_ss $key [expr {$branch_ss - [lindex $model_ss 0] - [lindex $model_ss 1] * $segments}]
   }
   puts [format "cts_post: branch model round %d, FF %.1f ps + %.1f ps a segment, SS %.1f ps + %.1f ps a segment" $round \
     {*}$model_ff {*}$model_ss]
@@ -552,7 +631,7 @@ for {set round 0} {$round < 4} {incr round} {
 set report {}
 foreach macro $macros {
   lassign $macro name root tap
-  lassign [lindex [dict get $kept $name] 0] net driver arrival_ff arrival_ss segments
+  lassign [dict get $kept $name] net driver arrival_ff arrival_ss segments
   set index [lindex [split [$tap getName] _] end]
   set segments [btag_build_branch $index $tap [$block findInst "clkbuf_macro_$index"] $net $driver $segments $um_per_dbu]
   lappend report [list $name [$net getName] $segments]

@@ -9,13 +9,13 @@ set ::clock_tree_built 1
 source $::env(BTAG_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Margins of the repair after global routing, for this stage only. With the
-# tree stage's margins here (hold 10 ps, no slew or capacitance margin), the
-# rebuilt route's extraction had 505 endpoints under 10 ps of hold and six
-# under zero at FF, by up to 1.85 ps, and one net 1.7% inside its slew limit
-# (runs/rebuild_base.rst section 5); on the first machine the timing ECO's
-# full route took one net 2.5% over it (runs/eco_base.rst). With these
-# margins the detailed route is to meet without the ECO's second route.
-set ::env(HOLD_SLACK_MARGIN) 15
+# Margins of the repair after global routing, for this stage only: the
+# sign-off margins that the base keeps for the late change (3 ps of setup
+# and of hold) plus the largest fall from this stage's estimate to the
+# sign-off extraction on earlier routes (7.8 ps of setup, 16.5 ps of hold),
+# as derived in doc/plan.rst section 4.1. Slew and capacitance keep 10%,
+# after one net of an earlier route passed its slew limit by 2.5%.
+set ::env(SETUP_SLACK_MARGIN) 11
+set ::env(HOLD_SLACK_MARGIN) 20
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10

@@ -120,7 +120,44 @@ ungated tree's own spread. The pair selector's earlier clock costs its
 sorter setup: repair began at -74.1 ps on ``u_pairs.sorted_q[61]`` and met
 the 5 ps margin.
 
-5. Open
+5. Global route of the first tree: the sorter loses its skew
+=============================================================
+
+``make grt`` on that tree, with the repair margins of run ``margins``
+(setup 5 ps, hold 15 ps), started setup repair at -46.0 ps, as run
+``margins`` did, but stalled on the pair sorter:
+
+::
+
+  Iter   | ... |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+   2200* | ... |  -22.089 |    -1763.9 |    -2567.7 |    863 | u_pairs.sorted_q[160]$_DFFE_PP_/D
+   2630* | ... |  -21.096 |    -1140.2 |    -1730.6 |    863 | u_pairs.sorted_q[183]$_DFFE_PP_/D
+
+Run ``margins`` was at -14.9 ps and -609.8 ps of TNS after 2,200 iterations
+and ended at +1.32 ps. The worst path runs from ``u_loader.sig_value[0]``,
+on the ungated tree at 464 ps, to ``u_pairs.sorted_q[160]`` at 424 ps, so
+it pays 40 ps of skew. Before the change the pair selector's registers
+arrived some 30 ps after the loader's. Moving the selector's gate up a
+whole delay buffer (30 ps) took it 20 ps further than the spread needed.
+The run was stopped after 40 minutes.
+
+A delay buffer is now put back ahead of each moved gate, the first of
+BUFx12 down to BUFx2 that keeps the branch's latest register 2 ps before
+the other registers' latest. On the tree database:
+
+::
+
+  cts_post: BUFx6f put back ahead of u_cfg.u_control_gate.u_icg, room 18.0 ps, latest register now 461.2 ps against 464.5 ps
+  cts_post: BUFx6f put back ahead of u_pairs.u_gate.u_icg, room 18.2 ps, latest register now 461.4 ps against 464.5 ps
+
+The pair selector's registers moved from 437.7 to 444.3 ps to 455.6 to
+462.2 ps at SS, and the skew stayed at 49.7 and 27.3 ps. The branch of
+``u_bdt.u_row_lo`` then came out 69.6 ps ahead at SS (34.8 ps at FF): the
+macro step had carried each macro's measured residual over to every other
+tap. The residual is now kept for the tap it was measured on, and the step
+takes six rounds.
+
+6. Open
 =======
 
 The SS skew meets by 0.3 ps at the tree stage. On run ``margins`` the
