@@ -323,12 +323,17 @@ Step                            Rule
 =============================== ==================================================
 Balancing chains                latest branch moved up one delay buffer while the
                                 spread at SS falls, three rounds with new arrivals
+Put back                        one buffer ahead of each moved gate, the first of
+                                BUFx12 down to BUFx2 that keeps the branch 2 ps
+                                before the other registers' latest
 Macro branch                    BUFx4 tap beside the driver of an ungated tree net,
                                 BUFx12 repeaters at most 40 um apart, BUFx12 beside
                                 the pin; tap and length chosen for 30 ps at FF and
                                 50 ps at SS ahead of the register mean
 Branch delay model              fixed part plus a part per segment at each corner,
-                                fitted to the measured branches, four rounds
+                                fitted to the measured branches, with the macro's
+                                last residual; four rounds, each macro's best tap
+                                kept
 Leaf balance                    leaf buffers more than 35 ps at SS before the
                                 latest register made smaller, down to BUFx2, while
                                 the clock-pin slew at SS stays under 65 ps

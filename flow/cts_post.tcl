@@ -379,7 +379,7 @@ puts [format "cts_post: %d registers, mean clock arrival %.1f ps at FF, %.1f ps 
 # nets see only the input of a BUFx4 tap. Five BUFx12 taps on the root net
 # of the ungated tree delayed its registers by 17 ps at SS. The tap net is the one whose
 # arrival, plus the branch delay, comes closest to the targets at both
-# corners.
+# corners, and each macro keeps the tap with its smallest measured error.
 set offset_ff 30.0
 set um_per_dbu [expr {1.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -533,19 +533,16 @@ proc btag_build_branch {index tap buffer net driver segments um_per_dbu} {
   return [expr {$repeaters + 1}]
 }
 
-proc btag_residual {residuals key} {
-  return [expr {[dict exists $residuals $key] ? [dict get $residuals $key] : 0.0}]
+proc btag_residual {residuals name} {
+  return [expr {[dict exists $residuals $name] ? [dict get $residuals $name] : 0.0}]
 }
 
 # Rounds of tap choice and measurement. The branch delay is modelled at
 # each corner as a fixed part plus a part for each segment, fitted to the
-# branches measured so far. A tap already tried for a macro adds its own
-# measured residual, which is not carried to other taps, since it depends
-# on the tap's place. A branch may take up to three segments more than its
-# length needs, and no two macros share a tap net, so that the branches do
-# not load each other (five taps on one chain net made all five late). A
-# round's error is its largest FF or SS miss of the plan's offsets, and
-# the round with the smallest error is kept.
+# branches measured so far, and each macro's own residual of the last
+# round is added. A branch may take up to three segments more than its
+# length needs. The error of a choice is the larger of its FF and SS misses
+# of the plan's offsets.
 set offset_ss 50.0
 set target_ff [expr {$mean_ff - $offset_ff}]
 set target_ss [expr {$mean_ss - $offset_ss}]
@@ -556,10 +553,8 @@ set points_ss {}
 set residual_ff {}
 set residual_ss {}
 set branches {}
-set kept ""
-set kept_error 1e30
-for {set round 0} {$round < 6} {incr round} {
-  set used {}
+set kept {}
+for {set round 0} {$round < 4} {incr round} {
   foreach macro $macros {
     lassign $macro name root tap
     set pin [[[$block findInst $name] findITerm clk] getBBox]
@@ -569,16 +564,13 @@ for {set round 0} {$round < 6} {incr round} {
     set best_error 1e30
     foreach candidate [btag_taps $root] {
       lassign $candidate net driver arrival_ff arrival_ss
-      if {[$net getName] in $used} {
-        continue
-      }
       lassign [$driver getLocation] dx dy
       set shortest [expr {max(1, int(ceil((abs($dx - $px) + abs($dy - $py)) * $um_per_dbu / 40.0)))}]
       for {set segments $shortest} {$segments <= $shortest + 3} {incr segments} {
         set error_ff [expr {$arrival_ff + [lindex $model_ff 0] + [lindex $model_ff 1] * $segments \
-                              + [btag_residual $residual_ff "$name [$net getName]"] - $target_ff}]
+                              + [btag_residual $residual_ff $name] - $target_ff}]
         set error_ss [expr {$arrival_ss + [lindex $model_ss 0] + [lindex $model_ss 1] * $segments \
-                              + [btag_residual $residual_ss "$name [$net getName]"] - $target_ss}]
+                              + [btag_residual $residual_ss $name] - $target_ss}]
         set error [expr {max(abs($error_ff), abs($error_ss))}]
         if {$error < $best_error} {
           set best_error $error
@@ -593,10 +585,8 @@ for {set round 0} {$round < 6} {incr round} {
     set index [lindex [split [$tap getName] _] end]
     set segments [btag_build_branch $index $tap [$block findInst "clkbuf_macro_$index"] $net $driver $segments $um_per_dbu]
     dict set chosen $name [list $net $driver $arrival_ff $arrival_ss $segments]
-    lappend used [$net getName]
   }
   estimate_parasitics -placement
-  set round_error 0.0
   foreach macro $macros {
     lassign $macro name root tap
     lassign [dict get $chosen $name] net driver arrival_ff arrival_ss segments
@@ -607,12 +597,11 @@ for {set round 0} {$round < 6} {incr round} {
     set branch_ss [expr {$measured_ss - [btag_pin_arrival $tap_pin arrival_max_rise]}]
     lappend points_ff [list $segments $branch_ff]
     lappend points_ss [list $segments $branch_ss]
-    dict set branches "$name [$net getName]" [list $segments $branch_ff $branch_ss]
-    set round_error [expr {max($round_error, abs($measured_ff - $target_ff), abs($measured_ss - $target_ss))}]
-  }
-  if {$round_error < $kept_error} {
-    set kept $chosen
-    set kept_error $round_error
+    dict set branches $name [list $segments $branch_ff $branch_ss]
+    set error [expr {max(abs($measured_ff - $target_ff), abs($measured_ss - $target_ss))}]
+    if {![dict exists $kept $name] || $error < [lindex [dict get $kept $name] 1]} {
+      dict set kept $name [list [dict get $chosen $name] $error]
+    }
   }
   foreach corner {ff ss} {
     set fit [btag_fit [set points_$corner]]
@@ -620,10 +609,10 @@ for {set round 0} {$round < 6} {incr round} {
       set model_$corner $fit
     }
   }
-  dict for {key branch} $branches {
+  dict for {name branch} $branches {
     lassign $branch segments branch_ff branch_ss
-    dict set residual_ff $key [expr {$branch_ff - [lindex $model_ff 0] - [lindex $model_ff 1] * $segments}]
-    dict set residual_ss $key [expr {$branch_ss - [lindex $model_ss 0] - [lindex $model_ss 1] * $segments}]
+    dict set residual_ff $name [expr {$branch_ff - [lindex $model_ff 0] - [lindex $model_ff 1] * $segments}]
+    dict set residual_ss $name [expr {$branch_ss - [lindex $model_ss 0] - [lindex $model_ss 1] * $segments}]
   }
   puts [format "cts_post: branch model round %d, FF %.1f ps + %.1f ps a segment, SS %.1f ps + %.1f ps a segment" $round \
     {*}$model_ff {*}$model_ss]
@@ -631,7 +620,7 @@ for {set round 0} {$round < 6} {incr round} {
 set report {}
 foreach macro $macros {
   lassign $macro name root tap
-  lassign [dict get $kept $name] net driver arrival_ff arrival_ss segments
+  lassign [lindex [dict get $kept $name] 0] net driver arrival_ff arrival_ss segments
   set index [lindex [split [$tap getName] _] end]
   set segments [btag_build_branch $index $tap [$block findInst "clkbuf_macro_$index"] $net $driver $segments $um_per_dbu]
   lappend report [list $name [$net getName] $segments]

@@ -153,9 +153,19 @@ the other registers' latest. On the tree database:
 The pair selector's registers moved from 437.7 to 444.3 ps to 455.6 to
 462.2 ps at SS, and the skew stayed at 49.7 and 27.3 ps. The branch of
 ``u_bdt.u_row_lo`` then came out 69.6 ps ahead at SS (34.8 ps at FF): the
-macro step had carried each macro's measured residual over to every other
-tap. The residual is now kept for the tap it was measured on, and the step
-takes six rounds.
+macro step carries each macro's measured residual over to every other
+tap.
+
+A variant (commit d27ac0e) kept the residual for the tap it was measured
+on, gave each macro a tap net of its own, ran six rounds and kept the best
+whole round. Its tree stage (``make cts``, then ``make clock-tree`` on
+``4_cts.odb``) kept the skew at 49.7 and 27.3 ps but left 11 macro items
+failing, from 3.0 ps ahead at FF (``u_lane0.u_bank_b0``, target 20 to 40)
+to 39.3 ps at SS: with fewer taps per net allowed, the step chose chain
+nets far from the macros, where the fitted model misses by up to 27 ps.
+The macro step was set back to the form of the tree database trial above,
+with its one SS miss, and the tree stage and global route were run again
+on it.
 
 6. Open
 =======
