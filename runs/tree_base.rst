@@ -81,47 +81,50 @@ net of the ungated tree made its registers 17 ps later at SS.
 4. Result
 =========
 
-Run ``tree``: ``make place`` and ``make cts`` of flow variant ``base`` at
-8 threads, on the outline now fixed in the floorplan. The placed database
-is byte for byte that of run ``margins``. The tree stage took 14 minutes.
-Its log:
+Run ``tree`` is ``make place`` and ``make cts`` of flow variant ``base``
+at 8 threads, on the outline now fixed in the floorplan. The placed
+database is byte for byte that of run ``margins``. Its first tree (commit
+abf207d) had the three steps above. The second (commit 3311ea5) adds the
+put-back step of section 5. Each tree stage took 14 minutes. The second
+tree's log:
 
 ::
 
   cts_post: u_cfg.u_control_gate.u_icg moved up 1 delay buffers to delaynet_0_clk (25.4 ps earlier at SS)
   cts_post: u_pairs.u_gate.u_icg moved up 1 delay buffers to delaynet_4_clk (30.4 ps earlier at SS)
   cts_post: u_cfg.u_control_gate.u_icg moved up 1 delay buffers to delaynet_5_clk (28.7 ps earlier at SS)
-  cts_post: branch model round 3, FF 29.7 ps + 16.5 ps a segment, SS 60.6 ps + 30.0 ps a segment
-  cts_post: 5 of 1622 leaf buffers made smaller, floor 432.4 ps at SS below the latest register at 467.4 ps
-  [INFO RSZ-0032] Inserted 4918 hold buffers.
+  cts_post: BUFx6f put back ahead of u_cfg.u_control_gate.u_icg, room 18.0 ps, latest register now 461.2 ps against 464.5 ps
+  cts_post: BUFx6f put back ahead of u_pairs.u_gate.u_icg, room 18.2 ps, latest register now 461.4 ps against 464.5 ps
+  cts_post: 5 of 1622 leaf buffers made smaller, floor 432.7 ps at SS below the latest register at 467.7 ps
+  [INFO RSZ-0032] Inserted 4972 hold buffers.
   worst slack max 4.37
-  worst slack min 9.27
+  worst slack min 9.22
 
-The tree stage's figures before and after are given in the table below,
-both from ``make clock-tree`` on ``4_cts.odb`` with placement parasitics.
+The tree stage's figures are given in the table below, all from
+``make clock-tree`` on ``4_cts.odb`` with placement parasitics.
 
-============================================ ================ ================
-Figure                                       Run ``margins``  Run ``tree``
-============================================ ================ ================
-Skew over all registers, SS (target 50)      71.3 ps          49.7 ps
-Skew over all registers, FF (target 30)      38.1 ps          27.3 ps
-Latest register, SS (target 500)             499.2 ps         474.7 ps
-Macro lead at FF (target 20 to 40)           0.1 to 9.0 ps    22.8 to 36.3 ps
-Macro lead at SS (target 40 to 60)           1.7 to 24.0 ps   40.7 to 59.7 ps
-Largest gate-group skew, SS (target 35)      28.5 ps          28.5 ps
-Hold buffers of the tree stage               7,702            4,918
-Flow WNS at SS and hold at FF after repair   +5.0, +10.0 ps   +4.37, +9.27 ps
-============================================ ================ ================
+============================================ ================ ================ ================
+Figure                                       Run ``margins``  First tree       Second tree
+============================================ ================ ================ ================
+Skew over all registers, SS (target 50)      71.3 ps          49.7 ps          49.7 ps
+Skew over all registers, FF (target 30)      38.1 ps          27.3 ps          27.3 ps
+Latest register, SS (target 500)             499.2 ps         474.7 ps         475.1 ps
+Macro lead at FF (target 20 to 40)           0.1 to 9.0 ps    22.8 to 36.3 ps  20.3 to 36.5 ps
+Macro lead at SS (target 40 to 60)           1.7 to 24.0 ps   40.7 to 59.7 ps  42.4 to 69.6 ps
+Pair selector's registers at SS              484.4 to 491.0   437.7 to 444.3   455.6 to 462.2
+Largest gate-group skew, SS (target 35)      28.5 ps          28.5 ps          28.5 ps
+Hold buffers of the tree stage               7,702            4,918            4,972
+Flow WNS at SS and hold at FF after repair   +5.0, +10.0 ps   +4.37, +9.27 ps  +4.37, +9.22 ps
+============================================ ================ ================ ================
 
-Every item of the check passes at both corners at the tree stage. The
-earliest and the latest register at SS now both lie in the loader
-(``write_data[16]`` at 425.0 ps, ``write_data[4]`` at 474.7 ps), on the
-ungated tree's own spread. The pair selector's earlier clock costs its
-sorter setup: repair began at -74.1 ps on ``u_pairs.sorted_q[61]`` and met
-the 5 ps margin.
+In the second tree every item of the check passes at both corners but
+one: ``u_bdt.u_row_lo`` leads by 69.6 ps at SS (34.8 ps at FF). The
+earliest and the latest register at SS both lie in the loader
+(``write_data[16]`` and ``write_data[4]``), on the ungated tree's own
+spread.
 
 5. Global route of the first tree: the sorter loses its skew
-=============================================================
+============================================================
 
 ``make grt`` on that tree, with the repair margins of run ``margins``
 (setup 5 ps, hold 15 ps), started setup repair at -46.0 ps, as run
