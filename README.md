@@ -14,8 +14,9 @@ The base revision is **not signed off**. Its last whole sign-off run
 (run `margins` after its threshold-voltage ECO, commit 0c75a09) ended
 SIGNOFF OPEN with only size open, and size now passes against the
 corrected plan. The project's own clock tree check failed on that
-database. The rebuilt tree meets every tree target at the tree stage
-(run `tree`), and its route and sign-off have not been run yet. The ECO
+database. The rebuilt tree (run `tree`) meets the skew targets at the
+tree stage, with one macro lead of 20 outside its window, and its detailed
+route and sign-off have not been run yet. The ECO
 revision has its specification, RTL patch, tests and sign-off
 configuration, but no database yet.
 
@@ -37,8 +38,9 @@ records are in `runs/`.
 | Setup at SS, extracted | 1039.6 ps | +3.73 ps, both modes | sign-off, run `margins`, 0c75a09 | met |
 | Hold at SS and FF, extracted | 0 | +0.49 ps at FF, +3.12 ps at SS | sign-off, run `margins`, 0c75a09 | met |
 | Clock slew | 60 ps | 41.9 ps at TT | sign-off, run `margins`, 0c75a09 | met |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 78.0 and 37.5 ps routed (run `margins`, 0c75a09); 49.7 and 27.3 ps at the tree stage (run `tree`, abf207d) | `make clock-tree` | missed routed, met at the tree stage |
-| Macro clock lead | 20 to 40 ps at FF, 40 to 60 at SS | 1.1 to 14.0 ps at FF routed (run `margins`, 0c75a09); 22.8 to 36.3 and 40.7 to 59.7 ps at the tree stage (run `tree`, abf207d) | `make clock-tree` | missed routed, met at the tree stage |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 78.0 and 37.5 ps routed (run `margins`, 0c75a09); 49.7 and 27.3 ps at the tree stage (run `tree`, 3311ea5) | `make clock-tree` | missed routed, met at the tree stage |
+| Macro clock lead | 20 to 40 ps at FF, 40 to 60 at SS | 1.1 to 14.0 ps at FF routed (run `margins`, 0c75a09); 20.3 to 36.5 and 42.4 to 69.6 ps at the tree stage (run `tree`, 3311ea5) | `make clock-tree` | missed routed; at the tree stage one of 20 items missed (`u_bdt.u_row_lo` at SS) |
+| Hold buffers of the tree stage | | 4,972 (run `tree`, 3311ea5), 7,702 before (run `margins`) | `make cts` | figure |
 | Slew and capacitance | Liberty limits | 0.2986 of 0.32 ns, 18.61 of 23.04 fF | sign-off, run `margins`, 0c75a09 | met |
 | Routing, antennas, DRC, LVS | clean | clean | sign-off, run `margins`, 0c75a09 | met |
 | Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `margins`, 0c75a09 | met |
