@@ -67,3 +67,84 @@ eco-count:
 	  -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(ECO_NETLIST); write_json $(ECO_TREE)/count/eco.json"
 	python3 eco/cone_count.py $(ECO_TREE)/count/base.json $(ECO_TREE)/count/eco.json \
 	  --cone lane0 'u_lane0.stage_valid[1]$$*' --cone lane1 'u_lane1.stage_valid[1]$$*' --cone cfg '$(ECO_CFG_CONE)'
+
+# ---------------------------------------------------------------------------
+# Layout of the ECO on the routed base
+# ---------------------------------------------------------------------------
+# ECO_BASE_ODB names the base's final database, and the base's SDC is taken
+# from beside it. The stages write to ECO_LAYOUT, and the result is flow
+# variant eco (6_final.odb, .v and .gds), which signoff/btag_slice_eco.toml
+# reads.
+ECO_BASE_ODB ?= $(WORK)/results/asap7/btag_slice/base/6_final.odb
+ECO_BASE_SDC ?= $(patsubst %.odb,%.sdc,$(ECO_BASE_ODB))
+ECO_LAYOUT   ?= build/eco_z0
+ECO_RESULTS  := $(WORK)/results/asap7/btag_slice/eco
+ECO_GUARDS   := $(foreach word,0 32 64 96,u_cfg.push_word[$(word):$(shell echo $$(($(word) + 7)))]=u_cfg.push_word[$(shell echo $$(($(word) + 16))):$(shell echo $$(($(word) + 31)))]:0x8015)
+ECO_PUSH_REGISTERS := $(foreach bit,$(ECO_PUSH_BITS),'u_cfg.push_word[$(bit)]$$*')
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(WORK) \
+  FLOW_VARIANT=eco \
+  NUM_CORES=4 \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+ECO_STAGE_ENV = ECO_Z0_DIR=$(CURDIR)/$(ECO_LAYOUT) ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) \
+                ECO_Z0_PATCH=$(CURDIR)/$(ECO_LAYOUT)/patch.txt ECO_TRIAL_DIR=$(CURDIR)/$(ECO_LAYOUT)
+
+.PHONY: eco-layout eco-timing
+
+eco-layout: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_LAYOUT)/base.v: $(ECO_BASE_ODB) flow/eco_z0_netlist.tcl
+	@mkdir -p $(ECO_LAYOUT)
+	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_netlist.tcl RUN_LOG_NAME_STEM=eco_z0_netlist
+
+# Cells of the changed registers' cones, proved by z3 (Debian package z3)
+$(ECO_LAYOUT)/patch.txt: $(ECO_LAYOUT)/base.v $(ECO_NETLIST) eco/cone_patch.py
+	python3 eco/cone_patch.py $(ECO_LAYOUT)/base.v $(ECO_NETLIST) \
+	  --locations $(ECO_LAYOUT)/base_places.txt --liberty $(ECO_LIBERTY) \
+	  --register 'u_lane0.stage_valid[1]$$*' --register 'u_lane1.stage_valid[1]$$*' \
+	  $(addprefix --register ,$(ECO_PUSH_REGISTERS)) --register 'u_cfg.z0_window*' \
+	  $(addprefix --guard ,$(ECO_GUARDS)) --output $@.partial
+	mv $@.partial $@
+
+$(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/patch.txt flow/eco_z0_edit.tcl
+	rm -f $@
+	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_edit.tcl RUN_LOG_NAME_STEM=eco_z0_edit
+	@test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }
+
+# Route and check of the held-wire method (flow/eco_trial_route.tcl and
+# eco_trial_check.tcl): 26 min and 15 GB at 4 threads on this block.
+$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def
+	rm -f $@
+	LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl \
+	  RUN_LOG_NAME_STEM=eco_z0_route
+	@test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def
+	rm -f $(ECO_LAYOUT)/eco_trial.odb
+	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_check.tcl RUN_LOG_NAME_STEM=eco_z0_check
+	@mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_LAYOUT)/eco_trial.odb $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Slack of the read stages and free sites beside them, before (the base
+# with its sign-off SPEF in ECO_BASE_SPEF_SS and _FF) and after (the ECO,
+# extracted once)
+ECO_BASE_SPEF_SS ?=
+ECO_BASE_SPEF_FF ?=
+
+eco-timing: $(ECO_RESULTS)/6_final.odb
+	@for corner in ss ff; do \
+	  spef=$$(test $$corner = ss && echo "$(ECO_BASE_SPEF_SS)" || echo "$(ECO_BASE_SPEF_FF)"); \
+	  $(ECO_STAGE_ENV) ECO_Z0_LABEL=base ECO_Z0_CORNER=$$corner ECO_Z0_ODB=$(abspath $(ECO_BASE_ODB)) ECO_Z0_SPEF=$$spef \
+	    $(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_timing.tcl RUN_LOG_NAME_STEM=eco_z0_timing_base_$$corner || exit 1; \
+	done
+	@for corner in ss ff; do \
+	  $(ECO_STAGE_ENV) ECO_Z0_LABEL=eco ECO_Z0_CORNER=$$corner ECO_Z0_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb \
+	    $(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_timing.tcl RUN_LOG_NAME_STEM=eco_z0_timing_eco_$$corner || exit 1; \
+	done

@@ -1,0 +1,578 @@
+# ---------------------------------------------------------------------------
+# eco_z0_edit.tcl : z0 cut cells, window flops and scan splice
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] eco_trial_wires.tcl]
+
+set eco_dir $::env(ECO_Z0_DIR)
+
+proc eco_log {text} {
+  puts "eco_z0: $text"
+}
+
+proc eco_fail {text} {
+  puts "eco_z0: FAIL $text"
+  exit 1
+}
+
+read_db $::env(ECO_BASE_ODB)
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Wires of the base
+# ---------------------------------------------------------------------------
+set nets [eco_trial_write_signatures $block $eco_dir/base_wires.txt]
+eco_log "base: $nets routed nets signed"
+
+# ---------------------------------------------------------------------------
+# Patch from cone_patch.py
+# ---------------------------------------------------------------------------
+# Net names come from the base's own netlist, in which a name may stand
+# with or without the escapes of the database.
+proc eco_net {name} {
+  global block changed
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL" && [string match "eco_z0_net_*" $name]} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+  }
+  if {$net eq "NULL"} {
+    eco_fail "net $name is neither in the base nor new"
+  }
+  dict set changed [$net getName] 1
+  return $net
+}
+
+proc eco_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    eco_fail "instance $name is not in the base"
+  }
+  return $inst
+}
+
+proc eco_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    eco_fail "master $name is not in the database"
+  }
+  return $master
+}
+
+# Supply pins as the flow's global connection ties them
+proc eco_supply {inst} {
+  global block
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {VDD VSS}} {
+      $iterm connect [$block findNet $pin]
+    }
+  }
+}
+
+set changed   [dict create]
+set new_cells {}
+set new_flops {}
+set reconnected {}
+set removed {}
+set clock_roots [dict create]
+
+# Window flops are scan flops, as every flop of the base
+set scan_master(DFFHQNx1_ASAP7_75t_L) SDFHx1_ASAP7_75t_L
+
+set file [open $::env(ECO_Z0_PATCH)]
+set lines [split [read $file] "\n"]
+close $file
+foreach line $lines {
+  set fields [split [string trim $line]]
+  switch -- [lindex $fields 0] {
+    register {
+      lassign $fields kind name master
+      if {![info exists scan_master($master)]} {
+        eco_fail "no scan flop for $master of $name"
+      }
+      set inst [odb::dbInst_create $block [eco_master $scan_master($master)] $name]
+      eco_supply $inst
+      foreach {pin net} [lrange $fields 3 end] {
+        if {$pin eq "CLK"} {
+          dict set clock_roots $name $net
+          continue
+        }
+        [$inst findITerm $pin] connect [eco_net $net]
+      }
+      lappend new_flops $inst
+      lappend new_cells $inst
+    }
+    cell {
+      lassign $fields kind name master group
+      set inst [odb::dbInst_create $block [eco_master $master] $name]
+      eco_supply $inst
+      foreach {pin net} [lrange $fields 4 end] {
+        [$inst findITerm $pin] connect [eco_net $net]
+      }
+      lappend new_cells $inst
+    }
+    connect {
+      lassign $fields kind name pin new old
+      set iterm [[eco_inst $name] findITerm $pin]
+      if {[[$iterm getNet] getName] ne [[eco_net $old] getName]} {
+        eco_fail "$name/$pin is not on $old"
+      }
+      $iterm disconnect
+      $iterm connect [eco_net $new]
+      lappend reconnected [list $name [eco_net $old]]
+    }
+    "" {}
+    default {
+      eco_fail "unknown patch line: $line"
+    }
+  }
+}
+eco_log "[llength $new_cells] cells and [llength $new_flops] flops created, [llength $reconnected] registers reconnected"
+
+# ---------------------------------------------------------------------------
+# Dead gates of the old cones
+# ---------------------------------------------------------------------------
+proc eco_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+proc eco_sweep {net} {
+  global removed changed
+  if {[eco_loads $net]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return
+  }
+  set master [$driver getMaster]
+  if {[$master isBlock] || [$master isSequential] || [llength [$driver getITerms]] > 8} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  lappend removed [list [$driver getName] [$master getName]]
+  odb::dbInst_destroy $driver
+  dict unset changed [$net getName]
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    dict set changed [$input getName] 1
+    eco_sweep $input
+  }
+}
+
+foreach entry $reconnected {
+  eco_sweep [lindex $entry 1]
+}
+eco_log "[llength $removed] dead gates removed: [join [lmap item $removed {lindex $item 0}] {, }]"
+
+# ---------------------------------------------------------------------------
+# Clock leaves of the window flops
+# ---------------------------------------------------------------------------
+# The leaves are the nets below the flops' clock in the ECO netlist that
+# drive register clock pins. Each flop joins the leaf with the fewest
+# sinks, so that no leaf takes more than its share.
+proc eco_is_register {inst} {
+  return [[$inst getMaster] isSequential]
+}
+
+set leaves [dict create]
+foreach root [lsort -unique [dict values $clock_roots]] {
+  set front [list [eco_net $root]]
+  dict unset changed [[eco_net $root] getName]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[eco_is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict incr leaves [$net getName]
+      } elseif {[string match "BUF*" [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+if {![dict size $leaves]} {
+  eco_fail "no clock leaf found below [dict values $clock_roots]"
+}
+
+proc eco_center {insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+
+proc eco_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  return $sinks
+}
+
+set place [dict create]
+foreach flop $new_flops {
+  set best ""
+  dict for {name count} $leaves {
+    if {$best eq "" || $count < [dict get $leaves $best]} {
+      set best $name
+    }
+  }
+  set leaf [eco_net $best]
+  [$flop findITerm CLK] connect $leaf
+  dict incr leaves $best
+  set sinks [eco_sinks $leaf]
+  dict set place [$flop getName] [eco_center [lsearch -all -inline -not $sinks $flop]]
+
+  # Scan enable from the nearest register of the leaf
+  set nearest ""
+  set best_distance 1e12
+  lassign [dict get $place [$flop getName]] x y
+  foreach sink $sinks {
+    set enable [$sink findITerm SE]
+    if {$sink eq $flop || $enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      continue
+    }
+    lassign [eco_center [list $sink]] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $sink
+    }
+  }
+  if {$nearest eq ""} {
+    eco_fail "leaf $best has no register with a scan enable"
+  }
+  [$flop findITerm SE] connect [eco_net [[[$nearest findITerm SE] getNet] getName]]
+  eco_log "[$flop getName] on $best ([llength $sinks] sinks), scan enable of [$nearest getName]"
+}
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+# Each chain is followed from its scan_in port through SI pins, buffers
+# included. A window flop goes into a chain that is among the shortest
+# at the time, at the link nearest to it, so that the lengths stay within
+# one of each other.
+proc eco_next {net} {
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend next [list $inst $net]
+    } elseif {[string match "BUF*" [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend next {*}[eco_next [$output getNet]]
+        }
+      }
+    }
+  }
+  return $next
+}
+
+set chains [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_in*" [$bterm getName]]} {
+    continue
+  }
+  set links {}
+  set net [$bterm getNet]
+  while 1 {
+    set next [eco_next $net]
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1} {
+      eco_fail "[$bterm getName]: [llength $next] SI pins after [$net getName]"
+    }
+    lassign [lindex $next 0] flop link
+    lappend links [list $flop $link]
+    set net [[$flop findITerm QN] getNet]
+  }
+  dict set chains [$bterm getName] $links
+}
+if {[dict size $chains] == 0} {
+  eco_fail "no scan chain found"
+}
+set lengths [lmap {name links} $chains {llength $links}]
+eco_log "[dict size $chains] scan chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+
+set spliced {}
+foreach flop $new_flops {
+  set shortest [tcl::mathfunc::min {*}[lmap {name links} $chains {llength $links}]]
+  lassign [dict get $place [$flop getName]] x y
+  set best ""
+  set best_distance 1e12
+  dict for {name links} $chains {
+    if {[llength $links] != $shortest} {
+      continue
+    }
+    set index 0
+    foreach entry $links {
+      lassign [eco_center [list [lindex $entry 0]]] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $name $index]
+      }
+      incr index
+    }
+  }
+  lassign $best name index
+  set links [dict get $chains $name]
+  lassign [lindex $links $index] next link
+  set input [$next findITerm SI]
+  $input disconnect
+  [$flop findITerm SI] connect $link
+  set output [[$flop findITerm QN] getNet]
+  $input connect $output
+  dict set changed [$link getName] 1
+  dict set changed [$output getName] 1
+  dict set chains $name [linsert $links $index [list $flop $link]]
+  lappend spliced [list [$flop getName] $name [$next getName]]
+  eco_log [format "%s spliced into %s ahead of %s, %.1f um away" [$flop getName] $name [$next getName] \
+             [expr {$best_distance / 1000.0}]]
+}
+set lengths [lmap {name links} $chains {llength $links}]
+eco_log "scan chains now of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+
+# ---------------------------------------------------------------------------
+# Starting places
+# ---------------------------------------------------------------------------
+# A flop starts at the centre of its leaf's sinks. Every other new cell
+# starts at the centre of the cells that drive its inputs and read its
+# output, found again ten times as the new cells settle.
+set fresh [dict create]
+foreach inst $new_cells {
+  dict set fresh [$inst getName] 1
+}
+foreach inst $new_cells {
+  if {![dict exists $place [$inst getName]]} {
+    dict set place [$inst getName] [eco_center [lindex $new_flops 0]]
+  }
+}
+proc eco_neighbours {inst} {
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set output [expr {[$iterm getIoType] eq "OUTPUT"}]
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      if {$output != ([$other getIoType] eq "OUTPUT")} {
+        lappend neighbours [$other getInst]
+      }
+    }
+  }
+  return $neighbours
+}
+for {set round 0} {$round < 10} {incr round} {
+  foreach inst $new_cells {
+    if {$inst in $new_flops} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    set count 0
+    foreach other [eco_neighbours $inst] {
+      if {[dict exists $fresh [$other getName]]} {
+        lassign [dict get $place [$other getName]] ox oy
+      } else {
+        lassign [eco_center [list $other]] ox oy
+      }
+      incr sx $ox
+      incr sy $oy
+      incr count
+    }
+    if {$count} {
+      dict set place [$inst getName] [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Legalise the new cells only
+# ---------------------------------------------------------------------------
+# The fillers are taken out for the legaliser and put back where no new
+# cell now stands, under their own names; only the gaps next to new cells
+# get new fillers.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [string match "DECAP*" [[$inst getMaster] getName]]} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[string match "DECAP*" [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+foreach inst $new_cells {
+  lassign [dict get $place [$inst getName]] x y
+  set box [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $box / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $fresh [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held [list $inst [$inst getLocation]]
+  }
+}
+set before [dict create]
+foreach inst $new_cells {
+  dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach entry $held {
+  [lindex $entry 0] setPlacementStatus PLACED
+}
+set moved 0
+foreach entry $held {
+  lassign $entry inst location
+  if {[$inst getLocation] ne $location} {
+    incr moved
+  }
+}
+if {$moved} {
+  eco_fail "$moved held cells moved in legalisation"
+}
+set worst 0
+set total 0
+foreach inst $new_cells {
+  lassign [dict get $before [$inst getName]] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set worst [expr {max($worst, $distance)}]
+  incr total $distance
+}
+eco_log [format "%d new cells legalised, %d held cells unmoved; displacement mean %.2f um, worst %.2f um" \
+           [llength $new_cells] [llength $held] [expr {$total / 1000.0 / [llength $new_cells]}] [expr {$worst / 1000.0}]]
+
+# Fillers back. The gaps are filled afresh, and a filler that lands
+# exactly where one of the base stood takes that one's name again.
+set known [dict create]
+foreach entry $fillers {
+  lassign $entry name master x y orient
+  dict set known [list $master $x $y] $name
+}
+filler_placement -prefix ECO_Z0_FILL_ $::env(FILL_CELLS)
+set restored 0
+set added 0
+foreach inst [$block getInsts] {
+  if {![string match "ECO_Z0_FILL_*" [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set key [list [$master getName] {*}[$inst getLocation]]
+  if {[dict exists $known $key]} {
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master [dict get $known $key]]
+    $inst setOrient $orient
+    $inst setLocation {*}[lrange $key 1 2]
+    $inst setPlacementStatus PLACED
+    incr restored
+  } else {
+    incr added
+  }
+  eco_supply $inst
+}
+eco_log "fillers: $restored of [llength $fillers] kept in place, [expr {[llength $fillers] - $restored}] taken out, $added new"
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Outputs
+# ---------------------------------------------------------------------------
+set existing {}
+foreach name [dict keys $changed] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend existing $name
+  }
+}
+# Registers whose outputs the new cells read
+set taps [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other getIoType] eq "OUTPUT" && [[$driver getMaster] isSequential] && ![dict exists $fresh [$driver getName]]} {
+        dict set taps [$driver getName] 1
+      }
+    }
+  }
+}
+set leaves_used [lsort -unique [lmap flop $new_flops {[[$flop findITerm CLK] getNet] getName}]]
+foreach {name items} [list changed_nets.txt $existing new_cells.txt [lmap inst $new_cells {$inst getName}] \
+                        removed_cells.txt [lmap item $removed {lindex $item 0}] leaves.txt $leaves_used \
+                        reconnected.txt [lmap item $reconnected {lindex $item 0}] spliced.txt $spliced \
+                        taps.txt [dict keys $taps]] {
+  set file [open $eco_dir/$name w]
+  puts $file [join $items "\n"]
+  close $file
+}
+eco_log "[llength $existing] changed nets, [llength $new_cells] new cells, [llength $removed] removed"
+
+# OpenROAD writes the slice's soft partial placement blockages as
+# "+ SOFT + PARTIAL", which its own DEF reader refuses (DEFPARS-6543).
+# They are written as partial only; the check stage marks them soft again.
+write_def $eco_dir/patched_raw.def
+exec sed -e {/^BLOCKAGES/,/^END BLOCKAGES/s/+ SOFT + PARTIAL/+ PARTIAL/} \
+  $eco_dir/patched_raw.def > $eco_dir/patched.def
+file delete $eco_dir/patched_raw.def
+write_db $eco_dir/patched.odb
+eco_log "wrote $eco_dir/patched.def and patched.odb"
