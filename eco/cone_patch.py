@@ -2,13 +2,10 @@
 # ---------------------------------------------------------------------------
 # cone_patch.py : changed register cones, ECO netlist to base
 # ---------------------------------------------------------------------------
-"""Write the cells that give the changed registers their ECO next state.
 
-Both netlists are simulated on the same random register states, port values
-and macro outputs. A net of the ECO cone whose value matches a net of the
-base (or its complement) is taken from the base; every other cell of the cone
-is copied. Registers that the base lacks become new flip-flops.
-"""
+# A net of an ECO cone that z3 proves equal to a base net, or to its
+# complement, is taken from the base. Candidates come from simulating both
+# netlists on the same random register states, ports and macro outputs.
 
 import argparse
 import gzip
@@ -722,7 +719,9 @@ def main():
                         if value not in inverters:
                             inverters[value] = gate("INVx1_ASAP7_75t_L", group, {"A": value})
                         value = inverters[value]
-                    return gate("AO31x2_ASAP7_75t_L", group,
+                    # SLVT, because the base leaves the readback bytes about
+                    # 23 ps of setup at SS and the gate stands in that path
+                    return gate("AO31x2_ASAP7_75t_SL", group,
                                 {"A1": ones_net, "A2": nonzero_net, "A3": value, "B": old})
         sys.exit("cone_patch: %s: no ECO net gives the next state under the guard" % key)
 

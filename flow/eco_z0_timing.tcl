@@ -100,15 +100,24 @@ proc eco_worst {arguments} {
 # The read registers that the cut reads, each lane's stage_valid[1], the
 # window flops and the registers on their clock leaves
 set taps [lmap name [eco_read_list $eco_dir/taps.txt] {eco_sta_name $name}]
+set valid [dict create]
+foreach inst [$block getInsts] {
+  set name [eco_sta_name [$inst getName]]
+  foreach lane {u_lane0 u_lane1} {
+    if {[string first "$lane.stage_valid\[1\]" $name] == 0} {
+      dict set valid $lane $name
+    }
+  }
+}
 set groups [dict create]
 foreach lane {u_lane0 u_lane1} {
   set lane_taps [lsearch -all -inline $taps "$lane.*"]
-  set valid [get_cells "$lane.stage_valid\\\[1\\\]*"]
-  if {![llength $valid] || ![llength $lane_taps]} {
+  if {![dict exists $valid $lane] || ![llength $lane_taps]} {
     eco_fail "$lane: no stage_valid\[1\] or no read registers"
   }
-  dict set groups "$lane into stage_valid\[1\]" [list -to [get_pins "$lane.stage_valid\\\[1\\\]*/D"]]
+  dict set groups "$lane into stage_valid\[1\]" [list -to [get_pins [dict get $valid $lane]/D]]
   dict set groups "$lane from read registers" [list -from [get_cells $lane_taps]]
+  dict set groups "$lane from z0 registers" [list -from [get_cells [lsearch -all -inline $lane_taps "*.z0_pipe*"]]]
 }
 set cfg_taps [lsearch -all -inline $taps "u_cfg.*"]
 if {[llength $cfg_taps]} {
@@ -160,7 +169,7 @@ if {$corner eq "ss"} {
     }
     foreach inst [$block getInsts] {
       set name [eco_sta_name [$inst getName]]
-      if {![dict exists $members $name] && ![string match "$lane.stage_valid\\\[1\\\]*" $name]} {
+      if {![dict exists $members $name] && $name ne [dict get $valid $lane]} {
         continue
       }
       set box [$inst getBBox]
