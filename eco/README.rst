@@ -58,6 +58,10 @@ Target           Result
 ``eco-count``    logic cells that only the changed registers read, in the
                  base and the ECO netlist (``eco/cone_count.py``)
 ``eco-function`` the function groups of ``signoff/btag_slice_eco.toml``
+``eco-layout``   the ECO on the base's final database (``ECO_BASE_ODB``) as
+                 flow variant ``eco``: ``6_final.odb``, ``.v`` and ``.gds``
+``eco-timing``   slack of the read stages and free sites beside them, on
+                 the base and on the ECO result
 ================ ==========================================================
 
 A patch that does not apply stops ``eco-rtl`` and removes the copy. This was
@@ -138,7 +142,72 @@ form in the patch replaced it for that reason. The figures count synthesized
 cells only. Cells that the ECO's placement moves, and any buffers it adds,
 come on top and count against the same limit of 250.
 
-5. Sign-off
+5. Layout
+=========
+
+``make eco-layout`` applies the change to the base's routed database in the
+stages listed below. The database is named by ``ECO_BASE_ODB`` (by default
+the base variant's ``6_final.odb``), and its SDC is taken from beside it.
+The stages write to ``build/eco_z0``.
+
+======================== ==================================================
+Stage                    Work
+======================== ==================================================
+``eco_z0_netlist.tcl``   netlist and cell places of the base
+``cone_patch.py``        the changed registers' cones, with each net that
+                         z3 proves equal to a base net (or its complement)
+                         taken from the base, and the rest copied from the
+                         ECO synthesis
+``eco_z0_edit.tcl``      the cells and window flops, the dead gates of the
+                         old cones removed, window flops on the control
+                         leaves with the fewest sinks and spliced into the
+                         shortest scan chains, new cells legalised with
+                         every other cell locked, fillers replaced only
+                         where a new cell stands
+``eco_trial_route.tcl``  the changed nets routed with every other net held
+                         as special wires, spliced into the patched DEF
+``eco_trial_check.tcl``  the spliced DEF read back, every held net compared
+                         with the base
+flow ``6_report``, GDS   final database, netlist and GDS of variant ``eco``
+======================== ==================================================
+
+The readback bytes are not copied. Flat synthesis maps the readback
+multiplexer afresh, so none of its inner nets exists in the base, and the
+copy of the configuration block's cones came to 655 cells. Each byte keeps
+its base D and takes the window through one AO31 gate instead. The gate
+opens where the entry's other 16 bits, already formed in the base, read a
+readback of control address 0x15 (header 2, space 0). z3 proves that the
+ECO next state equals the base D outside that condition, that the base D is
+0 inside it, and that the chosen ECO net gives the next state there. The
+stage stops when any of these fails. Given the address 0x14 in place of
+0x15, it stopped with ``the ECO next state differs from the base outside the
+guard`` and exit code 1.
+
+The cells that the layout adds are given in the table below, from the
+sign-off command's ``frozen`` figures on the placed database
+(``runs/eco_z0.rst``).
+
+=============================== ==========
+Group                           Cells
+=============================== ==========
+Lane 0 cut                      95
+Lane 1 cut                      89
+Configuration block logic       108
+Window flops                    8
+Total added                     300
+Removed (old cones)             2
+Moved                           0
+=============================== ==========
+
+The total exceeds the specification's 250 cells, and the miss stands in
+``signoff/pending``. The lane cuts are copies of the ECO synthesis and match
+its count (93 and 88 in section 4), and a separate area synthesis of the cut
+gave 104 cells a lane. In the configuration block, the readback bytes take
+one gate each (32), the four queue entries a decode of five cells each, and
+the window's next state and polarity the rest, where synthesis had shared
+this logic with cells that the layout cannot reach.
+
+6. Sign-off
 ===========
 
 ``signoff/btag_slice_eco.toml`` holds the ECO revision. It includes the same
@@ -161,7 +230,7 @@ specification of the ECO revision had been added. Without those runs the
 bench fails on their missing files. The lock was not compared (N/A), because
 that copy has no lock folder beside it.
 
-6. Open points
+7. Open points
 ==============
 
 The points below were not checked or are left to later steps.
