@@ -115,11 +115,16 @@ $(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/patch.txt flow/eco_z0_edit.tcl
 	@test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }
 
 # Route and check of the held-wire method (flow/eco_trial_route.tcl and
-# eco_trial_check.tcl): 26 min and 15 GB at 4 threads on this block.
+# eco_trial_check.tcl). The detailed route stops after 13 passes, because
+# the markers that remain lie against held wires, which it cannot move, and
+# each later stubborn-tile pass covers the whole die for about 12 minutes
+# without removing one (runs/eco_z0.rst).
+ECO_ROUTE_PASSES ?= 13
+
 $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def
 	rm -f $@
-	LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl \
-	  RUN_LOG_NAME_STEM=eco_z0_route
+	LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) $(ECO_ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=eco_z0_route
 	@test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def

@@ -117,7 +117,39 @@ that gained or lost a pin, the three clock leaves among them.
 5. Route
 ========
 
-RESULTS_ROUTE
+The route stage (``flow/eco_trial_route.tcl``) read the patched DEF, took
+the wires off the 532 changed nets, made every other routed net special
+with its own shapes, and routed the changed nets with the flow's layers and
+adjustment. The first route ran with the flow's 24 passes
+(``route_first.log``):
+
+::
+
+  eco_trial: 532 changed nets, 232 wires removed
+  eco_trial: 171078 held nets made special with 3135871 boxes
+  [INFO GRT-0019] Found 1956 clock nets.
+  [INFO GRT-0018] Total wirelength: 16673 um
+  [INFO DRT-0267] cpu time = 00:44:46, elapsed time = 00:11:13, memory = 4868.61 (MB), peak = 4991.40 (MB)
+  [INFO DRT-0199]   Number of violations = 2709.
+  [INFO DRT-0199]   Number of violations = 427.
+  [INFO DRT-0267] cpu time = 00:39:19, elapsed time = 00:10:22, memory = 6915.73 (MB), peak = 21003.18 (MB)
+  [INFO DRT-0199]   Number of violations = 350.
+  ...
+  [INFO DRT-0199]   Number of violations = 94.
+  [INFO DRT-0195] Start 13th guides tiles iteration.
+  [INFO DRT-0199]   Number of violations = 94.
+  [INFO DRT-0195] Start 14th stubborn tiles iteration.
+
+Global routing left no overflow. The global wirelength is four times the
+trial's 3,929 um, because a net that gains a pin is routed again whole,
+and the window nets run from the configuration block to both lanes. The
+count fell to 94 by the 12th pass and stayed there. The 14th pass, the
+first of the stubborn-tile passes, was still running after 12 minutes, and
+the ten left would have taken about two hours, so the run was stopped
+after 60 minutes. The route was made again with the detailed route ending
+after 13 passes (``ECO_ROUTE_PASSES`` in ``eco/eco.mk``):
+
+RESULTS_ROUTE2
 
 6. Timing after the change
 ==========================
