@@ -114,8 +114,8 @@ $(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/patch.txt flow/eco_z0_edit.tcl
 	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_edit.tcl RUN_LOG_NAME_STEM=eco_z0_edit
 	@test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }
 
-# Route and check of the held-wire method (flow/eco_trial_route.tcl and
-# eco_trial_check.tcl). The detailed route stops after 13 passes, because
+# Route of the held-wire method (flow/eco_trial_route.tcl), and the check
+# that every held wire stands (eco_z0_check.tcl). The detailed route stops after 13 passes, because
 # the markers that remain lie against held wires, which it cannot move, and
 # each later stubborn-tile pass covers the whole die for about 12 minutes
 # without removing one (runs/eco_z0.rst).
@@ -127,12 +127,12 @@ $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=eco_z0_route
 	@test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def
-	rm -f $(ECO_LAYOUT)/eco_trial.odb
-	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_check.tcl RUN_LOG_NAME_STEM=eco_z0_check
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def flow/eco_z0_check.tcl
+	rm -f $(ECO_LAYOUT)/eco_z0.odb
+	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl RUN_LOG_NAME_STEM=eco_z0_check
 	@mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
-	cp $(ECO_LAYOUT)/eco_trial.odb $@
+	cp $(ECO_LAYOUT)/eco_z0.odb $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -83,6 +83,7 @@ set new_cells {}
 set new_flops {}
 set reconnected {}
 set removed {}
+set removed_nets {}
 set clock_roots [dict create]
 
 # Window flops are scan flops, as every flop of the base
@@ -176,6 +177,7 @@ proc eco_sweep {net} {
     }
   }
   lappend removed [list [$driver getName] [$master getName]]
+  lappend ::removed_nets [$net getName]
   odb::dbInst_destroy $driver
   dict unset changed [$net getName]
   odb::dbNet_destroy $net
@@ -558,7 +560,8 @@ foreach inst $new_cells {
 }
 set leaves_used [lsort -unique [lmap flop $new_flops {[[$flop findITerm CLK] getNet] getName}]]
 foreach {name items} [list changed_nets.txt $existing new_cells.txt [lmap inst $new_cells {$inst getName}] \
-                        removed_cells.txt [lmap item $removed {lindex $item 0}] leaves.txt $leaves_used \
+                        removed_cells.txt [lmap item $removed {lindex $item 0}] removed_nets.txt $removed_nets \
+                        leaves.txt $leaves_used \
                         reconnected.txt [lmap item $reconnected {lindex $item 0}] spliced.txt $spliced \
                         taps.txt [dict keys $taps]] {
   set file [open $eco_dir/$name w]
