@@ -100,7 +100,9 @@ foreach line $lines {
       if {![info exists scan_master($master)]} {
         eco_fail "no scan flop for $master of $name"
       }
-      set inst [odb::dbInst_create $block [eco_master $scan_master($master)] $name]
+      # Brackets escaped as in the base's register names, so that SPEF
+      # and netlist name the flop as they name every other register
+      set inst [odb::dbInst_create $block [eco_master $scan_master($master)] [string map {[ \\[ ] \\]} $name]]
       eco_supply $inst
       foreach {pin net} [lrange $fields 3 end] {
         if {$pin eq "CLK"} {
