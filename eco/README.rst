@@ -235,10 +235,11 @@ that copy has no lock folder beside it.
 
 The points below were not checked or are left to later steps.
 
-* The layout, timing, logic and project groups of the ECO configuration wait
-  for the ECO database (``files.odb``, ``files.gds``), which this patch does
-  not build. The names under ``[frozen] except`` are those of the ECO
-  synthesis and must match the flip-flops that the ECO script creates.
+* ``make eco-layout`` builds the ECO database, but its result of run
+  ``eco_z0`` misses setup by up to 340 ps at SS on the lanes'
+  ``stage_valid[1]``, keeps 94 router markers and adds 300 cells
+  (``runs/eco_z0.rst``). Of the sign-off groups only ``equiv``, ``frozen``
+  and ``goals`` were run on it.
 * The four-state reset check (``make four-state``) reads every control
   register and expects 0 at address 0x15, the base value. The ECO revision
   has no four-state run of its own yet.

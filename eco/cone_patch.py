@@ -488,7 +488,6 @@ def main():
     new_nets = {}
     matched = {}
     inverted = {}
-    low_activity = []
     inverters = {}
 
     def distance(net, place):
@@ -568,7 +567,7 @@ def main():
                         output = new_net()
                         new_cells.append({"name": "%s_%s_inv_%d" % (arguments.prefix, group, len(new_cells)),
                                           "master": "INVx1_ASAP7_75t_L", "pins": {"A": source, "Y": output},
-                                          "group": group, "register": None})
+                                          "group": group})
                         inverters[source] = output
                     result = inverters[source]
                     inverted[net] = source
@@ -596,7 +595,7 @@ def main():
                 if master.startswith("INV"):
                     inverters[trace(pins["A"][0], place, group)] = output
                 cell = {"name": "%s_%s_%d" % (arguments.prefix, group, len(new_cells)), "master": master,
-                        "pins": {}, "group": group, "register": None, "eco": name}
+                        "pins": {}, "group": group}
                 new_cells.append(cell)
                 for input_pin, nets in pins.items():
                     if input_pin == pin:
@@ -642,7 +641,7 @@ def main():
         pins = dict(pins)
         pins["Y"] = output
         new_cells.append({"name": "%s_%s_%d" % (arguments.prefix, group, len(new_cells)), "master": master,
-                          "pins": pins, "group": group, "register": None})
+                          "pins": pins, "group": group})
         return output
 
     def reduce_literals(nets, group, wide, last):

@@ -149,12 +149,91 @@ the ten left would have taken about two hours, so the run was stopped
 after 60 minutes. The route was made again with the detailed route ending
 after 13 passes (``ECO_ROUTE_PASSES`` in ``eco/eco.mk``):
 
-RESULTS_ROUTE2
+::
+
+  [INFO DRT-0199]   Number of violations = 2709.
+  [INFO DRT-0267] cpu time = 00:36:19, elapsed time = 00:09:28, memory = 7496.23 (MB), peak = 20974.60 (MB)
+  [INFO DRT-0199]   Number of violations = 427.
+  ...
+  [INFO DRT-0199]   Number of violations = 94.
+  [INFO DRT-0267] cpu time = 01:54:21, elapsed time = 00:32:32, memory = 5680.14 (MB), peak = 21044.80 (MB)
+  eco_trial: 0 changed nets unrouted; 171078 held nets, 0 with changed boxes
+  eco_trial: 532 changed nets spliced into .../eco_z0/spliced.def
+
+The check stage (``flow/eco_z0_check.tcl``) read the spliced DEF back:
+
+::
+
+  eco_trial: 0 signal nets with two or more pins have no wire
+  eco_trial: 171610 routed nets in the result; of 171078 unchanged nets of the base, 171078 have the same shapes, 0 differ and 0 are missing
+  eco_trial: of the changed nets of the base, 232 were routed anew and 0 kept their shapes; 2 went with the swept gates
+
+Every held net kept exactly its shapes. The first form of this stage was
+the trial's own check, which ended with ``eco_trial: FAIL held wires changed
+or nets unrouted`` and exit code 1 because it listed the two nets of the
+swept gates (``_025596_`` and ``_025435_``) as missing. The stage now reads
+the edit stage's list of removed nets. That list was written by a second
+run of the edit stage into another folder, whose patched DEF equals the
+routed one apart from its date line.
+
+The router leaves 94 markers, 93 on M2 and one on M3: 87 shorts, 6
+end-of-line keep-outs and one metal spacing. 93 of them lie between a
+changed net and a held one (81 held nets in all), and one between two
+changed nets. Most are pin accesses of new cells, whose rows lie under
+held M2 wires. The trial left 18.
 
 6. Timing after the change
 ==========================
 
-RESULTS_TIMING
+The result was extracted once by OpenROAD with the platform's rules
+(``make eco-timing``), and timed at SS and FF with ``scan_en`` free, as the
+base was in section 2. The table below compares the two. Times are in ps.
+
+=================================== =========== =========== =========== ===========
+Group                               Setup SS    Setup SS    Hold FF     Hold FF
+                                    base        ECO         base        ECO
+=================================== =========== =========== =========== ===========
+Every endpoint                      +3.73       -340.63     +0.49       -13.72
+Lane 0, into ``stage_valid[1]``     +786.74     -322.89     +28.14      +46.14
+Lane 0, from the z0 read registers  +817.82     -270.59     +2.91       +21.81
+Lane 1, into ``stage_valid[1]``     +755.75     -340.63     +27.08      +37.97
+Lane 1, from the z0 read registers  +811.67     -203.25     +12.97      +26.70
+Readback bytes, into D              +23.46      -25.76      +52.83      +58.77
+Control leaves, from                +42.98      +5.39       +12.49      +13.60
+Control leaves, into                +44.72      +38.49      +6.62       -1.20
+Window flops, from                  n/a         -340.63     n/a         +51.95
+Window flops, into                  n/a         +113.50     n/a         -13.72
+=================================== =========== =========== =========== ===========
+
+Setup misses at 8 endpoints (TNS -726.83 ps) and hold at 4 (TNS -21.52 ps).
+The worst setup path runs from ``u_cfg.z0_window[0]`` to lane 1's
+``stage_valid[1]``:
+
+::
+
+     8   32.2  311.6  183.5  638.4 v u_cfg.z0_window[0]$_SDFF_PN1_/QN (SDFHx1_ASAP7_75t_L)
+     7   33.3  455.3  297.2  935.6 ^ eco_z0_u_cfg_25/Y (INVx1_ASAP7_75t_L)
+     1    8.0  115.6  167.3 1102.9 ^ eco_z0_u_lane1_281/Y (AND4x1_ASAP7_75t_L)
+     ...
+                            1690.4   data arrival time
+                            -340.6   slack (VIOLATED)
+
+The window bit leaves an x1 flop and an x1 inverter with fan-out 8 and 7,
+over wires from the configuration block to both lanes (33 fF, 455 ps of
+slew). Without the window, lane 0 still misses by 270.6 ps from
+``z0_pipe[1][104]``: the copied cut is 25 cells deep, with 9 MAJ stages
+of x1 and x2 cells, and its path takes 1,228 ps from the register's clock
+to D against a period of 1,039.6 ps. The ECO synthesis
+maps for its own period, but the flow's later sizing, buffering and SLVT
+swaps never ran on these cells. The 500 ps that the plan keeps on the read
+stage is therefore short of what the cut needs as synthesised. The
+readback bytes miss by 25.76 ps through the guard gate, and hold misses on
+the scan paths into two window flops (``z0_window[2]/SI``, -13.72 ps) and
+into ``u_cfg.zcode[39]/SI`` on a loaded leaf (-1.20 ps).
+
+``check_antennas`` on the result found 0 net and 0 pin violations. The free
+rows beside the read stages went from 44.3% and 45.0% to 44.3% and 44.9%,
+because the cut's cells stand mostly away from the read registers.
 
 7. Sign-off checks
 ==================
@@ -176,14 +255,78 @@ The other five goals failed for want of figures of checks that were not
 run (the bench figures and the die area). Its figures were
 ``cells_added 300, cells_removed 2, cells_resized 0, cells_moved 0``.
 
-RESULTS_SIGNOFF
+On the final database, ``signoff run signoff/btag_slice_eco.toml --only
+equiv,frozen,goals -j 4 --out build/eco_signoff_part`` gave:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 191 s
+  PASS  frozen       5 of 5 items passed, 276 s
+          note: clock_tree: frozen.except allows 8 changes
+  ERROR goals        0 of 6 items passed, 0 s
+          fail eco_cells_added_moved: 300 (at most 250) [open: ...]
+  SIGNOFF FAIL btag_slice_eco (not signed off): 2 passed; failed: goals; ...
+
+The final netlist is proved equal to the ECO synthesis, register by
+register, with ``scan_en`` at 0. Ports, pins, outline and clock tree are
+unchanged apart from the eight window flops on their leaves. The figures
+were ``cells_added 300, cells_removed 2, cells_resized 0, cells_moved 0,
+nets_rerouted 534``. The count's miss is the pending row. The goals check
+ends in ERROR because the bench and die-area goals have no figure in a run
+that leaves out those checks.
 
 8. Run time and memory
 ======================
 
-RESULTS_TIME
+Figures are from ``/usr/bin/time -v``. The table below gives each stage.
+
+=============================== ======= ============ =================
+Stage                           Threads Wall time    Peak memory (kB)
+=============================== ======= ============ =================
+netlist and places              1       about 40 s   n/a
+cone_patch.py with z3           1       about 40 s   about 700,000
+edit                            4       1 min 7 s    1,759,080
+route, 24 passes (stopped)      4       60 min       about 21,000,000
+route, 13 passes                4       46 min 55 s  21,549,880
+check                           4       1 min 2 s    1,637,348
+antenna check                   2       1 min 23 s   473,268
+timing, base SS (SPEF read)     1       1 min 53 s   2,733,432
+timing, ECO SS (extract)        1       3 min 10 s   2,807,320
+timing, ECO FF                  1       1 min 49 s   2,542,228
+sign-off, placed database       2       4 min 45 s   6,468,156
+=============================== ======= ============ =================
+
+The route's 21.5 GB exceeds the trial's 15.4 GB and the 16 GB allowed a
+step. It was started with 43 GB available and no other route running.
 
 9. Not done or not met
 ======================
 
-RESULTS_OPEN
+* The cell count is 300 against the specification's 250. Three forms of
+  the copy are in section 3, and the miss stands in ``signoff/pending``.
+* Setup misses by up to 340.63 ps at SS on both lanes' ``stage_valid[1]``
+  and by 25.76 ps on the readback bytes, and hold by up to 13.72 ps at FF on
+  two scan paths. No repair was run. The next step is to size the copied
+  cells and swap them to SLVT, which adds none, and to drive each window bit
+  into each lane from its own buffer, which adds 16; the count then rises
+  further. Before that, the cut's own depth must fit the period: as
+  synthesised it takes 1,228 ps.
+* The 94 router markers remain. Releasing the 81 held nets that they touch
+  and routing again is the next variant, as in the trial. It was not run,
+  because a route of this change takes 47 minutes and 21.5 GB.
+* The route's peak of 21.5 GB exceeded the 16 GB allowed a step.
+* The eight window flops were named without escaped brackets in this run,
+  so that the final report could not match them to its own SPEF
+  (``STA-1650``, 160 warnings). They were renamed in ``6_1_fill.odb`` by
+  ``dbInst rename`` before the final stage, and the edit stage now creates
+  them with the escapes. The edit stage of this commit was not run again
+  through the route.
+* The list of swept nets that the check reads came from a second run of
+  the edit stage, whose patched DEF equals the routed one apart from its
+  date line.
+* Sign-off beyond ``equiv``, ``frozen`` and ``goals`` was not run on the
+  result: no bench, gate-level simulation, slack, DRC, LVS or IR check. The
+  scan flush (``make scan-flush``) was not run on the ECO netlist, so the
+  spliced chains are checked only by the edit stage's own trace.
+* The timing in section 6 is OpenROAD's extraction, not the sign-off
+  command's.

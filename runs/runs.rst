@@ -18,9 +18,9 @@ rebuild's detailed route, are the ECO stage's own extraction with
 ``scan_en`` free (on run ``margins`` they equal the sign-off command's),
 and the placed ECO rows give that stage's figures after repair, where the
 new nets have no parasitics. The threshold-voltage ECO changes no wire;
-its row gives the sign-off command's times on the result. The ECO
-routing trial's row gives OpenROAD's extraction of the trial database and
-the router's own markers. The record of each run is the ``.rst`` file
+its row gives the sign-off command's times on the result. The rows of the
+ECO routing trial and of the z0 ECO give OpenROAD's extraction of their
+result and the router's own markers. The record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, which has no row here because it measures none of these
 figures.
@@ -48,4 +48,5 @@ margins    ECO, routed  -10.42    n/a       +8.88      0          0     n/a     
 margins    Vt ECO       +3.73     0         +0.49      0          0     n/a          ``vt_eco_base.rst``
 tree       clock tree   +4.37     0         +9.27      n/a        n/a   n/a          ``tree_base.rst``
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
+eco_z0     ECO route    -340.63   -726.83   -13.72     0          94    n/a          ``eco_z0.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
