@@ -115,10 +115,11 @@ $(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/patch.txt flow/eco_z0_edit.tcl
 	@test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }
 
 # Route of the held-wire method (flow/eco_trial_route.tcl), and the check
-# that every held wire stands (eco_z0_check.tcl). The detailed route stops after 13 passes, because
-# the markers that remain lie against held wires, which it cannot move, and
-# each later stubborn-tile pass covers the whole die for about 12 minutes
-# without removing one (runs/eco_z0.rst).
+# that every held wire stands (eco_z0_check.tcl). The detailed route ends
+# with pass 13 (counted from 0), ahead of the stubborn-tile passes. The
+# markers left lie against held wires, which the router cannot move, and a
+# stubborn-tile pass covered the whole die for over 12 minutes without
+# removing one (runs/eco_z0.rst).
 ECO_ROUTE_PASSES ?= 13
 
 $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def

@@ -20,8 +20,9 @@ section 3: ``stage_valid[1]`` of each lane, 32 readback bits of
 2. Margins of the base
 ======================
 
-The base was timed by ``make eco-timing`` (``flow/eco_z0_timing.tcl``) with
-the sign-off command's SPEF of that run, at SS for setup and FF for hold.
+The base was timed by ``flow/eco_z0_timing.tcl``, the base half of ``make
+eco-timing``, with the sign-off command's SPEF of that run, at SS for setup
+and FF for hold.
 The read registers are the 57 registers whose outputs the ECO's new cells
 read: 26 ``z0_pipe`` read bits, the pass and valid bits and a few others
 that z3 matched. The table below gives the worst slack of each group
@@ -44,8 +45,8 @@ Control leaves, into                +44.72      +6.62       30 setup, 10 hold
 
 Both read stages keep over 500 ps of setup on the paths that the cut joins.
 In lane 1 one tapped register, ``u_lane1.ssn_high_pipe[0][9]``, has 202 ps
-on its own fan-out; the cut reads it because the ECO synthesis merged it
-with a z0 read bit. Hold on the tapped registers' fan-out is below the
+on its own fan-out. The copied cut of lane 1 reads it, as the ECO
+netlist's cut does. Hold on the tapped registers' fan-out is below the
 plan's 10 ps in lane 0 (2.91 ps, on the scan path to
 ``u_loader.write_track[0]``) and on the control leaves (6.62 ps, scan path
 into ``u_cfg.zcode[39]``). The rows within 15 um of the read registers and
@@ -75,17 +76,18 @@ Lane cut alone, Yosys and ABC for area          104       n/a       n/a       n/
 The first form matched the new readback bits' D to the base's, because a
 read of address 0x15 occurs in none of the random states, and so left 32
 of the 34 changed registers unchanged. It also matched cone nets that no
-state set to a constant net of the base. With every match proved by z3 (``z3 -in``, the Debian package) the
-configuration block's cones were copied nearly whole: flat synthesis maps
-the readback multiplexer afresh, and none of its inner nets exists in the
-base. In the form used, each readback bit keeps its base D and takes the
+state set to a constant net of the base. With every match proved by z3
+(``z3 -in``, the Debian package) the configuration block's cones were
+copied nearly whole: flat synthesis maps the readback multiplexer afresh,
+and none of its inner nets exists in the base. In the form used, each readback bit keeps its base D and takes the
 window through an AO31 gate that opens where the queue entry's bits 31:16
 read a readback of address 0x15. z3 proves the three conditions listed in
-``eco/README.rst`` section 5 for each of the 32 bits, and ``eco_z0.log``
+``eco/README.rst`` section 5 for each of the 32 bits, and the stage's log
 shows ``z3 answers: sat 93, unsat 217``. Buffers of the ECO netlist are
 not copied. The lane cuts remain at the ECO synthesis's own count. An area
-synthesis of the cut alone, with the flop outputs as inputs, was larger
-(104 cells), and with full adders extracted it was 160 cells.
+synthesis of the cut alone, with the register values as inputs, was larger
+(104 cells), and with full adders extracted it took 160 cells, half adders
+among them, which the flow does not use.
 
 With the 8 window flops, the ECO adds 300 cells, moves none and removes the
 2 gates of the old ``stage_valid[1]`` cones that nothing else read. The
@@ -111,7 +113,7 @@ to 9 sinks before, 10 to 11 after), with the scan enable of the nearest
 register on the same leaf. Each was spliced into a chain that was among the
 shortest at the time, at the link nearest to it, and the chains went from
 1,179 to 1,180 flops to 1,180 to 1,181. The farthest splice is 108.8 um
-from the flop's leaf. 532 nets changed: 300 new ones, and 232 of the base
+from the centre of the flop's leaf. 532 nets changed: 300 new ones, and 232 of the base
 that gained or lost a pin, the three clock leaves among them.
 
 5. Route
@@ -147,7 +149,8 @@ count fell to 94 by the 12th pass and stayed there. The 14th pass, the
 first of the stubborn-tile passes, was still running after 12 minutes, and
 the ten left would have taken about two hours, so the run was stopped
 after 60 minutes. The route was made again with the detailed route ending
-after 13 passes (``ECO_ROUTE_PASSES`` in ``eco/eco.mk``):
+with the 13th pass, the guide-tile pass before the stubborn ones
+(``ECO_ROUTE_PASSES`` in ``eco/eco.mk``, passes counted from 0):
 
 ::
 
@@ -179,14 +182,14 @@ routed one apart from its date line.
 The router leaves 94 markers, 93 on M2 and one on M3: 87 shorts, 6
 end-of-line keep-outs and one metal spacing. 93 of them lie between a
 changed net and a held one (81 held nets in all), and one between two
-changed nets. Most are pin accesses of new cells, whose rows lie under
-held M2 wires. The trial left 18.
+changed nets. The trial left 18.
 
 6. Timing after the change
 ==========================
 
 The result was extracted once by OpenROAD with the platform's rules
-(``make eco-timing``), and timed at SS and FF with ``scan_en`` free, as the
+(``flow/eco_z0_timing.tcl``, the ECO half of ``make eco-timing``, run on
+``6_1_fill.odb``, which the final stage copies), and timed at SS and FF with ``scan_en`` free, as the
 base was in section 2. The table below compares the two. Times are in ps.
 
 =================================== =========== =========== =========== ===========
