@@ -278,6 +278,19 @@ nets_rerouted 534``. The count's miss is the pending row. The goals check
 ends in ERROR because the bench and die-area goals have no figure in a run
 that leaves out those checks.
 
+The scan flush of the final netlist (``make scan-flush
+NETLIST=build/flow/results/asap7/btag_slice/eco/6_final.v``, 3 min 56 s,
+4.4 GB) traced and shifted every chain:
+
+::
+
+  scan flush: 18881 scan registers, trace 11 s, build 223 s, shift 2 s, 4 threads
+  chain  0  traced 1180  shifted 1180  true      PASS
+  ...
+  chain  9  traced 1181  shifted 1181  inverted  PASS
+  ...
+  scan flush: PASS 16 chains
+
 8. Run time and memory
 ======================
 
@@ -328,8 +341,6 @@ step. It was started with 43 GB available and no other route running.
   the edit stage, whose patched DEF equals the routed one apart from its
   date line.
 * Sign-off beyond ``equiv``, ``frozen`` and ``goals`` was not run on the
-  result: no bench, gate-level simulation, slack, DRC, LVS or IR check. The
-  scan flush (``make scan-flush``) was not run on the ECO netlist, so the
-  spliced chains are checked only by the edit stage's own trace.
+  result: no bench, gate-level simulation, slack, DRC, LVS or IR check.
 * The timing in section 6 is OpenROAD's extraction, not the sign-off
   command's.
