@@ -170,7 +170,27 @@ The macro step was set back to the form of the tree database trial above,
 with its one SS miss, and the tree stage and global route were run again
 on it.
 
-6. Open
+6. Global route of the second tree, stopped
+===========================================
+
+``make grt`` on the second tree, with the repair margins now derived in
+``doc/plan.rst`` section 4.1 (setup 11 ps, hold 20 ps), ran for 1 h 35 min
+and was stopped in its hold repair, before it wrote a database. The setup
+repair ended below its margin, on the lanes and no longer on the sorter:
+
+::
+
+  [INFO RSZ-0094] Found 955 endpoints with setup violations.
+      0* | ... |  -46.0   | ...
+   final |       0 |    3533 |      375 |     16 |   143 |    +0.2% |   -6.546 |     -199.8 |     -243.1 |    296 | u_lane1.x0_high_pipe[0][35]$_DFF_P_/D
+  [INFO RSZ-0046] Found 14358 endpoints with hold violations.
+
+The 14,358 endpoints under the 20 ps hold margin, against 4,077 under
+15 ps in run ``margins``, make the hold repair much longer. Whether the
+larger margins can be met at this stage, and at what cost in buffers and
+setup, is still open.
+
+7. Open
 =======
 
 The SS skew meets by 0.3 ps at the tree stage. On run ``margins`` the
@@ -178,5 +198,5 @@ sign-off extraction read 6.7 ps more SS skew than the tree stage's
 estimate and 0.6 ps less at FF, so the routed figure may miss. The leaf
 step measures with both corners loaded and before legalisation, and saw
 the latest register 7 ps earlier than the check does, so it resized only
-5 leaves. Global and detailed routing of this tree, and its sign-off, had
-not been run when this record was written.
+5 leaves. The detailed route of this tree and its sign-off have not been
+run.

@@ -1,0 +1,346 @@
+.. ---------------------------------------------------------------------------
+.. eco_z0.rst : z0 cut ECO on the routed base, run eco_z0
+.. ---------------------------------------------------------------------------
+
+=====================================
+z0 cut ECO on the routed base
+=====================================
+
+1. Run
+======
+
+The z0 cut of the ECO revision was applied by ``make eco-layout`` to the
+routed base of commit 0c75a09 (``ECO_BASE_ODB`` set to that run's
+``6_final.odb``). The ECO netlist is the synthesis of the patched RTL
+(``make eco-synth``). Every stage ran at 4 threads or fewer through the
+flow's ``run`` target. The changed registers are those of ``eco/README.rst``
+section 3: ``stage_valid[1]`` of each lane, 32 readback bits of
+``u_cfg.push_word`` and the eight new ``u_cfg.z0_window`` flops.
+
+2. Margins of the base
+======================
+
+The base was timed by ``flow/eco_z0_timing.tcl``, the base half of ``make
+eco-timing``, with the sign-off command's SPEF of that run, at SS for setup
+and FF for hold.
+The read registers are the 57 registers whose outputs the ECO's new cells
+read: 26 ``z0_pipe`` read bits, the pass and valid bits and a few others
+that z3 matched. The table below gives the worst slack of each group
+against the margins of the plan (section 4.1) and the late change's 500 ps
+and 10% of free sites. Times are in ps.
+
+=================================== =========== =========== ===============
+Group                               Setup SS    Hold FF     Plan
+=================================== =========== =========== ===============
+Lane 0, into ``stage_valid[1]``     +786.74     +28.14      500 setup
+Lane 0, from the z0 read registers  +817.82     +2.91       500 setup
+Lane 0, from all tapped registers   +817.82     +2.91       30 setup, 10 hold
+Lane 1, into ``stage_valid[1]``     +755.75     +27.08      500 setup
+Lane 1, from the z0 read registers  +811.67     +12.97      500 setup
+Lane 1, from all tapped registers   +202.18     +12.97      30 setup, 10 hold
+Readback bytes, into D              +23.46      +52.83      3 setup
+Control leaves, from                +42.98      +12.49      30 setup, 10 hold
+Control leaves, into                +44.72      +6.62       30 setup, 10 hold
+=================================== =========== =========== ===============
+
+Both read stages keep over 500 ps of setup on the paths that the cut joins.
+In lane 1 one tapped register, ``u_lane1.ssn_high_pipe[0][9]``, has 202 ps
+on its own fan-out. The copied cut of lane 1 reads it, as the ECO
+netlist's cut does. Hold on the tapped registers' fan-out is below the
+plan's 10 ps in lane 0 (2.91 ps, on the scan path to
+``u_loader.write_track[0]``) and on the control leaves (6.62 ps, scan path
+into ``u_cfg.zcode[39]``). The rows within 15 um of the read registers and
+``stage_valid[1]`` are 44.3% free in lane 0 (3,098 um2 of rows) and 45.0%
+in lane 1 (3,347 um2), against the 10% kept.
+
+3. Cones
+========
+
+No tool computes the patch, so ``eco/cone_patch.py`` copies the changed
+registers' cones from the ECO netlist into the base. Register names match
+between the two netlists (18,873 in the base, the same plus the eight
+window flops in the ECO), and gate and net names do not. Both netlists are
+simulated on the same 16,384 random states of registers, ports and macro
+outputs, and a cone net is taken from the base where a base net has the
+same values. The table below lists the forms that were tried.
+
+=============================================== ========= ========= ========= =========
+Form                                            Lane 0    Lane 1    u_cfg     Total
+=============================================== ========= ========= ========= =========
+Matched by simulation alone                     94        87        34        215
+Matched by simulation, proved by z3             96        89        655       840
+Readback bytes behind a guard (used)            95        89        108       292
+Lane cut alone, Yosys and ABC for area          104       n/a       n/a       n/a
+=============================================== ========= ========= ========= =========
+
+The first form matched the new readback bits' D to the base's, because a
+read of address 0x15 occurs in none of the random states, and so left 32
+of the 34 changed registers unchanged. It also matched cone nets that no
+state set to a constant net of the base. With every match proved by z3
+(``z3 -in``, the Debian package) the configuration block's cones were
+copied nearly whole: flat synthesis maps the readback multiplexer afresh,
+and none of its inner nets exists in the base. In the form used, each readback bit keeps its base D and takes the
+window through an AO31 gate that opens where the queue entry's bits 31:16
+read a readback of address 0x15. z3 proves the three conditions listed in
+``eco/README.rst`` section 5 for each of the 32 bits, and the stage's log
+shows ``z3 answers: sat 93, unsat 217``. Buffers of the ECO netlist are
+not copied. The lane cuts remain at the ECO synthesis's own count. An area
+synthesis of the cut alone, with the register values as inputs, was larger
+(104 cells), and with full adders extracted it took 160 cells, half adders
+among them, which the flow does not use.
+
+With the 8 window flops, the ECO adds 300 cells, moves none and removes the
+2 gates of the old ``stage_valid[1]`` cones that nothing else read. The
+specification allows 250 added or moved. The miss stands in
+``signoff/pending``.
+
+4. Placement and scan
+=====================
+
+Each new cell started at the centre of the cells that drive and read it,
+and ``detailed_placement`` legalised the 300 new cells with the 171,571
+others locked:
+
+::
+
+  eco_z0: 300 new cells legalised, 171571 held cells unmoved; displacement mean 1.90 um, worst 15.30 um
+  eco_z0: fillers: 191756 of 192460 kept in place, 704 taken out, 677 new
+
+Fillers were put back under their own names wherever no new cell stands.
+The window flops joined the three control-register leaves with the fewest
+sinks (``clknet_leaf_30``, ``_13`` and ``_7`` of ``u_cfg.control_clk``, 7
+to 9 sinks before, 10 to 11 after), with the scan enable of the nearest
+register on the same leaf. Each was spliced into a chain that was among the
+shortest at the time, at the link nearest to it, and the chains went from
+1,179 to 1,180 flops to 1,180 to 1,181. The farthest splice is 108.8 um
+from the centre of the flop's leaf. 532 nets changed: 300 new ones, and 232 of the base
+that gained or lost a pin, the three clock leaves among them.
+
+5. Route
+========
+
+The route stage (``flow/eco_trial_route.tcl``) read the patched DEF, took
+the wires off the 532 changed nets, made every other routed net special
+with its own shapes, and routed the changed nets with the flow's layers and
+adjustment. The first route ran with the flow's 24 passes
+(``route_first.log``):
+
+::
+
+  eco_trial: 532 changed nets, 232 wires removed
+  eco_trial: 171078 held nets made special with 3135871 boxes
+  [INFO GRT-0019] Found 1956 clock nets.
+  [INFO GRT-0018] Total wirelength: 16673 um
+  [INFO DRT-0267] cpu time = 00:44:46, elapsed time = 00:11:13, memory = 4868.61 (MB), peak = 4991.40 (MB)
+  [INFO DRT-0199]   Number of violations = 2709.
+  [INFO DRT-0199]   Number of violations = 427.
+  [INFO DRT-0267] cpu time = 00:39:19, elapsed time = 00:10:22, memory = 6915.73 (MB), peak = 21003.18 (MB)
+  [INFO DRT-0199]   Number of violations = 350.
+  ...
+  [INFO DRT-0199]   Number of violations = 94.
+  [INFO DRT-0195] Start 13th guides tiles iteration.
+  [INFO DRT-0199]   Number of violations = 94.
+  [INFO DRT-0195] Start 14th stubborn tiles iteration.
+
+Global routing left no overflow. The global wirelength is four times the
+trial's 3,929 um, because a net that gains a pin is routed again whole,
+and the window nets run from the configuration block to both lanes. The
+count fell to 94 by the 12th pass and stayed there. The 14th pass, the
+first of the stubborn-tile passes, was still running after 12 minutes, and
+the ten left would have taken about two hours, so the run was stopped
+after 60 minutes. The route was made again with the detailed route ending
+with the 13th pass, the guide-tile pass before the stubborn ones
+(``ECO_ROUTE_PASSES`` in ``eco/eco.mk``, passes counted from 0):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 2709.
+  [INFO DRT-0267] cpu time = 00:36:19, elapsed time = 00:09:28, memory = 7496.23 (MB), peak = 20974.60 (MB)
+  [INFO DRT-0199]   Number of violations = 427.
+  ...
+  [INFO DRT-0199]   Number of violations = 94.
+  [INFO DRT-0267] cpu time = 01:54:21, elapsed time = 00:32:32, memory = 5680.14 (MB), peak = 21044.80 (MB)
+  eco_trial: 0 changed nets unrouted; 171078 held nets, 0 with changed boxes
+  eco_trial: 532 changed nets spliced into .../eco_z0/spliced.def
+
+The check stage (``flow/eco_z0_check.tcl``) read the spliced DEF back:
+
+::
+
+  eco_trial: 0 signal nets with two or more pins have no wire
+  eco_trial: 171610 routed nets in the result; of 171078 unchanged nets of the base, 171078 have the same shapes, 0 differ and 0 are missing
+  eco_trial: of the changed nets of the base, 232 were routed anew and 0 kept their shapes; 2 went with the swept gates
+
+Every held net kept exactly its shapes. The first form of this stage was
+the trial's own check, which ended with ``eco_trial: FAIL held wires changed
+or nets unrouted`` and exit code 1 because it listed the two nets of the
+swept gates (``_025596_`` and ``_025435_``) as missing. The stage now reads
+the edit stage's list of removed nets. That list was written by a second
+run of the edit stage into another folder, whose patched DEF equals the
+routed one apart from its date line.
+
+The router leaves 94 markers, 93 on M2 and one on M3: 87 shorts, 6
+end-of-line keep-outs and one metal spacing. 93 of them lie between a
+changed net and a held one (81 held nets in all), and one between two
+changed nets. The trial left 18.
+
+6. Timing after the change
+==========================
+
+The result was extracted once by OpenROAD with the platform's rules
+(``flow/eco_z0_timing.tcl``, the ECO half of ``make eco-timing``, run on
+``6_1_fill.odb``, which the final stage copies), and timed at SS and FF with ``scan_en`` free, as the
+base was in section 2. The table below compares the two. Times are in ps.
+
+=================================== =========== =========== =========== ===========
+Group                               Setup SS    Setup SS    Hold FF     Hold FF
+                                    base        ECO         base        ECO
+=================================== =========== =========== =========== ===========
+Every endpoint                      +3.73       -340.63     +0.49       -13.72
+Lane 0, into ``stage_valid[1]``     +786.74     -322.89     +28.14      +46.14
+Lane 0, from the z0 read registers  +817.82     -270.59     +2.91       +21.81
+Lane 1, into ``stage_valid[1]``     +755.75     -340.63     +27.08      +37.97
+Lane 1, from the z0 read registers  +811.67     -203.25     +12.97      +26.70
+Readback bytes, into D              +23.46      -25.76      +52.83      +58.77
+Control leaves, from                +42.98      +5.39       +12.49      +13.60
+Control leaves, into                +44.72      +38.49      +6.62       -1.20
+Window flops, from                  n/a         -340.63     n/a         +51.95
+Window flops, into                  n/a         +113.50     n/a         -13.72
+=================================== =========== =========== =========== ===========
+
+Setup misses at 8 endpoints (TNS -726.83 ps) and hold at 4 (TNS -21.52 ps).
+The worst setup path runs from ``u_cfg.z0_window[0]`` to lane 1's
+``stage_valid[1]``:
+
+::
+
+     8   32.2  311.6  183.5  638.4 v u_cfg.z0_window[0]$_SDFF_PN1_/QN (SDFHx1_ASAP7_75t_L)
+     7   33.3  455.3  297.2  935.6 ^ eco_z0_u_cfg_25/Y (INVx1_ASAP7_75t_L)
+     1    8.0  115.6  167.3 1102.9 ^ eco_z0_u_lane1_281/Y (AND4x1_ASAP7_75t_L)
+     ...
+                            1690.4   data arrival time
+                            -340.6   slack (VIOLATED)
+
+The window bit leaves an x1 flop and an x1 inverter with fan-out 8 and 7,
+over wires from the configuration block to both lanes (33 fF, 455 ps of
+slew). Without the window, lane 0 still misses by 270.6 ps from
+``z0_pipe[1][104]``: the copied cut is 25 cells deep, with 9 MAJ stages
+of x1 and x2 cells, and its path takes 1,228 ps from the register's clock
+to D against a period of 1,039.6 ps. The ECO synthesis
+maps for its own period, but the flow's later sizing, buffering and SLVT
+swaps never ran on these cells. The 500 ps that the plan keeps on the read
+stage is therefore short of what the cut needs as synthesised. The
+readback bytes miss by 25.76 ps through the guard gate, and hold misses on
+the scan paths into two window flops (``z0_window[2]/SI``, -13.72 ps) and
+into ``u_cfg.zcode[39]/SI`` on a loaded leaf (-1.20 ps).
+
+``check_antennas`` on the result found 0 net and 0 pin violations. The free
+rows beside the read stages went from 44.3% and 45.0% to 44.3% and 44.9%,
+because the cut's cells stand mostly away from the read registers.
+
+7. Sign-off checks
+==================
+
+The sign-off command was run on the placed database before routing, with
+a copy of ``signoff/btag_slice_eco.toml`` whose ``files.odb`` named it
+(``--only equiv,frozen,goals -j 2``):
+
+::
+
+  PASS  equiv        6 of 6 items passed, 179 s
+          note: compared only with scan_en = 0
+  PASS  frozen       5 of 5 items passed, 279 s
+          note: clock_tree: frozen.except allows 8 changes
+  FAIL  goals        0 of 6 items passed, 0 s
+          fail eco_cells_added_moved: 300 (at most 250)
+
+The other five goals failed for want of figures of checks that were not
+run (the bench figures and the die area). Its figures were
+``cells_added 300, cells_removed 2, cells_resized 0, cells_moved 0``.
+
+On the final database, ``signoff run signoff/btag_slice_eco.toml --only
+equiv,frozen,goals -j 4 --out build/eco_signoff_part`` gave:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 191 s
+  PASS  frozen       5 of 5 items passed, 276 s
+          note: clock_tree: frozen.except allows 8 changes
+  ERROR goals        0 of 6 items passed, 0 s
+          fail eco_cells_added_moved: 300 (at most 250) [open: ...]
+  SIGNOFF FAIL btag_slice_eco (not signed off): 2 passed; failed: goals; ...
+
+The final netlist is proved equal to the ECO synthesis, register by
+register, with ``scan_en`` at 0. Ports, pins, outline and clock tree are
+unchanged apart from the eight window flops on their leaves. The figures
+were ``cells_added 300, cells_removed 2, cells_resized 0, cells_moved 0,
+nets_rerouted 534``. The count's miss is the pending row. The goals check
+ends in ERROR because the bench and die-area goals have no figure in a run
+that leaves out those checks.
+
+The scan flush of the final netlist (``make scan-flush
+NETLIST=build/flow/results/asap7/btag_slice/eco/6_final.v``, 3 min 56 s,
+4.4 GB) traced and shifted every chain:
+
+::
+
+  scan flush: 18881 scan registers, trace 11 s, build 223 s, shift 2 s, 4 threads
+  chain  0  traced 1180  shifted 1180  true      PASS
+  ...
+  chain  9  traced 1181  shifted 1181  inverted  PASS
+  ...
+  scan flush: PASS 16 chains
+
+8. Run time and memory
+======================
+
+Figures are from ``/usr/bin/time -v``. The table below gives each stage.
+
+=============================== ======= ============ =================
+Stage                           Threads Wall time    Peak memory (kB)
+=============================== ======= ============ =================
+netlist and places              1       about 40 s   n/a
+cone_patch.py with z3           1       about 40 s   about 700,000
+edit                            4       1 min 7 s    1,759,080
+route, 24 passes (stopped)      4       60 min       about 21,000,000
+route, 13 passes                4       46 min 55 s  21,549,880
+check                           4       1 min 2 s    1,637,348
+antenna check                   2       1 min 23 s   473,268
+timing, base SS (SPEF read)     1       1 min 53 s   2,733,432
+timing, ECO SS (extract)        1       3 min 10 s   2,807,320
+timing, ECO FF                  1       1 min 49 s   2,542,228
+sign-off, placed database       2       4 min 45 s   6,468,156
+=============================== ======= ============ =================
+
+The route's 21.5 GB exceeds the trial's 15.4 GB and the 16 GB allowed a
+step. It was started with 43 GB available and no other route running.
+
+9. Not done or not met
+======================
+
+* The cell count is 300 against the specification's 250. Three forms of
+  the copy are in section 3, and the miss stands in ``signoff/pending``.
+* Setup misses by up to 340.63 ps at SS on both lanes' ``stage_valid[1]``
+  and by 25.76 ps on the readback bytes, and hold by up to 13.72 ps at FF on
+  two scan paths. No repair was run. The next step is to size the copied
+  cells and swap them to SLVT, which adds none, and to drive each window bit
+  into each lane from its own buffer, which adds 16; the count then rises
+  further. Before that, the cut's own depth must fit the period: as
+  synthesised it takes 1,228 ps.
+* The 94 router markers remain. Releasing the 81 held nets that they touch
+  and routing again is the next variant, as in the trial. It was not run,
+  because a route of this change takes 47 minutes and 21.5 GB.
+* The route's peak of 21.5 GB exceeded the 16 GB allowed a step.
+* The eight window flops were named without escaped brackets in this run,
+  so that the final report could not match them to its own SPEF
+  (``STA-1650``, 160 warnings). They were renamed in ``6_1_fill.odb`` by
+  ``dbInst rename`` before the final stage, and the edit stage now creates
+  them with the escapes. The edit stage of this commit was not run again
+  through the route.
+* The list of swept nets that the check reads came from a second run of
+  the edit stage, whose patched DEF equals the routed one apart from its
+  date line.
+* Sign-off beyond ``equiv``, ``frozen`` and ``goals`` was not run on the
+  result: no bench, gate-level simulation, slack, DRC, LVS or IR check.
+* The timing in section 6 is OpenROAD's extraction, not the sign-off
+  command's.
