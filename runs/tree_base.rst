@@ -186,9 +186,22 @@ repair ended below its margin, on the lanes and no longer on the sorter:
   [INFO RSZ-0046] Found 14358 endpoints with hold violations.
 
 The 14,358 endpoints under the 20 ps hold margin, against 4,077 under
-15 ps in run ``margins``, make the hold repair much longer. Whether the
-larger margins can be met at this stage, and at what cost in buffers and
-setup, is still open.
+15 ps in run ``margins``, make the hold repair much longer. The worst hold
+slack rose from -17.6 ps (input ports of ``u_rx``) to +8.87 ps within 440
+iterations and 841 buffers, and then stayed on one scan input while the
+repair went through the endpoints between 8.9 and 20 ps, most of them scan
+hops, at about one buffer an iteration:
+
+::
+
+        440 |       0 |     841 |            0 |    +0.1% |   8.874 |   0.000 | u_lane1.scaled_reciprocal_pipe[16][23]$_SDFF_PN0_/SI
+       5890 |       0 |    6233 |            0 |    +1.6% |   8.874 |   0.000 | u_lane1.scaled_reciprocal_pipe[16][23]$_SDFF_PN0_/SI
+
+At that rate the repair would have needed about two more hours and some
+14,000 buffers. The stage's hold margin was therefore set to 14 ps
+(``flow/grt_pre.tcl``), near the 15 ps of run ``margins``, whose sign-off
+hold was -1.5 ps before the threshold-voltage ECO, and that ECO repairs the
+routed database to the 3 ps kept at sign-off.
 
 7. Open
 =======
