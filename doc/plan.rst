@@ -115,11 +115,13 @@ Read-stage fan-out and the control leaf       30 ps        10 ps
 The flow's repair sees global-route parasitics, not the extraction. From
 global route to the sign-off extraction, hold at FF fell by 13.6, 11.9 and
 16.5 ps on the routes of runs ``base``, ``rebuild`` and ``margins``, and
-setup at SS moved by -7.8, +0.7 and +0.1 ps (``runs/runs.rst``). The
-repair margins at global route are therefore the sign-off margins plus the
-largest of these gaps, 20 ps for hold and 11 ps for setup. The
-threshold-voltage ECO on the routed database repairs to the sign-off
-margins of the first row.
+setup at SS moved by -7.8, +0.7 and +0.1 ps (``runs/runs.rst``). The setup
+margin at global route is therefore the sign-off margin plus the largest
+of these gaps, 11 ps. The same sum for hold, 20 ps, put 14,358 endpoints
+under the margin, most of them scan hops, and the repair had not ended
+after 1 h 35 min (``runs/tree_base.rst`` section 6). Global route repairs
+hold to 14 ps instead, and the threshold-voltage ECO on the routed
+database repairs to the sign-off margins of the first row.
 
 5. Units and pipeline
 =====================
