@@ -119,7 +119,7 @@ setup at SS moved by -7.8, +0.7 and +0.1 ps (``runs/runs.rst``). The setup
 margin at global route is therefore the sign-off margin plus the largest
 of these gaps, 11 ps. The same sum for hold, 20 ps, put 14,358 endpoints
 under the margin, most of them scan hops, and the repair had not ended
-after 1 h 35 min (``runs/tree_base.rst`` section 6). Global route repairs
+after 1 h 35 min (``runs/tree_base.rst`` section 8). Global route repairs
 hold to 14 ps instead, and the threshold-voltage ECO on the routed
 database repairs to the sign-off margins of the first row.
 

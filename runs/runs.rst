@@ -47,6 +47,7 @@ margins    ECO, placed  +10.3     0         +10.0      n/a        n/a   n/a     
 margins    ECO, routed  -10.42    n/a       +8.88      0          0     n/a          ``margins_base.rst``
 margins    Vt ECO       +3.73     0         +0.49      0          0     n/a          ``vt_eco_base.rst``
 tree       clock tree   +4.37     0         +9.27      n/a        n/a   n/a          ``tree_base.rst``
+tree       global route -6.55     -243.1    +14.00     0          n/a   n/a          ``tree_base.rst``
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
 eco_trial  ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
 eco_z0     ECO route    -340.63   -726.83   -13.72     0          94    n/a          ``eco_z0.rst``

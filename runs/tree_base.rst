@@ -185,6 +185,33 @@ repair ended below its margin, on the lanes and no longer on the sorter:
    final |       0 |    3533 |      375 |     16 |   143 |    +0.2% |   -6.546 |     -199.8 |     -243.1 |    296 | u_lane1.x0_high_pipe[0][35]$_DFF_P_/D
   [INFO RSZ-0046] Found 14358 endpoints with hold violations.
 
+Section 8 gives the hold repair's progress and the margin chosen from it.
+
+7. Global route of the second tree at 14 ps
+===========================================
+
+``make grt`` with the hold margin at 14 ps (8 threads) rebuilt the tree
+stage first, since the stage's inputs had changed since its last run. The
+tree came out as before: 4,972 hold buffers at the tree stage and the same
+macro table. Global route then took 56 min and left no overflow:
+
+::
+
+  [INFO RSZ-0094] Found 955 endpoints with setup violations.
+      final |       0 |    3533 |      375 |     16 |   143 |    +0.2% |   -6.546 |     -199.8 |     -243.1 |    296 | u_lane1.x0_high_pipe\[0\]\[35\]$_DFF_P_/D
+  [INFO RSZ-0046] Found 3201 endpoints with hold violations.
+      final |       0 |    3302 |            0 |    +0.8% |  14.001 |   0.000 | u_lane0.curv_pipe[0][28]$_DFF_P_/SI
+  [INFO RSZ-0032] Inserted 3302 hold buffers.
+  Total          6874374       1286463           18.71%             0 /  0 /  0
+
+The 3,201 endpoints under 14 ps took 3,302 buffers and 45 min, and every
+endpoint ended at 14.0 ps or more. Setup ends 6.5 ps short at the
+estimate, on 296 endpoints of the lanes. The threshold-voltage ECO after
+the detailed route is left to repair those that remain after extraction.
+
+8. Hold margin at global route
+==============================
+
 The 14,358 endpoints under the 20 ps hold margin, against 4,077 under
 15 ps in run ``margins``, make the hold repair much longer. The worst hold
 slack rose from -17.6 ps (input ports of ``u_rx``) to +8.87 ps within 440
@@ -203,7 +230,7 @@ At that rate the repair would have needed about two more hours and some
 hold was -1.5 ps before the threshold-voltage ECO, and that ECO repairs the
 routed database to the 3 ps kept at sign-off.
 
-7. Open
+9. Open
 =======
 
 The SS skew meets by 0.3 ps at the tree stage. On run ``margins`` the
