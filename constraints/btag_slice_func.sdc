@@ -27,12 +27,11 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 # ---------------------------------------------------------------------------
 # Port drivers and loads
 # ---------------------------------------------------------------------------
-if {![info exists ::env(CLOCK_PORT_UNDRIVEN)]} {
+# The timing views leave every input undriven. write_timing_model adds a
+# port's driving cell to each arc from it (and the clock's to every arc),
+# so the chip's own drivers would be counted twice.
+if {![info exists ::env(PORTS_UNDRIVEN)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-} else {
-  # Timing views only. write_timing_model adds the clock port's driver to
-  # every arc, and the chip's own clock driver would then be counted twice.
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 }
 set_load 5 [all_outputs]
 

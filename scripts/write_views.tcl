@@ -61,9 +61,12 @@ if {$spef ne ""} {
     puts "write_views: missing SPEF $spef"
     exit 1
   }
+  # The copy keeps the source's date, which would leave make's target older
+  # than its inputs and write the model again on every call.
   file copy -force $spef $written
+  file mtime $written [clock seconds]
   set estimate   ""
-  set parasitics "sign-off SPEF $spef"
+  set parasitics "SPEF $spef"
 } elseif {$estimate ne ""} {
   if {$estimate ni {global_routing placement}} {
     puts "write_views: ESTIMATE must be global_routing or placement, not '$estimate'"
@@ -97,9 +100,9 @@ puts "write_views: parasitics at [string toupper $view] from $parasitics"
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
-# Functional mode as sign-off reads it, but with no driving cell on clk.
+# Functional mode as sign-off reads it, but with no driving cell on any input
 unset -nocomplain ::env(SCAN_EN_FREE)
-set ::env(CLOCK_PORT_UNDRIVEN) 1
+set ::env(PORTS_UNDRIVEN) 1
 set ::clock_tree_built 1
 source $root/constraints/btag_slice_func.sdc
 set_propagated_clock [all_clocks]
