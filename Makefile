@@ -352,33 +352,86 @@ fit-loop-selftest:
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
+# 'make views' writes one folder for each revision under VIEWS_HOME and
+# checks it. Each folder is made by a make of its own with REVISION set.
 # Each corner's Liberty is written in an OpenROAD session of its own, since
 # with several corners loaded every model takes the slow clock-to-output.
-# SPEF_SS, SPEF_TT and SPEF_FF name sign-off's extraction, and without them
-# each session extracts the routed database. VIEW_ESTIMATE (global_routing
-# or placement) serves only a database that is not routed yet.
-.PHONY: views views-selftest
+.PHONY: views views-revision views-check views-selftest
 
-VIEWS         ?= build/views
-VIEW_ODB      ?= $(RESULTS)/6_final.odb
-VIEW_GDS      ?= $(RESULTS)/6_final.gds
-VIEW_NETLIST  ?= $(RESULTS)/6_final.v
+VIEW_REVISIONS := base eco
+VIEWS_HOME     ?= build/views
+VIEW_CORNERS   := ss tt ff
+
+# Base revision: the flow's final database and the whole sign-off run
+VIEW_ODB_base     ?= $(WORK)/results/asap7/btag_slice/base/6_final.odb
+VIEW_GDS_base     ?= $(WORK)/results/asap7/btag_slice/base/6_final.gds
+VIEW_NETLIST_base ?= $(WORK)/results/asap7/btag_slice/base/6_final.v
+VIEW_SIGNOFF_base ?= build/signoff/btag_slice
+
+# ECO revision: the z0 cut on the routed base and its own sign-off run
+VIEW_ODB_eco      ?= $(WORK)/results/asap7/btag_slice/eco/6_final.odb
+VIEW_GDS_eco      ?= $(WORK)/results/asap7/btag_slice/eco/6_final.gds
+VIEW_NETLIST_eco  ?= $(WORK)/results/asap7/btag_slice/eco/6_final.v
+VIEW_SIGNOFF_eco  ?= $(ECO_SIGNOFF)
+
+# Sign-off's extraction for each corner. Set one empty to have the routed
+# database extracted instead, which the record of the views must then say.
+$(foreach revision,$(VIEW_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(eval \
+  VIEW_SPEF_$(revision)_$(corner) ?= $$(VIEW_SIGNOFF_$(revision))/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef)))
+
+# Every revision is written and checked, and a failure in one does not
+# stop the other.
+views:
+	@failed=0; for revision in $(VIEW_REVISIONS); do \
+	  $(MAKE) --no-print-directory views-revision REVISION=$$revision || { echo "views: $$revision failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "views: $$failed of $(words $(VIEW_REVISIONS)) revisions failed"; test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# One revision (REVISION=base or eco)
+# ---------------------------------------------------------------------------
+# VIEW_ESTIMATE (global_routing or placement) serves only a database that
+# is not routed yet.
+REVISION      ?= base
+VIEWS         ?= $(VIEWS_HOME)/$(REVISION)
+VIEW_ODB      ?= $(VIEW_ODB_$(REVISION))
+VIEW_GDS      ?= $(VIEW_GDS_$(REVISION))
+VIEW_NETLIST  ?= $(VIEW_NETLIST_$(REVISION))
 VIEW_ESTIMATE ?=
-SPEF_TT       ?=
 
 orfs_value    = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 VIEW_LIBS_ss  = $(call orfs_value,WC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)
 VIEW_LIBS_tt  = $(call orfs_value,TC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)
 VIEW_LIBS_ff  = $(call orfs_value,BC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)
-VIEW_SPEF_ss  = $(SPEF_SS)
-VIEW_SPEF_tt  = $(SPEF_TT)
-VIEW_SPEF_ff  = $(SPEF_FF)
+VIEW_LEFS     = $(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)
+VIEW_SPEF_ss  = $(VIEW_SPEF_$(REVISION)_ss)
+VIEW_SPEF_tt  = $(VIEW_SPEF_$(REVISION)_tt)
+VIEW_SPEF_ff  = $(VIEW_SPEF_$(REVISION)_ff)
 
 VIEW_FILES = $(addprefix $(VIEWS)/btag_slice,.gds .lef .v _func.sdc _shift.sdc \
                _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef)
 
-views: $(VIEW_FILES)
-	VIEWS=$(VIEWS) $(OPENROAD) scripts/check_views.tcl
+# The check compares every copied view with the file that it came from.
+VIEW_SOURCES = btag_slice.gds=$(VIEW_GDS) btag_slice.v=$(VIEW_NETLIST) \
+               btag_slice_func.sdc=constraints/btag_slice_func.sdc \
+               btag_slice_shift.sdc=constraints/btag_slice_shift.sdc \
+               $(foreach corner,$(VIEW_CORNERS),$(if $(VIEW_SPEF_$(corner)),btag_slice_$(corner).spef=$(VIEW_SPEF_$(corner))))
+
+VIEW_CHECK_ENV = REVISION=$(REVISION) VIEW_SOURCES="$(VIEW_SOURCES)" \
+                 TECH_LEF=$(call orfs_value,TECH_LEF) VIEW_TOP=tests/cases/views_top.v
+
+views-revision: $(VIEW_FILES)
+	$(MAKE) --no-print-directory views-check
+
+# LEF and Liberty in the test top, then each SDC on the netlist
+views-check:
+	@status=0; \
+	VIEWS=$(VIEWS) $(VIEW_CHECK_ENV) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	for mode in func shift; do \
+	  VIEWS=$(VIEWS) VIEW_MODE=$$mode LEF_FILES="$(VIEW_LEFS)" LIB_FILES="$(VIEW_LIBS_ss)" \
+	    $(OPENROAD) scripts/check_view_sdc.tcl || status=1; \
+	done; \
+	exit $$status
 
 # The final stage writes its database and netlist before the GDS, so the
 # GDS stands for all three here.
@@ -397,23 +450,47 @@ $(VIEWS)/btag_slice_%.sdc: constraints/btag_slice_%.sdc
 $(VIEWS)/btag_slice.lef: $(VIEW_GDS) scripts/write_views.tcl
 	VIEW=lef VIEW_ODB=$(VIEW_ODB) VIEWS=$(VIEWS) $(OPENROAD) scripts/write_views.tcl
 
-$(VIEWS)/btag_slice_%.lib $(VIEWS)/btag_slice_%.spef: $(VIEW_GDS) constraints/btag_slice_func.sdc scripts/write_views.tcl
+.SECONDEXPANSION:
+$(VIEWS)/btag_slice_%.lib $(VIEWS)/btag_slice_%.spef: $(VIEW_GDS) $$(VIEW_SPEF_$$*) constraints/btag_slice_func.sdc \
+                                                      scripts/write_views.tcl
 	VIEW=$* VIEW_ODB=$(VIEW_ODB) VIEWS=$(VIEWS) LIB_FILES="$(VIEW_LIBS_$*)" SPEF="$(VIEW_SPEF_$*)" \
 	  ESTIMATE="$(VIEW_ESTIMATE)" FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/write_views.tcl
 
-# A copy of the views with the SS Liberty cut in half must fail the check
-views-selftest: views
-	@rm -rf $(VIEWS)_selftest
-	@cp -r $(VIEWS) $(VIEWS)_selftest
-	@head -c $$(( $$(stat -c %s $(VIEWS)/btag_slice_ss.lib) / 2 )) $(VIEWS)/btag_slice_ss.lib \
-	  > $(VIEWS)_selftest/btag_slice_ss.lib
-	@log=$(VIEWS)_selftest/check.log; \
-	VIEWS=$(VIEWS)_selftest $(OPENROAD) scripts/check_views.tcl > $$log 2>&1; \
-	if [ $$? -eq 1 ] && grep -qF "btag_slice_ss.lib does not parse" $$log; then \
-	  echo "selftest: truncated Liberty rejected"; \
-	else \
-	  echo "selftest: truncated Liberty NOT rejected (see $$log)"; exit 1; \
-	fi
+# ---------------------------------------------------------------------------
+# Self-test of the view checks
+# ---------------------------------------------------------------------------
+# Each case damages a copy of one revision's views and names the failure
+# that the check must report. The copy links every file to the views, and
+# a case replaces a file before it writes, so the views stay untouched. A
+# case counts only when its failure is absent from the undamaged views.
+VIEW_CASES = $(wildcard tests/cases/views_*.tcl)
+
+views-selftest:
+	@test -n "$(VIEW_CASES)" || { echo "selftest: no cases"; exit 1; }
+	@test -d $(VIEWS) || { echo "selftest: $(VIEWS) not found, run make views first"; exit 1; }
+	@mkdir -p $(VIEWS_HOME)/selftest
+	@base=$(VIEWS_HOME)/selftest/undamaged_$(REVISION).log; \
+	$(MAKE) --no-print-directory views-check > $$base 2>&1 || true; \
+	for case in $(VIEW_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  copy=$(VIEWS_HOME)/selftest/$$name; \
+	  log=$(VIEWS_HOME)/selftest/$$name.log; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "selftest: $$case names no failure"; exit 1; }; \
+	  if grep -qF "$$expect" $$base; then \
+	    echo "selftest: $$case shows nothing, the undamaged views fail the same way ($$expect)"; exit 1; \
+	  fi; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  for file in $(VIEWS)/*; do ln -s $$(realpath $$file) $$copy/; done; \
+	  VIEWS=$$copy $(OPENROAD) $$case > $$log 2>&1 || { echo "selftest: $$case did not run (see $$log)"; exit 1; }; \
+	  $(MAKE) --no-print-directory views-check VIEWS=$$copy >> $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF "$$expect" $$log; then \
+	    echo "selftest: $$case rejected ($$expect)"; \
+	  else \
+	    echo "selftest: $$case NOT rejected as expected (exit $$status, see $$log)"; exit 1; \
+	  fi; \
+	done
 
 # ---------------------------------------------------------------------------
 # Four-state reset check (Icarus)

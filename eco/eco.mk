@@ -43,6 +43,17 @@ eco-function: eco-rtl
 	signoff run signoff/btag_slice_eco.toml -j 4 --only lock,design,bench --out build/ci/eco_function
 
 # ---------------------------------------------------------------------------
+# Whole sign-off run of the ECO revision
+# ---------------------------------------------------------------------------
+# Its extraction (parasitics/SS.spef and so on) goes into the ECO's views.
+ECO_SIGNOFF ?= build/signoff/btag_slice_eco
+
+.PHONY: eco-signoff-run
+
+eco-signoff-run: $(WORK)/results/asap7/btag_slice/eco/6_final.gds
+	signoff run signoff/btag_slice_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF)
+
+# ---------------------------------------------------------------------------
 # Cells in the changed register cones, base against ECO synthesis
 # ---------------------------------------------------------------------------
 # The registers whose next state the patch changes: stage_valid[1] of each

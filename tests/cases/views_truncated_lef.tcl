@@ -1,0 +1,20 @@
+# ---------------------------------------------------------------------------
+# views_truncated_lef.tcl : abstract cut inside its obstructions
+# ---------------------------------------------------------------------------
+# expect: btag_slice.lef does not read
+
+set file $::env(VIEWS)/btag_slice.lef
+set channel [open $file rb]
+set text [read $channel]
+close $channel
+
+# Every pin stays in the text, so only OpenROAD's reader sees the damage
+set cut [expr {[string length $text] * 95 / 100}]
+if {[string first "OBS" $text] > $cut} {
+  error "views_truncated_lef: the cut would fall ahead of OBS"
+}
+
+file delete $file
+set channel [open $file wb]
+puts -nonewline $channel [string range $text 0 $cut]
+close $channel
