@@ -461,8 +461,9 @@ $(VIEWS)/btag_slice_%.lib $(VIEWS)/btag_slice_%.spef: $(VIEW_GDS) $$(VIEW_SPEF_$
 # ---------------------------------------------------------------------------
 # Each case damages a copy of one revision's views and names the failure
 # that the check must report. The copy links every file to the views, and
-# a case replaces a file before it writes, so the views stay untouched. A
-# case counts only when its failure is absent from the undamaged views.
+# a case replaces a file before it writes, so the views stay untouched. The
+# undamaged views must pass, and a case counts only when its failure is
+# absent from them.
 VIEW_CASES = $(wildcard tests/cases/views_*.tcl)
 
 views-selftest:
@@ -470,7 +471,7 @@ views-selftest:
 	@test -d $(VIEWS) || { echo "selftest: $(VIEWS) not found, run make views first"; exit 1; }
 	@mkdir -p $(VIEWS_HOME)/selftest
 	@base=$(VIEWS_HOME)/selftest/undamaged_$(REVISION).log; \
-	$(MAKE) --no-print-directory views-check > $$base 2>&1 || true; \
+	$(MAKE) --no-print-directory views-check > $$base 2>&1 || { echo "selftest: the undamaged views fail (see $$base)"; exit 1; }; \
 	for case in $(VIEW_CASES); do \
 	  name=$$(basename $$case .tcl); \
 	  copy=$(VIEWS_HOME)/selftest/$$name; \

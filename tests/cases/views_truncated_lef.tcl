@@ -9,10 +9,11 @@ set text [read $channel]
 close $channel
 
 # Every pin stays in the text, so only OpenROAD's reader sees the damage
-set cut [expr {[string length $text] * 95 / 100}]
-if {[string first "OBS" $text] > $cut} {
-  error "views_truncated_lef: the cut would fall ahead of OBS"
+set start [string first "\n  OBS" $text]
+if {$start < 0} {
+  error "views_truncated_lef: the abstract has no OBS"
 }
+set cut [expr {($start + [string length $text]) / 2}]
 
 file delete $file
 set channel [open $file wb]
