@@ -68,32 +68,17 @@ an odd number of stages.
 5. Hand-off views
 =================
 
-``make views`` collects the views below in ``build/views`` from the final
-database and then checks them. Each Liberty model is written by
-``write_timing_model`` in an OpenROAD session of its own, with only that
-corner's standard-cell libraries and the fakeram views loaded, because with
-several corners in one session every model takes the slow clock-to-output.
-The functional constraints are read with ``CLOCK_PORT_UNDRIVEN`` set, so that
-``clk`` has no driving cell and the chip's own clock driver is not counted
-twice. Clocks are propagated and the source latency is zero, so the arcs of
-``clk`` carry the insertion delay of the block's tree. The models are in
-functional mode, where ``scan_en`` is held at 0 and has no arc. ``VDD`` and
-``VSS`` are supply pins in the LEF and inputs without arcs in the models. The
-parasitics come from sign-off's extraction when ``SPEF_SS``, ``SPEF_TT`` and
-``SPEF_FF`` name it, and otherwise from OpenRCX with the kit's rules, and the
-SPEF that was used is delivered beside each model. The abstract obstructs M1
-to M7 over the whole block. The target fails when a view is missing or empty,
-when a model does not parse or does not hold the cell ``btag_slice`` with
-exactly the LEF's pins, or when a constraint file differs from its source.
-
-The views and their sources are listed in the table below.
+Both revisions are delivered, and ``make views`` writes the views of each
+into a folder of its own and then reads them back. Each folder holds the
+files in the table below, made from that revision's own database, netlist,
+GDS and sign-off extraction.
 
 =========================== ==============================================
 View                        Source
 =========================== ==============================================
-``btag_slice.gds``          Final GDS of the flow
+``btag_slice.gds``          Final GDS of the revision
 ``btag_slice.lef``          ``write_abstract_lef`` on the final database
-``btag_slice.v``            Final netlist of the flow
+``btag_slice.v``            Final netlist of the revision
 ``btag_slice_ss.lib``       ``write_timing_model`` at SS, 0.63 V, 100 C
 ``btag_slice_tt.lib``       ``write_timing_model`` at TT, 0.70 V, 25 C
 ``btag_slice_ff.lib``       ``write_timing_model`` at FF, 0.77 V, 0 C
@@ -104,12 +89,111 @@ View                        Source
 ``btag_slice_shift.sdc``    Scan shift constraints, as committed
 =========================== ==============================================
 
-The views were built from the final database of flow variant ``base``,
-run ``margins`` after its threshold-voltage ECO (``make views`` with
-``SPEF_SS``, ``SPEF_TT`` and ``SPEF_FF`` naming the extraction of the
-whole sign-off run in ``runs/vt_eco_base.rst`` section 6), and the check
-passed: 11 views present and readable, each model 411 timing arcs and the
-LEF's 233 ports. The first entry of the rise table from ``clk`` to
-``dec_valid`` is 524.6 ps at SS, 386.5 ps at TT and 308.3 ps at FF. The
-paths through the fakerams rest on their typical-only views. The views are
-build results and are not committed.
+The two revisions take their files from the places in the table below.
+Each make variable can be set on the command line.
+
+======== ========================== ============================================== ==============================
+Revision Folder                     Database, netlist and GDS                      Sign-off extraction
+======== ========================== ============================================== ==============================
+Base     ``build/views/base``       flow variant ``base``, ``6_final.*``           ``build/signoff/btag_slice``
+ECO      ``build/views/eco``        flow variant ``eco`` (``make eco-layout``),    ``build/signoff/btag_slice_eco``
+                                    ``6_final.*``                                  (``make eco-signoff-run``)
+======== ========================== ============================================== ==============================
+
+The variables are ``VIEW_ODB_base``, ``VIEW_NETLIST_base``, ``VIEW_GDS_base``
+and ``VIEW_SIGNOFF_base``, with ``_eco`` for the ECO revision, and
+``VIEW_SPEF_base_ss`` and so on for a single SPEF. The sign-off command's
+extraction lies in ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of
+its run folder. A missing SPEF stops the target. A corner whose SPEF
+variable is set empty is extracted from the routed database by OpenRCX
+instead, and that must then be said wherever the views are handed over.
+
+5.1 Timing models
+-----------------
+
+Each Liberty model is written in an OpenROAD session of its own, with only
+that corner's standard-cell libraries and the fakeram views loaded,
+because with several corners in one session every model takes the slow
+clock-to-output. The functional constraints are read with
+``PORTS_UNDRIVEN`` set, so that no input has a driving cell.
+``write_timing_model`` adds a port's driving cell to every arc from it,
+and the chip's own drivers would then be counted twice. Left on the data
+inputs, the BUFx4 driver made every hold requirement at SS 4.3 to 14.3 ps
+smaller than it is (``runs/views.rst``). Clocks are propagated and the
+source latency is zero, so the arcs of ``clk`` carry the insertion delay of
+the block's tree. The same delay is given on ``clk`` as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The models are in
+functional mode, where ``scan_en`` is held at 0 and has no arc. ``VDD``
+and ``VSS`` are supply pins in the LEF and inputs without arcs in the
+models. The abstract obstructs M1 to M7 over the whole block. The area in
+the models is the cell area (28,534 um2 in the base and 28,585 um2 in the
+ECO revision), not the outline of 51,455 um2.
+
+A top must time the block with its clocks propagated, as its tree is
+built. With an ideal clock, OpenSTA moves the block's registers back by
+the clock tree path, and in a session with several corners it takes the
+first corner's value at every corner. In the ECO views, ``clk`` to
+``dec_valid`` at TT then read -35.9 ps with SS loaded first, against
+65.2 ps with TT alone. Propagated, both sessions read 386.5 ps.
+
+The SDCs source the sign-off command's ``sdc.tcl`` for the port budgets
+at the mean clock arrival, so a tool that reads them needs that file.
+
+5.2 Read-back
+-------------
+
+The check of each revision runs in three OpenROAD sessions and fails on
+any of the following:
+
+* a view that is missing or empty, or a copied view (GDS, netlist, SPEF
+  and SDC) that differs in any byte from the file it was copied from;
+* a model that does not parse, lacks the cell ``btag_slice`` with exactly
+  the LEF's pins and directions, or lacks a positive clock tree path on
+  ``clk``;
+* a LEF that OpenROAD does not read, or a test top
+  (``tests/cases/views_top.v``, one instance ``u_slice`` with every pin
+  on a port) that does not link from the LEF and the three models, loaded
+  as three corners of one session;
+* in that top, an unclean ``check_setup``, an input of ``u_slice`` with a
+  setup arc that is not timed, or a ``clk`` to ``dec_valid`` delay that
+  does not fall from SS to TT to FF;
+* an SDC that stops or gives an OpenSTA warning when read after the tree
+  on the revision's netlist with the SS libraries.
+
+``make views-selftest`` (``REVISION=base`` or ``eco``) damages a linked
+copy of one folder in six ways and requires each failure in turn: a
+Liberty cut in half, a LEF cut inside its obstructions, an FF model
+holding the SS timing, a TT model without its clock tree path, a netlist
+whose ``scan_en`` has another name, and a GDS that differs in its last
+byte.
+
+5.3 Results
+-----------
+
+The views of both revisions were written and read back in run
+``views_trial`` (``runs/views.rst``) from copies of the base of commit
+0c75a09 with its sign-off extraction, and of the result of run
+``eco_z0``, whose only SPEF is the flow's own final extraction. The
+ECO revision's views therefore do not rest on a sign-off extraction, and
+the ECO revision is not signed off (``signoff/pending``). The figures
+that the check printed are given in the table below, with times in ps.
+
+======================================== ========== ==========
+Figure                                   Base       ECO
+======================================== ========== ==========
+Instances in the netlist                 171,583    171,881
+``clk`` to ``dec_valid`` at SS           521.6      524.2
+``clk`` to ``dec_valid`` at TT           384.5      386.5
+``clk`` to ``dec_valid`` at FF           307.9      309.5
+Clock tree path at SS, min               316.7      321.0
+Clock tree path at SS, max               407.6      422.4
+Clock tree path at FF, min               200.9      204.0
+Clock tree path at FF, max               250.8      263.9
+Largest hold requirement at FF           172.9      174.1
+======================================== ========== ==========
+
+Each model of both revisions holds 411 timing arcs and the LEF's 233 pins,
+and in the test top 180 inputs of ``u_slice`` are timed at every corner.
+Both SDCs read on both netlists with no warning. The paths through the
+fakerams rest on their typical-only views. The views are build results
+and are not committed.

@@ -46,23 +46,26 @@ File               Change
 The ECO's rules stand in ``eco/eco.mk``, which the Makefile includes. The
 targets are listed in the table below.
 
-================ ==========================================================
-Target           Result
-================ ==========================================================
-``eco-rtl``      ``build/eco/rtl`` and ``build/eco/tb``: copies of ``rtl/``
-                 and ``tb/`` with every ``eco/*.patch`` applied, in name
-                 order, with no fuzz
-``eco-synth``    synthesis of the copy as flow variant ``eco``, with the
-                 base's settings and scripts
-                 (``build/flow/results/asap7/btag_slice/eco/1_2_yosys.v``)
-``eco-count``    logic cells that only the changed registers read, in the
-                 base and the ECO netlist (``eco/cone_count.py``)
-``eco-function`` the function groups of ``signoff/btag_slice_eco.toml``
-``eco-layout``   the ECO on the base's final database (``ECO_BASE_ODB``) as
-                 flow variant ``eco``: ``6_final.odb``, ``.v`` and ``.gds``
-``eco-timing``   slack of the read stages and free sites beside them, on
-                 the base and on the ECO result
-================ ==========================================================
+===================== ==========================================================
+Target                Result
+===================== ==========================================================
+``eco-rtl``           ``build/eco/rtl`` and ``build/eco/tb``: copies of ``rtl/``
+                      and ``tb/`` with every ``eco/*.patch`` applied, in name
+                      order, with no fuzz
+``eco-synth``         synthesis of the copy as flow variant ``eco``, with the
+                      base's settings and scripts
+                      (``build/flow/results/asap7/btag_slice/eco/1_2_yosys.v``)
+``eco-count``         logic cells that only the changed registers read, in the
+                      base and the ECO netlist (``eco/cone_count.py``)
+``eco-function``      the function groups of ``signoff/btag_slice_eco.toml``
+``eco-layout``        the ECO on the base's final database (``ECO_BASE_ODB``) as
+                      flow variant ``eco``: ``6_final.odb``, ``.v`` and ``.gds``
+``eco-timing``        slack of the read stages and free sites beside them, on
+                      the base and on the ECO result
+``eco-signoff-run``   whole run of ``signoff/btag_slice_eco.toml`` into
+                      ``build/signoff/btag_slice_eco`` (``ECO_SIGNOFF``), whose
+                      extraction the ECO revision's views take
+===================== ==========================================================
 
 A patch that does not apply stops ``eco-rtl`` and removes the copy. This was
 seen once with a copy of ``rtl.patch`` whose first hunk had one context line

@@ -1,0 +1,156 @@
+.. ---------------------------------------------------------------------------
+.. views.rst : hand-off views of both revisions, run views_trial
+.. ---------------------------------------------------------------------------
+
+=====================================
+Hand-off views of both revisions
+=====================================
+
+1. Run
+======
+
+``make views`` was run once for both revisions on copies of two existing
+databases in the build folder, at 2 threads. The base is the final
+database of commit 0c75a09 (run ``margins`` after its threshold-voltage
+ECO) with the SS, TT and FF SPEFs of its whole sign-off run. The ECO
+revision is the result of run ``eco_z0`` (``6_final.odb``, ``.v`` and
+``.gds``). No sign-off run of the ECO revision exists yet, so the flow's
+own final extraction (``6_final.spef``) was given for all three corners.
+The base's sign-off SPEFs are the same file at every corner too, since the
+kit has one set of extraction rules. The make variables named the copies::
+
+  make views NUM_CORES=2 \
+    VIEW_ODB_base=COPY/base/6_final.odb VIEW_GDS_base=COPY/base/6_final.gds \
+    VIEW_NETLIST_base=COPY/base/6_final.v VIEW_SPEF_base_ss=COPY/base/SS.spef \
+    VIEW_SPEF_base_tt=COPY/base/TT.spef VIEW_SPEF_base_ff=COPY/base/FF.spef \
+    VIEW_ODB_eco=COPY/eco/6_final.odb VIEW_GDS_eco=COPY/eco/6_final.gds \
+    VIEW_NETLIST_eco=COPY/eco/6_final.v VIEW_SPEF_eco_ss=COPY/eco/6_final.spef \
+    VIEW_SPEF_eco_tt=COPY/eco/6_final.spef VIEW_SPEF_eco_ff=COPY/eco/6_final.spef
+
+Measured with ``/usr/bin/time`` on trial sessions, the base's SS model
+took 1 min 15 s to 1 min 25 s and 2.2 GB, and the functional SDC on the
+ECO netlist 37 s and 1.4 GB.
+
+2. Driving cell in the timing models
+====================================
+
+The functional SDC kept its BUFx4 driving cell on every input except
+``clk`` while the models were written. ``write_timing_model`` adds the
+driver's delay into each arc from the port, so a data input's hold
+requirement came out smaller and its setup requirement larger than the
+block's own. The SDC now sets no driving cell at all when
+``PORTS_UNDRIVEN`` is set, and ``scripts/write_views.tcl`` sets it. The
+table below compares the 360 check arcs of the base's SS model before
+and after, in ps. The clock tree path and clock-to-output arcs did not
+change.
+
+================== ========== ============================ ============================
+Arc                Arcs       Driver on the data inputs    No driver (change)
+================== ========== ============================ ============================
+Hold               360        ``trk0_valid`` rise 211.32   217.37 (+4.27 to +14.29)
+Setup              360        ``trk0_valid`` rise -180.74  -187.08 (-4.58 to -14.52)
+================== ========== ============================ ============================
+
+3. Written and read back
+========================
+
+Every view of both folders was written, and the check passed on both.
+The base's lines were these::
+
+  check_views: 7 copied views equal their sources
+  check_views: btag_slice_ss.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 316.7 to 407.6 ps
+  check_views: btag_slice_tt.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 243.7 to 307.7 ps
+  check_views: btag_slice_ff.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 200.9 to 250.8 ps
+  check_views: views_top links u_slice to btag_slice (287.010 x 179.280 um, 233 pins)
+  check_views: views_top at SS, clk to dec_valid 521.6 ps, 180 inputs timed, hold requirement up to 276.8 ps
+  check_views: views_top at TT, clk to dec_valid 384.5 ps, 180 inputs timed, hold requirement up to 208.9 ps
+  check_views: views_top at FF, clk to dec_valid 307.9 ps, 180 inputs timed, hold requirement up to 172.9 ps
+  check_views: 11 views in build/views/base, every one present, read back and alike
+  check_view_sdc: btag_slice_func.sdc read on btag_slice.v (171583 instances) with no warning, 1 clock
+  check_view_sdc: btag_slice_shift.sdc read on btag_slice.v (171583 instances) with no warning, 1 clock
+
+The ECO revision's lines were these::
+
+  check_views: 7 copied views equal their sources
+  check_views: btag_slice_ss.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 321.0 to 422.4 ps
+  check_views: btag_slice_tt.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 247.3 to 321.3 ps
+  check_views: btag_slice_ff.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 204.0 to 263.9 ps
+  check_views: views_top links u_slice to btag_slice (287.010 x 179.280 um, 233 pins)
+  check_views: views_top at SS, clk to dec_valid 524.2 ps, 180 inputs timed, hold requirement up to 279.1 ps
+  check_views: views_top at TT, clk to dec_valid 386.5 ps, 180 inputs timed, hold requirement up to 210.5 ps
+  check_views: views_top at FF, clk to dec_valid 309.5 ps, 180 inputs timed, hold requirement up to 174.1 ps
+  check_views: 11 views in build/views/eco, every one present, read back and alike
+  check_view_sdc: btag_slice_func.sdc read on btag_slice.v (171881 instances) with no warning, 1 clock
+  check_view_sdc: btag_slice_shift.sdc read on btag_slice.v (171881 instances) with no warning, 1 clock
+  views: 0 of 2 revisions failed
+
+Afterwards, ``make -n views`` with the same variables listed no write,
+only the checks.
+
+4. Self-test
+============
+
+``make views-selftest REVISION=base`` damaged a linked copy of the base's
+views with each case of ``tests/cases/views_*.tcl``, after the undamaged
+views had passed. Every case was rejected, with the lines below. The LEF
+case first stopped itself, since a cut at 95% of the abstract fell among
+the pins (the obstructions take its last 25 lines). It now cuts halfway
+through ``OBS``, and that run is the one listed.
+
+=========================== ==========================================================================
+Case                        Failure reported
+=========================== ==========================================================================
+``views_truncated_liberty`` ``btag_slice_ss.lib does not parse: STA-0164``
+``views_truncated_lef``     ``btag_slice.lef does not read: ODB-0292``
+``views_fast_as_slow``      ``views_top: clk to dec_valid at FF is not below TT (521.6 against 384.5 ps)``
+``views_no_latency``        ``btag_slice_tt.lib has no clock latency on clk (min clock tree path)``
+``views_renamed_port``      ``btag_slice_func.sdc on ... btag_slice.v: [WARNING STA-0366] port 'scan_en'
+                            not found.``
+``views_stale_gds``         ``btag_slice.gds differs from its source``
+=========================== ==========================================================================
+
+``make views-selftest REVISION=eco`` was then run with all six cases on
+the ECO revision's views, and every case was rejected in the same way
+(``clk to dec_valid at FF is not below TT (524.2 against 386.5 ps)`` for
+the fast-as-slow case).
+
+5. Faults met on the way
+========================
+
+The first run of the check stopped on the base with ``[ERROR STA-0341]
+incomplete command at end of file``. A doubled backslash before a brace in
+the clock tree path pattern left the braces of ``scripts/check_views.tcl``
+unbalanced. The pattern is now a braced string.
+
+That first run also wrote every model again after a constraint change,
+and would have done so on every call. ``write_views.tcl`` copies the
+sign-off SPEF with ``file copy``, which keeps the source's date, so the
+SPEF target stayed older than its inputs. The copy is now given the time
+of writing.
+
+The first form of the read-back measured the clock latency in the test
+top as the difference between a propagated and an ideal clock. With the
+three models loaded as corners of one session, OpenSTA took the SS clock
+tree path at every corner for the ideal clock, and the difference read
+422.4 ps at SS, TT and FF alike. In a session with only the ECO's TT
+model, the ideal ``clk`` to ``dec_valid`` read 65.2 ps, against -35.9 ps
+with all three loaded. Propagated, both read 386.5 ps. The check now takes
+the latency from each model's clock tree path arcs and times the top with
+its clock propagated. Integration note section 5.1 warns of the ideal
+case.
+
+6. Not checked
+==============
+
+* The ECO revision's views rest on the flow's extraction, not on a
+  sign-off run of the ECO revision, which has not been made
+  (``make eco-signoff-run`` writes its folder). The ECO revision is not
+  signed off.
+* No SPEF was read onto its netlist. The check compares each SPEF with its
+  source and reads its ``*DESIGN`` line.
+* The GDS was compared with its source and its header record read, but
+  not set against the LEF.
+* Only functional mode has timing models. Shift mode is given by its SDC.
+* The area in the models is the cell area (28,534 um2 in the base), not
+  the outline.
+* The fakeram paths rest on their typical-only views.

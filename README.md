@@ -113,5 +113,7 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 content of its inputs changes. `make signoff` builds the block to GDS and
 runs `signoff` and the project's own checks (constraints, floorplan, SLVT
 share, four-state, chain flush, fit loop, clock tree). `make views` writes
-the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC).
+the hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, SDC) to `build/views/base` and `build/views/eco` and reads
+them back (`doc/integration.rst` section 5).
 Results go to `build/`.
