@@ -235,8 +235,8 @@ clean-flow:
 	  $(WORK)/objects/asap7/btag_slice/$(VARIANT)
 
 # ---------------------------------------------------------------------------
-# Sign-off: the block from a clean checkout to GDS, the command and the own
-# scripts
+# Sign-off: both revisions from a clean checkout to GDS, the command and the
+# own scripts
 # ---------------------------------------------------------------------------
 FINAL_ODB := $(CURDIR)/$(RESULTS)/6_final.odb
 
@@ -245,10 +245,14 @@ SIGNOFF_SCRIPTS = check-constraints check-floorplan check-slvt four-state scan-f
 
 .PHONY: signoff signoff-run signoff-scripts
 
+# The ECO revision is built on the base's final database and judged even
+# when the base is not signed off, so a miss of either revision fails.
 signoff: final
 	@$(MAKE) --no-print-directory signoff-run; run=$$?; \
 	 $(MAKE) --no-print-directory signoff-scripts; scripts=$$?; \
-	 test $$run -eq 0 && test $$scripts -eq 0
+	 $(MAKE) --no-print-directory eco-signoff; eco=$$?; \
+	 echo "signoff: base run exit $$run, base scripts exit $$scripts, ECO exit $$eco"; \
+	 test $$run -eq 0 && test $$scripts -eq 0 && test $$eco -eq 0
 
 # A whole run writes its figures to runs/signoff.csv.
 signoff-run: $(RESULTS)/6_final.gds
@@ -454,6 +458,7 @@ CI_MAKE     = $(MAKE) --no-print-directory
 CI_ODB      = $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
 CI_NETLIST  = $(CURDIR)/$(RESULTS)/3_3_place_gp.v
 CI_SIGNOFF  = signoff run signoff/btag_slice.toml
+CI_ECO      = signoff run signoff/btag_slice_eco.toml
 
 # The checks read the placed database by its absolute path, which no rule
 # builds, so NUM_CORES=1 sets only their own OpenROAD sessions and never
@@ -467,6 +472,8 @@ CI_FLOORPLAN_PARTS = $(or $(patsubst tests/cases/%.tcl,selftest-%,$(FLOORPLAN_CA
 CI_PARTS = \
   place-gp                       8        -         \
   signoff-mutants                4        -         \
+  eco-rtl                        1        -         \
+  eco-mutants                    4        eco-rtl   \
   signoff-bench                  1        -         \
   signoff-coverage               1        -         \
   fit-loop-selftest              1        -         \
@@ -475,6 +482,10 @@ CI_PARTS = \
   four-state-selftest            1        -         \
   ci-model                       1        -         \
   pair-figure-selftest           2        -         \
+  eco-bench                      1        eco-rtl   \
+  eco-coverage                   1        eco-rtl   \
+  eco-four-state                 1        eco-rtl   \
+  eco-four-state-selftest        1        eco-rtl   \
   scan-flush-selftest            4        place-gp  \
   scan-flush                     4        place-gp  \
   early                          4        place-gp  \
@@ -492,6 +503,15 @@ CI_COMMAND_place-gp                   = $(CI_MAKE) $(RESULTS)/3_3_place_gp.v
 CI_COMMAND_signoff-mutants            = $(CI_SIGNOFF) -j 4 --only mutants --out build/ci/mutants
 CI_COMMAND_signoff-bench              = $(CI_SIGNOFF) -j 1 --only lock,design,bench --out build/ci/bench
 CI_COMMAND_signoff-coverage           = $(CI_SIGNOFF) -j 1 --only coverage --out build/ci/coverage
+
+# ECO revision on the patched copy that eco-rtl writes once for all its
+# parts
+CI_COMMAND_eco-rtl                    = $(CI_MAKE) eco-rtl
+CI_COMMAND_eco-mutants                = $(CI_ECO) -j 4 --only mutants --out build/ci/eco_mutants
+CI_COMMAND_eco-bench                  = $(CI_ECO) -j 1 --only lock,design,bench --out build/ci/eco_bench
+CI_COMMAND_eco-coverage               = $(CI_ECO) -j 1 --only coverage --out build/ci/eco_coverage
+CI_COMMAND_eco-four-state             = $(CI_MAKE) eco-four-state
+CI_COMMAND_eco-four-state-selftest    = $(CI_MAKE) eco-four-state-selftest
 
 # Checks on the sources
 CI_COMMAND_ci-model                   = $(CI_MAKE) ci-model

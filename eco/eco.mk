@@ -1,11 +1,13 @@
 # ---------------------------------------------------------------------------
-# eco.mk : patched RTL copy and synthesis of the z0 cut
+# eco.mk : z0 cut ECO: patched RTL, layout, own checks, sign-off
 # ---------------------------------------------------------------------------
 
 ECO_TREE    ?= build/eco
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-rtl eco-synth eco-function eco-count
+.PHONY: eco-rtl eco-synth eco-function eco-count eco-signoff eco-signoff-run eco-scripts \
+        eco-four-state eco-four-state-selftest eco-fit-loop eco-scan-flush eco-check-slvt \
+        eco-clock-tree eco-clock-tree-selftest
 
 # ---------------------------------------------------------------------------
 # Patched copy of rtl/ and tb/
@@ -39,8 +41,14 @@ eco-synth: eco-rtl
 # ---------------------------------------------------------------------------
 # Function groups of the ECO's sign-off configuration
 # ---------------------------------------------------------------------------
+# The patched bench, its coverage and the mutants of the patched RTL, each
+# group with its own folder, since a run empties its folder.
+ECO_SIGNOFF = signoff run signoff/btag_slice_eco.toml
+
 eco-function: eco-rtl
-	signoff run signoff/btag_slice_eco.toml -j 4 --only lock,design,bench --out build/ci/eco_function
+	@failed=0; for group in lock,design,bench coverage mutants; do \
+	  $(ECO_SIGNOFF) -j 4 --only $$group --out build/eco_function/$${group##*,} || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
 # Cells in the changed register cones, base against ECO synthesis
@@ -154,3 +162,70 @@ eco-timing: $(ECO_RESULTS)/6_final.odb
 	  $(ECO_STAGE_ENV) ECO_Z0_LABEL=eco ECO_Z0_CORNER=$$corner ECO_Z0_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb \
 	    $(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_timing.tcl RUN_LOG_NAME_STEM=eco_z0_timing_eco_$$corner || exit 1; \
 	done
+
+# ---------------------------------------------------------------------------
+# Own checks of the ECO revision
+# ---------------------------------------------------------------------------
+# The RTL checks read the patched copy as it stands, so that CI can run
+# them beside the bench. eco-scripts makes the copy afresh first.
+ECO_FINAL_ODB     := $(CURDIR)/$(ECO_RESULTS)/6_final.odb
+ECO_FINAL_NETLIST := $(CURDIR)/$(ECO_RESULTS)/6_final.v
+ECO_SIGNOFF_OUT   := build/signoff/btag_slice_eco
+ECO_LOGS          := $(WORK)/logs/asap7/btag_slice/eco
+ECO_SPEF_SS       ?= $(wildcard $(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics/SS.spef)
+ECO_SPEF_FF       ?= $(wildcard $(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics/FF.spef)
+
+eco-four-state:
+	ECO_TREE=$(ECO_TREE) scripts/four_state_check.sh --eco
+
+eco-four-state-selftest:
+	ECO_TREE=$(ECO_TREE) scripts/four_state_check.sh --eco --self-test
+
+eco-fit-loop:
+	python3 scripts/fit_loop_check.py --rtl $(ECO_TREE)/rtl
+
+eco-scan-flush:
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO_FINAL_NETLIST) SCAN_OUT=$(CURDIR)/build/scan_eco
+
+eco-check-slvt:
+	$(MAKE) --no-print-directory check-slvt PLACED_ODB=$(ECO_FINAL_ODB)
+
+# Without the ECO's sign-off extraction the parasitics are estimated, and
+# the check says so.
+eco-clock-tree:
+	$(MAKE) --no-print-directory clock-tree LOGS=$(ECO_LOGS) CLOCK_ODB=$(ECO_FINAL_ODB) \
+	  SPEF_SS=$(ECO_SPEF_SS) SPEF_FF=$(ECO_SPEF_FF)
+
+eco-clock-tree-selftest:
+	$(MAKE) --no-print-directory clock-tree-selftest LOGS=$(ECO_LOGS) CLOCK_ODB=$(ECO_FINAL_ODB) \
+	  SPEF_SS=$(ECO_SPEF_SS) SPEF_FF=$(ECO_SPEF_FF)
+
+ECO_SCRIPTS = eco-four-state eco-four-state-selftest eco-fit-loop eco-scan-flush eco-check-slvt \
+              eco-clock-tree eco-clock-tree-selftest
+
+# Every script runs, and the last line counts the misses.
+eco-scripts: eco-rtl
+	@failed=0; for step in $(ECO_SCRIPTS); do \
+	  echo "eco-scripts: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "eco-scripts: $$step failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "eco-scripts: $$failed failed"; test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Sign-off of the ECO revision
+# ---------------------------------------------------------------------------
+# 'make signoff' calls eco-signoff once the base is signed off or open. The
+# ECO is synthesised and laid out on the base's final database, and then
+# the command and the own scripts run. A layout that fails stops the rest,
+# because there is no database to judge.
+eco-signoff:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout
+	@$(MAKE) --no-print-directory eco-signoff-run; run=$$?; \
+	 $(MAKE) --no-print-directory eco-scripts; scripts=$$?; \
+	 echo "eco-signoff: sign-off run exit $$run, scripts exit $$scripts"; \
+	 test $$run -eq 0 && test $$scripts -eq 0
+
+# A whole run writes its figures to runs/signoff.csv.
+eco-signoff-run: eco-rtl $(ECO_RESULTS)/6_final.gds
+	$(ECO_SIGNOFF) --record -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT)

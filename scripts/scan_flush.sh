@@ -17,7 +17,7 @@ esac
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLOW_HOME
-OUT=$ROOT/build/scan
+OUT=${SCAN_OUT:-$ROOT/build/scan}
 CHAINS=16
 THREADS=4
 TRACE_SECONDS=300

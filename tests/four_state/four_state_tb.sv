@@ -16,6 +16,10 @@ module four_state_tb;
   localparam int  REGISTERS    = 15;
   localparam int  MAX_REPORTS  = 20;
 
+  // Z0_WINDOW reads 0 in the base revision and 0x00FF in the ECO revision.
+  // The check script sets it for the revision that it simulates.
+  parameter logic [15:0] Z0_WINDOW_RESET = 16'h0000;
+
   localparam int  FIRST_READ   = RESET_CYCLES;
   localparam int  LAST_READ    = FIRST_READ + READ_SPACING * (REGISTERS - 1);
   localparam int  RUN_CYCLES   = LAST_READ + SEND_DELAY + TAIL_CYCLES;
@@ -40,7 +44,7 @@ module four_state_tb;
       11:      return {12'h012, 16'h0019};  // CUT_RMIN
       12:      return {12'h013, 16'h0040};  // CUT_DISP
       13:      return {12'h014, 16'h0040};  // SIGMA_L
-      default: return {12'h015, 16'h0000};  // Z0_WINDOW
+      default: return {12'h015, Z0_WINDOW_RESET};  // Z0_WINDOW
     endcase
   endfunction
 
