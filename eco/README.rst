@@ -57,12 +57,41 @@ Target           Result
                  (``build/flow/results/asap7/btag_slice/eco/1_2_yosys.v``)
 ``eco-count``    logic cells that only the changed registers read, in the
                  base and the ECO netlist (``eco/cone_count.py``)
-``eco-function`` the function groups of ``signoff/btag_slice_eco.toml``
+``eco-function`` bench, coverage and mutants of
+                 ``signoff/btag_slice_eco.toml``, each group in its own
+                 folder under ``build/eco_function``
 ``eco-layout``   the ECO on the base's final database (``ECO_BASE_ODB``) as
                  flow variant ``eco``: ``6_final.odb``, ``.v`` and ``.gds``
 ``eco-timing``   slack of the read stages and free sites beside them, on
                  the base and on the ECO result
+``eco-signoff``  ECO synthesis and layout, then ``eco-signoff-run`` and
+                 ``eco-scripts``; ``make signoff`` calls it after the base
 ================ ==========================================================
+
+The project's own checks of the ECO revision are listed in the table below.
+``eco-scripts`` makes the patched copy afresh and runs every one of them,
+and fails if any fails. The RTL checks read the copy as it stands, so
+``make eco-rtl`` must come first when they are run alone.
+
+=========================== ===============================================
+Target                      Check
+=========================== ===============================================
+``eco-four-state``          four-state reset check of the patched RTL, with
+                            Z0_WINDOW read back at 0x00FF
+``eco-four-state-selftest`` the same check on five damaged copies
+``eco-fit-loop``            fit iteration loop of the patched ``fit_lane``
+``eco-scan-flush``          chain flush of the ECO netlist
+``eco-check-slvt``          SLVT share of the ECO database
+``eco-clock-tree``          clock tree targets of the ECO database, with
+                            the ECO sign-off run's extraction
+                            (``build/signoff/btag_slice_eco/parasitics``)
+``eco-clock-tree-selftest`` the clock tree check's damaged cases on the ECO
+                            database
+=========================== ===============================================
+
+The constraint and floorplan checks are not repeated on the ECO database.
+The SDC files are the base's, and ports, pins, outline and clock tree are
+held by the sign-off command's ``frozen`` check.
 
 A patch that does not apply stops ``eco-rtl`` and removes the copy. This was
 seen once with a copy of ``rtl.patch`` whose first hunk had one context line
@@ -221,14 +250,19 @@ eight base runs whose words the cut does not change and the four ``z0_*``
 runs. The base run ``config`` is left out, because it reads 0 at address 0x15
 and ``z0_config`` replaces it.
 
-The function groups (``signoff run signoff/btag_slice_eco.toml --only
-lock,design,bench -j 2``) gave SIGNOFF PARTIAL with design (14 items) and
-bench (15 items) passed and the figures of the base (24 cycles per jet,
-latency 134 cycles, spread 0, 16 fitted pairs). The run was made on a copy of
-this revision to which the ``z0_*`` runs, the model and the interface
-specification of the ECO revision had been added. Without those runs the
-bench fails on their missing files. The lock was not compared (N/A), because
-that copy has no lock folder beside it.
+The function groups were run on the patched copy of this revision, each
+with its own ``--out`` folder (``runs/eco_function.rst``). Design, bench,
+coverage and mutants passed. All twelve bench runs passed with the base's
+figures (24 cycles per jet, latency 134 cycles, spread 0, 16 fitted pairs).
+Coverage reached 99.25% of lines and 97.74% of branches, with every line
+and branch of the patch reached. The mutants gave 27 of 30 and 18 of 20,
+and the five survivors are the base's. The lock was not compared (N/A),
+because the worktree has no lock folder beside it.
+
+``make signoff`` signs off this revision after the base, through
+``eco-signoff``: ECO synthesis, ``eco-layout`` on the base's final
+database, ``signoff run signoff/btag_slice_eco.toml --record`` into
+``build/signoff/btag_slice_eco``, and ``eco-scripts``.
 
 7. Open points
 ==============
@@ -240,11 +274,16 @@ The points below were not checked or are left to later steps.
   ``stage_valid[1]``, keeps 94 router markers and adds 300 cells
   (``runs/eco_z0.rst``). Of the sign-off groups only ``equiv``, ``frozen``
   and ``goals`` were run on it.
-* The four-state reset check (``make four-state``) reads every control
-  register and expects 0 at address 0x15, the base value. The ECO revision
-  has no four-state run of its own yet.
-* Coverage, mutants and gate-level simulation were not run on the patched
-  RTL.
+* The ECO database of run ``eco_z0`` fails the clock tree check (skew
+  91.4 ps at SS and 48.9 ps at FF, on OpenROAD's extraction). The eight
+  window flops are the latest registers at both corners and add 7.7 ps at
+  SS to the skew of the base's registers (``runs/eco_function.rst``
+  section 4).
+* No mutant of the command's draw, nor of a second draw, lies in a line of
+  the patch, so the strength of the ``z0_*`` runs against a fault of the
+  cut rests on their boundary cases alone.
+* Gate-level simulation and the whole sign-off run were not run on this
+  revision.
 * In the base runs the cut rejects pairs only in ``degenerate`` (26 pairs),
   none of which passes the vertex cuts, so only the ``z0_*`` runs can show a
   fault of the cut.

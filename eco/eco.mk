@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.mk : z0 cut ECO: patched RTL, layout, own checks, sign-off
+# eco.mk : z0 cut RTL copy, layout, checks and sign-off
 # ---------------------------------------------------------------------------
 
 ECO_TREE    ?= build/eco

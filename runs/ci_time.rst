@@ -184,3 +184,34 @@ part and counted it as failed.
 * The targets ``ci-place`` and ``ci-scan`` still run their steps in
   series for use by hand. ``ci-function`` is gone, since its three
   groups are now parts.
+
+6. Parts of the ECO revision
+============================
+
+The ECO revision's function checks were added as six parts. ``eco-rtl``
+writes the patched copy once, and the five others follow it and read that
+copy, so no part rewrites it under another. The parts are listed in the
+table below, with the times of one run of these parts alone at a budget
+of 4 threads (``make ci CI_THREADS=4 CI_PARTS="eco-rtl 1 - eco-mutants 4
+eco-rtl ..."``), on a machine shared with other flow runs.
+
+=========================== ======= ========= ======= ==============================
+Part                        Threads After     Time    Command
+=========================== ======= ========= ======= ==============================
+eco-rtl                     1                 0:00    ``make eco-rtl``
+eco-mutants                 4       eco-rtl   5:58    ``--only mutants -j 4``
+eco-bench                   1       eco-rtl   0:49    ``--only lock,design,bench -j 1``
+eco-coverage                1       eco-rtl   0:55    ``--only coverage -j 1``
+eco-four-state              1       eco-rtl   0:00    ``make eco-four-state``
+eco-four-state-selftest     1       eco-rtl   0:01    ``make eco-four-state-selftest``
+=========================== ======= ========= ======= ==============================
+
+The whole CI was not run with these parts, because ``place-gp`` alone takes
+8 threads and this run was held to 4. The effect on the whole run follows
+from the schedule of section 3, in which every part beside the flow had
+ended by 7:15 and only the flow's 8 threads were held from then until
+25:00. The ECO parts need at most 4 threads at a time and 7:43 in all when
+run one after the other, so at the latest they start at 7:15 and end near
+15:00, well before ``place-gp`` ends. The whole CI should therefore take as
+long as before, now with 33 parts. This estimate was not checked by a whole
+run.

@@ -22,8 +22,9 @@ its row gives the sign-off command's times on the result. The rows of the
 ECO routing trial and of the z0 ECO give OpenROAD's extraction of their
 result and the router's own markers. The record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
-``ci_time.rst``, which has no row here because it measures none of these
-figures.
+``ci_time.rst``, and the function checks and own scripts of the z0 ECO in
+``eco_function.rst``. Neither has a row here, because they measure none of
+these figures.
 
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
 Run        Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC   Area (um2)   Record

@@ -54,14 +54,17 @@ measured pair figure, coverage and mutants, the four-state, chain-flush and
 fit-loop checks, constraints for both modes, the flow to GDS, and the
 threshold-voltage ECO that changes no wire. The ECO revision's RTL patch,
 cases and sign-off configuration stand in `eco/`, `tests/cases/z0_*` and
-`signoff/btag_slice_eco.toml`.
+`signoff/btag_slice_eco.toml`. Its bench, coverage and mutants pass on the
+patched RTL, and so do its four-state, fit-loop and chain-flush checks
+(`runs/eco_function.rst`).
 
 Open, and listed in `signoff/pending`: the clock tree check on a routed
 database of the rebuilt tree, and with it the base's sign-off on that
 database. The margins that the base must keep for the late change
 (`doc/plan.rst` section 4.1) are not yet met by a routed run. The ECO
 revision's scripted change on the routed base, its sign-off and the
-release are not done. A routing trial with every other wire held
+release are not done. The ECO database of run `eco_z0` stands on the old
+tree and fails the clock tree check (skew 91.4 ps at SS against 50). A routing trial with every other wire held
 (`runs/eco_route_trial.rst`) routed an ECO of its size and kept every held
 wire, with 18 router markers left. CI takes about 28 minutes against the
 aim of 20. Five mutants survive; `tb/README.rst` gives the reason for each.
@@ -98,8 +101,9 @@ self-checks, the four-state reset check, the fit-loop check and the chain
 flush, each with its self-test, the self-test of the testbench's
 fitted-pair figure against a damaged lane, the flow through global
 placement, the constraint, floorplan and SLVT checks with their self-tests,
-and `signoff run --early` on the placed database. These run as 27 parts
-side by side within 15 threads, each with its own log in `build/ci/logs`,
+and `signoff run --early` on the placed database. The ECO revision adds
+its bench, coverage and mutants and its four-state check with self-test,
+on the patched RTL. These run as 33 parts side by side within 15 threads, each with its own log in `build/ci/logs`,
 and every part is counted in the last line. A whole run of 26 parts from a
 fresh clone took 28 min 35 s on a shared, loaded machine
 (`runs/ci_time.rst`). Synthesis, floorplan and global placement alone take
@@ -112,6 +116,10 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `final` build the block stage by stage; each stage reruns only when the
 content of its inputs changes. `make signoff` builds the block to GDS and
 runs `signoff` and the project's own checks (constraints, floorplan, SLVT
-share, four-state, chain flush, fit loop, clock tree). `make views` writes
+share, four-state, chain flush, fit loop, clock tree). It then builds the
+ECO revision on the base's final database (`make eco-synth`,
+`eco-layout`) and runs `signoff` and the same own checks on it
+(`make eco-scripts`, `eco/README.rst` section 2), and fails if either
+revision fails. `make views` writes
 the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC).
 Results go to `build/`.
