@@ -214,10 +214,10 @@ eco-scripts: eco-rtl
 # ---------------------------------------------------------------------------
 # Sign-off of the ECO revision
 # ---------------------------------------------------------------------------
-# 'make signoff' calls eco-signoff once the base is signed off or open. The
-# ECO is synthesised and laid out on the base's final database, and then
-# the command and the own scripts run. A layout that fails stops the rest,
-# because there is no database to judge.
+# 'make signoff' calls eco-signoff after the base's run and scripts,
+# whatever their result. The ECO is synthesised and laid out on the base's
+# final database, and then the command and the own scripts run. A layout
+# that fails stops the rest, because there is no database to judge.
 eco-signoff:
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-layout
