@@ -62,6 +62,7 @@ Target           Result
                  folder under ``build/eco_function``
 ``eco-layout``   the ECO on the base's final database (``ECO_BASE_ODB``) as
                  flow variant ``eco``: ``6_final.odb``, ``.v`` and ``.gds``
+                 (also ``make eco``)
 ``eco-timing``   slack of the read stages and free sites beside them, on
                  the base and on the ECO result
 ``eco-signoff``  ECO synthesis and layout, then ``eco-signoff-run`` and

@@ -100,7 +100,9 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ECO_STAGE_ENV = ECO_Z0_DIR=$(CURDIR)/$(ECO_LAYOUT) ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) \
                 ECO_Z0_PATCH=$(CURDIR)/$(ECO_LAYOUT)/patch.txt ECO_TRIAL_DIR=$(CURDIR)/$(ECO_LAYOUT)
 
-.PHONY: eco-layout eco-timing
+.PHONY: eco eco-layout eco-timing
+
+eco: eco-layout
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
 

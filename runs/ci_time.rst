@@ -213,5 +213,21 @@ ended by 7:15 and only the flow's 8 threads were held from then until
 25:00. The ECO parts need at most 4 threads at a time and 7:43 in all when
 run one after the other, so at the latest they start at 7:15 and end near
 15:00, well before ``place-gp`` ends. The whole CI should therefore take as
-long as before, now with 33 parts. This estimate was not checked by a whole
-run.
+long as before, now with 33 parts.
+
+The schedule was also played through ``scripts/ci_parallel.sh`` with a
+stand-in for make that sleeps each part's time from section 3 and the
+table above, one minute as 4 s (a probe in the build folder, not
+committed). The results, scaled back, are given in the table below.
+
+======================== ======= ========== ==========================
+Table                    Parts   Whole run  eco-mutants
+======================== ======= ========== ==========================
+before the ECO parts     27      28:45
+with the ECO parts       33      29:00      7:15 to 13:15
+======================== ======= ========== ==========================
+
+The 15 s between the two is one step of the stand-in's clock. Every ECO
+part had ended by 13:15, and ``place-gp`` ended at 25:00 in both. Neither
+figure is a measured CI run, and a whole run with the new parts was not
+made.

@@ -64,8 +64,8 @@ database. The margins that the base must keep for the late change
 (`doc/plan.rst` section 4.1) are not yet met by a routed run. The ECO
 revision's scripted change on the routed base, its sign-off and the
 release are not done. The ECO database of run `eco_z0` stands on the old
-tree and fails the clock tree check (skew 91.4 ps at SS against 50). A routing trial with every other wire held
-(`runs/eco_route_trial.rst`) routed an ECO of its size and kept every held
+tree and fails the clock tree check (skew 91.4 ps at SS against 50). A
+routing trial with every other wire held (`runs/eco_route_trial.rst`) routed an ECO of its size and kept every held
 wire, with 18 router markers left. CI takes about 28 minutes against the
 aim of 20. Five mutants survive; `tb/README.rst` gives the reason for each.
 
@@ -103,10 +103,10 @@ fitted-pair figure against a damaged lane, the flow through global
 placement, the constraint, floorplan and SLVT checks with their self-tests,
 and `signoff run --early` on the placed database. The ECO revision adds
 its bench, coverage and mutants and its four-state check with self-test,
-on the patched RTL. These run as 33 parts side by side within 15 threads, each with its own log in `build/ci/logs`,
-and every part is counted in the last line. A whole run of 26 parts from a
-fresh clone took 28 min 35 s on a shared, loaded machine
-(`runs/ci_time.rst`). Synthesis, floorplan and global placement alone take
+on the patched RTL. These run as 33 parts side by side within 15 threads,
+each with its own log in `build/ci/logs`, and every part is counted in
+the last line. A whole run of 26 parts from a fresh clone took 28 min 35 s
+on a shared, loaded machine (`runs/ci_time.rst`). Synthesis, floorplan and global placement alone take
 22 to 25 min in series, so the statement of work's aim of 20 min is not
 met.
 
@@ -118,8 +118,9 @@ content of its inputs changes. `make signoff` builds the block to GDS and
 runs `signoff` and the project's own checks (constraints, floorplan, SLVT
 share, four-state, chain flush, fit loop, clock tree). It then builds the
 ECO revision on the base's final database (`make eco-synth`,
-`eco-layout`) and runs `signoff` and the same own checks on it
-(`make eco-scripts`, `eco/README.rst` section 2), and fails if either
-revision fails. `make views` writes
-the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC).
-Results go to `build/`.
+`eco-layout`) and runs `signoff` and the ECO's own checks on it (`make
+eco-scripts`: four-state, fit loop, chain flush, SLVT share, clock tree),
+and fails if either revision fails. `make eco` is the functional ECO's
+layout (`make eco-layout`). `make views` writes the hand-off views (GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC). Results go to
+`build/`.
