@@ -280,9 +280,9 @@ The points below were not checked or are left to later steps.
   window flops are the latest registers at both corners and add 7.7 ps at
   SS to the skew of the base's registers (``runs/eco_function.rst``
   section 4).
-* No mutant of the command's draw, nor of a second draw, lies in a line of
-  the patch, so the strength of the ``z0_*`` runs against a fault of the
-  cut rests on their boundary cases alone.
+* No mutant of the command's draw, nor of three more draws (seeds 2 to 4),
+  lies in a line of the patch, so the strength of the ``z0_*`` runs against
+  a fault of the cut rests on their boundary cases alone.
 * Gate-level simulation and the whole sign-off run were not run on this
   revision.
 * In the base runs the cut rejects pairs only in ``degenerate`` (26 pairs),

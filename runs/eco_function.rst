@@ -66,7 +66,8 @@ with ``fit_lane.sv:134`` now at line 136 because the patch adds two lines
 above it. None of the 50 drawn mutants lies in a line that the patch adds
 (``fit_lane.sv`` lines 152 and 316 to 318, ``cfg_regs.sv`` lines 220, 260,
 375 and 393), so the default draw says nothing about the strength of the
-``z0_*`` runs against a fault of the cut. Section 5 gives a second draw.
+``z0_*`` runs against a fault of the cut. Section 5 gives three more
+draws.
 No survivor called for a new test.
 
 3. Own scripts on the ECO revision
@@ -86,7 +87,7 @@ Target                      Result                                          Verd
 ``eco-scan-flush``          16 chains of 1,180 and 1,181 flops shifted      pass
 ``eco-check-slvt``          11,052 of 171,780 cells SLVT, 6.43% (limit 28%) pass
 ``eco-clock-tree``          11 failures at SS and 11 at FF                  fail
-``eco-clock-tree-selftest`` missing database and 6 damaged trees rejected     pass
+``eco-clock-tree-selftest`` missing database and 6 damaged trees rejected   pass
 =========================== =============================================== =======
 
 The new expectation was seen to fail on the base RTL
@@ -157,11 +158,21 @@ skew and the macro leads, and the rebuilt tree of run ``tree`` has no
 routed database yet. The miss stands in ``signoff/pending`` as
 ``eco_clock_tree``.
 
-5. Second mutant draw
-=====================
+5. Further mutant draws
+=======================
 
-A second draw (``--seed 2``, 3 threads, 9 min 20 s, 1.41 GB) was made to
-see whether another sample reaches the patch:
+Three more draws were made to see whether another sample reaches the
+patch. The results are listed in the table below.
+
+====== ======= ========== ================ ================ =========
+Seed   Threads Check (s)  All              Control          Survivors
+====== ======= ========== ================ ================ =========
+2      3       558        28 of 30         15 of 20         7
+3      2       713        27 of 30         17 of 20         6
+4      2       574        27 of 30         19 of 20         4
+====== ======= ========== ================ ================ =========
+
+Every draw passed both bars, for example:
 
 ::
 
@@ -169,13 +180,19 @@ see whether another sample reaches the patch:
   all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
   control  75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
 
-Again none of its 50 mutants lies in a line of the patch. It left seven
-survivors, all in code that the patch does not change. They are listed in
-``tb/README.rst`` section 5. No test was written for them here. They come
-from a draw that the sign-off run does not make, and the ECO bench already
-holds the twelve runs that the command allows, so a new case has to go
-into one of the generated runs. The base bench was not drawn with this
-seed. They stand as open weaknesses.
+Not one of the 200 mutants of the four draws lies in a line of the patch.
+The 17 survivors of seeds 2 to 4 all lie in code that the patch does not
+change, and they are listed in ``tb/README.rst`` section 5. No test was
+written for them here. They come from draws that the sign-off run does not
+make, and the ECO bench already holds the twelve runs that the command
+allows, so a new case has to go into one of the generated runs. The base
+bench was not drawn with these seeds. They stand as open weaknesses.
+
+Among them, three survivors of seed 3 invert a single register bit that
+is sent or held (``u_tx.feature_q[5]``, ``u_rx.status_info[17]``,
+``u_rx.state_q[37]``). A bit of a record or status word that no run
+checks would be a gap of the testbench itself, and these three should be
+looked at first.
 
 6. Sign-off targets
 ===================
