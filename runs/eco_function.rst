@@ -59,7 +59,9 @@ reached 99.25% of lines (1,447 of 1,458) and 97.74% of branches (561 of
 574). No line or branch of the patch is in ``uncovered.txt``. The mutants
 gave 27 of 30 over all modules and 18 of 20 in control logic (one more
 proved equivalent). The lock was not compared, because the worktree has no
-lock folder beside it.
+lock folder beside it. ``make eco-function``, which runs the same three
+groups one after the other at 4 threads into ``build/eco_function``, gave
+the same verdicts in 7 min 50 s (coverage 38 s, bench 33 s).
 
 The five survivors are the base's five (``tb/README.rst`` section 5),
 with ``fit_lane.sv:134`` now at line 136 because the patch adds two lines
@@ -220,6 +222,16 @@ This was a run of ``make eco-scripts`` with two of its steps and the ECO
 database named where none exists (``ECO_SCRIPTS="eco-four-state
 eco-check-slvt" ECO_FINAL_ODB=build/missing/6_final.odb``).
 
+A whole ``make eco-scripts``, with the extraction of run ``eco_z0`` named
+by ``ECO_SPEF_SS`` and ``ECO_SPEF_FF``, passed its first five steps
+(four-state, its self-test, fit loop, chain flush in 2 min 56 s, SLVT
+share) with the figures of section 3. It was stopped in ``eco-clock-tree``,
+because a larger job elsewhere needed the machine's memory, and was not
+started again. Its last two steps stand on the runs of section 3: the
+self-test through ``make eco-clock-tree-selftest``, and the check through
+``make clock-tree`` with the ECO database and extraction named on the
+command line, as ``eco-clock-tree`` names them.
+
 7. Not run or not met
 =====================
 
@@ -233,6 +245,13 @@ eco-check-slvt" ECO_FINAL_ODB=build/missing/6_final.odb``).
   simulation, equivalence, timing, layout and decks were not run here. The
   clock tree check therefore read OpenROAD's extraction, not the sign-off
   command's.
+* ``eco-clock-tree`` takes the ECO's extraction from
+  ``build/signoff/btag_slice_eco/parasitics``, where the base's rule finds
+  the base's. Without a whole ECO run that folder was never written, so
+  this path was not seen to work, and without it the check estimates the
+  parasitics.
+* ``make eco-scripts`` was stopped after five of its seven steps
+  (section 6).
 * The whole CI was not run with the new parts (``runs/ci_time.rst``
   section 6).
 * The constraint and floorplan checks were not run on the ECO database.
