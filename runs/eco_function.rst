@@ -188,7 +188,11 @@ change, and they are listed in ``tb/README.rst`` section 5. No test was
 written for them here. They come from draws that the sign-off run does not
 make, and the ECO bench already holds the twelve runs that the command
 allows, so a new case has to go into one of the generated runs. The base
-bench was not drawn with these seeds. They stand as open weaknesses.
+bench was drawn once with seed 3 (``signoff run signoff/btag_slice.toml
+--only mutants --seed 3 -j 3``, 8 min 44 s, 1.40 GB). It passed both bars
+and left the same six survivors, so these are gaps of the base runs that
+the ECO bench shares, not of the ``z0_*`` runs. Seeds 2 and 4 were not
+drawn on the base. The survivors stand as open weaknesses.
 
 Among them, three survivors of seed 3 invert a single register bit that
 is sent or held (``u_tx.feature_q[5]``, ``u_rx.status_info[17]``,
