@@ -39,7 +39,6 @@ The command's lines were:
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  design       14 of 14 items passed, 25 s
   PASS  bench        15 of 15 items passed, 51 s
   figures: bench_cycles_per_jet=24 bench_decision_latency_cycles=134 bench_latency_spread_cycles=0 bench_fitted_pairs_per_jet=16
