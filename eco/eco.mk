@@ -79,6 +79,7 @@ ECO_BASE_ODB ?= $(WORK)/results/asap7/btag_slice/base/6_final.odb
 ECO_BASE_SDC ?= $(patsubst %.odb,%.sdc,$(ECO_BASE_ODB))
 ECO_LAYOUT   ?= build/eco_z0
 ECO_RESULTS  := $(WORK)/results/asap7/btag_slice/eco
+LOGS_ECO     := $(WORK)/logs/asap7/btag_slice/eco
 ECO_GUARDS   := $(foreach word,0 32 64 96,u_cfg.push_word[$(word):$(shell echo $$(($(word) + 7)))]=u_cfg.push_word[$(shell echo $$(($(word) + 16))):$(shell echo $$(($(word) + 31)))]:0x8015)
 ECO_PUSH_REGISTERS := $(foreach bit,$(ECO_PUSH_BITS),'u_cfg.push_word[$(bit)]$$*')
 
@@ -122,11 +123,31 @@ $(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/patch.txt flow/eco_z0_edit.tcl
 # removing one (runs/eco_z0.rst).
 ECO_ROUTE_PASSES ?= 13
 
-$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def
-	rm -f $@
-	LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) $(ECO_ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
-	  run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=eco_z0_route
-	@test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }
+# Each round after the first releases the held nets that the last round's
+# markers name, so that the router may move them too, and routes again
+# from the patched DEF. The rounds end at 0 markers, when no held net is
+# left to release, or after ECO_ROUTE_ROUNDS.
+ECO_ROUTE_ROUNDS ?= 3
+
+$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py
+	rm -f $@ $(ECO_LAYOUT)/released_nets.txt
+	@round=1; while :; do \
+	  rm -f $@ $(ECO_LAYOUT)/route_drc.rpt; \
+	  echo "eco-layout: route round $$round"; \
+	  LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) $(ECO_ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=eco_z0_route_$$round || exit 1; \
+	  test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }; \
+	  if [ -f $(ECO_LAYOUT)/route_drc.rpt ]; then cp $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/route_drc_$$round.rpt; fi; \
+	  python3 eco/route_markers.py $(LOGS_ECO)/eco_z0_route_$$round.log $(ECO_LAYOUT)/route_drc.rpt \
+	    $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt; status=$$?; \
+	  case $$status in \
+	    0) break ;; \
+	    10) if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then echo "eco-layout: markers left after $$round rounds"; break; fi ;; \
+	    11) echo "eco-layout: markers left with no held net to release"; break ;; \
+	    *) exit 1 ;; \
+	  esac; \
+	  round=$$((round + 1)); \
+	done
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def flow/eco_z0_check.tcl
 	rm -f $(ECO_LAYOUT)/eco_z0.odb

@@ -33,6 +33,18 @@ foreach name [eco_trial_read_list $trial_dir/changed_nets.txt] {
   dict set changed $name 1
 }
 
+# Held nets that an earlier round's markers named are routed again too
+set released 0
+if {[file exists $trial_dir/released_nets.txt]} {
+  foreach name [eco_trial_read_list $trial_dir/released_nets.txt] {
+    if {![dict exists $changed $name]} {
+      dict set changed $name 1
+      incr released
+    }
+  }
+}
+eco_trial_log "$released held nets released"
+
 # ---------------------------------------------------------------------------
 # Changed nets lose their wires
 # ---------------------------------------------------------------------------

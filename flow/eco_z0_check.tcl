@@ -43,6 +43,15 @@ set changed [dict create]
 foreach name [eco_trial_read_list $trial_dir/changed_nets.txt] {
   dict set changed $name 1
 }
+set released [dict create]
+if {[file exists $trial_dir/released_nets.txt]} {
+  foreach name [eco_trial_read_list $trial_dir/released_nets.txt] {
+    if {![dict exists $changed $name]} {
+      dict set released $name 1
+      dict set changed $name 1
+    }
+  }
+}
 
 # Nets of the swept gates are gone from the result by design
 set swept [dict create]
@@ -87,6 +96,7 @@ set held [expr {[dict size $base] - [dict size [dict filter $base script {name s
 eco_trial_log "$nets routed nets in the result; of $held unchanged nets of the base, $same have the same shapes,\
                [llength $moved] differ and [llength $missing] are missing"
 eco_trial_log "of the changed nets of the base, $rerouted were routed anew and $kept kept their shapes; $removed went with the swept gates"
+eco_trial_log "[dict size $released] held nets were released by router markers and routed anew"
 foreach name [lrange $moved 0 9] {
   eco_trial_log "differs: $name base [dict get $base $name] result [dict get $result $name]"
 }

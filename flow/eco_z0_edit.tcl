@@ -15,6 +15,10 @@ proc eco_fail {text} {
   exit 1
 }
 
+# Slow corner only: the sizing step below repairs setup
+foreach file [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $file
+}
 read_db $::env(ECO_BASE_ODB)
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -253,12 +257,50 @@ proc eco_sinks {net} {
   return $sinks
 }
 
+# A flop whose output reaches a base register through new cells alone
+# joins that register's leaf, so that the path between them sees no skew.
+proc eco_reader_leaf {flop leaves} {
+  global fresh
+  set front [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          set clock [[$inst findITerm CLK] getNet]
+          if {![dict exists $fresh [$inst getName]] && $clock ne "NULL" && [dict exists $leaves [$clock getName]]} {
+            return [$clock getName]
+          }
+        } elseif {[dict exists $fresh [$inst getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+set fresh [dict create]
+foreach inst $new_cells {
+  dict set fresh [$inst getName] 1
+}
 set place [dict create]
 foreach flop $new_flops {
-  set best ""
-  dict for {name count} $leaves {
-    if {$best eq "" || $count < [dict get $leaves $best]} {
-      set best $name
+  set best [eco_reader_leaf $flop $leaves]
+  if {$best eq ""} {
+    dict for {name count} $leaves {
+      if {$best eq "" || $count < [dict get $leaves $best]} {
+        set best $name
+      }
     }
   }
   set leaf [eco_net $best]
@@ -344,25 +386,57 @@ if {[dict size $chains] == 0} {
 set lengths [lmap {name links} $chains {llength $links}]
 eco_log "[dict size $chains] scan chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 
+# A window flop follows a register of its own leaf, in a chain at most
+# one longer than the shortest, so that the hop into its scan input sees
+# no skew: spliced behind a register of another leaf, it missed hold at
+# FF by 13.72 ps (runs/eco_z0.rst). Otherwise it goes at the nearest link
+# of a shortest chain.
 set spliced {}
 foreach flop $new_flops {
-  set shortest [tcl::mathfunc::min {*}[lmap {name links} $chains {llength $links}]]
+  set leaf_sinks [dict create]
+  foreach sink [eco_sinks [[$flop findITerm CLK] getNet]] {
+    dict set leaf_sinks [$sink getName] 1
+  }
   lassign [dict get $place [$flop getName]] x y
   set best ""
-  set best_distance 1e12
+  set best_key ""
   dict for {name links} $chains {
-    if {[llength $links] != $shortest} {
-      continue
-    }
     set index 0
     foreach entry $links {
-      lassign [eco_center [list [lindex $entry 0]]] fx fy
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [list $name $index]
+      if {$index > 0 && [dict exists $leaf_sinks [[lindex $links $index-1 0] getName]]} {
+        lassign [eco_center [list [lindex $links $index-1 0]]] fx fy
+        set key [list [llength $links] [expr {abs($fx - $x) + abs($fy - $y)}]]
+        if {$best_key eq "" || [lindex $key 0] < [lindex $best_key 0]
+            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+          set best_key $key
+          set best [list $name $index]
+        }
       }
       incr index
+    }
+  }
+  set shortest [tcl::mathfunc::min {*}[lmap {name links} $chains {llength $links}]]
+  if {$best ne "" && [lindex $best_key 0] <= $shortest + 1} {
+    set best_distance [lindex $best_key 1]
+    set rule "behind a register of its leaf"
+  } else {
+    set best ""
+    set best_distance 1e12
+    set rule "at the nearest link"
+    dict for {name links} $chains {
+      if {[llength $links] != $shortest} {
+        continue
+      }
+      set index 0
+      foreach entry $links {
+        lassign [eco_center [list [lindex $entry 0]]] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $name $index]
+        }
+        incr index
+      }
     }
   }
   lassign $best name index
@@ -377,8 +451,8 @@ foreach flop $new_flops {
   dict set changed [$output getName] 1
   dict set chains $name [linsert $links $index [list $flop $link]]
   lappend spliced [list [$flop getName] $name [$next getName]]
-  eco_log [format "%s spliced into %s ahead of %s, %.1f um away" [$flop getName] $name [$next getName] \
-             [expr {$best_distance / 1000.0}]]
+  eco_log [format "%s spliced into %s ahead of %s, %s, %.1f um away" [$flop getName] $name [$next getName] \
+             $rule [expr {$best_distance / 1000.0}]]
 }
 set lengths [lmap {name links} $chains {llength $links}]
 eco_log "scan chains now of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
@@ -502,6 +576,204 @@ foreach inst $new_cells {
 }
 eco_log [format "%d new cells legalised, %d held cells unmoved; displacement mean %.2f um, worst %.2f um" \
            [llength $new_cells] [llength $held] [expr {$total / 1000.0 / [llength $new_cells]}] [expr {$worst / 1000.0}]]
+
+# ---------------------------------------------------------------------------
+# Sizing of the new cells
+# ---------------------------------------------------------------------------
+# Every base cell is set dont_touch, so that repair_timing sizes and swaps
+# Vt on the new cells only. Buffering stays off, since each buffer would
+# count against the ECO's cell limit. Wires are placement estimates at SS.
+set ::env(SCAN_EN_FREE) 1
+set ::clock_tree_built 1
+source $::env(BTAG_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+proc eco_slack_report {label} {
+  global new_cells
+  set pins {}
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins -quiet [$iterm getName /]]
+      }
+    }
+  }
+  set path [lindex [find_timing_paths -path_delay max -through $pins -group_path_count 1] 0]
+  set slack [expr {$path eq "" ? "none" : [format %.2f [get_property $path slack]]}]
+  set count 0
+  foreach path [find_timing_paths -path_delay max -through $pins -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    incr count
+  }
+  eco_log "$label: worst setup through new cells $slack ps, $count endpoints below 0"
+  return $pins
+}
+
+set new_pins [eco_slack_report "before sizing"]
+set sizes [dict create]
+foreach inst $new_cells {
+  dict set sizes [$inst getName] [[$inst getMaster] getName]
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $fresh [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set count_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# The base cells that drive the new cells are sized next, since the new
+# loads slow them. A base cell keeps its origin. One that grows must fit in
+# the space that the fillers left, and its nets are then routed anew; a Vt
+# swap keeps the footprint and the pins, so its wires stand.
+set drivers [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      # Registers keep their cells: the z0 read registers have 2.91 ps of
+      # hold at FF on their other loads, which a faster clock-to-output
+      # would take.
+      if {[$other getIoType] eq "OUTPUT" && ![dict exists $fresh [$driver getName]]
+          && ![[$driver getMaster] isSequential]} {
+        dict set drivers [$driver getName] $driver
+      }
+    }
+  }
+}
+
+proc eco_overlaps {inst} {
+  global block fresh
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  set core [$block getCoreArea]
+  if {$x2 > [$core xMax]} {
+    return 1
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [dict exists $fresh [$other getName]]} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox xMin] < $x2 && [$obox xMax] > $x1 && [$obox yMin] < $y2 && [$obox yMax] > $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A size that does not fit is taken back, the cell keeps its footprint
+# in the SLVT twin where there is one, and the repair runs again without
+# it.
+dict for {name inst} $drivers {
+  dict set sizes $name [[$inst getMaster] getName]
+}
+set frozen [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 1
+  }
+  dict for {name inst} $drivers {
+    if {![dict exists $frozen $name]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  set taken_back 0
+  dict for {name inst} $drivers {
+    set original [eco_master [dict get $sizes $name]]
+    if {[dict exists $frozen $name] || [[$inst getMaster] getWidth] == [$original getWidth]} {
+      continue
+    }
+    if {[eco_overlaps $inst]} {
+      $inst swapMaster $original
+      set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [$original getName]]]
+      if {$twin ne "NULL" && [$twin getWidth] == [$original getWidth]} {
+        $inst swapMaster $twin
+      }
+      dict set frozen $name 1
+      incr taken_back
+    }
+  }
+  eco_log "sizing round $round: $taken_back base sizes taken back"
+  if {$taken_back == 0} {
+    break
+  }
+}
+
+set swapped 0
+set grown 0
+dict for {name inst} $drivers {
+  set original [eco_master [dict get $sizes $name]]
+  if {[$inst getMaster] eq $original} {
+    continue
+  }
+  if {[[$inst getMaster] getWidth] == [$original getWidth]} {
+    incr swapped
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set changed [$net getName] 1
+    }
+  }
+  incr grown
+}
+eco_log "base cells that drive new cells: [dict size $drivers], $swapped swapped in Vt, $grown grown in place"
+set resized 0
+foreach inst $new_cells {
+  if {[[$inst getMaster] getName] ne [dict get $sizes [$inst getName]]} {
+    incr resized
+  }
+}
+if {[llength [$block getInsts]] != $count_before} {
+  eco_fail "repair_timing changed the cell count"
+}
+eco_log "$resized of [llength $new_cells] new cells resized or swapped"
+
+# Sized cells may overlap their neighbours: legalise the new cells again
+foreach entry $held {
+  [lindex $entry 0] setPlacementStatus LOCKED
+}
+detailed_placement
+foreach entry $held {
+  [lindex $entry 0] setPlacementStatus PLACED
+}
+foreach entry $held {
+  lassign $entry inst location
+  if {[$inst getLocation] ne $location} {
+    eco_fail "held cell [$inst getName] moved in the second legalisation"
+  }
+}
+estimate_parasitics -placement
+eco_slack_report "after sizing"
+foreach {label pattern} {
+  "lane 0 valid" u_lane0.stage_valid\[1\]*
+  "lane 1 valid" u_lane1.stage_valid\[1\]*
+  "readback bytes" u_cfg.push_word*
+  "window flops" u_cfg.z0_window*
+} {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "direction == input"]
+  set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
+  eco_log [format "after sizing: %-15s setup %s ps" $label \
+             [expr {$path eq "" ? "none" : [format %.2f [get_property $path slack]]}]]
+}
+foreach flop $new_flops {
+  eco_log "[$flop getName] is [[$flop getMaster] getName]"
+}
+report_checks -path_delay max -through $new_pins -format full_clock_expanded -fields {fanout cap slew} -digits 1
 
 # Fillers back. The gaps are filled afresh, and a filler that lands
 # exactly where one of the base stood takes that one's name again.
