@@ -45,8 +45,9 @@ eco-function: eco-rtl
 # ---------------------------------------------------------------------------
 # Cells in the changed register cones, base against ECO synthesis
 # ---------------------------------------------------------------------------
-# The registers whose next state the patch changes: stage_valid[1] of each
-# lane, the low readback byte of the four queue pushes, and the window.
+# The registers whose next state the patch changes: the cut register and
+# stage_valid[2] of each lane, the low readback byte of the four queue
+# pushes, and the window.
 ECO_BASE_NETLIST ?= $(WORK)/results/asap7/btag_slice/base/1_2_yosys.v
 ECO_NETLIST      ?= $(WORK)/results/asap7/btag_slice/eco/1_2_yosys.v
 
@@ -66,7 +67,8 @@ eco-count:
 	yosys -q -l $(ECO_TREE)/count/eco.log \
 	  -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(ECO_NETLIST); write_json $(ECO_TREE)/count/eco.json"
 	python3 eco/cone_count.py $(ECO_TREE)/count/base.json $(ECO_TREE)/count/eco.json \
-	  --cone lane0 'u_lane0.stage_valid[1]$$*' --cone lane1 'u_lane1.stage_valid[1]$$*' --cone cfg '$(ECO_CFG_CONE)'
+	  --cone lane0 'u_lane0.stage_valid[2]$$*,u_lane0.z0_reject_q*' --cone lane1 'u_lane1.stage_valid[2]$$*,u_lane1.z0_reject_q*' \
+	  --cone cfg '$(ECO_CFG_CONE)'
 
 # ---------------------------------------------------------------------------
 # Layout of the ECO on the routed base
@@ -82,6 +84,7 @@ ECO_RESULTS  := $(WORK)/results/asap7/btag_slice/eco
 LOGS_ECO     := $(WORK)/logs/asap7/btag_slice/eco
 ECO_GUARDS   := $(foreach word,0 32 64 96,u_cfg.push_word[$(word):$(shell echo $$(($(word) + 7)))]=u_cfg.push_word[$(shell echo $$(($(word) + 16))):$(shell echo $$(($(word) + 31)))]:0x8015)
 ECO_PUSH_REGISTERS := $(foreach bit,$(ECO_PUSH_BITS),'u_cfg.push_word[$(bit)]$$*')
+ECO_LANE_REGISTERS := $(foreach lane,0 1,'u_lane$(lane).stage_valid[2]$$*' 'u_lane$(lane).z0_reject_q*')
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -105,7 +108,7 @@ $(ECO_LAYOUT)/base.v: $(ECO_BASE_ODB) flow/eco_z0_netlist.tcl
 $(ECO_LAYOUT)/patch.txt: $(ECO_LAYOUT)/base.v $(ECO_NETLIST) eco/cone_patch.py
 	python3 eco/cone_patch.py $(ECO_LAYOUT)/base.v $(ECO_NETLIST) \
 	  --locations $(ECO_LAYOUT)/base_places.txt --liberty $(ECO_LIBERTY) \
-	  --register 'u_lane0.stage_valid[1]$$*' --register 'u_lane1.stage_valid[1]$$*' \
+	  $(addprefix --register ,$(ECO_LANE_REGISTERS)) \
 	  $(addprefix --register ,$(ECO_PUSH_REGISTERS)) --register 'u_cfg.z0_window*' \
 	  $(addprefix --guard ,$(ECO_GUARDS)) --output $@.partial
 	mv $@.partial $@

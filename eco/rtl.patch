@@ -99,25 +99,37 @@
    input  logic               write_valid,
    input  logic               write_pair,
    input  logic [3:0]         write_track,
-@@ -111,6 +112,7 @@
+@@ -111,6 +112,8 @@
    logic [3:0]         stage_track1 [READ:FIT10];
    logic [3:0]         stage_track2 [READ:FIT10];
  
 +  logic               z0_reject;
++  logic               z0_reject_q;
    logic               reread;
    logic               read_issue;
    logic [1:0]         read_pass;
-@@ -147,6 +149,9 @@
+@@ -135,6 +138,7 @@
+       issue_valid <= 1'b0;
+       issue_pass  <= 2'd0;
+       stage_valid <= '0;
++      z0_reject_q <= 1'b0;
+       for (int i = 0; i < STAGES; i++) begin
+         stage_pass[i] <= 2'd0;
+       end
+@@ -147,6 +151,12 @@
          stage_valid[i] <= stage_valid[i-1];
          stage_pass[i]  <= stage_pass[i-1];
        end
-+      if (z0_reject) begin
-+        stage_valid[PRE1] <= 1'b0;
++      // The cut takes a whole cycle from READ, so a rejected pair's slot
++      // is emptied on its way into PRE2.
++      z0_reject_q <= z0_reject;
++      if (z0_reject_q) begin
++        stage_valid[PRE2] <= 1'b0;
 +      end
      end
    end
  
-@@ -302,6 +307,16 @@
+@@ -302,6 +312,16 @@
      end
    end
  

@@ -89,8 +89,9 @@ set reconnected {}
 set removed {}
 set removed_nets {}
 set clock_roots [dict create]
+set flop_root [dict create]
 
-# Window flops are scan flops, as every flop of the base
+# New flops are scan flops, as every flop of the base
 set scan_master(DFFHQNx1_ASAP7_75t_L) SDFHx1_ASAP7_75t_L
 
 set file [open $::env(ECO_Z0_PATCH)]
@@ -111,6 +112,7 @@ foreach line $lines {
       foreach {pin net} [lrange $fields 3 end] {
         if {$pin eq "CLK"} {
           dict set clock_roots $name $net
+          dict set flop_root [$inst getName] $net
           continue
         }
         [$inst findITerm $pin] connect [eco_net $net]
@@ -208,8 +210,9 @@ proc eco_is_register {inst} {
   return [[$inst getMaster] isSequential]
 }
 
-set leaves [dict create]
+set leaves_of [dict create]
 foreach root [lsort -unique [dict values $clock_roots]] {
+  set leaves [dict create]
   set front [list [eco_net $root]]
   dict unset changed [[eco_net $root] getName]
   while {[llength $front]} {
@@ -231,9 +234,10 @@ foreach root [lsort -unique [dict values $clock_roots]] {
       }
     }
   }
-}
-if {![dict size $leaves]} {
-  eco_fail "no clock leaf found below [dict values $clock_roots]"
+  if {![dict size $leaves]} {
+    eco_fail "no clock leaf found below $root"
+  }
+  dict set leaves_of $root $leaves
 }
 
 proc eco_center {insts} {
@@ -295,6 +299,8 @@ foreach inst $new_cells {
 }
 set place [dict create]
 foreach flop $new_flops {
+  set root [dict get $flop_root [$flop getName]]
+  set leaves [dict get $leaves_of $root]
   set best [eco_reader_leaf $flop $leaves]
   if {$best eq ""} {
     dict for {name count} $leaves {
@@ -306,6 +312,7 @@ foreach flop $new_flops {
   set leaf [eco_net $best]
   [$flop findITerm CLK] connect $leaf
   dict incr leaves $best
+  dict set leaves_of $root $leaves
   set sinks [eco_sinks $leaf]
   dict set place [$flop getName] [eco_center [lsearch -all -inline -not $sinks $flop]]
 
@@ -386,41 +393,65 @@ if {[dict size $chains] == 0} {
 set lengths [lmap {name links} $chains {llength $links}]
 eco_log "[dict size $chains] scan chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 
-# A window flop follows a register of its own leaf, in a chain at most
-# one longer than the shortest, so that the hop into its scan input sees
-# no skew: spliced behind a register of another leaf, it missed hold at
-# FF by 13.72 ps (runs/eco_z0.rst). Otherwise it goes at the nearest link
-# of a shortest chain.
+# A new flop follows a register of its own leaf, or else one of another
+# leaf of the same clock, within 60 um and in a chain at most one longer
+# than the shortest, so that the hop into its scan input sees little
+# skew. Spliced behind a register of another clock, a window flop missed
+# hold at FF by 13.72 ps (runs/eco_z0.rst). Otherwise the flop goes at the
+# nearest link of a shortest chain.
+proc eco_leaf_of {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return ""
+  }
+  return [[$pin getNet] getName]
+}
+
+proc eco_key_less {a b} {
+  foreach x $a y $b {
+    if {$x != $y} {
+      return [expr {$x < $y}]
+    }
+  }
+  return 0
+}
+
+set splice_reach [expr {60 * [$block getDbUnitsPerMicron]}]
 set spliced {}
 foreach flop $new_flops {
-  set leaf_sinks [dict create]
-  foreach sink [eco_sinks [[$flop findITerm CLK] getNet]] {
-    dict set leaf_sinks [$sink getName] 1
-  }
+  set own [eco_leaf_of $flop]
+  set leaves [dict get $leaves_of [dict get $flop_root [$flop getName]]]
+  set shortest [tcl::mathfunc::min {*}[lmap {name links} $chains {llength $links}]]
   lassign [dict get $place [$flop getName]] x y
   set best ""
   set best_key ""
   dict for {name links} $chains {
+    if {[llength $links] > $shortest + 1} {
+      continue
+    }
     set index 0
     foreach entry $links {
-      if {$index > 0 && [dict exists $leaf_sinks [[lindex $links $index-1 0] getName]]} {
-        lassign [eco_center [list [lindex $links $index-1 0]]] fx fy
-        set key [list [llength $links] [expr {abs($fx - $x) + abs($fy - $y)}]]
-        if {$best_key eq "" || [lindex $key 0] < [lindex $best_key 0]
-            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-          set best_key $key
-          set best [list $name $index]
+      if {$index > 0} {
+        set before [lindex $links $index-1 0]
+        set leaf [eco_leaf_of $before]
+        set rank [expr {$leaf eq $own ? 0 : ([dict exists $leaves $leaf] ? 1 : 2)}]
+        lassign [eco_center [list $before]] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$rank < 2 && $distance <= $splice_reach} {
+          set key [list $rank [llength $links] $distance]
+          if {$best_key eq "" || [eco_key_less $key $best_key]} {
+            set best_key $key
+            set best [list $name $index]
+          }
         }
       }
       incr index
     }
   }
-  set shortest [tcl::mathfunc::min {*}[lmap {name links} $chains {llength $links}]]
-  if {$best ne "" && [lindex $best_key 0] <= $shortest + 1} {
-    set best_distance [lindex $best_key 1]
-    set rule "behind a register of its leaf"
+  if {$best ne ""} {
+    set best_distance [lindex $best_key 2]
+    set rule [expr {[lindex $best_key 0] == 0 ? "behind a register of its leaf" : "behind a register of its clock"}]
   } else {
-    set best ""
     set best_distance 1e12
     set rule "at the nearest link"
     dict for {name links} $chains {
@@ -759,15 +790,19 @@ foreach entry $held {
 }
 estimate_parasitics -placement
 eco_slack_report "after sizing"
-foreach {label pattern} {
-  "lane 0 valid" u_lane0.stage_valid\[1\]*
-  "lane 1 valid" u_lane1.stage_valid\[1\]*
-  "readback bytes" u_cfg.push_word*
-  "window flops" u_cfg.z0_window*
-} {
-  set pins [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "direction == input"]
+# Worst setup into each group of changed registers
+set endpoint_groups [dict create]
+foreach entry $reconnected {
+  set inst [eco_inst [lindex $entry 0]]
+  dict lappend endpoint_groups [lindex [split [$inst getName] .] 0] $inst
+}
+foreach flop $new_flops {
+  dict lappend endpoint_groups "[lindex [split [$flop getName] .] 0] new flops" $flop
+}
+dict for {label insts} $endpoint_groups {
+  set pins [lmap inst $insts {get_pins -quiet [string map {\\[ [ \\] ]} [$inst getName]]/D}]
   set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
-  eco_log [format "after sizing: %-15s setup %s ps" $label \
+  eco_log [format "after sizing: into %-16s setup %s ps" $label \
              [expr {$path eq "" ? "none" : [format %.2f [get_property $path slack]]}]]
 }
 foreach flop $new_flops {

@@ -97,25 +97,27 @@ proc eco_worst {arguments} {
             [get_full_name [get_property $path endpoint]]]
 }
 
-# The read registers that the cut reads, each lane's stage_valid[1], the
-# window flops and the registers on their clock leaves
+# The read registers that the cut reads, the registers of each lane whose
+# next state the ECO changes (the reconnected ones and the new ones that
+# this database has), the window flops and the registers on their leaves
 set taps [lmap name [eco_read_list $eco_dir/taps.txt] {eco_sta_name $name}]
-set valid [dict create]
-foreach inst [$block getInsts] {
-  set name [eco_sta_name [$inst getName]]
-  foreach lane {u_lane0 u_lane1} {
-    if {[string first "$lane.stage_valid\[1\]" $name] == 0} {
-      dict set valid $lane $name
-    }
+set changed_registers [lmap name [eco_read_list $eco_dir/reconnected.txt] {eco_sta_name $name}]
+foreach name [eco_read_list $eco_dir/new_cells.txt] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+    lappend changed_registers [eco_sta_name $name]
   }
 }
+set valid [dict create]
 set groups [dict create]
 foreach lane {u_lane0 u_lane1} {
   set lane_taps [lsearch -all -inline $taps "$lane.*"]
-  if {![dict exists $valid $lane] || ![llength $lane_taps]} {
-    eco_fail "$lane: no stage_valid\[1\] or no read registers"
+  set lane_registers [lsearch -all -inline $changed_registers "$lane.*"]
+  if {![llength $lane_registers] || ![llength $lane_taps]} {
+    eco_fail "$lane: no changed register or no read registers"
   }
-  dict set groups "$lane into stage_valid\[1\]" [list -to [get_pins [dict get $valid $lane]/D]]
+  dict set valid $lane $lane_registers
+  dict set groups "$lane into changed registers" [list -to [lmap name $lane_registers {get_pins $name/D}]]
   dict set groups "$lane from read registers" [list -from [get_cells $lane_taps]]
   dict set groups "$lane from z0 registers" [list -from [get_cells [lsearch -all -inline $lane_taps "*.z0_pipe*"]]]
 }
@@ -156,8 +158,8 @@ dict for {group arguments} $groups {
 # ---------------------------------------------------------------------------
 # Free sites beside each read stage
 # ---------------------------------------------------------------------------
-# Sites of the rows within 15 um of a read register or of the lane's
-# stage_valid[1], and the share of them that no cell other than a filler
+# Sites of the rows within 15 um of a read register or of a changed
+# register of the lane, and the share of them that no cell other than a filler
 # or decap covers.
 if {$corner eq "ss"} {
   set reach 15000
@@ -169,7 +171,7 @@ if {$corner eq "ss"} {
     }
     foreach inst [$block getInsts] {
       set name [eco_sta_name [$inst getName]]
-      if {![dict exists $members $name] && $name ne [dict get $valid $lane]} {
+      if {![dict exists $members $name] && $name ni [dict get $valid $lane]} {
         continue
       }
       set box [$inst getBBox]
