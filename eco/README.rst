@@ -19,10 +19,14 @@ applies to a copy.
 Each fit lane makes the cut in its read stage, where both track words already
 sit in the READ registers. On a pass-1 read the lane forms
 ``z0_1 - z0_2 - Z0_WINDOW - 1`` and ``z0_1 - z0_2 + Z0_WINDOW`` at 15 bits, so
-no sum wraps, and clears the slot's valid bit on its way into PRE1 when the
-distance lies outside the window. The slot then stays empty, the pair is never
-read for passes 2 and 3, and no vertex reaches the ranker. The ranker closes a
-jet by time, so a missing vertex needs no other change.
+no sum wraps, and registers in ``z0_reject_q`` whether the distance lies
+outside the window. The register clears the slot's valid bit on its way into
+PRE2, so the cut has a whole cycle. The slot then stays empty, the pair is
+never read for passes 2 and 3, and no vertex reaches the ranker. The ranker
+closes a jet by time, so a missing vertex needs no other change. Only
+``stage_valid[PRE2]`` and the lane's clock-gate enable read
+``stage_valid[PRE1]``, and the gate is open in that cycle for the pair's READ
+cycle in any case.
 
 The window is the first field of the configuration block's control state, so
 it is loaded by the control-register clock gate and every other field keeps
@@ -36,7 +40,8 @@ File               Change
 ================== ===================================================
 ``cfg_regs.sv``    window field, its write, readback and reset to 0xFF,
                    output ``z0_window``
-``fit_lane.sv``    input ``z0_window``, cut on the pass-1 read
+``fit_lane.sv``    input ``z0_window``, cut on the pass-1 read, registered
+                   in ``z0_reject_q``
 ``btag_slice.sv``  window wire from the configuration block to both lanes
 ================== ===================================================
 
@@ -89,10 +94,12 @@ name and next-state function.
 ======================================== ====================================================
 Register                                 Change
 ======================================== ====================================================
-``u_lane0.stage_valid[1]$_SDFF_PN0_``    cleared by the cut, and named
-``u_lane1.stage_valid[1]$_SDFF_PN0_``    ``stage_valid[1]$_SDFF_PP0_`` in the ECO synthesis,
-                                         since Yosys folds the cut into the register's
+``u_lane0.stage_valid[2]$_SDFF_PN0_``    cleared by the cut register, and named
+``u_lane1.stage_valid[2]$_SDFF_PN0_``    ``stage_valid[2]$_SDFF_PP0_`` in the ECO synthesis,
+                                         since Yosys folds the clear into the register's
                                          synchronous reset
+``u_lane0.z0_reject_q$_SDFF_PN0_``       new, the cut's result, clocked by ``clk``
+``u_lane1.z0_reject_q$_SDFF_PN0_``
 ``u_cfg.push_word[0..7]$_DFF_P_``        low byte of each readback queue push, which now
                                          returns the window at address 0x15
 ``u_cfg.push_word[32..39]$_SDFF_PN0_``
@@ -101,7 +108,10 @@ Register                                 Change
 ``u_cfg.z0_window[0..7]$_SDFF_PN1_``     new, clocked by ``u_cfg.control_clk``
 ======================================== ====================================================
 
-For the configuration block this was shown by a Yosys equivalence run
+The table of section 4 and the Yosys runs below were made with the first
+form of the patch, in which the cut cleared ``stage_valid[1]``; they were not
+repeated for the registered cut. For the configuration block this was shown
+by a Yosys equivalence run
 (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2``) of the base
 and patched ``cfg_regs`` with the clock gate replaced by a wire, which both
 sides share unchanged. Of 3,333 equivalence points 64 were left unproven, all
@@ -158,16 +168,22 @@ Stage                    Work
                          z3 proves equal to a base net (or its complement)
                          taken from the base, and the rest copied from the
                          ECO synthesis
-``eco_z0_edit.tcl``      the cells and window flops, the dead gates of the
-                         old cones removed, window flops on the control
-                         leaves with the fewest sinks and spliced into the
-                         shortest scan chains, new cells legalised with
-                         every other cell locked, fillers replaced only
-                         where a new cell stands
+``eco_z0_edit.tcl``      the cells and flops, the dead gates of the old
+                         cones removed, each new flop on the leaf of the
+                         register that it feeds or else on the leaf of its
+                         clock with the fewest sinks, spliced behind a
+                         register of its own clock, new cells legalised
+                         with every other cell locked, sized and swapped in
+                         Vt, the base cells that drive them swapped in Vt
+                         or grown in place, fillers replaced only where a
+                         new cell stands
 ``eco_trial_route.tcl``  the changed nets routed with every other net held
-                         as special wires, spliced into the patched DEF
-``eco_trial_check.tcl``  the spliced DEF read back, every held net compared
-                         with the base
+                         as special wires, spliced into the patched DEF;
+                         run in rounds, each releasing the held nets that
+                         the last round's markers name
+                         (``route_markers.py``)
+``eco_z0_check.tcl``     the spliced DEF read back, every held net that was
+                         not released compared with the base
 flow ``6_report``, GDS   final database, netlist and GDS of variant ``eco``
 ======================== ==================================================
 
@@ -184,25 +200,27 @@ stage stops when any of these fails. Given the address 0x14 in place of
 guard`` and exit code 1.
 
 The cells that the layout adds are given in the table below, from the
-sign-off command's ``frozen`` figures on the placed database
-(``runs/eco_z0.rst``).
+edit stage's log and the sign-off command's ``frozen`` figures on the placed
+database of run eco_z2 (``runs/eco_z0.rst`` section 11).
 
 =============================== ==========
 Group                           Cells
 =============================== ==========
-Lane 0 cut                      95
-Lane 1 cut                      89
-Configuration block logic       108
+Lane 0 cut                      93
+Lane 1 cut                      92
+Configuration block logic       111
 Window flops                    8
-Total added                     300
+Cut registers                   2
+Total added                     306
 Removed (old cones)             2
 Moved                           0
+Resized (base, in place)        17
 =============================== ==========
 
 The total exceeds the specification's 250 cells, and the miss stands in
-``signoff/pending``. The lane cuts are copies of the ECO synthesis and match
-its count (93 and 88 in section 4), and a separate area synthesis of the cut
-gave 104 cells a lane. In the configuration block, the readback bytes take
+``signoff/pending``. The lane cuts are copies of the ECO synthesis. A
+separate area synthesis of the cut gave 104 cells a lane, and a delay
+mapping of the copied cut 170. In the configuration block, the readback bytes take
 one gate each (32), the four queue entries a decode of five cells each, and
 the window's next state and polarity the rest, where synthesis had shared
 this logic with cells that the layout cannot reach.
@@ -215,7 +233,8 @@ locked limits as the base, reads the patched copy through ``eco/design.json``
 and the ECO synthesis as ``files.synth``, so that ``equiv`` and ``rtl`` compare
 the ECO database with the patched RTL. Its ``[frozen]`` table starts from the
 base's final database and keeps ports, pins, outline and clock tree, with the
-eight window flip-flops excepted as new sinks of the control-register leaf.
+eight window flip-flops and the two cut registers excepted as new sinks of
+the control-register leaves and of the ``stage_valid[2]`` leaves.
 Its own goal bounds cells added plus cells moved by 250. The bench runs the
 eight base runs whose words the cut does not change and the four ``z0_*``
 runs. The base run ``config`` is left out, because it reads 0 at address 0x15
@@ -235,11 +254,15 @@ that copy has no lock folder beside it.
 
 The points below were not checked or are left to later steps.
 
-* ``make eco-layout`` builds the ECO database, but its result of run
-  ``eco_z0`` misses setup by up to 340 ps at SS on the lanes'
-  ``stage_valid[1]``, keeps 94 router markers and adds 300 cells
-  (``runs/eco_z0.rst``). Of the sign-off groups only ``equiv``, ``frozen``
-  and ``goals`` were run on it.
+* ``make eco-layout`` builds the ECO database. On the base of commit
+  0c75a09 its placed result of run ``eco_z2`` misses setup by up to
+  97.49 ps at SS (placement parasitics) into lane 0's cut register and
+  adds 306 cells (``runs/eco_z0.rst`` section 11). The route rounds were
+  not run to their end on this form. Of the sign-off groups only
+  ``equiv``, ``frozen`` and ``goals`` were run on it, on the placed
+  database.
+* The cut stays a ripple, as the ECO synthesis maps it. A delay mapping of
+  the copied cut would take about 150 more cells in all.
 * The four-state reset check (``make four-state``) reads every control
   register and expects 0 at address 0x15, the base value. The ECO revision
   has no four-state run of its own yet.

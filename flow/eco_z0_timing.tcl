@@ -127,6 +127,10 @@ if {[llength $cfg_taps]} {
 }
 set reconnected [lsearch -all -inline [lmap name [eco_read_list $eco_dir/reconnected.txt] {eco_sta_name $name}] "u_cfg.*"]
 dict set groups "u_cfg into readback bytes" [list -to [lmap name $reconnected {get_pins $name/D}]]
+set new_flops [dict create]
+foreach name [eco_read_list $eco_dir/new_cells.txt] {
+  dict set new_flops $name 1
+}
 set leaf_cells {}
 foreach name [eco_read_list $eco_dir/leaves.txt] {
   set net [$block findNet $name]
@@ -134,13 +138,13 @@ foreach name [eco_read_list $eco_dir/leaves.txt] {
     eco_fail "clock leaf $name is not in the database"
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![string match "u_cfg.z0_window*" [[$iterm getInst] getName]]} {
+    if {[$iterm getIoType] eq "INPUT" && ![dict exists $new_flops [[$iterm getInst] getName]]} {
       lappend leaf_cells [eco_sta_name [[$iterm getInst] getName]]
     }
   }
 }
-dict set groups "window leaves, from" [list -from [get_cells $leaf_cells]]
-dict set groups "window leaves, into" [list -to [get_cells $leaf_cells]]
+dict set groups "new flop leaves, from" [list -from [get_cells $leaf_cells]]
+dict set groups "new flop leaves, into" [list -to [get_cells $leaf_cells]]
 set window [get_cells -quiet "u_cfg.z0_window*"]
 if {[llength $window]} {
   dict set groups "window flops, from" [list -from $window]

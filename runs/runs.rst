@@ -20,7 +20,10 @@ and the placed ECO rows give that stage's figures after repair, where the
 new nets have no parasitics. The threshold-voltage ECO changes no wire;
 its row gives the sign-off command's times on the result. The rows of the
 ECO routing trial and of the z0 ECO give OpenROAD's extraction of their
-result and the router's own markers. The record of each run is the ``.rst`` file
+result and the router's own markers. Rows eco_z1 and eco_z2 are placed z0
+ECO databases: setup is the edit stage's, with placement parasitics, and
+hold comes from an extraction in which the new nets have no wires. The
+record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, which has no row here because it measures none of these
 figures.
@@ -50,4 +53,6 @@ tree       clock tree   +4.37     0         +9.27      n/a        n/a   n/a     
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
 eco_trial  ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
 eco_z0     ECO route    -340.63   -726.83   -13.72     0          94    n/a          ``eco_z0.rst``
+eco_z1     ECO place    -123.66   n/a       -6.13      n/a        n/a   n/a          ``eco_z0.rst``
+eco_z2     ECO place    -97.49    n/a       +0.49      n/a        n/a   n/a          ``eco_z0.rst``
 ========== ============ ========= ========= ========== ========== ===== ============ ==========================================
