@@ -158,7 +158,9 @@ come on top and count against the same limit of 250.
 ``make eco-layout`` applies the change to the base's routed database in the
 stages listed below. The database is named by ``ECO_BASE_ODB`` (by default
 the base variant's ``6_final.odb``), and its SDC is taken from beside it.
-The stages write to ``build/eco_z0``.
+The stages write to ``build/eco_z0``. Ahead of the cone copy the target runs
+``eco-synth``, which synthesises again only when the patched RTL's checksums
+have changed.
 
 ======================== ==================================================
 Stage                    Work

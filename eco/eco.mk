@@ -104,8 +104,12 @@ $(ECO_LAYOUT)/base.v: $(ECO_BASE_ODB) flow/eco_z0_netlist.tcl
 	@mkdir -p $(ECO_LAYOUT)
 	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_netlist.tcl RUN_LOG_NAME_STEM=eco_z0_netlist
 
-# Cells of the changed registers' cones, proved by z3 (Debian package z3)
-$(ECO_LAYOUT)/patch.txt: $(ECO_LAYOUT)/base.v $(ECO_NETLIST) eco/cone_patch.py
+# Cells of the changed registers' cones, proved by z3 (Debian package z3).
+# The ECO synthesis is brought up to date with eco/rtl.patch first; its
+# stamps hold checksums, so an unchanged patch costs no new run.
+$(ECO_LAYOUT)/patch.txt: $(ECO_LAYOUT)/base.v eco/cone_patch.py $(ECO_PATCHES)
+	$(MAKE) --no-print-directory eco-synth
+	@test -f $(ECO_NETLIST) || { echo "eco-layout: $(ECO_NETLIST) not found"; exit 1; }
 	python3 eco/cone_patch.py $(ECO_LAYOUT)/base.v $(ECO_NETLIST) \
 	  --locations $(ECO_LAYOUT)/base_places.txt --liberty $(ECO_LIBERTY) \
 	  $(addprefix --register ,$(ECO_LANE_REGISTERS)) \
