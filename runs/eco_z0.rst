@@ -409,7 +409,8 @@ items, 236 s). The cell count stayed at 300 added.
 The worst path after sizing still runs from a z0 read register into
 ``stage_valid[1]``: 6 MAJ stages of the borrow chain and 13 cells after
 it, 808 ps from the first new cell to D, all in SLVT. The launch register
-sits on lane 0's gated clock, 41 ps later than the capture register's leaf.
+sits on lane 0's gated clock, whose leaf reaches it at 512.3 ps, and the
+capture register's leaf at 431.4 ps, so the path loses 80.9 ps to skew.
 Sizing cannot take off the remaining 124 ps.
 
 11. Run eco_z2: the cut registered ahead of PRE2
@@ -526,5 +527,45 @@ released nothing and gave 11 (markers, nothing left to release). Given a
 report with a line it does not know it stopped with ``unparsed line`` and
 exit code 1.
 
-A first round of run eco_z2 was started on 04:02 UTC, with the rounds
-limited to one, to be stopped when the other route of the machine began.
+A first round of run eco_z2 was started with the rounds limited to one
+(``ECO_ROUTE_ROUNDS=1``), to be stopped when another route on the machine
+began. It was stopped 18 minutes in, during the first detailed-route pass:
+
+::
+
+  eco_trial: 546 changed nets, 240 wires removed
+  eco_trial: 171070 held nets made special with 3135420 boxes
+  [INFO GRT-0018] Total wirelength: 16589 um
+      Completing 50% with 1040 violations.
+      elapsed time = 00:03:49, memory = 19393.12 (MB).
+
+No round of this form has ended, so the markers, the release step on a
+real route and the check stage's figures are not known for it.
+
+13. Not done or not met after run eco_z2
+========================================
+
+* Setup still misses by 97.49 ps into lane 0's cut register and by
+  20.96 ps into lane 1's, and by 19.26 ps into the readback bytes, with
+  placement parasitics at SS. No routed extraction of this form was made,
+  and the sign-off command's slack check was not run. Lane 0's launch
+  registers sit on the lane's gated clock, 80.8 ps after the cut register's
+  leaf. Clocking the cut register from the lane clock, on a leaf of the
+  registers that feed it, would take most of that skew off. The gate is
+  open at the edge that loads it, because the pair is then valid in READ,
+  and a value held while the gate is closed meets only an empty PRE1. This
+  form was not built: the edit stage would need a leaf rule for a flop
+  whose reader is on another clock, and the heavy runs had to stop. The
+  rest of the miss is the ripple of the cut.
+* The cell count is 306 against the specification's 250. Neither the
+  readback nor the window's next state was rewritten: the window's next
+  state takes about six cells a bit as copied, and the readback's 32 gates
+  and four decodes 52 cells.
+* The route rounds were not run to their end on run eco_z2, so the markers,
+  the released nets and the held-wire check of this form are not known.
+* The section 4 counts of ``eco/README.rst`` (``make eco-count``) and the
+  Yosys equivalence runs of the configuration block were not repeated for
+  the registered cut.
+* Sign-off beyond ``equiv``, ``frozen`` and ``goals`` on the placed
+  database, and ``lock``, ``design`` and ``bench``, was not run: no
+  gate-level simulation, routing, antenna, DRC, LVS or IR check.
