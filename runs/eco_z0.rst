@@ -554,9 +554,15 @@ real route and the check stage's figures are not known for it.
   registers that feed it, would take most of that skew off. The gate is
   open at the edge that loads it, because the pair is then valid in READ,
   and a value held while the gate is closed meets only an empty PRE1. This
-  form was not built: the edit stage would need a leaf rule for a flop
-  whose reader is on another clock, and the heavy runs had to stop. The
-  rest of the miss is the ripple of the cut.
+  form was not built into a layout: the edit stage would need a leaf rule
+  for a flop whose reader is on another clock, and the heavy runs had to
+  stop. Its function was checked in a scratch copy of the patch
+  (``z0_reject_q`` moved into an ``always_ff @(posedge lane_clk)`` block
+  with the same reset): design and bench passed (15 of 15 items, the four
+  ``z0_*`` runs among them), its synthesis clocks ``z0_reject_q`` from
+  ``u_lane0.lane_clk``, and ``cone_patch.py`` copied 289 cells (u_cfg 106,
+  u_lane0 95, u_lane1 88) and 10 flops from it. The rest of the miss is
+  the ripple of the cut.
 * The cell count is 306 against the specification's 250. Neither the
   readback nor the window's next state was rewritten: the window's next
   state takes about six cells a bit as copied, and the readback's 32 gates
