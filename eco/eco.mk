@@ -53,8 +53,9 @@ eco-function: eco-rtl
 # ---------------------------------------------------------------------------
 # Cells in the changed register cones, base against ECO synthesis
 # ---------------------------------------------------------------------------
-# The registers whose next state the patch changes: stage_valid[1] of each
-# lane, the low readback byte of the four queue pushes, and the window.
+# The registers whose next state the patch changes: the cut register and
+# stage_valid[2] of each lane, the low readback byte of the four queue
+# pushes, and the window.
 ECO_BASE_NETLIST ?= $(WORK)/results/asap7/btag_slice/base/1_2_yosys.v
 ECO_NETLIST      ?= $(WORK)/results/asap7/btag_slice/eco/1_2_yosys.v
 
@@ -74,7 +75,8 @@ eco-count:
 	yosys -q -l $(ECO_TREE)/count/eco.log \
 	  -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) read_verilog $(ECO_NETLIST); write_json $(ECO_TREE)/count/eco.json"
 	python3 eco/cone_count.py $(ECO_TREE)/count/base.json $(ECO_TREE)/count/eco.json \
-	  --cone lane0 'u_lane0.stage_valid[1]$$*' --cone lane1 'u_lane1.stage_valid[1]$$*' --cone cfg '$(ECO_CFG_CONE)'
+	  --cone lane0 'u_lane0.stage_valid[2]$$*,u_lane0.z0_reject_q*' --cone lane1 'u_lane1.stage_valid[2]$$*,u_lane1.z0_reject_q*' \
+	  --cone cfg '$(ECO_CFG_CONE)'
 
 # ---------------------------------------------------------------------------
 # Layout of the ECO on the routed base
@@ -87,8 +89,10 @@ ECO_BASE_ODB ?= $(WORK)/results/asap7/btag_slice/base/6_final.odb
 ECO_BASE_SDC ?= $(patsubst %.odb,%.sdc,$(ECO_BASE_ODB))
 ECO_LAYOUT   ?= build/eco_z0
 ECO_RESULTS  := $(WORK)/results/asap7/btag_slice/eco
+LOGS_ECO     := $(WORK)/logs/asap7/btag_slice/eco
 ECO_GUARDS   := $(foreach word,0 32 64 96,u_cfg.push_word[$(word):$(shell echo $$(($(word) + 7)))]=u_cfg.push_word[$(shell echo $$(($(word) + 16))):$(shell echo $$(($(word) + 31)))]:0x8015)
 ECO_PUSH_REGISTERS := $(foreach bit,$(ECO_PUSH_BITS),'u_cfg.push_word[$(bit)]$$*')
+ECO_LANE_REGISTERS := $(foreach lane,0 1,'u_lane$(lane).stage_valid[2]$$*' 'u_lane$(lane).z0_reject_q*')
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -110,11 +114,15 @@ $(ECO_LAYOUT)/base.v: $(ECO_BASE_ODB) flow/eco_z0_netlist.tcl
 	@mkdir -p $(ECO_LAYOUT)
 	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_netlist.tcl RUN_LOG_NAME_STEM=eco_z0_netlist
 
-# Cells of the changed registers' cones, proved by z3 (Debian package z3)
-$(ECO_LAYOUT)/patch.txt: $(ECO_LAYOUT)/base.v $(ECO_NETLIST) eco/cone_patch.py
+# Cells of the changed registers' cones, proved by z3 (Debian package z3).
+# The ECO synthesis is brought up to date with eco/rtl.patch first; its
+# stamps hold checksums, so an unchanged patch costs no new run.
+$(ECO_LAYOUT)/patch.txt: $(ECO_LAYOUT)/base.v eco/cone_patch.py $(ECO_PATCHES)
+	$(MAKE) --no-print-directory eco-synth
+	@test -f $(ECO_NETLIST) || { echo "eco-layout: $(ECO_NETLIST) not found"; exit 1; }
 	python3 eco/cone_patch.py $(ECO_LAYOUT)/base.v $(ECO_NETLIST) \
 	  --locations $(ECO_LAYOUT)/base_places.txt --liberty $(ECO_LIBERTY) \
-	  --register 'u_lane0.stage_valid[1]$$*' --register 'u_lane1.stage_valid[1]$$*' \
+	  $(addprefix --register ,$(ECO_LANE_REGISTERS)) \
 	  $(addprefix --register ,$(ECO_PUSH_REGISTERS)) --register 'u_cfg.z0_window*' \
 	  $(addprefix --guard ,$(ECO_GUARDS)) --output $@.partial
 	mv $@.partial $@
@@ -132,11 +140,31 @@ $(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/patch.txt flow/eco_z0_edit.tcl
 # removing one (runs/eco_z0.rst).
 ECO_ROUTE_PASSES ?= 13
 
-$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def
-	rm -f $@
-	LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) $(ECO_ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
-	  run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=eco_z0_route
-	@test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }
+# Each round after the first releases the held nets that the last round's
+# markers name, so that the router may move them too, and routes again
+# from the patched DEF. The rounds end at 0 markers, when no held net is
+# left to release, or after ECO_ROUTE_ROUNDS.
+ECO_ROUTE_ROUNDS ?= 3
+
+$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py
+	rm -f $@ $(ECO_LAYOUT)/released_nets.txt
+	@round=1; while :; do \
+	  rm -f $@ $(ECO_LAYOUT)/route_drc.rpt; \
+	  echo "eco-layout: route round $$round"; \
+	  LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) $(ECO_ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=eco_z0_route_$$round || exit 1; \
+	  test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }; \
+	  if [ -f $(ECO_LAYOUT)/route_drc.rpt ]; then cp $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/route_drc_$$round.rpt; fi; \
+	  python3 eco/route_markers.py $(LOGS_ECO)/eco_z0_route_$$round.log $(ECO_LAYOUT)/route_drc.rpt \
+	    $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt; status=$$?; \
+	  case $$status in \
+	    0) break ;; \
+	    10) if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then echo "eco-layout: markers left after $$round rounds"; break; fi ;; \
+	    11) echo "eco-layout: markers left with no held net to release"; break ;; \
+	    *) exit 1 ;; \
+	  esac; \
+	  round=$$((round + 1)); \
+	done
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def flow/eco_z0_check.tcl
 	rm -f $(ECO_LAYOUT)/eco_z0.odb
