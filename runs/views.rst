@@ -42,6 +42,8 @@ block's own. The trial below ran with a switch in the SDC that left out every
 driving cell. That switch was then moved into ``scripts/write_views.tcl``,
 which skips the SDC's ``set_driving_cell`` while it reads the file, so
 that the flow's SDC and every stage built from it stay unchanged. The
+base's SS model written again in that form, from the same database and
+SPEF, is byte for byte the trial's (``cmp``). The
 table below compares the 360 check arcs of the base's SS model before
 and after, in ps. The clock tree path and clock-to-output arcs did not
 change.
