@@ -44,7 +44,8 @@ PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/place.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/btag_slice_func.sdc
 ROUTE_INPUTS     = flow/route.mk flow/grt_pre.tcl constraints/btag_slice_func.sdc
 ECO_INPUTS       = flow/eco.tcl flow/eco_swap.tcl constraints/btag_slice_func.sdc
-ECO_ROUTE_INPUTS = flow/eco_route.tcl
+ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_hold.tcl flow/eco_trial_route.tcl flow/eco_trial_wires.tcl \
+                   flow/eco_z0_check.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -143,9 +144,42 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	test -f $@ || $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	@test -f $@ || { echo "eco: $@ not written"; exit 1; }
 
+# Hold misses that the swaps leave get a delay buffer each (eco_hold.tcl),
+# and only the nets that the buffers split are routed, with every other
+# wire held (eco_trial_route.tcl). A failed step takes the database away,
+# so that make cannot take a half-repaired one for done.
+HOLD_DIR = $(RESULTS)/eco_hold
+HOLD_ENV = ECO_TRIAL_DIR=$(CURDIR)/$(HOLD_DIR)
+
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_route.sum
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	@grep -q "^eco_route: wrote" $(LOGS)/5_5_eco_route.log || { echo "eco: $@ not written"; exit 1; }
+	@rm -rf $(HOLD_DIR)
+	$(HOLD_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold || { rm -f $@; exit 1; }
+	@test -f $(HOLD_DIR)/none.txt || $(MAKE) --no-print-directory hold-route || { rm -f $@; exit 1; }
+
+# The route runs in the rounds of the late change (eco/eco.mk): each round
+# after the first also routes the held nets that the last one's markers
+# name. A marker left after the last round fails the stage.
+.PHONY: hold-route
+hold-route:
+	@round=1; while :; do \
+	  rm -f $(HOLD_DIR)/spliced.def $(HOLD_DIR)/route_drc.rpt; \
+	  echo "hold-route: round $$round"; \
+	  LD_PRELOAD=$(JEMALLOC) $(HOLD_ENV) $(ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_route_$$round || exit 1; \
+	  test -f $(HOLD_DIR)/spliced.def || { echo "hold-route: spliced.def not written"; exit 1; }; \
+	  python3 eco/route_markers.py $(LOGS)/5_5_eco_hold_route_$$round.log $(HOLD_DIR)/route_drc.rpt \
+	    $(HOLD_DIR)/changed_nets.txt $(HOLD_DIR)/released_nets.txt; status=$$?; \
+	  case $$status in \
+	    0) break ;; \
+	    10) test $$round -lt $(ECO_ROUTE_ROUNDS) || { echo "hold-route: markers left after $$round rounds"; exit 1; } ;; \
+	    *) echo "hold-route: markers left with no held net to release"; exit 1 ;; \
+	  esac; \
+	  round=$$((round + 1)); \
+	done
+	$(HOLD_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_check
+	cp $(HOLD_DIR)/eco_z0.odb $(RESULTS)/6_1_fill.odb
 
 final: $(RESULTS)/6_final.gds
 

@@ -19,7 +19,7 @@
 #   5. takes the wires off every net whose pins changed or moved and
 #      routes them globally again.
 #
-# Before any of these, the stage swaps LVT cells for their SLVT twins,
+# Before any of these, the stage swaps cells between their LVT and SLVT twins,
 # which have the same outline and pin shapes, so that no wire changes:
 # cells on the data path for setup, and the capturing register's clock
 # buffer or the register itself for hold (section "Threshold-voltage
@@ -210,7 +210,8 @@ eco_log "clock slew: $slewed register clock pins above $slew_target ps at TT on 
 #   hold:  for each endpoint under ECO_VT_HOLD_MARGIN at any corner, the
 #          LVT clock buffer that drives the capturing register, and then
 #          the capturing register itself, go to SLVT, so that the capture
-#          clock edge comes earlier.
+#          clock edge comes earlier; where that is not enough, SLVT cells
+#          on the data path (from the repair's own swaps) go back to LVT.
 #
 # A swap stands only if the number of endpoints under the margins falls,
 # or stays and the worst slack of the kind repaired improves, and neither
@@ -252,20 +253,39 @@ proc eco_vt_twin {inst} {
   return $master
 }
 
+proc eco_vt_slow_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} twin]} {
+    return ""
+  }
+  set master [$::db findMaster $twin]
+  if {$master eq "NULL" || [llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $master
+}
+
 proc eco_vt_worst {count worst} {
   return [expr {$count ? [format "%.2f ps" $worst] : "none"}]
 }
 
-# Swap one instance to SLVT; keep it if the state improves as described
+# Swap one instance to its other threshold voltage; keep it if the state
+# improves as described
 array set vt_tried {}
 set vt_swaps {}
-proc eco_vt_try {inst kind} {
+proc eco_vt_try {inst kind {direction fast}} {
   set name [$inst getName]
   if {[info exists ::vt_tried($name)]} {
     return 0
   }
   set ::vt_tried($name) 1
-  set twin [eco_vt_twin $inst]
+  if {$direction eq "fast"} {
+    set twin [eco_vt_twin $inst]
+    set flavor SLVT
+  } else {
+    set twin [eco_vt_slow_twin $inst]
+    set flavor LVT
+  }
   if {$twin eq ""} {
     return 0
   }
@@ -284,13 +304,13 @@ proc eco_vt_try {inst kind} {
   }
   if {$better && $harmless} {
     lappend ::vt_swaps [list $name [$old getName] [$twin getName] $kind]
-    eco_log [format "vt: %s %s to SLVT (%s): setup %d under %.1f ps, worst %s; hold %d under %.1f ps, worst %s" \
-               $kind $name [$old getName] $s1 $::vt_setup_margin [eco_vt_worst $s1 $sw1] \
+    eco_log [format "vt: %s %s to %s (%s): setup %d under %.1f ps, worst %s; hold %d under %.1f ps, worst %s" \
+               $kind $name $flavor [$old getName] $s1 $::vt_setup_margin [eco_vt_worst $s1 $sw1] \
                $h1 $::vt_hold_margin [eco_vt_worst $h1 $hw1]]
     return 1
   }
-  eco_log [format "vt: %s %s to SLVT (%s) not kept: setup %d under, worst %s; hold %d under, worst %s" \
-             $kind $name [$old getName] $s1 [eco_vt_worst $s1 $sw1] $h1 [eco_vt_worst $h1 $hw1]]
+  eco_log [format "vt: %s %s to %s (%s) not kept: setup %d under, worst %s; hold %d under, worst %s" \
+             $kind $name $flavor [$old getName] $s1 [eco_vt_worst $s1 $sw1] $h1 [eco_vt_worst $h1 $hw1]]
   $inst swapMaster $old
   return 0
 }
@@ -393,7 +413,45 @@ while {[llength $vt_swaps] < $vt_max_swaps} {
     set vt_done(min,$target) 1
   }
 }
-eco_log "vt: [llength $vt_swaps] cells to SLVT"
+# Hold: SLVT cells on the data path back to LVT, the launching register
+# among them
+while {[llength $vt_swaps] < $vt_max_swaps} {
+  lassign [eco_vt_under min $vt_hold_margin] count worst ends
+  set target ""
+  foreach end $ends {
+    set endpoint [eco_vt_endpoint $end]
+    if {[info exists vt_done(slow,$endpoint)]} {
+      continue
+    }
+    set target $endpoint
+    set cells {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        regsub {/[^/]+$} [get_full_name $pin] {} iname
+        set inst [eco_db_inst $iname]
+        if {$inst ne "NULL" && [eco_vt_slow_twin $inst] ne ""} {
+          lappend cells $inst
+        }
+      }
+    }
+    break
+  }
+  if {$target eq ""} {
+    break
+  }
+  set swapped 0
+  foreach inst $cells {
+    if {[eco_vt_try $inst hold slow]} {
+      set swapped 1
+      break
+    }
+  }
+  if {!$swapped} {
+    set vt_done(slow,$target) 1
+  }
+}
+eco_log "vt: [llength $vt_swaps] cells swapped"
 eco_report "vt"
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,133 @@
+.. ---------------------------------------------------------------------------
+.. signoff_tree.rst : routed base of the second tree and its sign-off
+.. ---------------------------------------------------------------------------
+
+============================================
+Routed base of the second tree, run ``tree``
+============================================
+
+1. Detailed route
+=================
+
+``make route`` (8 threads, jemalloc) routed the global-route database of
+``runs/tree_base.rst`` section 7 in 1 h 14 min with a peak of 43.8 GB.
+The router's passes left 47,193, 6,067, 4,249, 133 and 0 violations:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  Elapsed (wall clock) time (h:mm:ss or m:ss): 1:14:53
+  Maximum resident set size (kbytes): 43830644
+
+2. Threshold-voltage ECO
+========================
+
+The timing ECO stage (``make timing-eco``) extracted the routed database
+with OpenROAD and timed it at SS, TT and FF with ``scan_en`` free:
+
+::
+
+  eco: routed    SS setup    -6.96 ps  hold    -0.97 ps
+  eco: routed    FF setup   348.20 ps  hold    -2.60 ps
+  eco: routed    setup TNS -40.33 ps, 16 setup and 38 hold endpoints miss
+
+Setup fell from -6.55 ps at global route to -6.96 ps, and hold at FF from
++14.0 to -2.60 ps, a gap of 16.6 ps, the same as the largest of the earlier
+routes (``doc/plan.rst`` section 4.1). The swaps took four data-path cells
+and 43 clock buffers and registers to SLVT:
+
+::
+
+  eco: vt: 47 cells to SLVT
+  eco: vt        SS setup     5.29 ps  hold     2.84 ps
+  eco: vt        FF setup   348.09 ps  hold    -0.66 ps
+  eco: vt        setup TNS 0.00 ps, 0 setup and 13 hold endpoints miss
+
+Setup then met the 3 ps margin everywhere. Of the 63 hold endpoints under
+3 ps at FF, 13 still missed, by 0.03 to 0.66 ps. Five are write-data pins
+of ``u_bdt.u_row_hi`` fed from the tree staging registers
+(``u_cfg.table_data``), five are scan inputs and four are the ranker's
+``cut_vertex_q`` registers fed from the lanes. Their capturing clock
+buffers were tried in SLVT and either were already or made other
+endpoints worse. A second hold pass that puts SLVT cells of the data path
+back to LVT found one such cell (``_238293_``, an OA21x2), which changed
+no miss: the scan paths have no cell between the two registers, and the
+other paths were repaired in LVT.
+
+3. First sign-off run
+=====================
+
+``make signoff-run`` on the result (8 threads) failed only in ``slack``,
+on the same 13 endpoints as the stage's own extraction:
+
+::
+
+  FAIL  slack        34 of 36 items passed, 815 s
+          fail hold/func/FF: -0.00066 ns (at least 0), u_cfg.table_data[499]$_DFFE_PP_/QN to u_bdt.u_row_hi.u_macro/wd_in[243]; 13 of 38790 endpoints miss, by 0.004152 ns in all
+          fail hold/shift/FF: -0.00066 ns (at least 0), u_cfg.table_data[499]$_DFFE_PP_/QN to u_bdt.u_row_hi.u_macro/wd_in[243]; 13 of 38789 endpoints miss, by 0.004152 ns in all
+
+The project's scripts other than the clock tree check passed on the same
+database (constraints, floorplan, SLVT share, four-state, chain flush, fit
+loop).
+
+4. Hold buffers with held wires
+===============================
+
+Since swaps alone cannot add delay on a direct scan hop, the stage that
+writes ``6_1_fill.odb`` now ends with ``flow/eco_hold.tcl``. It extracts
+the swapped database, puts one BUFx2 ahead of each pin under the 3 ps
+margin whose setup slack leaves 40 ps for it, legalises the buffers with
+every other cell locked, and routes only the split nets with every other
+wire held, by the method of the late change (``flow/eco_trial_route.tcl``
+and its check, ``runs/eco_route_trial.rst``). The first form of the stage
+crashed in OpenSTA (``sta::Path::prevArc``), because it searched setup
+paths while it still held the hold search's path objects. It now reads
+every endpoint's pin and slack first.
+
+The first route of the 126 split nets ran the flow's 24 passes and left
+6 shorts on M2, each between a new net and a held one (one of them the
+clock leaf ``clknet_leaf_28_clk_regs``); every held net kept its shapes.
+With the buffers the stage's extraction gave:
+
+::
+
+  eco_report: after ECO SS setup     5.30 ps  hold     4.42 ps
+  eco_report: after ECO FF setup   348.09 ps  hold     1.67 ps
+  eco_report: after ECO 0 setup and 0 hold endpoints miss
+
+The route now runs in the rounds of the late change (``make hold-route``,
+13 passes a round, the held nets that the markers name released for the
+next round), and a marker left after the last round fails the stage.
+
+5. Clock tree check on the routed tree
+======================================
+
+``make clock-tree`` on the database of the first sign-off run, with that
+run's extraction, missed the SS skew target and six macro items:
+
+::
+
+  FAIL skew over all registers: earliest u_lane0.square_low_pipe\[0\]\[13\]$_DFF_P_, latest u_lane0.issue_bank$_DFF_P_, 54.0 ps (target 50)
+  FAIL macro offset u_bdt.u_row_hi.u_macro: too late, 28.9 ps ahead of the register mean (target 40 to 60)
+  PASS skew over all registers: earliest u_lane1.qx1_pipe\[3\]\[15\]$_DFF_P_, latest u_lane0.issue_bank$_DFF_P_, 29.5 ps (target 30)
+  FAIL macro offset u_bdt.u_row_hi.u_macro: too late, 14.2 ps ahead of the register mean (target 20 to 40)
+
+The table below compares the tree stage's estimate with the routed
+extraction. Times are in ps.
+
+===================================== ================ ================
+Figure                                Tree stage       Routed
+===================================== ================ ================
+Skew at SS (target 50)                49.7             54.0
+Skew at FF (target 30)                27.3             29.5
+Macro lead at SS (target 40 to 60)    42.4 to 69.6     28.9 to 53.1
+Macro lead at FF (target 20 to 40)    20.3 to 36.5     14.2 to 28.3
+===================================== ================ ================
+
+Every macro lead fell by 10 to 16 ps at SS from the tree stage to the
+routed extraction, so the fitted branch model of the tree step, which
+reads placement parasitics, puts the macro pins too late once the clock
+nets are routed. The threshold-voltage ECO also took 43 register clock
+buffers to SLVT, which moves their leaves earlier. A fix would fit the
+model to routed branch delays, or swap the macro branches' repeaters to
+SLVT after the route, and was not run.
