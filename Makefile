@@ -45,7 +45,7 @@ CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/bt
 ROUTE_INPUTS     = flow/route.mk flow/grt_pre.tcl constraints/btag_slice_func.sdc
 ECO_INPUTS       = flow/eco.tcl flow/eco_swap.tcl constraints/btag_slice_func.sdc
 ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_hold.tcl flow/eco_trial_route.tcl flow/eco_trial_wires.tcl \
-                   flow/eco_z0_check.tcl
+                   flow/eco_z0_check.tcl flow/eco_supply.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -180,6 +180,7 @@ hold-route:
 	done
 	$(HOLD_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_check
 	cp $(HOLD_DIR)/eco_z0.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_supply.tcl RUN_LOG_NAME_STEM=5_5_eco_supply
 
 final: $(RESULTS)/6_final.gds
 

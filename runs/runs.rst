@@ -23,6 +23,9 @@ ECO routing trial and of the z0 ECO give OpenROAD's extraction of their
 result and the router's own markers. Rows eco_z1 and eco_z2 are placed z0
 ECO databases: setup is the edit stage's, with placement parasitics, and
 hold comes from an extraction in which the new nets have no wires. The
+rows of run tree after detailed routing give the timing ECO stage's
+extraction, which on the swapped database equalled the sign-off
+command's to 0.01 ps (``signoff_tree.rst``). The
 record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, the hand-off views of both revisions in ``views.rst``,
@@ -53,6 +56,9 @@ margins    ECO, routed  -10.42    n/a       +8.88      0          0     n/a     
 margins    Vt ECO       +3.73     0         +0.49      0          0     n/a          ``vt_eco_base.rst``
 tree       clock tree   +4.37     0         +9.27      n/a        n/a   n/a          ``tree_base.rst``
 tree       global route -6.55     -243.1    +14.00     0          n/a   n/a          ``tree_base.rst``
+tree       detail route -6.96     -40.33    -2.60      0          0     n/a          ``signoff_tree.rst``
+tree       Vt ECO       +5.29     0         -0.66      0          0     n/a          ``signoff_tree.rst``
+tree       hold ECO     +5.30     0         +1.67      0          0     n/a          ``signoff_tree.rst``
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
 eco_trial  ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
 eco_z0     ECO route    -340.63   -726.83   -13.72     0          94    n/a          ``eco_z0.rst``

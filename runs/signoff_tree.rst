@@ -97,7 +97,31 @@ With the buffers the stage's extraction gave:
 
 The route now runs in the rounds of the late change (``make hold-route``,
 13 passes a round, the held nets that the markers name released for the
-next round), and a marker left after the last round fails the stage.
+next round), and a marker left after the last round fails the stage. In
+``make hold-route`` the first round left the same 6 markers, and the
+second, with those 6 held nets released, left none:
+
+::
+
+  route_markers: 6 markers, 6 between a routed and a held net; 6 held nets released now, 0 before
+  route_markers: 0 markers, 0 between a routed and a held net; 0 held nets released now, 6 before
+  eco_trial: 167454 routed nets in the result; of 167322 unchanged nets of the base, 167322 have the same shapes, 0 differ and 0 are missing
+
+The floorplan check on the final database of that result then failed:
+
+::
+
+  FAIL supply pins: 7394 unconnected clone27946/VDD clone27946/VSS clone28003/VDD
+
+The route reads and writes DEF, and the database it writes has lost the
+global connection rules, so the final stage's ``global_connect`` no longer
+reached the 7,394 supply pins of cells that the flow had left to it (the
+routed database has 393,770 open supply pins before that step, fillers
+among them). ``flow/eco_supply.tcl`` now connects every open supply pin
+to its rail's net at the end of ``make hold-route``, and connected those
+7,394. The route stage's stamp was rewritten by hand for the new script,
+since the route's result was already on disk and the script only follows
+it.
 
 5. Clock tree check on the routed tree
 ======================================
