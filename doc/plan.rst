@@ -123,6 +123,13 @@ after 1 h 35 min (``runs/tree_base.rst`` section 8). Global route repairs
 hold to 14 ps instead, and the threshold-voltage ECO on the routed
 database repairs to the sign-off margins of the first row.
 
+On run ``tree`` the routed base kept 5.30 ps of setup at SS and 1.90 ps of
+hold at FF after its timing ECO (``runs/signoff_tree.rst``), in the ECO
+stage's extraction. The hold margin of 3 ps is missed at one endpoint,
+``u_bdt.u_row_hi.u_macro/wd_in[130]``, which the hold buffers' route moved
+from above 3 ps. The margins of the second row were not measured on this
+run.
+
 5. Units and pipeline
 =====================
 
