@@ -155,7 +155,10 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_route.sum
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	@grep -q "^eco_route: wrote" $(LOGS)/5_5_eco_route.log || { echo "eco: $@ not written"; exit 1; }
 	@rm -rf $(HOLD_DIR)
-	$(HOLD_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold || { rm -f $@; exit 1; }
+	$(HOLD_ENV) ECO_HOLD_PHASE=select $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_hold_select || { rm -f $@; exit 1; }
+	@test -f $(HOLD_DIR)/none.txt || $(HOLD_ENV) ECO_HOLD_PHASE=edit $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_hold_edit || { rm -f $@; exit 1; }
 	@test -f $(HOLD_DIR)/none.txt || $(MAKE) --no-print-directory hold-route || { rm -f $@; exit 1; }
 
 # The route runs in the rounds of the late change (eco/eco.mk): each round

@@ -19,8 +19,18 @@ proc hold_fail {text} {
   exit 1
 }
 
+# The extraction rewrites each net's wire encoding and drops the router's
+# patch shapes (runs/signoff_tree.rst section 6), so the endpoints are
+# chosen in one session (ECO_HOLD_PHASE select) and the buffers put in by
+# another that reads the database afresh (edit).
+set phase $::env(ECO_HOLD_PHASE)
+if {$phase ni {select edit}} {
+  hold_fail "ECO_HOLD_PHASE must be select or edit, not '$phase'"
+}
 file mkdir $hold_dir
-file delete -force $hold_dir/none.txt $hold_dir/patched.def $hold_dir/released_nets.txt
+if {$phase eq "select"} {
+  file delete -force $hold_dir/none.txt $hold_dir/targets.txt $hold_dir/patched.def $hold_dir/released_nets.txt
+}
 
 # ---------------------------------------------------------------------------
 # Libraries, database, constraints, extraction
@@ -43,6 +53,7 @@ set ::clock_tree_built 1
 source $::env(BTAG_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+if {$phase eq "select"} {
 set file [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
@@ -86,11 +97,40 @@ foreach entry $found {
     hold_log [format "skipped %s: hold %.2f ps, setup %.2f ps" $name $hold $setup]
     continue
   }
-  lappend targets [list $pin $name $hold $setup]
+  lappend targets [list $name $hold $setup]
 }
 if {[llength $targets] == 0} {
   hold_fail "no endpoint under the margin has room for a buffer"
 }
+set file [open $hold_dir/targets.txt w]
+foreach target $targets {
+  puts $file $target
+}
+close $file
+hold_log "wrote [llength $targets] endpoints to $hold_dir/targets.txt"
+exit 0
+}
+
+# ---------------------------------------------------------------------------
+# Edit session: the endpoints chosen, on the database as routed
+# ---------------------------------------------------------------------------
+set targets {}
+set file [open $hold_dir/targets.txt]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[catch {llength $line} count] || $count != 3} {
+    hold_fail "targets.txt: not three fields: $line"
+  }
+  lassign $line name hold setup
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    hold_fail "targets.txt: no single pin $name"
+  }
+  lappend targets [list $pin $name $hold $setup]
+}
+close $file
 
 set wires [eco_trial_write_signatures $block $hold_dir/base_wires.txt]
 hold_log "base: $wires routed nets signed"

@@ -155,3 +155,35 @@ nets are routed. The threshold-voltage ECO also took 43 register clock
 buffers to SLVT, which moves their leaves earlier. A fix would fit the
 model to routed branch delays, or swap the macro branches' repeaters to
 SLVT after the route, and was not run.
+
+6. Second sign-off run: wires lost from the GDS
+===============================================
+
+``make signoff-run`` on the database with the hold buffers passed
+``slack`` (36 of 36 items) and failed ``lvs``:
+
+::
+
+  FAIL  lvs          6 of 7 items passed, 558 s
+          fail gds/wires: 20 wires, vias or pins of the database are missing from the GDS: on M2 at 118.554 7.605 um, on M2 at 152.754 9.297 um, on M2 at 156.756 11.997 um, on M2 at 156.756 12.843 um, on M2 at 218.316 19.557 um and 15 more
+
+The GDS merge of the final stage warned 20 times (none on the first
+run's database):
+
+::
+
+  Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0), first point 187524,283428) (line=581407, cell=, file=6_final.def)
+
+The net at that line, ``_005521_``, is a held net. In the routed database
+its wire holds a 3 nm M2 piece as a segment of its own and six via-end
+patches as ``RECT`` shapes. In the DEF of the result the patches are gone
+and the piece is the end of a longer path, which KLayout joins and drops.
+``eco_hold.tcl`` had run ``extract_parasitics`` in the session that then
+wrote the patched DEF, and the extraction rewrites every wire's encoding
+and drops the router's patches, as ``flow/eco.tcl`` already notes for its
+own session. The held-wire check compared the shapes against signatures
+taken in the same session after the extraction, so it could not see it.
+The stage now picks the endpoints in one session (``ECO_HOLD_PHASE``
+``select``, with the extraction) and puts in the buffers in a second
+that reads the database afresh (``edit``), so the held nets keep the
+routed encoding and the check compares against it.
