@@ -124,8 +124,8 @@ hold to 14 ps instead, and the threshold-voltage ECO on the routed
 database repairs to the sign-off margins of the first row.
 
 On run ``tree`` the routed base kept 5.30 ps of setup at SS and 1.90 ps of
-hold at FF after its timing ECO (``runs/signoff_tree.rst``), in the ECO
-stage's extraction. The hold margin of 3 ps is missed at one endpoint,
+hold at FF after its timing ECO in the ECO stage's extraction, and 5.29
+and 1.84 ps in the sign-off command's (``runs/signoff_tree.rst``). The hold margin of 3 ps is missed at one endpoint,
 ``u_bdt.u_row_hi.u_macro/wd_in[130]``, which the hold buffers' route moved
 from above 3 ps. The margins of the second row were not measured on this
 run.

@@ -231,3 +231,18 @@ The 15 s between the two is one step of the stand-in's clock. Every ECO
 part had ended by 13:15, and ``place-gp`` ended at 25:00 in both. Neither
 figure is a measured CI run, and a whole run with the new parts was not
 made.
+
+7. Whole run with the ECO parts
+===============================
+
+``.ci/run`` in a fresh clone of commit 05c7940, with an empty HOME and the
+33 parts of the table, ended as below. The flow's hold repair of the
+base ran at 8 threads on the same machine for most of the time.
+
+::
+
+  33 passed, 0 failed
+  real	21m17.487s
+
+An earlier whole run of commit dc23f7c, with the same parts, took 23 min
+54 s beside the flow's final stage and a second OpenROAD session.

@@ -58,7 +58,8 @@ tree       clock tree   +4.37     0         +9.27      n/a        n/a   n/a     
 tree       global route -6.55     -243.1    +14.00     0          n/a   n/a          ``tree_base.rst``
 tree       detail route -6.96     -40.33    -2.60      0          0     n/a          ``signoff_tree.rst``
 tree       Vt ECO       +5.29     0         -0.66      0          0     n/a          ``signoff_tree.rst``
-tree       hold ECO     +5.30     0         +1.67      0          0     n/a          ``signoff_tree.rst``
+tree       hold ECO     +5.30     0         +1.90      0          0     n/a          ``signoff_tree.rst``
+tree       sign-off     +5.29     0         +1.84      0          5     n/a          ``signoff_tree.rst``
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
 eco_trial  ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
 eco_z0     ECO route    -340.63   -726.83   -13.72     0          94    n/a          ``eco_z0.rst``

@@ -167,6 +167,15 @@ SLVT after the route, and was not run.
   FAIL  lvs          6 of 7 items passed, 558 s
           fail gds/wires: 20 wires, vias or pins of the database are missing from the GDS: on M2 at 118.554 7.605 um, on M2 at 152.754 9.297 um, on M2 at 156.756 11.997 um, on M2 at 156.756 12.843 um, on M2 at 218.316 19.557 um and 15 more
 
+``drc`` and ``routing`` failed too, with 36,219 M2 enclosures of V1 among
+the deck's markers and 50,653 markers of the routing check, most of them
+corner spacings on M2 to M4, kinds that stock blocks do not show:
+
+::
+
+  fail rule/V1.M2.EN.2: 36219 of 'enclosure of V1 by M2 on one side : 5nm' at (176.26, 89.33) in btag_slice, ...
+  fail rules/Corner_Spacing/M3: 10878 in .../routing/violations.txt: _000015_ and clknet_leaf_182_u_lane1.lane_clk at 110.331 67.941 um, ...
+
 The GDS merge of the final stage warned 20 times (none on the first
 run's database):
 
@@ -181,9 +190,59 @@ and the piece is the end of a longer path, which KLayout joins and drops.
 ``eco_hold.tcl`` had run ``extract_parasitics`` in the session that then
 wrote the patched DEF, and the extraction rewrites every wire's encoding
 and drops the router's patches, as ``flow/eco.tcl`` already notes for its
-own session. The held-wire check compared the shapes against signatures
+own session. The dropped via-end patches are the likely cause of the
+enclosure and corner misses above as well; the run after the fix shows
+whether they go. The held-wire check compared the shapes against signatures
 taken in the same session after the extraction, so it could not see it.
 The stage now picks the endpoints in one session (``ECO_HOLD_PHASE``
 ``select``, with the extraction) and puts in the buffers in a second
 that reads the database afresh (``edit``), so the held nets keep the
 routed encoding and the check compares against it.
+
+7. Third sign-off run
+=====================
+
+With the endpoints chosen in their own session, ``make hold-route`` again
+left 6 markers after its first round and none after the second, and the
+GDS merge gave no warning. ``make signoff-run`` (8 threads, 31 min) on
+the result passed ``lvs`` and ``slack`` and failed ``drc`` and
+``routing`` on corner spacings:
+
+::
+
+  PASS  lvs          7 of 7 items passed, 449 s
+  PASS  slack        36 of 36 items passed, 522 s
+  FAIL  drc          3 of 5 items passed, 1609 s
+          fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (180.89, 53.25) in btag_slice; stock blocks have none
+          fail rule/M3.S.6: 4 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (240.54, 157.24) in btag_slice, (243.06, 157.24) in btag_slice, (240.97, 149.52) in btag_slice and 1 more; stock blocks have none
+  FAIL  routing      4 of 6 items passed, 1852 s
+          fail rules/Corner_Spacing/M2: 4 in .../routing/violations.txt: _001955_ and _016631_ at 143.022 69.723 um, ...
+          fail rules/Corner_Spacing/M3: 6 in .../routing/violations.txt: _004785_ and table_data[427] at 243.063 157.242 um, ...
+  SIGNOFF FAIL btag_slice (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Six of the ten corner spacings lie beside the write-data pins of
+``u_bdt.u_row_hi`` (``table_data`` nets, which the hold buffers split) and
+the others near other split nets at x = 143 to 190 um. The first sign-off
+run, before the hold buffers, had none, so they come from the held-wire
+route: in its scratch session every held net is a special wire, and the
+router's own check passed the result with 0 markers, so it does not judge
+corner spacing against special wires as the sign-off command's check
+does. A round that releases the nets these markers name and routes them
+with the router's normal rules was not run in this session.
+
+The table below gives the sign-off figures of the three runs. Times are
+in ps.
+
+=============================== ============ ============ ============
+Figure                          First run    Second run   Third run
+=============================== ============ ============ ============
+Setup at SS                     +5.29        +5.30        +5.29
+Hold at FF                      -0.66        +1.90        +1.84
+Hold endpoints missing          13           0            0
+LVS and GDS wires               pass         20 missing   pass
+DRC markers judged              0            4,663        5
+Routing check markers           0            50,653       10
+=============================== ============ ============ ============
+
+The project's scripts passed on the third run's database apart from the
+clock tree check (section 5).

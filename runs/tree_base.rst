@@ -238,5 +238,5 @@ sign-off extraction read 6.7 ps more SS skew than the tree stage's
 estimate and 0.6 ps less at FF, so the routed figure may miss. The leaf
 step measures with both corners loaded and before legalisation, and saw
 the latest register 7 ps earlier than the check does, so it resized only
-5 leaves. The detailed route of this tree and its sign-off have not been
-run.
+5 leaves. The detailed route of this tree and its sign-off are recorded
+in ``runs/signoff_tree.rst``: routed, the SS skew came out at 54.0 ps.

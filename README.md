@@ -8,66 +8,75 @@ ASAP7, accepts one jet every 24 cycles with 16 fitted pairs, and is hardened
 flat with ten SRAM macros. A second revision adds the z0 pair cut as a
 functional ECO on the routed base.
 
-![Routed slice, run margins after its threshold-voltage ECO: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/margins_base.png)
+![Routed slice of run tree: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/tree_base.png)
 
-The base revision is **not signed off**. Its last whole sign-off run
-(run `margins` after its threshold-voltage ECO, commit 0c75a09) ended
-SIGNOFF OPEN with only size open, and size now passes against the
-corrected plan. The project's own clock tree check failed on that
-database. The rebuilt tree (run `tree`) meets the skew targets at the
-tree stage, with one macro lead of 20 outside its window, and its detailed
-route and sign-off have not been run yet. The ECO
-revision has its specification, RTL patch, tests and sign-off
-configuration, but no database yet.
+The base revision is **not signed off**. Its whole sign-off run (run
+`tree`, commit 05c7940) ended SIGNOFF FAIL on five corner spacings in
+`drc` and ten in `routing`, all beside nets that the last hold repair
+split and routed with every other wire held (`runs/signoff_tree.rst`).
+Timing, LVS, IR drop, power, equivalence and the bench pass. The
+project's own clock tree check misses the SS skew target by 4 ps and six
+macro-lead items. The ECO revision has no database on this base and is
+not signed off. Release 1.0 is not declared and no tag is set.
 
 ## Results
 
 The table below compares the targets with the measured results of the
-base revision. Each figure names its run and the commit that made it; the
-records are in `runs/`.
+base revision. Each figure names its run and the commit whose flow made
+it; the records are in `runs/`.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 24 cycles per jet | 24 | bench `workload`, CI run of abf207d | met |
-| Fitted pairs per jet, counted from the records | 16 | 16 | bench `workload`, CI run of abf207d | met |
-| Decision latency | fixed, at most 160 | 134, spread 0 | bench `workload`, CI run of abf207d | met |
-| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, CI run of abf207d | met |
-| Cell count | 1.5 x 200,000 | 157,959 | `base` synthesis, 0c75a09 | met |
-| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um), 56.0% | `base` floorplan, 0c75a09 | met |
-| SLVT share | at most 28% | 6.42% | `make check-slvt`, run `margins`, 0c75a09 | met |
-| Setup at SS, extracted | 1039.6 ps | +3.73 ps, both modes | sign-off, run `margins`, 0c75a09 | met |
-| Hold at SS and FF, extracted | 0 | +0.49 ps at FF, +3.12 ps at SS | sign-off, run `margins`, 0c75a09 | met |
-| Clock slew | 60 ps | 41.9 ps at TT | sign-off, run `margins`, 0c75a09 | met |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 78.0 and 37.5 ps routed (run `margins`, 0c75a09); 49.7 and 27.3 ps at the tree stage (run `tree`, 3311ea5) | `make clock-tree` | missed routed, met at the tree stage |
-| Macro clock lead | 20 to 40 ps at FF, 40 to 60 at SS | 1.1 to 14.0 ps at FF routed (run `margins`, 0c75a09); 20.3 to 36.5 and 42.4 to 69.6 ps at the tree stage (run `tree`, 3311ea5) | `make clock-tree` | missed routed; at the tree stage one of 20 items missed (`u_bdt.u_row_lo` at SS) |
-| Hold buffers of the tree stage | | 4,972 (run `tree`, 3311ea5), 7,702 before (run `margins`) | `make cts` | figure |
-| Slew and capacitance | Liberty limits | 0.2986 of 0.32 ns, 18.61 of 23.04 fF | sign-off, run `margins`, 0c75a09 | met |
-| Routing, antennas, DRC, LVS | clean | clean | sign-off, run `margins`, 0c75a09 | met |
-| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `margins`, 0c75a09 | met |
-| Power on the workload at TT | | 111.8 mW | sign-off, run `margins`, 0c75a09 | figure |
+| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `tree`, 05c7940 | met |
+| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `tree`, 05c7940 | met |
+| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `tree`, 05c7940 | met |
+| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `tree`, 05c7940 | met |
+| Cell count | 1.5 x 200,000 | 157,949 | sign-off, run `tree`, 05c7940 | met |
+| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `tree`, 05c7940 | met |
+| SLVT share | at most 28% | 8.01% | `make check-slvt`, run `tree`, 05c7940 | met |
+| Setup at SS, extracted | 1039.6 ps | +5.29 ps, both modes | sign-off, run `tree`, 05c7940 | met |
+| Hold at SS and FF, extracted | 0 | +1.84 ps at FF, +4.44 ps at SS | sign-off, run `tree`, 05c7940 | met; 3 ps margin of the plan missed by 1.16 ps |
+| Clock slew | 60 ps | 48.2 ps at TT | sign-off, run `tree`, 05c7940 | met |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 54.0 ps at SS, 29.5 ps at FF | `make clock-tree`, run `tree`, 05c7940 | missed at SS |
+| Macro clock lead | 20 to 40 ps at FF, 40 to 60 at SS | 29.0 to 53.1 ps at SS, 14.2 to 28.3 ps at FF | `make clock-tree`, run `tree`, 05c7940 | missed, 6 of 20 items |
+| Routing, antennas, DRC, LVS | clean | 5 DRC corner spacings, 10 routing-check corner spacings; antennas, LVS, shorts and opens clean | sign-off, run `tree`, 05c7940 | missed |
+| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `tree`, 05c7940 | met |
+| Power on the workload at TT | | 112.0 mW | sign-off, run `tree`, 05c7940 | figure |
+
+The ECO revision has no database on this base. Its figures are those of
+`runs/eco_z0.rst` and `runs/eco_function.rst`, on the base of commit
+0c75a09.
+
+| Target | Required | Measured | Run | State |
+|---|---|---|---|---|
+| Bench, coverage and mutants on the patched RTL | pass | pass, 99.25% of lines, 27 of 30 and 18 of 20 mutants | `runs/eco_function.rst` | met |
+| Cells added plus moved | at most 250 | 306 | placed `eco_z2` | missed |
+| Setup at SS | 0 | -97.49 ps (placement parasitics) | placed `eco_z2` | missed |
+| Router markers | 0 | 94 (run `eco_z0`); the release rounds not run to their end | `eco_z0` | missed |
+| Clock tree | as the base | skew 91.4 ps at SS on the old tree | `eco_z0` | missed |
 
 ## What is closed and open
 
 Closed: the specification and its ECO revision (`doc/interface.rst`), the
 reference model with the ECO option, the frozen RTL, the testbench with its
 measured pair figure, coverage and mutants, the four-state, chain-flush and
-fit-loop checks, constraints for both modes, the flow to GDS, and the
-threshold-voltage ECO that changes no wire. The ECO revision's RTL patch,
-cases and sign-off configuration stand in `eco/`, `tests/cases/z0_*` and
-`signoff/btag_slice_eco.toml`. Its bench, coverage and mutants pass on the
-patched RTL, and so do its four-state, fit-loop and chain-flush checks
-(`runs/eco_function.rst`).
+fit-loop checks, constraints for both modes, the flow to GDS with its
+timing ECO on the routed database (threshold-voltage swaps, then hold
+buffers routed with every other wire held), and the views of both
+revisions with their read-back checks (`runs/views.rst`, made on the
+databases of commit 0c75a09). The ECO revision's patch, cases, checks and
+sign-off configuration stand in `eco/`, `tests/cases/z0_*` and
+`signoff/btag_slice_eco.toml`; its bench, coverage and mutants pass on
+the patched RTL (`runs/eco_function.rst`).
 
-Open, and listed in `signoff/pending`: the clock tree check on a routed
-database of the rebuilt tree, and with it the base's sign-off on that
-database. The margins that the base must keep for the late change
-(`doc/plan.rst` section 4.1) are not yet met by a routed run. The ECO
-revision's scripted change on the routed base, its sign-off and the
-release are not done. The ECO database of run `eco_z0` stands on the old
-tree and fails the clock tree check (skew 91.4 ps at SS against 50). A
-routing trial with every other wire held (`runs/eco_route_trial.rst`) routed an ECO of its size and kept every held
-wire, with 18 router markers left. CI takes about 28 minutes against the
-aim of 20. Five mutants survive; `tb/README.rst` gives the reason for each.
+Open, and listed in `signoff/pending`: the base's corner spacings from the
+hold route and the clock tree targets after routing. The ECO revision's
+layout on this base, its cell count, setup and router markers, and its
+sign-off. The views have not been written from the databases of run
+`tree`. The plan's margins for the late change are met in setup (+5.29 ps
+against 3) and missed in hold at one endpoint (1.84 ps against 3). CI
+takes about 21 minutes against the aim of 20 (`runs/ci_time.rst`). Five
+mutants survive; `tb/README.rst` gives the reason for each.
 
 ## Documents
 
@@ -105,14 +114,16 @@ and `signoff run --early` on the placed database. The ECO revision adds
 its bench, coverage and mutants and its four-state check with self-test,
 on the patched RTL. These run as 33 parts side by side within 15 threads,
 each with its own log in `build/ci/logs`, and every part is counted in
-the last line. A whole run of 26 parts from a fresh clone took 28 min 35 s
-on a shared, loaded machine (`runs/ci_time.rst`). Synthesis, floorplan and global placement alone take
-22 to 25 min in series, so the statement of work's aim of 20 min is not
-met.
+the last line. A whole run of the 33 parts from a fresh clone of commit
+05c7940 with an empty HOME took 21 min 17 s, beside the flow's hold
+repair at 8 threads on the same machine (`runs/ci_time.rst` section 7). Synthesis, floorplan and
+global placement alone take most of that in series, so the statement of
+work's aim of 20 min is not met.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
-`timing-eco` (the threshold-voltage ECO on the routed database,
-`runs/vt_eco_base.rst`; earlier records call it `make eco`) and
+`timing-eco` (the timing ECO on the routed database: threshold-voltage
+swaps, then hold buffers routed with every other wire held by `make
+hold-route`, `runs/signoff_tree.rst`; earlier records call it `make eco`) and
 `final` build the block stage by stage; each stage reruns only when the
 content of its inputs changes. `make signoff` builds the block to GDS and
 runs `signoff` and the project's own checks (constraints, floorplan, SLVT
