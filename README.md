@@ -39,7 +39,7 @@ it; the records are in `runs/`.
 | Clock slew | 60 ps | 48.2 ps at TT | sign-off, run `tree`, 05c7940 | met |
 | Skew over all registers | 50 ps at SS, 30 ps at FF | 54.0 ps at SS, 29.5 ps at FF | `make clock-tree`, run `tree`, 05c7940 | missed at SS |
 | Macro clock lead | 20 to 40 ps at FF, 40 to 60 at SS | 29.0 to 53.1 ps at SS, 14.2 to 28.3 ps at FF | `make clock-tree`, run `tree`, 05c7940 | missed, 6 of 20 items |
-| Routing, antennas, DRC, LVS | clean | 5 DRC corner spacings, 10 routing-check corner spacings; antennas, LVS, shorts and opens clean | sign-off, run `tree`, 05c7940 | missed |
+| Routing, antennas, DRC, LVS | clean | 5 DRC corner spacings, 10 routing-check corner spacings; LVS, shorts and opens clean; antennas not judged (the kit has no antenna rules) | sign-off, run `tree`, 05c7940 | missed |
 | Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `tree`, 05c7940 | met |
 | Power on the workload at TT | | 112.0 mW | sign-off, run `tree`, 05c7940 | figure |
 
