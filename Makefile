@@ -43,9 +43,9 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/setup.tcl flow/scan_swap.tcl flow/pins
 PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/place.tcl
 CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/btag_slice_func.sdc
 ROUTE_INPUTS     = flow/route.mk flow/grt_pre.tcl constraints/btag_slice_func.sdc
-ECO_INPUTS       = flow/eco.tcl flow/eco_swap.tcl constraints/btag_slice_func.sdc
+ECO_INPUTS       = flow/eco.tcl flow/eco_clock.tcl flow/eco_swap.tcl constraints/btag_slice_func.sdc
 ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_hold.tcl flow/eco_trial_route.tcl flow/eco_trial_wires.tcl \
-                   flow/eco_z0_check.tcl flow/eco_supply.tcl
+                   flow/eco_z0_check.tcl flow/eco_drc.tcl flow/eco_supply.tcl eco/route_markers.py
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -163,25 +163,37 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_route.sum
 
 # The route runs in the rounds of the late change (eco/eco.mk): each round
 # after the first also routes the held nets that the last one's markers
-# name. A marker left after the last round fails the stage.
+# name. Where the router ends clean, the spliced database is checked
+# (eco_z0_check.tcl: held wires unchanged, and the router's rule check
+# around the routed nets, eco_drc.tcl), and that check's markers release
+# held nets in the same way, since the router of the held-wire session
+# judges no corner spacing against held wires. A marker left after the
+# last round fails the stage.
 .PHONY: hold-route
 hold-route:
-	@round=1; while :; do \
-	  rm -f $(HOLD_DIR)/spliced.def $(HOLD_DIR)/route_drc.rpt; \
+	@rm -f $(HOLD_DIR)/released_nets.txt; round=1; while :; do \
+	  rm -f $(HOLD_DIR)/spliced.def $(HOLD_DIR)/route_drc.rpt $(HOLD_DIR)/check_drc.rpt $(HOLD_DIR)/eco_z0.odb; \
 	  echo "hold-route: round $$round"; \
 	  LD_PRELOAD=$(JEMALLOC) $(HOLD_ENV) $(ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_route_$$round || exit 1; \
 	  test -f $(HOLD_DIR)/spliced.def || { echo "hold-route: spliced.def not written"; exit 1; }; \
 	  python3 eco/route_markers.py $(LOGS)/5_5_eco_hold_route_$$round.log $(HOLD_DIR)/route_drc.rpt \
 	    $(HOLD_DIR)/changed_nets.txt $(HOLD_DIR)/released_nets.txt; status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    $(HOLD_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl \
+	      RUN_LOG_NAME_STEM=5_5_eco_hold_check_$$round || exit 1; \
+	    python3 eco/route_markers.py --check $(LOGS)/5_5_eco_hold_check_$$round.log $(HOLD_DIR)/check_drc.rpt \
+	      $(HOLD_DIR)/changed_nets.txt $(HOLD_DIR)/released_nets.txt; status=$$?; \
+	  fi; \
 	  case $$status in \
 	    0) break ;; \
 	    10) test $$round -lt $(ECO_ROUTE_ROUNDS) || { echo "hold-route: markers left after $$round rounds"; exit 1; } ;; \
-	    *) echo "hold-route: markers left with no held net to release"; exit 1 ;; \
+	    11) echo "hold-route: markers left with no held net to release"; exit 1 ;; \
+	    *) exit 1 ;; \
 	  esac; \
 	  round=$$((round + 1)); \
 	done
-	$(HOLD_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_check
+	test -f $(HOLD_DIR)/eco_z0.odb || { echo "hold-route: eco_z0.odb not written"; exit 1; }
 	cp $(HOLD_DIR)/eco_z0.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_supply.tcl RUN_LOG_NAME_STEM=5_5_eco_supply
 

@@ -142,14 +142,19 @@ ECO_ROUTE_PASSES ?= 13
 
 # Each round after the first releases the held nets that the last round's
 # markers name, so that the router may move them too, and routes again
-# from the patched DEF. The rounds end at 0 markers, when no held net is
-# left to release, or after ECO_ROUTE_ROUNDS.
-ECO_ROUTE_ROUNDS ?= 3
+# from the patched DEF. Where the router ends clean, the spliced database
+# is checked (eco_z0_check.tcl, with the router's rule check around the
+# routed nets, flow/eco_drc.tcl), and that check's markers release held
+# nets in the same way: the router of the held-wire session judges no
+# corner spacing against held wires. The rounds end at 0 markers, when no
+# held net is left to release, or after ECO_ROUTE_ROUNDS.
+ECO_ROUTE_ROUNDS ?= 4
 
-$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py
+$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py flow/eco_trial_route.tcl \
+                           flow/eco_z0_check.tcl flow/eco_drc.tcl
 	rm -f $@ $(ECO_LAYOUT)/released_nets.txt
 	@round=1; while :; do \
-	  rm -f $@ $(ECO_LAYOUT)/route_drc.rpt; \
+	  rm -f $@ $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/eco_z0.odb; \
 	  echo "eco-layout: route round $$round"; \
 	  LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) $(ECO_ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=eco_z0_route_$$round || exit 1; \
@@ -157,6 +162,12 @@ $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py
 	  if [ -f $(ECO_LAYOUT)/route_drc.rpt ]; then cp $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/route_drc_$$round.rpt; fi; \
 	  python3 eco/route_markers.py $(LOGS_ECO)/eco_z0_route_$$round.log $(ECO_LAYOUT)/route_drc.rpt \
 	    $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt; status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl \
+	      RUN_LOG_NAME_STEM=eco_z0_check_$$round || exit 1; \
+	    python3 eco/route_markers.py --check $(LOGS_ECO)/eco_z0_check_$$round.log $(ECO_LAYOUT)/check_drc.rpt \
+	      $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt; status=$$?; \
+	  fi; \
 	  case $$status in \
 	    0) break ;; \
 	    10) if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then echo "eco-layout: markers left after $$round rounds"; break; fi ;; \
@@ -166,12 +177,16 @@ $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py
 	  round=$$((round + 1)); \
 	done
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def flow/eco_z0_check.tcl
-	rm -f $(ECO_LAYOUT)/eco_z0.odb
-	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl RUN_LOG_NAME_STEM=eco_z0_check
+# The last round's check wrote eco_z0.odb where the router ended clean;
+# otherwise the check runs here. The DEF round trip drops the global
+# connection rules, so supply pins are connected again (flow/eco_supply.tcl).
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def flow/eco_z0_check.tcl flow/eco_supply.tcl
+	test -f $(ECO_LAYOUT)/eco_z0.odb || \
+	  $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl RUN_LOG_NAME_STEM=eco_z0_check
 	@mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
 	cp $(ECO_LAYOUT)/eco_z0.odb $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_supply.tcl RUN_LOG_NAME_STEM=eco_z0_supply
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -22,12 +22,16 @@ def read_names(path, required):
         return set()
 
 
-def final_count(path):
+def final_count(path, check):
+    # The router's log ends with its count; the check's log (eco_drc.tcl)
+    # with the count of markers that it kept
+    pattern = (r"check_drc: (\d+) markers after the filter" if check
+               else r"DRT-0199\]\s+Number of violations = (\d+)")
     counts = []
     try:
         with open(path) as file:
             for line in file:
-                match = re.search(r"DRT-0199\]\s+Number of violations = (\d+)", line)
+                match = re.search(pattern, line)
                 if match:
                     counts.append(int(match.group(1)))
     except FileNotFoundError:
@@ -78,9 +82,11 @@ def main():
     parser.add_argument("report", help="detailed_route -output_drc report")
     parser.add_argument("changed", help="nets that the stage routes, one a line")
     parser.add_argument("released", help="held nets released so far; new ones are appended")
+    parser.add_argument("--check", action="store_true",
+                        help="the log and report are those of the rule check after the splice (eco_drc.tcl)")
     arguments = parser.parse_args()
 
-    count = final_count(arguments.log)
+    count = final_count(arguments.log, arguments.check)
     markers = read_markers(arguments.report, count)
     if len(markers) != count:
         sys.exit("route_markers: %d markers in %s, but the log ends with %d violations"
@@ -93,20 +99,26 @@ def main():
     # obstructions stay.
     fresh = set()
     against_held = 0
+    ours = 0
     for marker in markers:
         nets = [source[4:] for source in marker["sources"] if source.startswith("net:")]
         routed = [net for net in nets if net in changed or net in released]
         held = [net for net in nets if net not in changed and net not in released and net not in ("VDD", "VSS")]
+        if routed:
+            ours += 1
         if routed and held:
             against_held += 1
             fresh.update(held)
+        if arguments.check and not routed:
+            # Between held nets only: the base route's, not this stage's
+            print("route_markers: held nets only: %s %s on %s" % (marker["type"], " ".join(nets), marker["layer"]))
 
     with open(arguments.released, "a") as file:
         for name in sorted(fresh):
             file.write(name + "\n")
     print("route_markers: %d markers, %d between a routed and a held net; %d held nets released now, %d before"
           % (len(markers), against_held, len(fresh), len(released)))
-    if not markers:
+    if not markers or (arguments.check and not ours):
         return CLEAN
     return RELEASED if fresh else STUCK
 

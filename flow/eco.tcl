@@ -290,6 +290,7 @@ proc eco_vt_try {inst kind {direction fast}} {
     return 0
   }
   set before [eco_vt_state]
+  set clock_before [eco_clock_guard_before $inst]
   set old [$inst getMaster]
   $inst swapMaster $twin
   set after [eco_vt_state]
@@ -301,6 +302,11 @@ proc eco_vt_try {inst kind {direction fast}} {
   } else {
     set better [expr {$h1 < $h0 || ($h1 == $h0 && $hw1 > $hw0)}]
     set harmless [expr {$s1 <= $s0 && $sw1 >= min($sw0, $::vt_setup_margin)}]
+  }
+  # A clock buffer's swap must not move the tree further from its targets
+  if {$better && $harmless && ![eco_clock_guard_after $clock_before]} {
+    set harmless 0
+    eco_log "vt: $kind $name would move the clock tree further from its targets"
   }
   if {$better && $harmless} {
     lappend ::vt_swaps [list $name [$old getName] [$twin getName] $kind]
@@ -331,6 +337,12 @@ proc eco_db_inst {name} {
 proc eco_vt_endpoint {end} {
   return [get_full_name [get_property [lindex [get_property $end points] end] pin]]
 }
+
+# Clock tree first (eco_clock.tcl), so that the swaps for setup and hold
+# time the trimmed tree
+source $root/flow/eco_clock.tcl
+eco_clock_summary "routed" [eco_clock_state]
+eco_clock_trim
 
 # Setup: the slowest LVT cell on the worst path under the margin
 array set vt_done {}
@@ -452,6 +464,7 @@ while {[llength $vt_swaps] < $vt_max_swaps} {
   }
 }
 eco_log "vt: [llength $vt_swaps] cells swapped"
+eco_clock_summary "vt" [eco_clock_state]
 eco_report "vt"
 
 # ---------------------------------------------------------------------------

@@ -2,7 +2,8 @@
 # eco_z0_check.tcl : spliced DEF to database, held wires compared
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] eco_trial_wires.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir eco_trial_wires.tcl]
 
 set trial_dir $::env(ECO_TRIAL_DIR)
 
@@ -103,6 +104,14 @@ foreach name [lrange $moved 0 9] {
 foreach name [lrange $missing 0 9] {
   eco_trial_log "missing: $name"
 }
+
+# ---------------------------------------------------------------------------
+# The router's rule check around the routed nets (eco_drc.tcl)
+# ---------------------------------------------------------------------------
+# Its markers go to check_drc.rpt; eco/route_markers.py --check releases
+# the held nets that they name for another round.
+source [file join $flow_dir eco_drc.tcl]
+eco_drc_check $block [dict keys $changed] $trial_dir/check_drc.rpt $trial_dir/check_drc_box.rpt
 
 check_placement -verbose
 write_db $trial_dir/eco_z0.odb
