@@ -168,10 +168,11 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_route.sum
 # around the routed nets, eco_drc.tcl), and that check's markers release
 # held nets in the same way, since the router of the held-wire session
 # judges no corner spacing against held wires. A marker left after the
-# last round fails the stage.
+# last round fails the stage. The list of released nets is kept (the stage
+# empties the folder first), so 'make hold-route' alone goes on from it.
 .PHONY: hold-route
 hold-route:
-	@rm -f $(HOLD_DIR)/released_nets.txt; round=1; while :; do \
+	@round=1; while :; do \
 	  rm -f $(HOLD_DIR)/spliced.def $(HOLD_DIR)/route_drc.rpt $(HOLD_DIR)/check_drc.rpt $(HOLD_DIR)/eco_z0.odb; \
 	  echo "hold-route: round $$round"; \
 	  LD_PRELOAD=$(JEMALLOC) $(HOLD_ENV) $(ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
@@ -184,6 +185,7 @@ hold-route:
 	      RUN_LOG_NAME_STEM=5_5_eco_hold_check_$$round || exit 1; \
 	    python3 eco/route_markers.py --check $(LOGS)/5_5_eco_hold_check_$$round.log $(HOLD_DIR)/check_drc.rpt \
 	      $(HOLD_DIR)/changed_nets.txt $(HOLD_DIR)/released_nets.txt; status=$$?; \
+	    cp $(HOLD_DIR)/check_drc.rpt $(HOLD_DIR)/check_drc_$$round.rpt; \
 	  fi; \
 	  case $$status in \
 	    0) break ;; \
@@ -567,6 +569,14 @@ pair-figure-selftest:
 	scripts/pair_figure_selftest.sh
 
 # ---------------------------------------------------------------------------
+# Marker release of the held-wire routes on written cases
+# ---------------------------------------------------------------------------
+.PHONY: route-markers-selftest
+
+route-markers-selftest:
+	scripts/route_markers_selftest.sh build/selftest_route_markers
+
+# ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ---------------------------------------------------------------------------
 .PHONY: ci ci-model ci-scan
@@ -610,6 +620,7 @@ CI_PARTS = \
   four-state-selftest            1        -         \
   ci-model                       1        -         \
   pair-figure-selftest           2        -         \
+  route-markers-selftest         1        -         \
   eco-bench                      1        eco-rtl   \
   eco-coverage                   1        eco-rtl   \
   eco-four-state                 1        eco-rtl   \
@@ -648,6 +659,7 @@ CI_COMMAND_four-state-selftest        = $(CI_MAKE) four-state-selftest
 CI_COMMAND_fit-loop                   = $(CI_MAKE) fit-loop
 CI_COMMAND_fit-loop-selftest          = $(CI_MAKE) fit-loop-selftest
 CI_COMMAND_pair-figure-selftest       = $(CI_MAKE) pair-figure-selftest
+CI_COMMAND_route-markers-selftest     = $(CI_MAKE) route-markers-selftest
 
 # Checks on the placed design. scan_flush.sh sets its own 4 threads.
 CI_COMMAND_scan-flush                 = $(CI_MAKE) scan-flush NETLIST=$(CI_NETLIST)

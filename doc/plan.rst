@@ -387,6 +387,23 @@ at FF, on the registers' clock pins. The insertion delay is counted from the
 ``clk`` port. The clock-pin slew and the skew of the port registers are
 sign-off limits and are not repeated here.
 
+9.2 Trim after routing
+----------------------
+
+The tree stage sizes the macro clock chains from placement parasitics, and
+on run ``tree`` every macro lead came out 10 to 16 ps shorter at SS once the
+clock nets were routed (``runs/signoff_tree.rst`` section 5). The timing
+ECO on the routed database therefore trims the tree before it repairs setup
+and hold (``flow/eco_clock.tcl``). It swaps LVT clock buffers for their SLVT
+twins, which have the same outline and pins, so no wire changes: the
+repeaters of a macro's own chain where that macro's pin is too late, and
+the buffers above the latest register where the skew is too large. A swap
+stands only if the excess over the targets of section 9.1, each narrowed by
+3 ps for the difference between the stage's extraction and the sign-off
+one, falls. The stage's hold swaps of clock buffers are held to the same
+rule. No target is moved: a pin that is too early has no remedy in this
+step, and is left to the check.
+
 10. Scan
 ========
 

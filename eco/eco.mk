@@ -167,6 +167,7 @@ $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py flow/e
 	      RUN_LOG_NAME_STEM=eco_z0_check_$$round || exit 1; \
 	    python3 eco/route_markers.py --check $(LOGS_ECO)/eco_z0_check_$$round.log $(ECO_LAYOUT)/check_drc.rpt \
 	      $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt; status=$$?; \
+	    cp $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/check_drc_$$round.rpt; \
 	  fi; \
 	  case $$status in \
 	    0) break ;; \
