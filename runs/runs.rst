@@ -25,7 +25,9 @@ ECO databases: setup is the edit stage's, with placement parasitics, and
 hold comes from an extraction in which the new nets have no wires. The
 rows of run tree after detailed routing give the timing ECO stage's
 extraction, which on the swapped database equalled the sign-off
-command's to 0.01 ps (``signoff_tree.rst``). The
+command's to 0.01 ps (``signoff_tree.rst``). Run trim reruns the timing
+ECO of run tree's detailed route with the clock trim and the rule check
+after each hold route; its Vt ECO row is the stage's extraction. The
 record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, the hand-off views of both revisions in ``views.rst``,
@@ -60,6 +62,8 @@ tree       detail route -6.96     -40.33    -2.60      0          0     n/a     
 tree       Vt ECO       +5.29     0         -0.66      0          0     n/a          ``signoff_tree.rst``
 tree       hold ECO     +5.30     0         +1.90      0          0     n/a          ``signoff_tree.rst``
 tree       sign-off     +5.29     0         +1.84      0          5     n/a          ``signoff_tree.rst``
+trim       Vt ECO       +5.67     0         -0.81      0          0     n/a          ``signoff_trim.rst``
+trim       sign-off     +5.67     0         +3.02      0          0     n/a          ``signoff_trim.rst``
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
 eco_trial  ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
 eco_z0     ECO route    -340.63   -726.83   -13.72     0          94    n/a          ``eco_z0.rst``

@@ -3,15 +3,15 @@ btag_slice,bench_cycles_per_jet,24
 btag_slice,bench_decision_latency_cycles,134
 btag_slice,bench_fitted_pairs_per_jet,16
 btag_slice,bench_latency_spread_cycles,0
-btag_slice,cell_area_um2,22452.9
+btag_slice,cell_area_um2,22449.6
 btag_slice,core_area_um2,49005.9
 btag_slice,die_area_um2,51455.2
 btag_slice,excepted_endpoints,0
 btag_slice,exceptions,3
-btag_slice,hold_slack_ns,0.001836
+btag_slice,hold_slack_ns,0.003017
 btag_slice,period_ns,1.0396
-btag_slice,power_mw,112.023
-btag_slice,setup_slack_ns,0.00529
+btag_slice,power_mw,112.079
+btag_slice,setup_slack_ns,0.005667
 btag_slice,synth_cells,157949
 btag_slice,timed_endpoints,77677
-btag_slice,wire_length_um,754485
+btag_slice,wire_length_um,754454

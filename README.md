@@ -8,16 +8,13 @@ ASAP7, accepts one jet every 24 cycles with 16 fitted pairs, and is hardened
 flat with ten SRAM macros. A second revision adds the z0 pair cut as a
 functional ECO on the routed base.
 
-![Routed slice of run tree: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/tree_base.png)
+![Final database of run trim: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/trim_base.png)
 
-The base revision is **not signed off**. Its whole sign-off run (run
-`tree`, commit 05c7940) ended SIGNOFF FAIL on five corner spacings in
-`drc` and ten in `routing`, all beside nets that the last hold repair
-split and routed with every other wire held (`runs/signoff_tree.rst`).
-Timing, LVS, IR drop, power, equivalence and the bench pass. The
-project's own clock tree check misses the SS skew target by 4 ps and six
-macro-lead items. The ECO revision has no database on this base and is
-not signed off. Release 1.0 is not declared and no tag is set.
+The base revision is **signed off**: the whole sign-off run of run
+`trim` (flow of commit b22592a) on its final database ended SIGNOFF PASS,
+and the project's own checks, the clock tree check among them, pass on
+the same database (`runs/signoff_trim.rst`). The ECO revision is not
+signed off (below). Release 1.0 is not declared and no tag is set.
 
 ## Results
 
@@ -27,21 +24,21 @@ it; the records are in `runs/`.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `tree`, 05c7940 | met |
-| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `tree`, 05c7940 | met |
-| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `tree`, 05c7940 | met |
-| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `tree`, 05c7940 | met |
-| Cell count | 1.5 x 200,000 | 157,949 | sign-off, run `tree`, 05c7940 | met |
-| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `tree`, 05c7940 | met |
-| SLVT share | at most 28% | 8.01% | `make check-slvt`, run `tree`, 05c7940 | met |
-| Setup at SS, extracted | 1039.6 ps | +5.29 ps, both modes | sign-off, run `tree`, 05c7940 | met |
-| Hold at SS and FF, extracted | 0 | +1.84 ps at FF, +4.44 ps at SS | sign-off, run `tree`, 05c7940 | met; 3 ps margin of the plan missed by 1.16 ps |
-| Clock slew | 60 ps | 48.2 ps at TT | sign-off, run `tree`, 05c7940 | met |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 54.0 ps at SS, 29.5 ps at FF | `make clock-tree`, run `tree`, 05c7940 | missed at SS |
-| Macro clock lead | 20 to 40 ps at FF, 40 to 60 at SS | 29.0 to 53.1 ps at SS, 14.2 to 28.3 ps at FF | `make clock-tree`, run `tree`, 05c7940 | missed, 6 of 20 items |
-| Routing, antennas, DRC, LVS | clean | 5 DRC corner spacings, 10 routing-check corner spacings; LVS, shorts and opens clean; antennas not judged (the kit has no antenna rules) | sign-off, run `tree`, 05c7940 | missed |
-| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `tree`, 05c7940 | met |
-| Power on the workload at TT | | 112.0 mW | sign-off, run `tree`, 05c7940 | figure |
+| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `trim`, b22592a | met |
+| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `trim`, b22592a | met |
+| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `trim`, b22592a | met |
+| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `trim`, b22592a | met |
+| Cell count | 1.5 x 200,000 | 148,350, buffers and ties aside | sign-off, run `trim`, b22592a | met |
+| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `trim`, b22592a | met |
+| SLVT share | at most 28% | 8.03% | `make check-slvt`, run `trim`, b22592a | met |
+| Setup at SS, extracted | 1039.6 ps | +5.67 ps, both modes | sign-off, run `trim`, b22592a | met, with the plan's 3 ps margin |
+| Hold at SS and FF, extracted | 0 | +3.02 ps at FF, +4.44 ps at SS | sign-off, run `trim`, b22592a | met, with the plan's 3 ps margin |
+| Clock slew | 60 ps | 45.8 ps at TT | sign-off, run `trim`, b22592a | met |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 45.5 ps at SS, 25.8 ps at FF | `make clock-tree`, run `trim`, b22592a | met |
+| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 43.1 to 56.7 ps at SS, 20.9 to 28.2 ps at FF | `make clock-tree`, run `trim`, b22592a | met |
+| Routing, antennas, DRC, LVS | clean | routing, deck and LVS clean; antennas not judged (the kit has no antenna rules) | sign-off, run `trim`, b22592a | met |
+| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `trim`, b22592a | met |
+| Power on the workload at TT | | 112.1 mW | sign-off, run `trim`, b22592a | figure |
 
 The ECO revision has no database on this base. Its figures are those of
 `runs/eco_z0.rst` and `runs/eco_function.rst`, on the base of commit
