@@ -149,6 +149,9 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 # wire held (eco_trial_route.tcl). A failed step takes the database away,
 # so that make cannot take a half-repaired one for done.
 HOLD_DIR = $(RESULTS)/eco_hold
+# The hold route's rounds end at pass 13 of the router (run trim's route
+# rounds ended clean by then).
+HOLD_ROUTE_PASSES ?= 13
 HOLD_ENV = ECO_TRIAL_DIR=$(CURDIR)/$(HOLD_DIR)
 
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_route.sum
@@ -175,7 +178,7 @@ hold-route:
 	@round=1; while :; do \
 	  rm -f $(HOLD_DIR)/spliced.def $(HOLD_DIR)/route_drc.rpt $(HOLD_DIR)/check_drc.rpt $(HOLD_DIR)/eco_z0.odb; \
 	  echo "hold-route: round $$round"; \
-	  LD_PRELOAD=$(JEMALLOC) $(HOLD_ENV) $(ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
+	  LD_PRELOAD=$(JEMALLOC) $(HOLD_ENV) $(ORFS) DETAILED_ROUTE_END_ITERATION=$(HOLD_ROUTE_PASSES) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_route_$$round || exit 1; \
 	  test -f $(HOLD_DIR)/spliced.def || { echo "hold-route: spliced.def not written"; exit 1; }; \
 	  python3 eco/route_markers.py $(LOGS)/5_5_eco_hold_route_$$round.log $(HOLD_DIR)/route_drc.rpt \

@@ -134,11 +134,12 @@ $(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/patch.txt flow/eco_z0_edit.tcl
 
 # Route of the held-wire method (flow/eco_trial_route.tcl), and the check
 # that every held wire stands (eco_z0_check.tcl). The detailed route ends
-# with pass 13 (counted from 0), ahead of the stubborn-tile passes. The
-# markers left lie against held wires, which the router cannot move, and a
+# with pass 8 (counted from 0), ahead of the stubborn-tile passes. The
+# markers left lie against held wires, which the router cannot move: a
 # stubborn-tile pass covered the whole die for over 12 minutes without
-# removing one (runs/eco_z0.rst).
-ECO_ROUTE_PASSES ?= 13
+# removing one (runs/eco_z0.rst), and on run trim's base pass 9, a
+# stubborn-tile pass, took 20 minutes to go from 87 markers to 79 (runs/eco_z0.rst section 13).
+ECO_ROUTE_PASSES ?= 8
 
 # Each round after the first releases the held nets that the last round's
 # markers name, so that the router may move them too, and routes again
