@@ -108,28 +108,19 @@
    logic               reread;
    logic               read_issue;
    logic [1:0]         read_pass;
-@@ -135,6 +138,7 @@
-       issue_valid <= 1'b0;
-       issue_pass  <= 2'd0;
-       stage_valid <= '0;
-+      z0_reject_q <= 1'b0;
-       for (int i = 0; i < STAGES; i++) begin
-         stage_pass[i] <= 2'd0;
-       end
-@@ -147,6 +151,12 @@
+@@ -147,6 +150,11 @@
          stage_valid[i] <= stage_valid[i-1];
          stage_pass[i]  <= stage_pass[i-1];
        end
 +      // The cut takes a whole cycle from READ, so a rejected pair's slot
 +      // is emptied on its way into PRE2.
-+      z0_reject_q <= z0_reject;
 +      if (z0_reject_q) begin
 +        stage_valid[PRE2] <= 1'b0;
 +      end
      end
    end
  
-@@ -302,6 +312,16 @@
+@@ -302,6 +310,28 @@
      end
    end
  
@@ -142,6 +133,18 @@
 +  assign z0_above  = 15'(z0_pipe[0][READ]) - 15'(z0_pipe[1][READ]) - {7'd0, z0_window} - 15'd1;
 +  assign z0_below  = 15'(z0_pipe[0][READ]) - 15'(z0_pipe[1][READ]) + {7'd0, z0_window};
 +  assign z0_reject = (stage_pass[READ] == FIRST_PASS) && (!z0_above[14] || z0_below[14]);
++
++  // The cut register runs on the lane's clock, beside the read registers
++  // that launch into it. The gate is open in reset and at every edge that
++  // takes a valid pair out of READ; while it is closed PRE1 is empty, so
++  // the value held then clears no slot.
++  always_ff @(posedge lane_clk) begin
++    if (!rst_n) begin
++      z0_reject_q <= 1'b0;
++    end else begin
++      z0_reject_q <= z0_reject;
++    end
++  end
 +
    // ---------------------------------------------------------------------------
    // Split products

@@ -293,6 +293,75 @@ proc eco_reader_leaf {flop leaves} {
   return ""
 }
 
+# Levels of new logic in front of a flop's D pin, and the leaves of the
+# base registers that launch into it through new cells: {levels {leaf
+# count ...}}
+proc eco_launch_leaves {flop leaves} {
+  global fresh
+  set counts [dict create]
+  set seen [dict create]
+  set front [list [[$flop findITerm D] getNet]]
+  set levels 0
+  while {[llength $front] && $levels < 64} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        set clock [[$inst findITerm CLK] getNet]
+        if {![dict exists $fresh [$inst getName]] && $clock ne "NULL" && [dict exists $leaves [$clock getName]]} {
+          dict incr counts [$clock getName]
+        }
+      } elseif {[dict exists $fresh [$inst getName]]} {
+        foreach input [$inst getITerms] {
+          if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    if {[llength $next]} {
+      incr levels
+    }
+    set front $next
+  }
+  return [list $levels $counts]
+}
+
+# Levels of new logic behind a flop's output, up to the first register
+proc eco_reader_levels {flop} {
+  global fresh
+  set front [list [[$flop findITerm QN] getNet]]
+  set levels 0
+  while {[llength $front] && $levels < 64} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [dict exists $fresh [$inst getName]] && ![[$inst getMaster] isSequential]} {
+          foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {[llength $next]} {
+      incr levels
+    }
+    set front $next
+  }
+  return $levels
+}
+
 set fresh [dict create]
 foreach inst $new_cells {
   dict set fresh [$inst getName] 1
@@ -301,7 +370,25 @@ set place [dict create]
 foreach flop $new_flops {
   set root [dict get $flop_root [$flop getName]]
   set leaves [dict get $leaves_of $root]
-  set best [eco_reader_leaf $flop $leaves]
+  # A flop with more new logic in front of it than behind it (the cut
+  # register, on the lane clock) joins the leaf of most of the registers
+  # that launch into it on its own clock, so that its long path sees little
+  # clock skew. Other flops join the leaf of the register that they feed
+  # through new cells alone.
+  lassign [eco_launch_leaves $flop $leaves] front_levels launch
+  set back_levels [eco_reader_levels $flop]
+  set best ""
+  if {$front_levels > $back_levels && [dict size $launch]} {
+    dict for {name count} $launch {
+      if {$best eq "" || $count > [dict get $launch $best]} {
+        set best $name
+      }
+    }
+    eco_log "[$flop getName]: $front_levels new levels in front, $back_levels behind; launch leaf $best\
+             ([dict get $launch $best] of [tcl::mathop::+ {*}[dict values $launch]] launching registers)"
+  } else {
+    set best [eco_reader_leaf $flop $leaves]
+  }
   if {$best eq ""} {
     dict for {name count} $leaves {
       if {$best eq "" || $count < [dict get $leaves $best]} {
