@@ -138,7 +138,7 @@ $(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/patch.txt flow/eco_z0_edit.tcl
 # markers left lie against held wires, which the router cannot move: a
 # stubborn-tile pass covered the whole die for over 12 minutes without
 # removing one (runs/eco_z0.rst), and on run trim's base pass 9, a
-# stubborn-tile pass, took 20 minutes to go from 87 markers to 79 (runs/eco_z0.rst section 13).
+# stubborn-tile pass, took 20 minutes to go from 87 markers to 79 (runs/eco_z0.rst section 14).
 ECO_ROUTE_PASSES ?= 8
 
 # Each round after the first releases the held nets that the last round's

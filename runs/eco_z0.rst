@@ -575,3 +575,61 @@ real route and the check stage's figures are not known for it.
 * Sign-off beyond ``equiv``, ``frozen`` and ``goals`` on the placed
   database, and ``lock``, ``design`` and ``bench``, was not run: no
   gate-level simulation, routing, antenna, DRC, LVS or IR check.
+
+14. Run eco_trim: the ECO on run trim's base
+============================================
+
+``make eco-layout`` was run on the final database of run ``trim``
+(``signoff_trim.rst``), whose tree the timing ECO had trimmed, at 4
+threads beside other runs.
+
+First form, as of commit d2d5128
+--------------------------------
+
+The cones and the edit stage gave the figures of run eco_z2 again:
+
+::
+
+  cone_patch: 296 cells copied (u_cfg 111, u_lane0 93, u_lane1 92), 115 nets matched in the base, 5 matched inverted
+  eco_z0: after sizing: into u_lane0 new flops setup -120.75 ps
+  eco_z0: after sizing: into u_lane1 new flops setup -42.66 ps
+  eco_z0: after sizing: into u_cfg            setup -14.18 ps
+  eco_z0: 547 changed nets, 306 new cells, 2 removed
+
+Its first route round, with the router ending at pass 13, reached 87
+markers against held wires by pass 7; pass 9, a stubborn-tile pass, took
+20 minutes and 27.8 GB to reach 79, and pass 10 left 79. The round was
+stopped in pass 11, and the ECO route now ends at pass 8
+(``eco/eco.mk``), since only the release rounds move held wires.
+
+Second form: the cut register on the lane clock
+-----------------------------------------------
+
+Lane 0's cut register sat on a leaf of the free-running register tree,
+which the edit stage's estimate clocks about 100 ps before the lane's
+gated leaves that launch the bank read data (section 13). The patch now
+clocks ``z0_reject_q`` from ``lane_clk`` in an ``always_ff`` block of its
+own, with the same synchronous reset. The lane's gate is open in reset
+and at every edge that takes a valid pair out of READ; while it is closed
+no stage from READ to FIT15 holds a pair, so the value that the register
+holds then meets only an empty PRE1. The edit stage puts a new flop with
+more new logic in front of it than behind it on the leaf of most of the
+registers that launch into it (``flow/eco_z0_edit.tcl``):
+
+::
+
+  cone_patch: 289 cells copied (u_cfg 106, u_lane0 95, u_lane1 88), 116 nets matched in the base, 2 matched inverted
+  eco_z0: u_lane0.z0_reject_q$_SDFF_PN0_: 14 new levels in front, 1 behind; launch leaf clknet_leaf_164_u_lane0.lane_clk (7 of 24 launching registers)
+  eco_z0: u_lane1.z0_reject_q$_SDFF_PN0_: 14 new levels in front, 1 behind; launch leaf clknet_leaf_476_u_lane1.lane_clk (6 of 25 launching registers)
+  eco_z0: after sizing: into u_lane0 new flops setup -56.59 ps
+  eco_z0: after sizing: into u_lane1 new flops setup -40.2 ps
+  eco_z0: after sizing: into u_cfg            setup -15.48 ps
+  eco_z0: 537 changed nets, 299 new cells, 2 removed
+
+The patched RTL's design, bench (15 of 15 items, the ``z0_*`` runs among
+them), coverage and mutants passed again (``make eco-function``), with
+the same five surviving mutants as section 3 of ``eco_function.rst``.
+These stages ran in a scratch checkout of the same commit's scripts on a
+byte-identical copy of run trim's final database, and their results were
+copied into the build folder; the route rounds below ran in the build
+folder itself.

@@ -223,3 +223,19 @@ Corner spacings, sign-off      0           15          0
 The picture ``runs/trim_base.png`` is of the final database of this run
 (``make picture`` on ``6_final.odb``): cells, macros, keep-outs, pins and
 signal wires on M5 to M7.
+
+6. Release run
+==============
+
+``signoff run signoff/btag_slice.toml --release`` (6 threads) on the same
+database applied the release bars, with nothing open for the base:
+
+::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS btag_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff-scripts`` on the same database (constraints in the flow,
+functional and shift modes, floorplan, SLVT share 8.03%, four-state,
+chain flush of 16 chains, fit loop, clock tree and its self-test) ended
+with ``signoff-scripts: 0 failed``.

@@ -158,3 +158,30 @@ case.
 * The area in the models is the cell area (28,534 um2 in the base), not
   the outline.
 * The fakeram paths rest on their typical-only views.
+
+7. Base views of run trim
+=========================
+
+``make views-revision REVISION=base`` (8 threads) wrote the base's views
+from the final database of run ``trim`` (flow of commit b22592a) with the
+SS, TT and FF SPEFs of its second whole sign-off run, the run that ended
+SIGNOFF PASS (``signoff_trim.rst`` section 4), into ``build/views/base``,
+and read them back:
+
+::
+
+  check_views: 7 copied views equal their sources
+  check_views: btag_slice_ss.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 291.4 to 376.5 ps
+  check_views: btag_slice_tt.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 226.2 to 287.3 ps
+  check_views: btag_slice_ff.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 184.8 to 239.3 ps
+  check_views: views_top links u_slice to btag_slice (287.010 x 179.280 um, 233 pins)
+  check_views: views_top at SS, clk to dec_valid 500.8 ps, 180 inputs timed, hold requirement up to 273.5 ps
+  check_views: views_top at TT, clk to dec_valid 367.5 ps, 180 inputs timed, hold requirement up to 206.4 ps
+  check_views: views_top at FF, clk to dec_valid 292.9 ps, 180 inputs timed, hold requirement up to 171.9 ps
+  check_views: 11 views in build/views/base, every one present, read back and alike
+  check_view_sdc: btag_slice_func.sdc read on btag_slice.v (167680 instances) with no warning, 1 clock
+  check_view_sdc: btag_slice_shift.sdc read on btag_slice.v (167680 instances) with no warning, 1 clock
+
+The clock latency in the models fell by 25 to 31 ps at SS against the
+views of commit 0c75a09, since the trim and the hold swaps moved clock
+buffers to SLVT. The limits of section 6 stand for these views too.

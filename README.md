@@ -57,23 +57,25 @@ The ECO revision has no database on this base. Its figures are those of
 Closed: the specification and its ECO revision (`doc/interface.rst`), the
 reference model with the ECO option, the frozen RTL, the testbench with its
 measured pair figure, coverage and mutants, the four-state, chain-flush and
-fit-loop checks, constraints for both modes, the flow to GDS with its
-timing ECO on the routed database (threshold-voltage swaps, then hold
-buffers routed with every other wire held), and the views of both
-revisions with their read-back checks (`runs/views.rst`, made on the
-databases of commit 0c75a09). The ECO revision's patch, cases, checks and
-sign-off configuration stand in `eco/`, `tests/cases/z0_*` and
+fit-loop checks, constraints for both modes, and the base revision from RTL
+to GDS with its sign-off (SIGNOFF PASS, run `trim`): the timing ECO on the
+routed database trims the clock tree and swaps threshold voltages, then
+routes hold buffers with every other wire held, in rounds that a rule check
+after each splice steers (`runs/signoff_trim.rst`). The project's own
+checks pass on the base's final database, the clock tree check among
+them, and the plan's 3 ps margins for the late change hold at every
+endpoint. The ECO revision's patch, cases, checks and sign-off
+configuration stand in `eco/`, `tests/cases/z0_*` and
 `signoff/btag_slice_eco.toml`; its bench, coverage and mutants pass on
 the patched RTL (`runs/eco_function.rst`).
 
-Open, and listed in `signoff/pending`: the base's corner spacings from the
-hold route and the clock tree targets after routing. The ECO revision's
-layout on this base, its cell count, setup and router markers, and its
-sign-off. The views have not been written from the databases of run
-`tree`. The plan's margins for the late change are met in setup (+5.29 ps
-against 3) and missed in hold at one endpoint (1.84 ps against 3). CI
-takes about 21 minutes against the aim of 20 (`runs/ci_time.rst`). Five
-mutants survive; `tb/README.rst` gives the reason for each.
+Open, and listed in `signoff/pending`: the ECO revision's cell count,
+setup, routing and clock tree, and so its sign-off. The base was signed
+off from its cached stages (detailed route of run `tree`, commit 05c7940,
+whose inputs did not change), not from a clean checkout in one `make
+signoff`. CI takes about 21 minutes against the aim of 20
+(`runs/ci_time.rst`). Five mutants survive; `tb/README.rst` gives the
+reason for each.
 
 ## Documents
 
