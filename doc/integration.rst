@@ -37,8 +37,9 @@ chip grid lands on the whole block from M8 up.
 The static IR-drop limit of 3% per rail is shared between the block and the
 chip grid, since their drops add. The block's own share, with every M7 strap
 held at the supply, is given in the table below for the TT workload of the
-last whole sign-off run (run ``tree``, commit 05c7940, the same as
-run ``margins`` of commit 0c75a09 gave), with what is left for the chip grid up to the M7 straps.
+whole sign-off run of run ``trim`` (flow of commit b22592a, the same as
+runs ``tree`` and ``margins`` gave), with what is left for the chip grid up
+to the M7 straps.
 
 ======== ================ =================
 Rail     Block drop       Left for the chip

@@ -21,7 +21,10 @@ sit in the READ registers. On a pass-1 read the lane forms
 ``z0_1 - z0_2 - Z0_WINDOW - 1`` and ``z0_1 - z0_2 + Z0_WINDOW`` at 15 bits, so
 no sum wraps, and registers in ``z0_reject_q`` whether the distance lies
 outside the window. The register clears the slot's valid bit on its way into
-PRE2, so the cut has a whole cycle. The slot then stays empty, the pair is
+PRE2, so the cut has a whole cycle. It runs on the lane's gated clock, with
+the READ registers that launch into it: the gate is open in reset and at
+every edge that takes a valid pair out of READ, and while it is closed PRE1
+is empty, so a value held then clears no slot. The slot then stays empty, the pair is
 never read for passes 2 and 3, and no vertex reaches the ranker. The ranker
 closes a jet by time, so a missing vertex needs no other change. Only
 ``stage_valid[PRE2]`` and the lane's clock-gate enable read
@@ -131,7 +134,8 @@ Register                                 Change
 ``u_lane1.stage_valid[2]$_SDFF_PN0_``    ``stage_valid[2]$_SDFF_PP0_`` in the ECO synthesis,
                                          since Yosys folds the clear into the register's
                                          synchronous reset
-``u_lane0.z0_reject_q$_SDFF_PN0_``       new, the cut's result, clocked by ``clk``
+``u_lane0.z0_reject_q$_SDFF_PN0_``       new, the cut's result, clocked by the lane's
+                                         gated clock ``lane_clk``
 ``u_lane1.z0_reject_q$_SDFF_PN0_``
 ``u_cfg.push_word[0..7]$_DFF_P_``        low byte of each readback queue push, which now
                                          returns the window at address 0x15

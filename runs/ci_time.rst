@@ -246,3 +246,16 @@ base ran at 8 threads on the same machine for most of the time.
 
 An earlier whole run of commit dc23f7c, with the same parts, took 23 min
 54 s beside the flow's final stage and a second OpenROAD session.
+
+8. Whole run with the marker self-test
+======================================
+
+``route-markers-selftest`` (1 thread, no predecessor) joined the table.
+``.ci/run`` in a fresh clone of commit 0927c5d, with an empty HOME and the
+34 parts, ended as below, while the ECO revision's held-wire route ran at
+4 threads on the same machine:
+
+::
+
+  34 passed, 0 failed
+  real	21m47.547s

@@ -73,7 +73,7 @@ Open, and listed in `signoff/pending`: the ECO revision's cell count,
 setup, routing and clock tree, and so its sign-off. The base was signed
 off from its cached stages (detailed route of run `tree`, commit 05c7940,
 whose inputs did not change), not from a clean checkout in one `make
-signoff`. CI takes about 21 minutes against the aim of 20
+signoff`. CI takes about 22 minutes against the aim of 20
 (`runs/ci_time.rst`). Five mutants survive; `tb/README.rst` gives the
 reason for each.
 
@@ -109,20 +109,23 @@ self-checks, the four-state reset check, the fit-loop check and the chain
 flush, each with its self-test, the self-test of the testbench's
 fitted-pair figure against a damaged lane, the flow through global
 placement, the constraint, floorplan and SLVT checks with their self-tests,
-and `signoff run --early` on the placed database. The ECO revision adds
-its bench, coverage and mutants and its four-state check with self-test,
-on the patched RTL. These run as 33 parts side by side within 15 threads,
-each with its own log in `build/ci/logs`, and every part is counted in
-the last line. A whole run of the 33 parts from a fresh clone of commit
-05c7940 with an empty HOME took 21 min 17 s, beside the flow's hold
-repair at 8 threads on the same machine (`runs/ci_time.rst` section 7). Synthesis, floorplan and
-global placement alone take most of that in series, so the statement of
-work's aim of 20 min is not met.
+and `signoff run --early` on the placed database, and the self-test of
+the held-wire routes' marker release. The ECO revision adds its bench,
+coverage and mutants and its four-state check with self-test, on the
+patched RTL. These run as 34 parts side by side within 15 threads, each
+with its own log in `build/ci/logs`, and every part is counted in the
+last line. A whole run of the 34 parts from a fresh clone of commit
+0927c5d with an empty HOME took 21 min 48 s, beside the ECO route at 4
+threads on the same machine (`runs/ci_time.rst` section 8). Synthesis,
+floorplan and global placement alone take 18 min 30 s of that in series,
+so the statement of work's aim of 20 min is not met.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
-`timing-eco` (the timing ECO on the routed database: threshold-voltage
-swaps, then hold buffers routed with every other wire held by `make
-hold-route`, `runs/signoff_tree.rst`; earlier records call it `make eco`) and
+`timing-eco` (the timing ECO on the routed database: a clock tree trim
+and threshold-voltage swaps, then hold buffers routed with every other
+wire held by `make hold-route`, in rounds that a rule check after each
+splice steers, `runs/signoff_trim.rst`; earlier records call it `make
+eco`) and
 `final` build the block stage by stage; each stage reruns only when the
 content of its inputs changes. `make signoff` builds the block to GDS and
 runs `signoff` and the project's own checks (constraints, floorplan, SLVT
