@@ -110,8 +110,15 @@ foreach name [lrange $missing 0 9] {
 # ---------------------------------------------------------------------------
 # Its markers go to check_drc.rpt; eco/route_markers.py --check releases
 # the held nets that they name for another round.
-source [file join $flow_dir eco_drc.tcl]
-eco_drc_check $block [dict keys $changed] $trial_dir/check_drc.rpt $trial_dir/check_drc_box.rpt
+# ECO_DRC_CHECK=0 leaves the check out: on the ECO's 611 routed nets, in
+# 118 boxes, one session passed 35 GB after 36 minutes and was stopped
+# (runs/eco_z0.rst section 14).
+if {[info exists ::env(ECO_DRC_CHECK)] && $::env(ECO_DRC_CHECK) eq "0"} {
+  eco_trial_log "check_drc: not run (ECO_DRC_CHECK=0)"
+} else {
+  source [file join $flow_dir eco_drc.tcl]
+  eco_drc_check $block [dict keys $changed] $trial_dir/check_drc.rpt $trial_dir/check_drc_box.rpt
+}
 
 check_placement -verbose
 write_db $trial_dir/eco_z0.odb
