@@ -101,7 +101,14 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=4 \
   DONT_USE_CELLS="$(DONT_USE)"
 
-ECO_STAGE_ENV = ECO_Z0_DIR=$(CURDIR)/$(ECO_LAYOUT) ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) \
+# The rule check after each splice (flow/eco_drc.tcl) serves the hold
+# route's few nets; on the ECO's 611 routed nets one check session passed
+# 35 GB after 36 minutes, so the ECO route leaves it out unless
+# ECO_DRC_CHECK=1, and sign-off judges the corner spacings.
+ECO_DRC_CHECK ?= 0
+
+ECO_STAGE_ENV = ECO_DRC_CHECK=$(ECO_DRC_CHECK) \
+                ECO_Z0_DIR=$(CURDIR)/$(ECO_LAYOUT) ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) \
                 ECO_Z0_PATCH=$(CURDIR)/$(ECO_LAYOUT)/patch.txt ECO_TRIAL_DIR=$(CURDIR)/$(ECO_LAYOUT)
 
 .PHONY: eco eco-layout eco-timing
@@ -143,11 +150,11 @@ ECO_ROUTE_PASSES ?= 8
 
 # Each round after the first releases the held nets that the last round's
 # markers name, so that the router may move them too, and routes again
-# from the patched DEF. Where the router ends clean, the spliced database
-# is checked (eco_z0_check.tcl, with the router's rule check around the
-# routed nets, flow/eco_drc.tcl), and that check's markers release held
-# nets in the same way: the router of the held-wire session judges no
-# corner spacing against held wires. The rounds end at 0 markers, when no
+# from the patched DEF. Where the router ends clean and ECO_DRC_CHECK is
+# 1, the spliced database is checked (eco_z0_check.tcl, with the router's
+# rule check around the routed nets, flow/eco_drc.tcl), and that check's
+# markers release held nets in the same way: the router of the held-wire
+# session judges no corner spacing against held wires. The rounds end at 0 markers, when no
 # held net is left to release, or after ECO_ROUTE_ROUNDS.
 ECO_ROUTE_ROUNDS ?= 4
 
@@ -163,7 +170,7 @@ $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py flow/e
 	  if [ -f $(ECO_LAYOUT)/route_drc.rpt ]; then cp $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/route_drc_$$round.rpt; fi; \
 	  python3 eco/route_markers.py $(LOGS_ECO)/eco_z0_route_$$round.log $(ECO_LAYOUT)/route_drc.rpt \
 	    $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt; status=$$?; \
-	  if [ $$status -eq 0 ]; then \
+	  if [ $$status -eq 0 ] && [ "$(ECO_DRC_CHECK)" != 0 ]; then \
 	    $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl \
 	      RUN_LOG_NAME_STEM=eco_z0_check_$$round || exit 1; \
 	    python3 eco/route_markers.py --check $(LOGS_ECO)/eco_z0_check_$$round.log $(ECO_LAYOUT)/check_drc.rpt \
