@@ -127,7 +127,7 @@ the block's tree. The same delay is given on ``clk`` as
 functional mode, where ``scan_en`` is held at 0 and has no arc. ``VDD``
 and ``VSS`` are supply pins in the LEF and inputs without arcs in the
 models. The abstract obstructs M1 to M7 over the whole block. The area in
-the models is the cell area (28,534 um2 in the base and 28,585 um2 in the
+the models is the cell area (28,259 um2 in the base and 28,299 um2 in the
 ECO revision), not the outline of 51,455 um2.
 
 A top must time the block with its clocks propagated, as its tree is
@@ -171,26 +171,26 @@ byte.
 5.3 Results
 -----------
 
-The views of both revisions were written and read back in run
-``views_trial`` (``runs/views.rst``) from copies of the base of commit
-0c75a09 with its sign-off extraction, and of the result of run
-``eco_z0``, whose only SPEF is the flow's own final extraction. The
-ECO revision's views therefore do not rest on a sign-off extraction, and
-the ECO revision is not signed off (``signoff/pending``). The figures
-that the check printed are given in the table below, with times in ps.
+The base's views were written and read back from the final database of
+run ``trim`` (flow of commit b22592a) with the extraction of its whole
+sign-off run, which ended SIGNOFF PASS, and the ECO revision's from run
+``eco_trim`` (flow of commit 7ff62b1) with the extraction of its own
+sign-off run, which failed (``runs/views.rst`` sections 7 and 8). The ECO
+revision is not signed off (``signoff/pending``). The figures that the
+check printed are given in the table below, with times in ps.
 
 ======================================== ========== ==========
 Figure                                   Base       ECO
 ======================================== ========== ==========
-Instances in the netlist                 171,583    171,881
-``clk`` to ``dec_valid`` at SS           521.6      524.2
-``clk`` to ``dec_valid`` at TT           384.5      386.5
-``clk`` to ``dec_valid`` at FF           307.9      309.5
-Clock tree path at SS, min               316.7      321.0
-Clock tree path at SS, max               407.6      422.4
-Clock tree path at FF, min               200.9      204.0
-Clock tree path at FF, max               250.8      263.9
-Largest hold requirement at FF           172.9      174.1
+Instances in the netlist                 167,680    167,977
+``clk`` to ``dec_valid`` at SS           500.8      503.8
+``clk`` to ``dec_valid`` at TT           367.5      369.9
+``clk`` to ``dec_valid`` at FF           292.9      294.8
+Clock tree path at SS, min               291.4      291.4
+Clock tree path at SS, max               376.5      393.1
+Clock tree path at FF, min               184.8      185.0
+Clock tree path at FF, max               239.3      249.2
+Largest hold requirement at FF           171.9      172.3
 ======================================== ========== ==========
 
 Each model of both revisions holds 411 timing arcs and the LEF's 233 pins,

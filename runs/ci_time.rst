@@ -259,3 +259,7 @@ An earlier whole run of commit dc23f7c, with the same parts, took 23 min
 
   34 passed, 0 failed
   real	21m47.547s
+
+A second whole run, of commit c40b3aa (the same parts), ended with
+``34 passed, 0 failed`` in 22 min 26 s, beside the ECO revision's sign-off
+run at 12 threads.

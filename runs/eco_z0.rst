@@ -666,3 +666,55 @@ commit 7ff62b1). The check stage then gave:
 
 Macros, pins, power grid and clock tree were not touched by the stages,
 and every held net kept its shapes.
+
+Sign-off
+--------
+
+``signoff run signoff/btag_slice_eco.toml --record`` (12 threads, beside
+CI) on the result failed in these checks, and left ``slack``, ``routing`` and ``goals`` open under their pending
+rows of the earlier runs (items abridged):
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 485 s
+          fail slew/func/SS: 20 pins over; worst eco_z0_u_lane0_146/A 0.4468 ns (at most 0.32), eco_z0_u_lane0_93/A 0.4463 ns (at most 0.32)
+  OPEN  slack        33 of 36 items passed, 492 s
+          fail setup/func/SS: -0.026663 ns (at least 0), u_lane0.z0_pipe[1][104]$_DFF_P_/QN to u_lane0.z0_reject_q$_SDFF_PN0_/D; 3 of 38810 endpoints miss, by 0.03821 ns in all
+          fail hold/func/FF: -0.001494 ns (at least 0), u_lane0.curv_pipe[1][48]$_DFF_P_/QN to u_cfg.zcode[39]$_DFF_P_/SI; 1 of 38810 endpoints miss, by 0.001494 ns in all
+  FAIL  lvs          6 of 7 items passed, 693 s
+          fail shorts: 17 shorts: _014258_ to net18450 to net22556, _012134_ to the inside of u_cfg.z0_window[5]$_SDFF_PN1_, _015133_ to eco_z0_net_80 to u_lane0.data_a1[36], eco_z0_net_63 to net28938 to u_lane0.curv_pipe[0][15], ...
+  FAIL  clocks       8 of 10 items passed, 971 s
+          fail slew/func/TT: 62.019 ps (at most 60), u_cfg.z0_window[6]$_SDFF_PN1_/CLK; 1 of 18883 pins over
+  FAIL  drc          3 of 5 items passed, 1268 s
+          fail rule/M2.S.6: 17 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+          fail rule/M3.S.6: 61 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+  OPEN  routing      3 of 11 items passed, 1829 s
+          fail rules/Corner_Spacing/M2: 49 ...
+          fail rules/Corner_Spacing/M3: 186 ...
+          fail rules/Corner_Spacing/M4: 2 ...
+          fail rules/Short/M2: 33 in .../routing/violations.txt: _012134_ and inst:u_cfg.z0_window[5]$_SDFF_PN1_ at 119.259 58.131 um, ...
+          fail shorts: 14 shorts: eco_z0_net_80 to u_lane0.data_a1[36] on M2 at 45.513 160.803 um, ...
+  OPEN  goals        5 of 6 items passed, 0 s
+          fail eco_cells_added_moved: 299 (at most 250)
+  SIGNOFF FAIL btag_slice_eco (not signed off): 22 passed; failed: drc, lvs, clocks, electrical; open: routing, slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+It passed lock, design, bench (15 of 15), coverage, mutants, equivalence
+with the patched RTL, frozen (ports, pins, outline and clock tree kept,
+the new flops excepted), placement, grid, structure, crossings, macros,
+parasitics, corners, gatesim, power, exceptions, constraints, SDC, IR and
+RTL. Setup into lane 0's cut register went from -56.59 ps at placement to
+-26.66 ps with the sign-off extraction; the routed clock tree put the
+launch and capture leaves closer than the edit stage's estimate did.
+
+The project's ECO scripts on the same database: chain flush of 16 chains,
+SLVT share 8.12%, four-state (15 of 15 readback words) with its self-test,
+and fit loop (16 cycles) pass; the clock tree check fails:
+
+::
+
+  FAIL skew over all registers: earliest u_loader.write_data\[16\]$_DFF_P_, latest u_cfg.z0_window\[6\]$_SDFF_PN1_, 59.2 ps (target 50)
+  FAIL skew over all registers: earliest u_lane0.stage_track1\[0\]\[1\]$_DFF_P_, latest u_cfg.z0_window\[6\]$_SDFF_PN1_, 33.4 ps (target 30)
+
+Not done: the rule check after the splice (left out, above); a repair of
+the slew and timing misses on the routed result; the tracing of the 17
+shorts to their shapes. Each needs a stage that this run did not have.

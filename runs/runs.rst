@@ -27,7 +27,10 @@ rows of run tree after detailed routing give the timing ECO stage's
 extraction, which on the swapped database equalled the sign-off
 command's to 0.01 ps (``signoff_tree.rst``). Run trim reruns the timing
 ECO of run tree's detailed route with the clock trim and the rule check
-after each hold route; its Vt ECO row is the stage's extraction. The
+after each hold route; its Vt ECO row is the stage's extraction. Run
+eco_trim is the z0 ECO on run trim's base: its placed row is the edit
+stage's, and its sign-off row the ECO sign-off command's, with the deck's
+corner spacings as DRC. The
 record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, the hand-off views of both revisions in ``views.rst``,
@@ -64,6 +67,8 @@ tree       hold ECO     +5.30     0         +1.90      0          0     n/a     
 tree       sign-off     +5.29     0         +1.84      0          5     n/a          ``signoff_tree.rst``
 trim       Vt ECO       +5.67     0         -0.81      0          0     n/a          ``signoff_trim.rst``
 trim       sign-off     +5.67     0         +3.02      0          0     n/a          ``signoff_trim.rst``
+eco_trim   ECO place    -56.59    n/a       n/a        n/a        n/a   n/a          ``eco_z0.rst``
+eco_trim   ECO sign-off -26.66    -38.21    -1.49      0          78    n/a          ``eco_z0.rst``
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
 eco_trial  ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
 eco_z0     ECO route    -340.63   -726.83   -13.72     0          94    n/a          ``eco_z0.rst``

@@ -15,3 +15,20 @@ btag_slice,setup_slack_ns,0.005667
 btag_slice,synth_cells,157949
 btag_slice,timed_endpoints,77677
 btag_slice,wire_length_um,754454
+btag_slice_eco,bench_cycles_per_jet,24
+btag_slice_eco,bench_decision_latency_cycles,134
+btag_slice_eco,bench_fitted_pairs_per_jet,16
+btag_slice_eco,bench_latency_spread_cycles,0
+btag_slice_eco,cell_area_um2,22488.8
+btag_slice_eco,core_area_um2,49005.9
+btag_slice_eco,die_area_um2,51455.2
+btag_slice_eco,eco_cells_added_moved,299
+btag_slice_eco,excepted_endpoints,0
+btag_slice_eco,exceptions,3
+btag_slice_eco,hold_slack_ns,-0.001494
+btag_slice_eco,period_ns,1.0396
+btag_slice_eco,power_mw,112.225
+btag_slice_eco,setup_slack_ns,-0.026663
+btag_slice_eco,synth_cells,159401
+btag_slice_eco,timed_endpoints,77717
+btag_slice_eco,wire_length_um,767531

@@ -185,3 +185,32 @@ and read them back:
 The clock latency in the models fell by 25 to 31 ps at SS against the
 views of commit 0c75a09, since the trim and the hold swaps moved clock
 buffers to SLVT. The limits of section 6 stand for these views too.
+
+8. ECO views of run eco_trim
+============================
+
+``make views-revision REVISION=eco`` (8 threads) wrote the ECO
+revision's views from the final database of run ``eco_trim`` (flow of
+commit 7ff62b1, ``runs/eco_z0.rst`` section 14) with the SS, TT and FF
+SPEFs of its whole sign-off run, into ``build/views/eco``, and read them
+back:
+
+::
+
+  check_views: 7 copied views equal their sources
+  check_views: btag_slice_ss.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 291.4 to 393.1 ps
+  check_views: btag_slice_tt.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 226.5 to 302.0 ps
+  check_views: btag_slice_ff.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 185.0 to 249.2 ps
+  check_views: views_top links u_slice to btag_slice (287.010 x 179.280 um, 233 pins)
+  check_views: views_top at SS, clk to dec_valid 503.8 ps, 180 inputs timed, hold requirement up to 275.7 ps
+  check_views: views_top at TT, clk to dec_valid 369.9 ps, 180 inputs timed, hold requirement up to 206.4 ps
+  check_views: views_top at FF, clk to dec_valid 294.8 ps, 180 inputs timed, hold requirement up to 172.3 ps
+  check_views: 11 views in build/views/eco, every one present, read back and alike
+  check_view_sdc: btag_slice_func.sdc read on btag_slice.v (167977 instances) with no warning, 1 clock
+  check_view_sdc: btag_slice_shift.sdc read on btag_slice.v (167977 instances) with no warning, 1 clock
+
+The ECO revision is not signed off (its sign-off run failed on timing,
+slew, clock slew, LVS and DRC), so these views come from its best routed
+database, not a signed-off one. The longest clock latency at SS is 16.6
+ps above the base's, at the new window flop that the ECO clock tree check
+names as the latest register.

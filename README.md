@@ -14,7 +14,10 @@ The base revision is **signed off**: the whole sign-off run of run
 `trim` (flow of commit b22592a) on its final database ended SIGNOFF PASS,
 and the project's own checks, the clock tree check among them, pass on
 the same database (`runs/signoff_trim.rst`). The ECO revision is not
-signed off (below). Release 1.0 is not declared and no tag is set.
+signed off (below): its layout on this base has timing, slew, LVS and DRC
+misses. Release 1.0 is not declared and no tag is set, since the
+statement of work delivers both revisions and the ECO layout's shorts and
+corner spacings have had one routed attempt on this base, not three.
 
 ## Results
 
@@ -40,17 +43,26 @@ it; the records are in `runs/`.
 | Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `trim`, b22592a | met |
 | Power on the workload at TT | | 112.1 mW | sign-off, run `trim`, b22592a | figure |
 
-The ECO revision has no database on this base. Its figures are those of
-`runs/eco_z0.rst` and `runs/eco_function.rst`, on the base of commit
-0c75a09.
+The ECO revision is **not signed off**. Its layout on run `trim`'s base
+(run `eco_trim`, flow of commit 7ff62b1) and its whole sign-off run are
+recorded in `runs/eco_z0.rst` section 14; its function checks in
+`runs/eco_function.rst`.
 
-| Target | Required | Measured | Run | State |
+| Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, coverage and mutants on the patched RTL | pass | pass, 99.25% of lines, 27 of 30 and 18 of 20 mutants | `runs/eco_function.rst` | met |
-| Cells added plus moved | at most 250 | 306 | placed `eco_z2` | missed |
-| Setup at SS | 0 | -97.49 ps (placement parasitics) | placed `eco_z2` | missed |
-| Router markers | 0 | 94 (run `eco_z0`); the release rounds not run to their end | `eco_z0` | missed |
-| Clock tree | as the base | skew 91.4 ps at SS on the old tree | `eco_z0` | missed |
+| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, the base's five surviving mutants | ECO sign-off, run `eco_trim`, 7ff62b1 | met |
+| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_trim`, 7ff62b1 | met |
+| Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
+| Setup at SS, extracted | 0 | -26.66 ps, 3 endpoints into `u_lane0.z0_reject_q` | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
+| Hold at FF, extracted | 0 | -1.49 ps, 1 endpoint (scan input of `u_cfg.zcode[39]`) | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
+| Slew | 320 ps | 446.8 ps at SS, 20 inputs of new cells over | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
+| Clock slew | 60 ps at TT | 62.0 ps at the new flop `u_cfg.z0_window[6]` | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
+| LVS | clean | 17 shorts between new nets, held nets and the insides of new flops | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
+| DRC | clean | 78 corner spacings (M2 17, M3 61) | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
+| Routing | clean | 237 corner spacings, 33 shorts on M2, 14 shorts between nets, 13 spacings beside new flops | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
+| Clock tree | as the base | skew 59.2 ps at SS, 33.4 ps at FF, latest at the new flop `u_cfg.z0_window[6]` | `make eco-clock-tree`, run `eco_trim`, 7ff62b1 | missed |
+| SLVT share | at most 28% | 8.12% | `make eco-check-slvt`, run `eco_trim`, 7ff62b1 | met |
+| Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scan-flush`, `eco-four-state`, `eco-fit-loop`, 7ff62b1 | met |
 
 ## What is closed and open
 
@@ -67,10 +79,17 @@ them, and the plan's 3 ps margins for the late change hold at every
 endpoint. The ECO revision's patch, cases, checks and sign-off
 configuration stand in `eco/`, `tests/cases/z0_*` and
 `signoff/btag_slice_eco.toml`; its bench, coverage and mutants pass on
-the patched RTL (`runs/eco_function.rst`).
+the patched RTL (`runs/eco_function.rst`). The views of both revisions
+were written and read back from the final databases of runs `trim` and
+`eco_trim` with their sign-off extractions (`runs/views.rst` sections 7
+and 8).
 
 Open, and listed in `signoff/pending`: the ECO revision's cell count,
-setup, routing and clock tree, and so its sign-off. The base was signed
+setup and hold, slew, clock slew, LVS shorts, corner spacings and clock
+tree, and so its sign-off. Its corner spacings lie beside the nets of the
+held-wire route, whose rule check after the splice passed 35 GB on the
+ECO's 611 routed nets and was left out; the shorts were not traced to
+their shapes (`runs/eco_z0.rst` section 14). The base was signed
 off from its cached stages (detailed route of run `tree`, commit 05c7940,
 whose inputs did not change), not from a clean checkout in one `make
 signoff`. CI takes about 22 minutes against the aim of 20
