@@ -94,20 +94,34 @@ ECO_GUARDS   := $(foreach word,0 32 64 96,u_cfg.push_word[$(word):$(shell echo $
 ECO_PUSH_REGISTERS := $(foreach bit,$(ECO_PUSH_BITS),'u_cfg.push_word[$(bit)]$$*')
 ECO_LANE_REGISTERS := $(foreach lane,0 1,'u_lane$(lane).stage_valid[2]$$*' 'u_lane$(lane).z0_reject_q*')
 
+# The stages run at a pinned thread count, since the router's result
+# depends on it: 8 since run eco_tile (4 before), which halves the route
+# rounds' time with nothing else routing beside them.
+ECO_THREADS ?= 8
+
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(WORK) \
   FLOW_VARIANT=eco \
-  NUM_CORES=4 \
+  NUM_CORES=$(ECO_THREADS) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-# The rule check after each splice (flow/eco_drc.tcl) serves the hold
-# route's few nets; on the ECO's 611 routed nets one check session passed
-# 35 GB after 36 minutes, so the ECO route leaves it out unless
-# ECO_DRC_CHECK=1, and sign-off judges the corner spacings.
-ECO_DRC_CHECK ?= 0
+# The rule check after each splice: eco_drc.tcl's boxes around whole nets
+# serve the hold route's few nets, but on the ECO's 611 routed nets one
+# such session passed 35 GB after 36 minutes (runs/eco_z0.rst section 14).
+# The ECO's check (flow/eco_z0_drc.tcl) takes only the checker's tiles
+# that routed shapes touch, in its own session after eco_z0_check.tcl,
+# which then skips its own check. ECO_DRC_CHECK=0 leaves it out.
+ECO_DRC_CHECK ?= 1
 
-ECO_STAGE_ENV = ECO_DRC_CHECK=$(ECO_DRC_CHECK) \
+# The base's sign-off extraction at SS ranks the clock leaves for the new
+# flops (flow/eco_z0_edit.tcl); without it the edit stage estimates them.
+# It is made from the base's final database, so it is no prerequisite of
+# its own.
+ECO_BASE_SPEF_SS ?= $(wildcard $(CURDIR)/build/signoff/btag_slice/parasitics/SS.spef)
+ECO_BASE_SPEF_FF ?= $(wildcard $(CURDIR)/build/signoff/btag_slice/parasitics/FF.spef)
+
+ECO_STAGE_ENV = ECO_DRC_CHECK=0 ECO_BASE_SPEF_SS=$(ECO_BASE_SPEF_SS) \
                 ECO_Z0_DIR=$(CURDIR)/$(ECO_LAYOUT) ECO_BASE_ODB=$(abspath $(ECO_BASE_ODB)) \
                 ECO_Z0_PATCH=$(CURDIR)/$(ECO_LAYOUT)/patch.txt ECO_TRIAL_DIR=$(CURDIR)/$(ECO_LAYOUT)
 
@@ -150,16 +164,17 @@ ECO_ROUTE_PASSES ?= 8
 
 # Each round after the first releases the held nets that the last round's
 # markers name, so that the router may move them too, and routes again
-# from the patched DEF. Where the router ends clean and ECO_DRC_CHECK is
-# 1, the spliced database is checked (eco_z0_check.tcl, with the router's
-# rule check around the routed nets, flow/eco_drc.tcl), and that check's
-# markers release held nets in the same way: the router of the held-wire
-# session judges no corner spacing against held wires. The rounds end at 0 markers, when no
-# held net is left to release, or after ECO_ROUTE_ROUNDS.
-ECO_ROUTE_ROUNDS ?= 4
+# from the patched DEF. Where the router ends clean, the spliced database
+# is checked (eco_z0_check.tcl), and, unless ECO_DRC_CHECK is 0, the
+# router's rule check runs around the routed nets (eco_z0_drc.tcl); that
+# check's markers release held nets in the same way, since the router of
+# the held-wire session judges no corner spacing against held wires. The
+# rounds end at 0 markers, when no held net is left to release, or after
+# ECO_ROUTE_ROUNDS.
+ECO_ROUTE_ROUNDS ?= 5
 
 $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py flow/eco_trial_route.tcl \
-                           flow/eco_z0_check.tcl flow/eco_drc.tcl
+                           flow/eco_z0_check.tcl flow/eco_drc.tcl flow/eco_z0_drc.tcl
 	rm -f $@ $(ECO_LAYOUT)/released_nets.txt
 	@round=1; while :; do \
 	  rm -f $@ $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/eco_z0.odb; \
@@ -170,10 +185,14 @@ $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py flow/e
 	  if [ -f $(ECO_LAYOUT)/route_drc.rpt ]; then cp $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/route_drc_$$round.rpt; fi; \
 	  python3 eco/route_markers.py $(LOGS_ECO)/eco_z0_route_$$round.log $(ECO_LAYOUT)/route_drc.rpt \
 	    $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt; status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$(ECO_DRC_CHECK)" != 0 ]; then \
+	  if [ $$status -eq 0 ]; then \
 	    $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl \
 	      RUN_LOG_NAME_STEM=eco_z0_check_$$round || exit 1; \
-	    python3 eco/route_markers.py --check $(LOGS_ECO)/eco_z0_check_$$round.log $(ECO_LAYOUT)/check_drc.rpt \
+	  fi; \
+	  if [ $$status -eq 0 ] && [ "$(ECO_DRC_CHECK)" != 0 ]; then \
+	    $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_drc.tcl \
+	      RUN_LOG_NAME_STEM=eco_z0_drc_$$round || exit 1; \
+	    python3 eco/route_markers.py --check $(LOGS_ECO)/eco_z0_drc_$$round.log $(ECO_LAYOUT)/check_drc.rpt \
 	      $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt; status=$$?; \
 	    cp $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/check_drc_$$round.rpt; \
 	  fi; \
@@ -189,13 +208,18 @@ $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py flow/e
 # The last round's check wrote eco_z0.odb where the router ended clean;
 # otherwise the check runs here. The DEF round trip drops the global
 # connection rules, so supply pins are connected again (flow/eco_supply.tcl).
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def flow/eco_z0_check.tcl flow/eco_supply.tcl
+# Threshold-voltage swaps then mend setup and hold misses of the routed
+# result without moving a wire (flow/eco_z0_vt.tcl). A failed step takes
+# the database away.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def flow/eco_z0_check.tcl flow/eco_supply.tcl flow/eco_z0_vt.tcl
 	test -f $(ECO_LAYOUT)/eco_z0.odb || \
 	  $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl RUN_LOG_NAME_STEM=eco_z0_check
 	@mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
 	cp $(ECO_LAYOUT)/eco_z0.odb $@
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_supply.tcl RUN_LOG_NAME_STEM=eco_z0_supply
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_supply.tcl RUN_LOG_NAME_STEM=eco_z0_supply || { rm -f $@; exit 1; }
+	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_vt.tcl RUN_LOG_NAME_STEM=eco_z0_vt || { rm -f $@; exit 1; }
+	@grep -q "^eco_z0_vt: wrote" $(LOGS_ECO)/eco_z0_vt.log || { rm -f $@; echo "eco-layout: threshold-voltage stage did not end"; exit 1; }
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -203,8 +227,6 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # Slack of the read stages and free sites beside them, before (the base
 # with its sign-off SPEF in ECO_BASE_SPEF_SS and _FF) and after (the ECO,
 # extracted once)
-ECO_BASE_SPEF_SS ?=
-ECO_BASE_SPEF_FF ?=
 
 eco-timing: $(ECO_RESULTS)/6_final.odb
 	@for corner in ss ff; do \

@@ -201,11 +201,67 @@ foreach entry $reconnected {
 eco_log "[llength $removed] dead gates removed: [join [lmap item $removed {lindex $item 0}] {, }]"
 
 # ---------------------------------------------------------------------------
-# Clock leaves of the window flops
+# Timing of the base, for the leaves' clock arrivals and the sizing below
+# ---------------------------------------------------------------------------
+# The leaves are ranked by their clock arrival at SS with the base's
+# sign-off extraction (ECO_BASE_SPEF_SS) where it is given: the placement
+# estimate ranked lane 0's leaves otherwise (it put leaf 164 at 513.6 ps
+# as the latest that launches into the cut register, where sign-off's
+# extraction of run eco_trim clocked it 43 ps before leaf 178). The sizing
+# below uses placement estimates.
+set ::env(SCAN_EN_FREE) 1
+set ::clock_tree_built 1
+source $::env(BTAG_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(ECO_BASE_SPEF_SS)] && $::env(ECO_BASE_SPEF_SS) ne ""} {
+  read_spef $::env(ECO_BASE_SPEF_SS)
+  set arrival_source "the base's extraction $::env(ECO_BASE_SPEF_SS)"
+} else {
+  estimate_parasitics -placement
+  set arrival_source "placement estimates (no ECO_BASE_SPEF_SS)"
+}
+eco_log "clock arrivals of the leaves from $arrival_source"
+
+# STA's name of an instance's pin (the database escapes the brackets)
+proc eco_sta_pin {inst pin} {
+  return [get_pins -quiet "[string map {\\[ [ \\] ]} [$inst getName]]/$pin"]
+}
+
+# Latest clock arrival at SS over a leaf's register sinks, new flops aside,
+# taken once for each leaf, before any new flop joins it
+set leaf_arrivals [dict create]
+proc eco_leaf_arrival {net} {
+  global fresh leaf_arrivals
+  if {[dict exists $leaf_arrivals [$net getName]]} {
+    return [dict get $leaf_arrivals [$net getName]]
+  }
+  set latest ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK" || [dict exists $fresh [$inst getName]]} {
+      continue
+    }
+    set value [get_property [eco_sta_pin $inst CLK] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      eco_fail "no clock arrival at [$inst getName]/CLK"
+    }
+    if {$latest eq "" || $value > $latest} {
+      set latest $value
+    }
+  }
+  if {$latest eq ""} {
+    eco_fail "leaf [$net getName] has no register sink"
+  }
+  dict set leaf_arrivals [$net getName] $latest
+  return $latest
+}
+
+# ---------------------------------------------------------------------------
+# Clock leaves of the new flops
 # ---------------------------------------------------------------------------
 # The leaves are the nets below the flops' clock in the ECO netlist that
-# drive register clock pins. Each flop joins the leaf with the fewest
-# sinks, so that no leaf takes more than its share.
+# drive register clock pins.
 proc eco_is_register {inst} {
   return [[$inst getMaster] isSequential]
 }
@@ -238,6 +294,17 @@ foreach root [lsort -unique [dict values $clock_roots]] {
     eco_fail "no clock leaf found below $root"
   }
   dict set leaves_of $root $leaves
+}
+
+# Arrivals of every leaf, before a new flop joins one
+set fresh [dict create]
+foreach inst $new_cells {
+  dict set fresh [$inst getName] 1
+}
+dict for {root leaves} $leaves_of {
+  foreach name [dict keys $leaves] {
+    eco_leaf_arrival [$block findNet $name]
+  }
 }
 
 proc eco_center {insts} {
@@ -366,36 +433,66 @@ set fresh [dict create]
 foreach inst $new_cells {
   dict set fresh [$inst getName] 1
 }
+# 1 where key a ranks before key b (lists of numbers, first differing one)
+proc eco_key_less {a b} {
+  foreach x $a y $b {
+    if {$x != $y} {
+      return [expr {$x < $y}]
+    }
+  }
+  return 0
+}
+
 set place [dict create]
+set leaves_taken [dict create]
 foreach flop $new_flops {
   set root [dict get $flop_root [$flop getName]]
   set leaves [dict get $leaves_of $root]
   # A flop with more new logic in front of it than behind it (the cut
-  # register, on the lane clock) joins the leaf of most of the registers
-  # that launch into it on its own clock, so that its long path sees little
-  # clock skew. Other flops join the leaf of the register that they feed
-  # through new cells alone.
+  # register, on the lane clock) joins the latest of the leaves whose
+  # registers launch into it on its own clock, so that the paths in front
+  # gain what the leaves differ by; the sizing step below may move it to
+  # the leaf of its worst path's launch register. The path behind it is
+  # one level long. Other flops join the leaf of the register that they
+  # feed through new cells alone.
   lassign [eco_launch_leaves $flop $leaves] front_levels launch
   set back_levels [eco_reader_levels $flop]
   set best ""
   if {$front_levels > $back_levels && [dict size $launch]} {
+    set best_arrival ""
     dict for {name count} $launch {
-      if {$best eq "" || $count > [dict get $launch $best]} {
+      set arrival [eco_leaf_arrival [$block findNet $name]]
+      if {$best eq "" || $arrival > $best_arrival} {
         set best $name
+        set best_arrival $arrival
       }
     }
-    eco_log "[$flop getName]: $front_levels new levels in front, $back_levels behind; launch leaf $best\
-             ([dict get $launch $best] of [tcl::mathop::+ {*}[dict values $launch]] launching registers)"
+    eco_log [format "%s: %d new levels in front, %d behind; latest launch leaf %s (%d of %d launching registers,\
+             %.1f ps at SS estimated)" [$flop getName] $front_levels $back_levels $best [dict get $launch $best] \
+             [tcl::mathop::+ {*}[dict values $launch]] $best_arrival]
   } else {
     set best [eco_reader_leaf $flop $leaves]
   }
+  # Otherwise the flop joins the earliest leaf of its clock among those with
+  # the fewest new flops, so that it adds no late register to the tree and
+  # the flops spread over the leaves: on the leaf
+  # with the fewest sinks, run eco_trim's window flop u_cfg.z0_window[6]
+  # became the latest register (skew 59.2 ps at SS against 50) and its
+  # clock slew reached 62.0 ps at TT against 60.
   if {$best eq ""} {
+    set best_key ""
     dict for {name count} $leaves {
-      if {$best eq "" || $count < [dict get $leaves $best]} {
+      set taken [expr {[dict exists $leaves_taken $name] ? [dict get $leaves_taken $name] : 0}]
+      set key [list $taken [eco_leaf_arrival [$block findNet $name]]]
+      if {$best eq "" || [eco_key_less $key $best_key]} {
         set best $name
+        set best_key $key
       }
     }
+    eco_log [format "%s: earliest leaf %s of %d, %d new flops on it before (%.1f ps at SS estimated)" \
+               [$flop getName] $best [dict size $leaves] {*}$best_key]
   }
+  dict incr leaves_taken $best
   set leaf [eco_net $best]
   [$flop findITerm CLK] connect $leaf
   dict incr leaves $best
@@ -494,14 +591,6 @@ proc eco_leaf_of {inst} {
   return [[$pin getNet] getName]
 }
 
-proc eco_key_less {a b} {
-  foreach x $a y $b {
-    if {$x != $y} {
-      return [expr {$x < $y}]
-    }
-  }
-  return 0
-}
 
 set splice_reach [expr {60 * [$block getDbUnitsPerMicron]}]
 set spliced {}
@@ -701,11 +790,6 @@ eco_log [format "%d new cells legalised, %d held cells unmoved; displacement mea
 # Every base cell is set dont_touch, so that repair_timing sizes and swaps
 # Vt on the new cells only. Buffering stays off, since each buffer would
 # count against the ECO's cell limit. Wires are placement estimates at SS.
-set ::env(SCAN_EN_FREE) 1
-set ::clock_tree_built 1
-source $::env(BTAG_FLOW_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 proc eco_slack_report {label} {
@@ -850,6 +934,117 @@ dict for {name inst} $drivers {
   incr grown
 }
 eco_log "base cells that drive new cells: [dict size $drivers], $swapped swapped in Vt, $grown grown in place"
+# ---------------------------------------------------------------------------
+# Drive of the new cells for slew
+# ---------------------------------------------------------------------------
+# The sizing above judges setup only. In run eco_trim each window flop
+# (SDFHx1) drove its bit to both lanes' cuts, to the readback and to the
+# next register of its scan chain, and 20 inputs saw up to 446.8 ps of
+# slew at SS against the limit of 320 ps (sign-off extraction); the
+# placement estimate of the same database gave 438.5 ps at the worst of
+# them. Every net that a new cell drives is brought to ECO_SLEW_TARGET (ps
+# at SS, placement estimate; 250 unless set) by the next larger cell of
+# the same function and threshold voltage, flops included (SDFHx1 to x4),
+# until the largest. No buffer is added, since each counts against the
+# ECO's cell limit.
+set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET)] && $::env(ECO_SLEW_TARGET) ne "" ? $::env(ECO_SLEW_TARGET) : 250}]
+set dont_use_patterns [split $::env(DONT_USE_CELLS)]
+
+# The next larger master of the same function, pins and threshold voltage,
+# or NULL
+proc eco_stronger {master} {
+  global dont_use_patterns
+  if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> stem drive flag vt]} {
+    return NULL
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best NULL
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} [$other getName] -> other_stem other_drive other_flag other_vt]} {
+        continue
+      }
+      if {$other_stem ne $stem || $other_flag ne $flag || $other_vt ne $vt || $other_drive <= $drive} {
+        continue
+      }
+      # The scan flops are barred from synthesis only
+      set skip 0
+      foreach pattern $dont_use_patterns {
+        if {[string match $pattern [$other getName]] && ![string match "SDFH*" [$other getName]]} {
+          set skip 1
+        }
+      }
+      if {$skip || [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      if {$best eq "NULL" || $other_drive < $best_drive} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+# Worst slew at SS over the loads of a net
+proc eco_net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set value [get_property [eco_sta_pin [$iterm getInst] [[$iterm getMTerm] getName]] slew_max]
+    if {[string is double -strict $value]} {
+      set worst [expr {max($worst, $value)}]
+    }
+  }
+  return $worst
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+  set grown_for_slew 0
+  set over 0
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[eco_net_slew $net] <= $slew_target} {
+        continue
+      }
+      incr over
+      set stronger [eco_stronger [$inst getMaster]]
+      if {$stronger ne "NULL"} {
+        $inst swapMaster $stronger
+        incr grown_for_slew
+      }
+    }
+  }
+  eco_log "slew round $round: $over nets of new cells over $slew_target ps, $grown_for_slew drivers made larger"
+  if {$grown_for_slew == 0} {
+    break
+  }
+}
+set left {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      set value [eco_net_slew $net]
+      if {$value > $slew_target} {
+        lappend left [format "%s %.1f ps" [$net getName] $value]
+      }
+    }
+  }
+}
+eco_log "nets of new cells over $slew_target ps after sizing: [llength $left] [join [lrange $left 0 9] {, }]"
+foreach flop $new_flops {
+  eco_log [format "%s is %s, its output %.1f ps at SS estimated" [$flop getName] [[$flop getMaster] getName] \
+             [eco_net_slew [[$flop findITerm QN] getNet]]]
+}
+
 set resized 0
 foreach inst $new_cells {
   if {[[$inst getMaster] getName] ne [dict get $sizes [$inst getName]]} {
@@ -876,6 +1071,50 @@ foreach entry $held {
   }
 }
 estimate_parasitics -placement
+
+# A cut register whose worst path starts on another leaf of its clock
+# moves to that leaf, so that the two clock paths are common up to the
+# leaf and the slow corner's derating of the parted part no longer counts
+# against the path. In run eco_trim the worst path ran from leaf 178 to
+# the cut register on leaf 164, whose clock paths part at
+# clkbuf_2_1_0_u_lane0.lane_clk: with equal arrivals at both leaves, the
+# derated part after it cost 12.2 ps of the 26.66 ps miss at sign-off.
+foreach flop $new_flops {
+  set leaves [dict get $leaves_of [dict get $flop_root [$flop getName]]]
+  lassign [eco_launch_leaves $flop $leaves] front_levels launch
+  if {$front_levels <= [eco_reader_levels $flop] || ![dict size $launch]} {
+    continue
+  }
+  set path [lindex [find_timing_paths -path_delay max -to [eco_sta_pin $flop D] -group_path_count 1] 0]
+  if {$path eq ""} {
+    continue
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  set start_inst [join [lrange [split $start /] 0 end-1] /]
+  set launcher [eco_inst $start_inst]
+  set clock_pin [$launcher findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set leaf [[$clock_pin getNet] getName]
+  set own [eco_leaf_of $flop]
+  if {$leaf eq $own || ![dict exists $launch $leaf]} {
+    eco_log [format "%s: worst path from %s, on its own leaf %s, %.2f ps" [$flop getName] $start_inst $own \
+               [get_property $path slack]]
+    continue
+  }
+  set before [get_property $path slack]
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect [eco_net $leaf]
+  dict unset changed $own
+  foreach name [list $own $leaf] {
+    dict set changed $name 1
+  }
+  estimate_parasitics -placement
+  set path [lindex [find_timing_paths -path_delay max -to [eco_sta_pin $flop D] -group_path_count 1] 0]
+  eco_log [format "%s: worst path from %s on %s; moved from %s to that leaf, setup %.2f to %.2f ps (estimated)" \
+             [$flop getName] $start_inst $leaf $own $before [get_property $path slack]]
+}
 eco_slack_report "after sizing"
 # Worst setup into each group of changed registers
 set endpoint_groups [dict create]
@@ -928,6 +1167,117 @@ foreach inst [$block getInsts] {
 }
 eco_log "fillers: $restored of [llength $fillers] kept in place, [expr {[llength $fillers] - $restored}] taken out, $added new"
 check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Held wires over new cells
+# ---------------------------------------------------------------------------
+# A scan flop has pins and obstructions on M2. Where a new flop stands
+# under a base net's M2 wire, that wire shorts it, and the held-wire
+# session, in which the base net is special, judges no short between a
+# special wire and a cell: in run eco_trim 17 LVS shorts, and 33 M2 shorts
+# of the routing check, lay where held wires crossed new flops, and the
+# rule check after the splice named the flops beside those wires. So each
+# base net with a wire or via on a layer above M1 on which a new cell, or a
+# base cell that grew in place, has pins or obstructions, within 0.1 um of
+# that cell, is routed anew with the changed nets.
+proc eco_upper_layers {master} {
+  set layers [dict create]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          dict set layers [$layer getName] 1
+        }
+      }
+    }
+  }
+  # Implant layers (LVTN and the like) stand among the obstructions
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+      dict set layers [$layer getName] 1
+    }
+  }
+  dict unset layers M1
+  return [dict keys $layers]
+}
+
+set tech [ord::get_db_tech]
+set halo [expr {[$block getDbUnitsPerMicron] / 10}]
+set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
+set covered [dict create]
+set covering 0
+set candidates $new_cells
+dict for {name inst} $drivers {
+  lappend candidates $inst
+}
+foreach inst $candidates {
+  set layers [eco_upper_layers [$inst getMaster]]
+  if {![llength $layers]} {
+    continue
+  }
+  incr covering
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  for {set i [expr {[lindex $area 0] / $bucket}]} {$i <= [lindex $area 2] / $bucket} {incr i} {
+    for {set j [expr {[lindex $area 1] / $bucket}]} {$j <= [lindex $area 3] / $bucket} {incr j} {
+      dict lappend covered [list $i $j] [list $area $layers]
+    }
+  }
+}
+proc eco_touches {x1 y1 x2 y2 layer} {
+  global covered bucket
+  for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+    for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+      if {![dict exists $covered [list $i $j]]} {
+        continue
+      }
+      foreach entry [dict get $covered [list $i $j]] {
+        lassign $entry area layers
+        lassign $area a1 b1 a2 b2
+        if {$layer in $layers && $x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set via_layers [dict create]
+set over_cells {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [eco_trial_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "V"} {
+      lassign $shape kind name x y
+      if {![dict exists $via_layers $name]} {
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+          set via [$block findVia $name]
+        }
+        dict set via_layers $name [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      }
+      set hit 0
+      foreach layer [dict get $via_layers $name] {
+        if {[eco_touches $x $y $x $y $layer]} {
+          set hit 1
+        }
+      }
+    } else {
+      lassign $shape kind layer x1 y1 x2 y2
+      set hit [eco_touches $x1 $y1 $x2 $y2 $layer]
+    }
+    if {$hit} {
+      lappend over_cells [$net getName]
+      dict set changed [$net getName] 1
+      break
+    }
+  }
+}
+eco_log "held wires over new cells: [llength $over_cells] base nets over $covering cells with pins or obstructions above M1, routed anew: [join [lrange $over_cells 0 19] {, }]"
 
 # ---------------------------------------------------------------------------
 # Outputs
