@@ -208,14 +208,20 @@ Stage                    Work
                          taken from the base, and the rest copied from the
                          ECO synthesis
 ``eco_z0_edit.tcl``      the cells and flops, the dead gates of the old
-                         cones removed, each new flop on the leaf of the
-                         register that it feeds or else on the leaf of its
-                         clock with the fewest sinks, spliced behind a
-                         register of its own clock, new cells legalised
-                         with every other cell locked, sized and swapped in
-                         Vt, the base cells that drive them swapped in Vt
-                         or grown in place, fillers replaced only where a
-                         new cell stands
+                         cones removed; each cut register on the latest
+                         launching leaf of its clock (by the base's sign-off
+                         extraction) and, after sizing, on the leaf of its
+                         worst path's launching register; each window flop
+                         on the earliest leaf of its clock among those with
+                         the fewest new flops; each spliced behind a
+                         register of its own clock; new cells legalised with
+                         every other cell locked, sized and swapped in Vt
+                         for setup and sized for a slew of 250 ps at SS
+                         (placement estimate), the base cells that drive
+                         them swapped in Vt or grown in place, fillers
+                         replaced only where a new cell stands; base nets
+                         whose wires cross a new flop's M2 pins or
+                         obstructions added to the changed nets
 ``eco_trial_route.tcl``  the changed nets routed with every other net held
                          as special wires, spliced into the patched DEF;
                          run in rounds, each releasing the held nets that
@@ -223,6 +229,15 @@ Stage                    Work
                          (``route_markers.py``)
 ``eco_z0_check.tcl``     the spliced DEF read back, every held net that was
                          not released compared with the base
+``eco_z0_drc.tcl``       where the router ended clean, the router's rule
+                         check on the tiles that routed shapes touch; its
+                         markers between a routed and a held net release
+                         the held net for another round
+``eco_supply.tcl``       supply pins that the DEF round trip left open
+``eco_z0_vt.tcl``        LVT and SLVT swaps for setup at SS and hold at FF
+                         on the routed result, timed on OpenROAD's
+                         extraction, each kept only where the other kind
+                         stays within its margin; no wire moves
 flow ``6_report``, GDS   final database, netlist and GDS of variant ``eco``
 ======================== ==================================================
 

@@ -218,8 +218,12 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/spliced.def flow/eco_z0_check.tcl flo
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
 	cp $(ECO_LAYOUT)/eco_z0.odb $@
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_supply.tcl RUN_LOG_NAME_STEM=eco_z0_supply || { rm -f $@; exit 1; }
+	rm -f $(ECO_LAYOUT)/vt_swaps.txt
 	$(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_vt.tcl RUN_LOG_NAME_STEM=eco_z0_vt || { rm -f $@; exit 1; }
 	@grep -q "^eco_z0_vt: wrote" $(LOGS_ECO)/eco_z0_vt.log || { rm -f $@; echo "eco-layout: threshold-voltage stage did not end"; exit 1; }
+	$(ECO_STAGE_ENV) ECO_VT_PHASE=apply $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_vt.tcl \
+	  RUN_LOG_NAME_STEM=eco_z0_vt_apply || { rm -f $@; exit 1; }
+	@grep -q "^eco_z0_vt: applied" $(LOGS_ECO)/eco_z0_vt_apply.log || { rm -f $@; echo "eco-layout: swaps not applied"; exit 1; }
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -24,7 +24,13 @@
 # lower of its value before and the margin; otherwise the cell goes back.
 # Clock gates, the tree's buffers and any cell that drives a clock pin are
 # not touched, so the tree that [frozen] keeps stays as it is. The swaps
-# are listed in ECO_Z0_DIR/vt_swaps.txt, and the database is written back.
+# are listed in ECO_Z0_DIR/vt_swaps.txt. The extraction rewrites the
+# order of every net's wire in the session's database, and a GDS streamed
+# from such a database lost M2 ends and via enclosures (run eco_tile: 19
+# wires missing from the GDS and 36,227 V1.M2.EN.2 markers at sign-off).
+# So the session writes no database: ECO_VT_PHASE=apply reads
+# 6_1_fill.odb afresh in a session of its own, makes the listed swaps on
+# it and writes it back, as the base's eco_swap.tcl does.
 
 set odb $::env(RESULTS_DIR)/6_1_fill.odb
 set eco_dir $::env(ECO_Z0_DIR)
@@ -34,6 +40,30 @@ set max_tries    [expr {[info exists ::env(ECO_VT_MAX_TRIES)]    ? $::env(ECO_VT
 
 proc vt_log {text} {
   puts "eco_z0_vt: $text"
+}
+
+if {[info exists ::env(ECO_VT_PHASE)] && $::env(ECO_VT_PHASE) eq "apply"} {
+  read_db $odb
+  set block [ord::get_db_block]
+  set file [open $eco_dir/vt_swaps.txt]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign [split [string trim $line] " "] name old new kind
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      vt_log "FAIL $name is not a cell $old"
+      exit 1
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    incr count
+  }
+  close $file
+  write_db $odb
+  vt_log "applied $count swaps to $odb"
+  exit 0
 }
 
 define_corners ss ff
@@ -267,5 +297,4 @@ foreach swap $swaps {
 }
 close $file
 file delete $spef
-write_db $odb
-vt_log "wrote $odb"
+vt_log "wrote $eco_dir/vt_swaps.txt"

@@ -718,3 +718,172 @@ and fit loop (16 cycles) pass; the clock tree check fails:
 Not done: the rule check after the splice (left out, above); a repair of
 the slew and timing misses on the routed result; the tracing of the 17
 shorts to their shapes. Each needs a stage that this run did not have.
+
+15. Run eco_tile: the misses of run eco_trim at their causes
+============================================================
+
+Run ``eco_tile`` is ``make eco-layout`` of commit 9aa491a on the final
+database of run ``trim``, with the ECO stages at 8 threads. Each class of
+miss in section 14 was first traced on run eco_trim's database; the fixes
+went into the edit stage, a rule check after the splice that fits the
+ECO's nets, and a threshold-voltage stage on the routed result.
+
+Causes found on run eco_trim's database
+---------------------------------------
+
+*Shorts.* Every M2 short of the routing check lies at a new flop or at a
+net that reaches one, for example:
+
+::
+
+  Short/M2: _038645_ and inst:u_cfg.z0_window[7]$_SDFF_PN1_ at 135.897 80.307 um
+  Short/M2: inst:u_lane0.z0_reject_q$_SDFF_PN0_ and net22308 at 45.870 160.767 um
+
+The kit's scan flop ``SDFHx1`` has pins (D, SE, SI) and obstructions on
+M2; a combinational cell has M1 only. The edit stage put the flops in free
+sites under M2 wires of base nets, which the held-wire session holds as
+special wires, and the router judges no short between a special wire and
+a cell. The shorts that LVS reports come from the same crossings.
+
+*Corner spacings.* ``flow/eco_z0_drc.tcl`` (below) on the same database
+took 27 boxes, ran 7 min 24 s with a peak of 8.4 GB, and kept 436
+markers after the tile-edge filter (606 left out): 232 corner spacings,
+173 end-of-line keep-outs, 27 shorts, 2 metal and 2 end-of-line
+spacings. Sign-off's routing check had found 237 corner spacings and 33
+M2 shorts. ``eco/route_markers.py --check`` on that report:
+
+::
+
+  route_markers: 436 markers, 241 between a routed and a held net; 224 held nets released now, 74 before
+
+and exit code 10 (route again). Markers between a held net and a new
+flop name no routed net, and so release nothing: those are the shorts
+above.
+
+*Slew.* The 20 inputs over the limit lie on nets that a new cell drives,
+most on the window bits: ``u_cfg.z0_window[7]`` (``SDFHx1``) drives its
+bit to both lanes' cuts (x 106 to 109 um, y 44 to 120 um), to the
+readback (x 165 to 175 um) and to the next scan input (x 199 um). The
+edit stage's placement estimate of the routed database gives 438.5 ps at
+``eco_z0_u_lane0_146/A``, where sign-off gives 446.8 ps: the edit stage
+sized for setup only.
+
+*Clock slew and skew.* The window flops joined the control leaves with the
+fewest sinks, and ``u_cfg.z0_window[6]`` became the latest register of
+the slice (59.2 ps of skew at SS against 50) with 62.0 ps of clock slew
+at TT.
+
+*Setup.* The worst path runs from ``u_lane0.z0_pipe[1][104]`` on
+``clknet_leaf_178`` to the cut register on ``clknet_leaf_164``; the two
+clock paths part at ``clkbuf_2_1_0_u_lane0.lane_clk``:
+
+::
+
+     14    8.4   18.1   32.6  392.6 ^ clkbuf_leaf_178_u_lane0.lane_clk/Y (BUFx12_ASAP7_75t_L)
+     12    7.8   17.8   30.6 1389.1 ^ clkbuf_leaf_164_u_lane0.lane_clk/Y (BUFx12_ASAP7_75t_L)
+                       30.9 1390.9   clock reconvergence pessimism
+                            -26.7   slack (VIOLATED)
+
+The arrivals at both leaves are nearly equal; the slow corner's early
+derating of the capture path after the parting point costs 12.2 ps
+(capture 349.5 ps plus 30.9 ps of common-path credit, against launch
+392.6 ps). The rest is the ripple of the copied cut, whose cells are all
+SLVT; the launching registers are LVT.
+
+Fixes
+-----
+
+* ``flow/eco_z0_edit.tcl``: base nets with a wire or via on a routing
+  layer above M1 within 0.1 um of a new cell that has pins or obstructions
+  on that layer join the changed nets; the window flops go to the
+  earliest control leaves (by the base's sign-off extraction at SS), one
+  flop a leaf first; each cut register goes, after sizing, to the leaf of
+  the register that launches its worst path; every net that a new cell
+  drives is sized to 250 ps of slew at SS (placement estimate) by larger
+  cells of the same function and threshold voltage, flops included.
+* ``flow/eco_z0_drc.tcl``: the router's rule check in the route rounds
+  again, on the checker's tiles that routed shapes touch, gathered into
+  blocks of 8 x 8 tiles (32 um), instead of one box around each routed
+  net; the window nets' boxes had covered a fifth of the die.
+* ``flow/eco_z0_vt.tcl``: after the route, LVT and SLVT swaps for setup
+  at SS and hold at FF on OpenROAD's extraction, each kept only where the
+  other kind stays within its margin (3 ps). On a copy of run eco_trim's
+  final database its extraction gave sign-off's worst slacks exactly
+  (setup -26.66 ps, hold -1.49 ps), and four swaps (three launching
+  registers and one buffer) took setup to -1.03 ps; no swap mended the
+  hold miss, a scan input fed straight from an LVT register's output.
+  Its first forms crashed (a path object read after the next search, and
+  a cell swapped twice) and were mended before the run.
+
+Edit stage
+----------
+
+The edit stage's log of run eco_tile (abridged):
+
+::
+
+  eco_z0: clock arrivals of the leaves from the base's extraction .../build/signoff/btag_slice/parasitics/SS.spef
+  eco_z0: u_cfg.z0_window\[0\]$_SDFF_PN1_: earliest leaf clknet_leaf_21_u_cfg.control_clk of 31, 0 new flops on it before (415.3 ps at SS estimated)
+  eco_z0: slew round 1: 8 nets of new cells over 250 ps, 8 drivers made larger
+  eco_z0: slew round 2: 2 nets of new cells over 250 ps, 2 drivers made larger
+  eco_z0: slew round 3: 0 nets of new cells over 250 ps, 0 drivers made larger
+  eco_z0: u_lane0.z0_reject_q$_SDFF_PN0_: worst path from u_lane0.z0_pipe[1][104]$_DFF_P_ on clknet_leaf_178_u_lane0.lane_clk; moved from clknet_leaf_164_u_lane0.lane_clk to that leaf, setup -51.87 to -42.44 ps (estimated)
+  eco_z0: u_lane1.z0_reject_q$_SDFF_PN0_: worst path from u_lane1.z0_pipe[1][104]$_DFF_P_ on clknet_leaf_472_u_lane1.lane_clk; moved from clknet_leaf_473_u_lane1.lane_clk to that leaf, setup 1.59 to 13.40 ps (estimated)
+  eco_z0: held wires over new cells: 87 base nets over 10 cells with pins or obstructions above M1, routed anew: ...
+  eco_z0: 632 changed nets, 299 new cells, 2 removed
+
+The eight window flops took eight of the 31 control leaves, and three of
+them grew (SDFHx2 and x3). With the placement estimate, lane 0's cut
+register still misses setup by 42.44 ps; in run eco_trim the same
+estimate gave -56.59 ps and sign-off -26.66 ps.
+
+Route rounds
+------------
+
+=========== ========= ================================================ =================== ========
+Round       Routed    Router (passes 0 to 8); rule check after the      Held nets released  Time
+            nets      splice (``eco_z0_drc.tcl``)
+=========== ========= ================================================ =================== ========
+1           632       75 markers, 73 between a routed and a held net    57                  24 min
+2           689       1 marker                                          1                   17 min
+3           690       0 markers; check: 427 markers, 253 corner         241                 22 min
+                      spacings among them, 253 between a routed and
+                      a held net, no short
+4           931       0 markers; check: 421 markers, 239 between a      228                 24 min
+                      routed and a held net
+5           1,160     1 marker; the rounds end (``ECO_ROUTE_ROUNDS``)   n/a                 19 min
+=========== ========= ================================================ =================== ========
+
+The router's peak was 23.0 to 25.7 GB at 8 threads, and each check 5 to 6
+minutes. The same check on round 5's result, run by hand afterwards (8
+min 7 s, 8.4 GB), kept 453 markers: 274 corner spacings and 179 end-of-line
+keep-outs, no short, 276 between a routed and a held net. The release
+does not converge on the ECO: every round's routed nets meet new held
+neighbours at nearly the same rate (253, 239 and 276 markers against held
+wires for 690, 931 and 1,160 routed nets), since the held-wire session's
+router judges no corner spacing against special wires at all. On the
+base's hold route, with 18 buffers, four rounds had sufficed. The shorts
+of run eco_trim are gone from the check.
+
+The check stage after round 5:
+
+::
+
+  eco_trial: 167706 routed nets in the result; of 166546 unchanged nets of the base, 166546 have the same shapes, 0 differ and 0 are missing
+  eco_trial: of the changed nets of the base, 816 were routed anew and 45 kept their shapes; 2 went with the swept gates
+  eco_trial: 528 held nets were released by router markers and routed anew
+
+Threshold-voltage stage
+-----------------------
+
+::
+
+  eco_z0_vt: before: setup under 3 ps at SS 3, worst -12.58 ps; hold under 3 ps at FF 0
+  eco_z0_vt: setup u_lane0.z0_pipe\[0\]\[105\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, kept: setup under 3 ps 2, worst 1.32 ps; hold under 3 ps 0
+  eco_z0_vt: setup u_rx.status_valid\[0\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, kept: setup under 3 ps 2, worst 1.73 ps; hold under 3 ps 0
+  eco_z0_vt: setup place16416 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, kept: setup under 3 ps 0; hold under 3 ps 0
+  eco_z0_vt: after 3 swaps in 30 tries: setup under 3 ps at SS 0; hold under 3 ps at FF 0
+
+The routed result, timed on OpenROAD's extraction before the swaps,
+missed setup by 12.58 ps (against 26.66 ps in run eco_trim), and no
+endpoint had less than 3 ps of hold at FF.

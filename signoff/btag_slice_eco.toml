@@ -26,7 +26,7 @@ gds   = "build/flow/results/asap7/btag_slice/eco/6_final.gds"
 start  = "build/flow/results/asap7/btag_slice/base/6_final.odb"
 keep   = ["ports", "pins", "outline", "clock_tree"]
 except = ["u_cfg.z0_window*", "u_lane0.z0_reject_q*", "u_lane1.z0_reject_q*"]
-reason = "the eight Z0_WINDOW flip-flops are new sinks on the control-register clock gate's leaves, and each lane's cut register a new sink on the leaf of its stage_valid[2]"
+reason = "the eight Z0_WINDOW flip-flops are new sinks on the control-register clock gate's leaves, and each lane's cut register a new sink on the lane clock's leaf of the register that launches its worst path"
 
 # ---------------------------------------------------------------------------
 # Modes
