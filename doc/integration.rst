@@ -174,23 +174,24 @@ byte.
 The base's views were written and read back from the final database of
 run ``trim`` (flow of commit b22592a) with the extraction of its whole
 sign-off run, which ended SIGNOFF PASS, and the ECO revision's from run
-``eco_trim`` (flow of commit 7ff62b1) with the extraction of its own
-sign-off run, which failed (``runs/views.rst`` sections 7 and 8). The ECO
-revision is not signed off (``signoff/pending``). The figures that the
+``eco_tile`` (flow of commit a82fc00) with the extraction of its own
+sign-off run, which ended SIGNOFF OPEN on corner spacings and its cell
+count (``runs/views.rst`` sections 7 and 9). The ECO revision is not
+signed off (``signoff/pending``). The figures that the
 check printed are given in the table below, with times in ps.
 
 ======================================== ========== ==========
 Figure                                   Base       ECO
 ======================================== ========== ==========
 Instances in the netlist                 167,680    167,977
-``clk`` to ``dec_valid`` at SS           500.8      503.8
-``clk`` to ``dec_valid`` at TT           367.5      369.9
-``clk`` to ``dec_valid`` at FF           292.9      294.8
+``clk`` to ``dec_valid`` at SS           500.8      504.4
+``clk`` to ``dec_valid`` at TT           367.5      370.2
+``clk`` to ``dec_valid`` at FF           292.9      295.1
 Clock tree path at SS, min               291.4      291.4
-Clock tree path at SS, max               376.5      393.1
-Clock tree path at FF, min               184.8      185.0
-Clock tree path at FF, max               239.3      249.2
-Largest hold requirement at FF           171.9      172.3
+Clock tree path at SS, max               376.5      381.9
+Clock tree path at FF, min               184.8      185.1
+Clock tree path at FF, max               239.3      240.7
+Largest hold requirement at FF           171.9      172.6
 ======================================== ========== ==========
 
 Each model of both revisions holds 411 timing arcs and the LEF's 233 pins,

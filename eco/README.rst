@@ -254,21 +254,23 @@ stage stops when any of these fails. Given the address 0x14 in place of
 guard`` and exit code 1.
 
 The cells that the layout adds are given in the table below, from the
-edit stage's log and the sign-off command's ``frozen`` figures on the placed
-database of run eco_z2 (``runs/eco_z0.rst`` section 11).
+cone copy's and the edit stage's logs and the sign-off command's
+``frozen`` and ``goals`` figures of run eco_tile (``runs/eco_z0.rst``
+sections 14 and 15).
 
 =============================== ==========
 Group                           Cells
 =============================== ==========
-Lane 0 cut                      93
-Lane 1 cut                      92
-Configuration block logic       111
+Lane 0 cut                      95
+Lane 1 cut                      88
+Configuration block logic       106
 Window flops                    8
 Cut registers                   2
-Total added                     306
+Total added                     299
 Removed (old cones)             2
 Moved                           0
-Resized (base, in place)        17
+Base cells swapped or resized   16 (11 Vt swaps and 2 sizes in the edit
+                                stage, 3 Vt swaps after the route)
 =============================== ==========
 
 The total exceeds the specification's 250 cells, and the miss stands in
@@ -311,27 +313,25 @@ database, ``signoff run signoff/btag_slice_eco.toml --record`` into
 7. Open points
 ==============
 
-The points below were not checked or are left to later steps.
+The points below were not met or not checked.
 
-* ``make eco-layout`` builds the ECO database. On the base of commit
-  0c75a09 its placed result of run ``eco_z2`` misses setup by up to
-  97.49 ps at SS (placement parasitics) into lane 0's cut register and
-  adds 306 cells (``runs/eco_z0.rst`` section 11). The route rounds were
-  not run to their end on this form. Of the sign-off groups only
-  ``equiv``, ``frozen`` and ``goals`` were run on it, on the placed
-  database.
-* The cut stays a ripple, as the ECO synthesis maps it. A delay mapping of
-  the copied cut would take about 150 more cells in all.
-* The ECO database of run ``eco_z0`` fails the clock tree check (skew
-  91.4 ps at SS and 48.9 ps at FF, on OpenROAD's extraction). The eight
-  window flops are the latest registers at both corners and add 7.7 ps at
-  SS to the skew of the base's registers (``runs/eco_function.rst``
-  section 4).
+* ``make eco-layout`` on run trim's base (run ``eco_tile``,
+  ``runs/eco_z0.rst`` section 15) passes setup, hold, slew, clock slew
+  and LVS at sign-off, and misses the corner spacings of the routing check
+  (81 on M2, 194 on M3) and of the deck (27 and 59), between nets that
+  the held-wire route laid and held wires. The held-wire router judges no
+  corner spacing against special wires, and the route rounds that release
+  the named held nets did not converge in five rounds.
+* The ECO adds 299 cells against the specification's 250. The cut stays
+  a ripple, as the ECO synthesis maps it; a delay mapping of the copied
+  cut would take about 150 more cells in all, and the window's next state
+  and the readback were not written by hand.
+* ``u_bdt.u_row_hi``'s clock pin leads the register mean by 60.4 ps at SS
+  in run eco_tile (target 40 to 60): every lead at SS is 3.7 ps above the
+  base's, and the wire that moved them was not traced.
 * No mutant of the command's draw, nor of three more draws (seeds 2 to 4),
   lies in a line of the patch, so the strength of the ``z0_*`` runs against
   a fault of the cut rests on their boundary cases alone.
-* Gate-level simulation and the whole sign-off run were not run on this
-  revision.
 * In the base runs the cut rejects pairs only in ``degenerate`` (26 pairs),
   none of which passes the vertex cuts, so only the ``z0_*`` runs can show a
   fault of the cut.

@@ -30,7 +30,11 @@ ECO of run tree's detailed route with the clock trim and the rule check
 after each hold route; its Vt ECO row is the stage's extraction. Run
 eco_trim is the z0 ECO on run trim's base: its placed row is the edit
 stage's, and its sign-off row the ECO sign-off command's, with the deck's
-corner spacings as DRC. The
+corner spacings as DRC. Run eco_tile is the same ECO with the edit,
+route and threshold-voltage stages of commit a82fc00: its route row is
+the threshold-voltage stage's extraction before its swaps (no hold
+endpoint under 3 ps at FF, so no figure), and its sign-off row the ECO
+sign-off command's. The
 record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, the hand-off views of both revisions in ``views.rst``,
@@ -69,6 +73,9 @@ trim       Vt ECO       +5.67     0         -0.81      0          0     n/a     
 trim       sign-off     +5.67     0         +3.02      0          0     n/a          ``signoff_trim.rst``
 eco_trim   ECO place    -56.59    n/a       n/a        n/a        n/a   n/a          ``eco_z0.rst``
 eco_trim   ECO sign-off -26.66    -38.21    -1.49      0          78    n/a          ``eco_z0.rst``
+eco_tile   ECO place    -42.44    n/a       n/a        n/a        n/a   n/a          ``eco_z0.rst``
+eco_tile   ECO route    -12.58    n/a       n/a        0          n/a   n/a          ``eco_z0.rst``
+eco_tile   ECO sign-off +3.80     0         +4.00      0          86    n/a          ``eco_z0.rst``
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
 eco_trial  ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
 eco_z0     ECO route    -340.63   -726.83   -13.72     0          94    n/a          ``eco_z0.rst``

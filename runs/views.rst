@@ -214,3 +214,32 @@ slew, clock slew, LVS and DRC), so these views come from its best routed
 database, not a signed-off one. The longest clock latency at SS is 16.6
 ps above the base's, at the new window flop that the ECO clock tree check
 names as the latest register.
+
+9. ECO views of run eco_tile
+============================
+
+``make views-revision REVISION=eco`` (8 threads) wrote the ECO
+revision's views again from the final database of run ``eco_tile`` (flow
+of commit a82fc00, ``runs/eco_z0.rst`` section 15) with the SS, TT and FF
+SPEFs of its third whole sign-off run, into ``build/views/eco``, and read
+them back:
+
+::
+
+  check_views: 7 copied views equal their sources
+  check_views: btag_slice_ss.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 291.4 to 381.9 ps
+  check_views: btag_slice_tt.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 226.4 to 291.0 ps
+  check_views: btag_slice_ff.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 185.1 to 240.7 ps
+  check_views: views_top links u_slice to btag_slice (287.010 x 179.280 um, 233 pins)
+  check_views: views_top at SS, clk to dec_valid 504.4 ps, 180 inputs timed, hold requirement up to 276.1 ps
+  check_views: views_top at TT, clk to dec_valid 370.2 ps, 180 inputs timed, hold requirement up to 207.0 ps
+  check_views: views_top at FF, clk to dec_valid 295.1 ps, 180 inputs timed, hold requirement up to 172.6 ps
+  check_views: 11 views in build/views/eco, every one present, read back and alike
+  check_view_sdc: btag_slice_func.sdc read on btag_slice.v (167977 instances) with no warning, 1 clock
+  check_view_sdc: btag_slice_shift.sdc read on btag_slice.v (167977 instances) with no warning, 1 clock
+
+The ECO revision is not signed off (corner spacings, cell count; its
+sign-off run ended SIGNOFF OPEN), so these views come from its best routed
+database, not a signed-off one. They replace section 8's. The longest
+clock latency at SS is 11.2 ps below run eco_trim's, since the window
+flops joined the earliest control leaves.

@@ -13,11 +13,16 @@ functional ECO on the routed base.
 The base revision is **signed off**: the whole sign-off run of run
 `trim` (flow of commit b22592a) on its final database ended SIGNOFF PASS,
 and the project's own checks, the clock tree check among them, pass on
-the same database (`runs/signoff_trim.rst`). The ECO revision is not
-signed off (below): its layout on this base has timing, slew, LVS and DRC
-misses. Release 1.0 is not declared and no tag is set, since the
-statement of work delivers both revisions and the ECO layout's shorts and
-corner spacings have had one routed attempt on this base, not three.
+the same database (`runs/signoff_trim.rst`). The ECO revision is **not
+signed off**: its layout of run `eco_tile` (flow of commit a82fc00) meets
+timing, slew, clock slew and LVS at sign-off, and misses the corner
+spacings beside its routed nets, its cell budget and one macro clock lead
+(below).
+
+**Release 1.0** is git tag `v1.0`: the base revision signed off, and the
+ECO revision delivered from its best routed database (run `eco_tile`)
+with the misses listed in `signoff/pending`. The hand-off views of both
+revisions are those of `runs/views.rst` sections 7 and 9.
 
 ## Results
 
@@ -44,25 +49,27 @@ it; the records are in `runs/`.
 | Power on the workload at TT | | 112.1 mW | sign-off, run `trim`, b22592a | figure |
 
 The ECO revision is **not signed off**. Its layout on run `trim`'s base
-(run `eco_trim`, flow of commit 7ff62b1) and its whole sign-off run are
-recorded in `runs/eco_z0.rst` section 14; its function checks in
+(run `eco_tile`, flow of commit a82fc00) and its whole sign-off run are
+recorded in `runs/eco_z0.rst` section 15; its function checks in
 `runs/eco_function.rst`.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, the base's five surviving mutants | ECO sign-off, run `eco_trim`, 7ff62b1 | met |
-| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_trim`, 7ff62b1 | met |
-| Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
-| Setup at SS, extracted | 0 | -26.66 ps, 3 endpoints into `u_lane0.z0_reject_q` | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
-| Hold at FF, extracted | 0 | -1.49 ps, 1 endpoint (scan input of `u_cfg.zcode[39]`) | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
-| Slew | 320 ps | 446.8 ps at SS, 20 inputs of new cells over | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
-| Clock slew | 60 ps at TT | 62.0 ps at the new flop `u_cfg.z0_window[6]` | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
-| LVS | clean | 17 shorts between new nets, held nets and the insides of new flops | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
-| DRC | clean | 78 corner spacings (M2 17, M3 61) | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
-| Routing | clean | 237 corner spacings, 33 shorts on M2, 14 shorts between nets, 13 spacings beside new flops | ECO sign-off, run `eco_trim`, 7ff62b1 | missed |
-| Clock tree | as the base | skew 59.2 ps at SS, 33.4 ps at FF, latest at the new flop `u_cfg.z0_window[6]` | `make eco-clock-tree`, run `eco_trim`, 7ff62b1 | missed |
-| SLVT share | at most 28% | 8.12% | `make eco-check-slvt`, run `eco_trim`, 7ff62b1 | met |
-| Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scan-flush`, `eco-four-state`, `eco-fit-loop`, 7ff62b1 | met |
+| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, the base's five surviving mutants | ECO sign-off, run `eco_tile`, a82fc00 | met |
+| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_tile`, a82fc00 | met |
+| Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_tile`, a82fc00 | missed |
+| Setup at SS, extracted | 0 | +3.80 ps (func; worst endpoint `u_cfg.push_word[102]`, a readback byte) | ECO sign-off, run `eco_tile`, a82fc00 | met |
+| Hold at SS and FF, extracted | 0 | +4.00 ps at FF, +7.20 ps at SS | ECO sign-off, run `eco_tile`, a82fc00 | met |
+| Slew | 320 ps | 285.4 ps at SS, worst at a base scan enable | ECO sign-off, run `eco_tile`, a82fc00 | met |
+| Clock slew | 60 ps | 47.9 ps at TT, at the cut register `u_lane0.z0_reject_q` | ECO sign-off, run `eco_tile`, a82fc00 | met |
+| LVS | clean | clean | ECO sign-off, run `eco_tile`, a82fc00 | met |
+| DRC | clean | 86 corner spacings (M2 27, M3 59) | ECO sign-off, run `eco_tile`, a82fc00 | missed |
+| Routing | clean | 275 corner spacings (M2 81, M3 194), no short | ECO sign-off, run `eco_tile`, a82fc00 | missed |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 46.5 ps at SS, 24.9 ps at FF | `make eco-clock-tree`, run `eco_tile`, a82fc00 | met |
+| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 46.8 to 60.4 ps at SS (`u_bdt.u_row_hi` 0.4 ps over), 23.6 to 30.7 ps at FF | `make eco-clock-tree`, run `eco_tile`, a82fc00 | missed |
+| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 112.2 mW on the workload | ECO sign-off, run `eco_tile`, a82fc00 | met |
+| SLVT share | at most 28% | 8.12% | `make eco-check-slvt`, run `eco_tile`, a82fc00 | met |
+| Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scan-flush`, `eco-four-state`, `eco-fit-loop`, run `eco_tile`, a82fc00 | met |
 
 ## What is closed and open
 
@@ -79,17 +86,22 @@ them, and the plan's 3 ps margins for the late change hold at every
 endpoint. The ECO revision's patch, cases, checks and sign-off
 configuration stand in `eco/`, `tests/cases/z0_*` and
 `signoff/btag_slice_eco.toml`; its bench, coverage and mutants pass on
-the patched RTL (`runs/eco_function.rst`). The views of both revisions
-were written and read back from the final databases of runs `trim` and
-`eco_trim` with their sign-off extractions (`runs/views.rst` sections 7
-and 8).
+the patched RTL (`runs/eco_function.rst`). The ECO's layout stages place
+new flops on chosen clock leaves, size new cells for slew, route base
+nets that cross new flops anew, steer the held-wire route rounds by a
+rule check on the touched tiles, and swap threshold voltages on the
+routed result (`eco/README.rst` section 5); its setup, hold, slew, clock
+slew, LVS and skew now pass. The views of both revisions were written and
+read back from the final databases of runs `trim` and `eco_tile` with
+their sign-off extractions (`runs/views.rst` sections 7 and 9).
 
-Open, and listed in `signoff/pending`: the ECO revision's cell count,
-setup and hold, slew, clock slew, LVS shorts, corner spacings and clock
-tree, and so its sign-off. Its corner spacings lie beside the nets of the
-held-wire route, whose rule check after the splice passed 35 GB on the
-ECO's 611 routed nets and was left out; the shorts were not traced to
-their shapes (`runs/eco_z0.rst` section 14). The base was signed
+Open, and listed in `signoff/pending`: the ECO revision's corner spacings
+(routing check and deck), its cell count (299 against 250) and the clock
+lead of `u_bdt.u_row_hi` (60.4 ps against 60 at SS), and so its sign-off.
+The corner spacings lie between nets of the held-wire route and held
+wires: that router judges no corner spacing against held (special)
+wires, and five rounds that released the held nets named by the rule
+check did not converge (`runs/eco_z0.rst` section 15). The base was signed
 off from its cached stages (detailed route of run `tree`, commit 05c7940,
 whose inputs did not change), not from a clean checkout in one `make
 signoff`. CI takes about 22 minutes against the aim of 20
