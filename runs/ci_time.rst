@@ -263,3 +263,18 @@ An earlier whole run of commit dc23f7c, with the same parts, took 23 min
 A second whole run, of commit c40b3aa (the same parts), ended with
 ``34 passed, 0 failed`` in 22 min 26 s, beside the ECO revision's sign-off
 run at 12 threads.
+
+9. Whole run on an idle machine
+===============================
+
+``.ci/run`` in a fresh clone of commit 4e5dad6, with an empty HOME and the
+same 34 parts, ended as below with no other run on the machine:
+
+::
+
+  34 passed, 0 failed
+  real	17m18.221s
+
+The parts and their threads are those of section 8; the 4 to 5 minutes
+against sections 7 and 8 are the time that the other runs beside them
+took from the parts.

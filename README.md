@@ -104,8 +104,9 @@ wires, and five rounds that released the held nets named by the rule
 check did not converge (`runs/eco_z0.rst` section 15). The base was signed
 off from its cached stages (detailed route of run `tree`, commit 05c7940,
 whose inputs did not change), not from a clean checkout in one `make
-signoff`. CI takes about 22 minutes against the aim of 20
-(`runs/ci_time.rst`). Five mutants survive; `tb/README.rst` gives the
+signoff`, and neither was the ECO revision. CI took 17 min 18 s on an
+otherwise idle machine and about 22 minutes beside other runs, against
+the aim of 20 (`runs/ci_time.rst`). Five mutants survive; `tb/README.rst` gives the
 reason for each.
 
 ## Documents
@@ -146,10 +147,10 @@ coverage and mutants and its four-state check with self-test, on the
 patched RTL. These run as 34 parts side by side within 15 threads, each
 with its own log in `build/ci/logs`, and every part is counted in the
 last line. A whole run of the 34 parts from a fresh clone of commit
-0927c5d with an empty HOME took 21 min 48 s, beside the ECO route at 4
-threads on the same machine (`runs/ci_time.rst` section 8). Synthesis,
-floorplan and global placement alone take 18 min 30 s of that in series,
-so the statement of work's aim of 20 min is not met.
+4e5dad6 with an empty HOME took 17 min 18 s with no other run on the
+machine (`runs/ci_time.rst` section 9), and 21 min 48 s for commit 0927c5d
+beside the ECO route at 4 threads (section 8), so the statement of
+work's aim of 20 min is met only on an idle machine.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `timing-eco` (the timing ECO on the routed database: a clock tree trim
