@@ -574,10 +574,14 @@ pair-figure-selftest:
 # ---------------------------------------------------------------------------
 # Marker release of the held-wire routes on written cases
 # ---------------------------------------------------------------------------
-.PHONY: route-markers-selftest
+.PHONY: route-markers-selftest route-spots-selftest
 
 route-markers-selftest:
 	scripts/route_markers_selftest.sh build/selftest_route_markers
+
+# The nets and keep-outs of the ECO's route rounds (eco/route_spots.py)
+route-spots-selftest:
+	scripts/route_spots_selftest.sh build/selftest_route_spots
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the README's test command
@@ -624,6 +628,7 @@ CI_PARTS = \
   ci-model                       1        -         \
   pair-figure-selftest           2        -         \
   route-markers-selftest         1        -         \
+  route-spots-selftest           1        -         \
   eco-bench                      1        eco-rtl   \
   eco-coverage                   1        eco-rtl   \
   eco-four-state                 1        eco-rtl   \
@@ -663,6 +668,7 @@ CI_COMMAND_fit-loop                   = $(CI_MAKE) fit-loop
 CI_COMMAND_fit-loop-selftest          = $(CI_MAKE) fit-loop-selftest
 CI_COMMAND_pair-figure-selftest       = $(CI_MAKE) pair-figure-selftest
 CI_COMMAND_route-markers-selftest     = $(CI_MAKE) route-markers-selftest
+CI_COMMAND_route-spots-selftest       = $(CI_MAKE) route-spots-selftest
 
 # Checks on the placed design. scan_flush.sh sets its own 4 threads.
 CI_COMMAND_scan-flush                 = $(CI_MAKE) scan-flush NETLIST=$(CI_NETLIST)

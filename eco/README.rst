@@ -222,17 +222,20 @@ Stage                    Work
                          replaced only where a new cell stands; base nets
                          whose wires cross a new flop's M2 pins or
                          obstructions added to the changed nets
-``eco_trial_route.tcl``  the changed nets routed with every other net held
-                         as special wires, spliced into the patched DEF;
-                         run in rounds, each releasing the held nets that
-                         the last round's markers name
-                         (``route_markers.py``)
+``eco_z0_route.tcl``     the changed nets routed with every other net held
+                         as special wires (``eco_trial_route.tcl``), spliced
+                         into the patched DEF, with obstructions on the
+                         tracks beside the clock trunk on M4 and above, and
+                         at the boxes of earlier markers; run in rounds,
+                         each later round from the last spliced DEF,
+                         routing only the nets that the last round's
+                         markers name (``route_spots.py``) with the earlier
+                         rounds' routes held
 ``eco_z0_check.tcl``     the spliced DEF read back, every held net that was
-                         not released compared with the base
+                         not routed in a round compared with the base
 ``eco_z0_drc.tcl``       where the router ended clean, the router's rule
                          check on the tiles that routed shapes touch; its
-                         markers between a routed and a held net release
-                         the held net for another round
+                         markers name the nets of the next round
 ``eco_supply.tcl``       supply pins that the DEF round trip left open
 ``eco_z0_vt.tcl``        LVT and SLVT swaps for setup at SS and hold at FF
                          on the routed result, timed on OpenROAD's

@@ -162,29 +162,62 @@ $(ECO_LAYOUT)/patched.def: $(ECO_LAYOUT)/patch.txt flow/eco_z0_edit.tcl
 # stubborn-tile pass, took 20 minutes to go from 87 markers to 79 (runs/eco_z0.rst section 14).
 ECO_ROUTE_PASSES ?= 8
 
-# Each round after the first releases the held nets that the last round's
-# markers name, so that the router may move them too, and routes again
-# from the patched DEF. Where the router ends clean, the spliced database
-# is checked (eco_z0_check.tcl), and, unless ECO_DRC_CHECK is 0, the
-# router's rule check runs around the routed nets (eco_z0_drc.tcl); that
-# check's markers release held nets in the same way, since the router of
-# the held-wire session judges no corner spacing against held wires. The
-# rounds end at 0 markers, when no held net is left to release, or after
+# The first round routes the changed nets from the patched DEF with every
+# other net held (flow/eco_z0_route.tcl, which adds keep-outs beside the
+# clock trunk to flow/eco_trial_route.tcl). Where the router ends clean,
+# the spliced database is checked (eco_z0_check.tcl) and, unless
+# ECO_DRC_CHECK is 0, the router's rule check runs on the tiles that the
+# routed nets touch (eco_z0_drc.tcl), since the held-wire session's router
+# judges no corner spacing against held wires. The markers of either name
+# the nets for the next round (eco/route_spots.py): each later round starts
+# from the last spliced DEF, in a folder of its own (round_N), routes only
+# those nets with everything else held, the earlier rounds' routes too, and
+# keeps every routed net out of the boxes of all earlier markers. The
+# rounds of runs eco_trim and eco_tile instead released the held nets that
+# the markers named and routed every changed net again from the patched
+# DEF; their markers against held wires did not fall from round to round
+# (runs/eco_z0.rst section 15). Nets of the base routed in a later round
+# are added to released_nets.txt, which eco_z0_check.tcl counts as routed
+# anew. The rounds end at 0 markers, when no net is left to send, or after
 # ECO_ROUTE_ROUNDS.
 ECO_ROUTE_ROUNDS ?= 5
 
-$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py flow/eco_trial_route.tcl \
-                           flow/eco_z0_check.tcl flow/eco_drc.tcl flow/eco_z0_drc.tcl
-	rm -f $@ $(ECO_LAYOUT)/released_nets.txt
+# After each rule check that finds corner spacings, the routed nets' line
+# ends at those markers are lengthened (flow/eco_z0_ends.tcl, patches
+# added to the spliced DEF by eco/def_patches.py), and the check and the
+# rule check run again before the markers name the next round's nets.
+# ECO_ENDS=0 leaves this step out.
+ECO_ENDS ?= 1
+
+# The round's folder is the shell's $$trial
+ECO_ROUTE_RUN = LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) ECO_TRIAL_DIR=$$trial $(ECO_ORFS) \
+                DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_route.tcl
+
+$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_spots.py flow/eco_z0_route.tcl flow/eco_trial_route.tcl \
+                           flow/eco_z0_check.tcl flow/eco_drc.tcl flow/eco_z0_drc.tcl flow/eco_z0_ends.tcl eco/def_patches.py
+	rm -rf $@ $(ECO_LAYOUT)/released_nets.txt $(ECO_LAYOUT)/keepouts.txt $(ECO_LAYOUT)/again.txt $(ECO_LAYOUT)/round_* \
+	  $(ECO_LAYOUT)/ends*.txt $(ECO_LAYOUT)/check_drc_*.rpt $(ECO_LAYOUT)/route_drc_*.rpt
+	@touch $(ECO_LAYOUT)/released_nets.txt $(ECO_LAYOUT)/keepouts.txt
 	@round=1; while :; do \
-	  rm -f $@ $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/eco_z0.odb; \
+	  rm -f $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/eco_z0.odb; \
 	  echo "eco-layout: route round $$round"; \
-	  LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) $(ECO_ORFS) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=eco_z0_route_$$round || exit 1; \
+	  if [ $$round -eq 1 ]; then \
+	    dir=$(ECO_LAYOUT); trial=$(CURDIR)/$$dir; rm -f $@; \
+	    $(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=eco_z0_route_1 || exit 1; \
+	  else \
+	    dir=$(ECO_LAYOUT)/round_$$round; trial=$(CURDIR)/$$dir; mkdir -p $$dir; \
+	    mv $@ $$dir/patched.def; cp $(ECO_LAYOUT)/again.txt $$dir/changed_nets.txt; \
+	    cp $(ECO_LAYOUT)/keepouts.txt $$dir/keepouts.txt; \
+	    $(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=eco_z0_route_$$round || exit 1; \
+	    test -f $$dir/spliced.def || { echo "eco-layout: $$dir/spliced.def not written"; exit 1; }; \
+	    cp $$dir/spliced.def $@; \
+	    sort -u $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt > $(ECO_LAYOUT)/routed_before.txt; \
+	    sort -u $$dir/changed_nets.txt | comm -23 - $(ECO_LAYOUT)/routed_before.txt >> $(ECO_LAYOUT)/released_nets.txt; \
+	  fi; \
 	  test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }; \
-	  if [ -f $(ECO_LAYOUT)/route_drc.rpt ]; then cp $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/route_drc_$$round.rpt; fi; \
-	  python3 eco/route_markers.py $(LOGS_ECO)/eco_z0_route_$$round.log $(ECO_LAYOUT)/route_drc.rpt \
-	    $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt; status=$$?; \
+	  if [ -f $$dir/route_drc.rpt ]; then cp $$dir/route_drc.rpt $(ECO_LAYOUT)/route_drc_$$round.rpt; fi; \
+	  python3 eco/route_spots.py $(LOGS_ECO)/eco_z0_route_$$round.log $$dir/route_drc.rpt $$dir/changed_nets.txt \
+	    --again $(ECO_LAYOUT)/again.txt --keepouts $(ECO_LAYOUT)/keepouts.txt; status=$$?; \
 	  if [ $$status -eq 0 ]; then \
 	    $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl \
 	      RUN_LOG_NAME_STEM=eco_z0_check_$$round || exit 1; \
@@ -192,14 +225,31 @@ $(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_markers.py flow/e
 	  if [ $$status -eq 0 ] && [ "$(ECO_DRC_CHECK)" != 0 ]; then \
 	    $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_drc.tcl \
 	      RUN_LOG_NAME_STEM=eco_z0_drc_$$round || exit 1; \
-	    python3 eco/route_markers.py --check $(LOGS_ECO)/eco_z0_drc_$$round.log $(ECO_LAYOUT)/check_drc.rpt \
-	      $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt; status=$$?; \
+	    if [ "$(ECO_ENDS)" != 0 ] && grep -q "^violation type: Corner Spacing" $(ECO_LAYOUT)/check_drc.rpt; then \
+	      cp $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/check_drc_$${round}_before_ends.rpt; \
+	      $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_ends.tcl \
+	        RUN_LOG_NAME_STEM=eco_z0_ends_$$round || exit 1; \
+	      test -f $(ECO_LAYOUT)/ends.txt || { echo "eco-layout: $(ECO_LAYOUT)/ends.txt not written"; exit 1; }; \
+	      if [ -s $(ECO_LAYOUT)/ends.txt ]; then \
+	        cp $(ECO_LAYOUT)/ends.txt $(ECO_LAYOUT)/ends_$$round.txt; \
+	        python3 eco/def_patches.py $(ECO_LAYOUT)/ends.txt $@ $@.ends || exit 1; \
+	        mv $@.ends $@; rm -f $(ECO_LAYOUT)/eco_z0.odb $(ECO_LAYOUT)/check_drc.rpt; \
+	        $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl \
+	          RUN_LOG_NAME_STEM=eco_z0_check_$${round}_ends || exit 1; \
+	        $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_drc.tcl \
+	          RUN_LOG_NAME_STEM=eco_z0_drc_$${round}_ends || exit 1; \
+	        cp $(LOGS_ECO)/eco_z0_drc_$${round}_ends.log $(LOGS_ECO)/eco_z0_drc_$$round.log; \
+	      fi; \
+	    fi; \
+	    python3 eco/route_spots.py --check $(LOGS_ECO)/eco_z0_drc_$$round.log $(ECO_LAYOUT)/check_drc.rpt \
+	      $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt \
+	      --again $(ECO_LAYOUT)/again.txt --keepouts $(ECO_LAYOUT)/keepouts.txt; status=$$?; \
 	    cp $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/check_drc_$$round.rpt; \
 	  fi; \
 	  case $$status in \
 	    0) break ;; \
 	    10) if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then echo "eco-layout: markers left after $$round rounds"; break; fi ;; \
-	    11) echo "eco-layout: markers left with no held net to release"; break ;; \
+	    11) echo "eco-layout: markers left with no net to send"; break ;; \
 	    *) exit 1 ;; \
 	  esac; \
 	  round=$$((round + 1)); \

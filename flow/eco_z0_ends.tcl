@@ -1,0 +1,226 @@
+# ---------------------------------------------------------------------------
+# eco_z0_ends.tcl : line-end extensions for the corner spacings of the ECO
+# ---------------------------------------------------------------------------
+# The held-wire session's router judges no corner spacing against held
+# wires, so the rule check after the splice (eco_z0_drc.tcl) finds corner
+# spacings between a routed net and a held one: two line ends on adjacent
+# tracks whose ends lie less than 8.7 nm apart along the track, so that
+# their corners are nearer than the rule's 20 nm (18 nm across the tracks).
+# This stage reads the spliced database (eco_z0.odb) and the check's
+# report, and for each such marker lengthens the routed net's shape at
+# that end, on its own track and at its own width, until its end lies
+# 10 nm past the held shape's end: the ends then run side by side for
+# 10 nm (spacing 18 nm, legal), or the corners stand 10 nm apart along
+# the track (20.6 nm). Held nets are not touched. The extensions are
+# written to ends.txt as DEF patch rectangles (net, layer, point and
+# offsets in database units), which eco/def_patches.py adds to the spliced
+# DEF; the check and the rule check then run again on the result.
+#
+# A marker that does not have this form (the box longer along the track
+# than across it, or no end of the routed net's shapes in it) is counted
+# and left for the rule check.
+
+source [file join [file dirname [file normalize [info script]]] eco_trial_wires.tcl]
+
+set trial_dir $::env(ECO_TRIAL_DIR)
+set report    [expr {[info exists ::env(ECO_ENDS_REPORT)] ? $::env(ECO_ENDS_REPORT) : "$trial_dir/check_drc.rpt"}]
+set output    $trial_dir/ends.txt
+file delete -force $output
+
+read_db $trial_dir/eco_z0.odb
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+set routed [dict create]
+foreach list {changed_nets.txt released_nets.txt} {
+  if {[file exists $trial_dir/$list]} {
+    foreach name [eco_trial_read_list $trial_dir/$list] {
+      dict set routed $name 1
+    }
+  }
+}
+
+# Markers of the report, in the form that eco_drc.tcl writes
+if {![file exists $report]} {
+  eco_trial_fail "no report $report"
+}
+set markers {}
+set file [open $report]
+set number 0
+while {[gets $file line] >= 0} {
+  incr number
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^violation type: (.+)$} $line -> type]} {
+    lappend markers [list [string trim $type] {} {}]
+  } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
+    lset markers end 1 $sources
+  } elseif {[regexp {^\s+bbox = \(\s*([-\d.]+),\s*([-\d.]+)\) - \(\s*([-\d.]+),\s*([-\d.]+)\) on Layer (\S+)$} \
+               $line -> x1 y1 x2 y2 layer]} {
+    lset markers end 2 [list $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                                    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  } else {
+    eco_trial_fail "$report:$number: unparsed line: $line"
+  }
+}
+close $file
+
+# Rectangles of a net on one layer: wires and patches, and the via pads
+proc eco_ends_rects {net layer} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $rects
+  }
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  foreach shape [eco_trial_shapes $wire] {
+    if {[lindex $shape 0] eq "L"} {
+      lassign $shape kind name x1 y1 x2 y2
+      if {$name eq $layer} {
+        lappend rects [list $x1 $y1 $x2 $y2]
+      }
+    } else {
+      lassign $shape kind name x y
+      set via [$tech findVia $name]
+      if {$via eq "NULL"} {
+        set via [$block findVia $name]
+      }
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+          lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $rects
+}
+
+proc eco_ends_touch {rect box} {
+  lassign $rect x1 y1 x2 y2
+  lassign $box a1 b1 a2 b2
+  return [expr {$x2 >= $a1 - 1 && $x1 <= $a2 + 1 && $y2 >= $b1 - 1 && $y1 <= $b2 + 1}]
+}
+
+set file [open $output w]
+set extended 0
+set other 0
+set skipped 0
+set nets [dict create]
+foreach marker $markers {
+  lassign $marker type sources box
+  if {$type ne "Corner Spacing"} {
+    incr other
+    continue
+  }
+  # The sources are split on blanks, not read as a Tcl list, which would
+  # drop the backslashes that the database's names hold
+  set names {}
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[string match "net:*" $source]} {
+      lappend names [string range $source 4 end]
+    }
+  }
+  set ours {}
+  set theirs {}
+  foreach name $names {
+    if {[dict exists $routed $name]} {
+      lappend ours $name
+    } else {
+      lappend theirs $name
+    }
+  }
+  if {[llength $ours] == 0 || [llength $names] != 2} {
+    incr skipped
+    continue
+  }
+  foreach name $names {
+    if {[$block findNet $name] eq "NULL"} {
+      eco_trial_fail "$report names net $name, which the database does not hold"
+    }
+  }
+  # The routed net is lengthened; where both are routed, the first
+  set mine [lindex $ours 0]
+  set peer [lindex $names [expr {[lindex $names 0] eq $mine ? 1 : 0}]]
+  lassign $box layer a1 b1 a2 b2
+  set tech_layer [$tech findLayer $layer]
+  # Along the track: x on a horizontal layer, y on a vertical one
+  set along [expr {[$tech_layer getDirection] eq "HORIZONTAL" ? 0 : 1}]
+  set across [expr {1 - $along}]
+  set span_along  [expr {$along == 0 ? $a2 - $a1 : $b2 - $b1}]
+  set span_across [expr {$along == 0 ? $b2 - $b1 : $a2 - $a1}]
+  if {$span_along >= $span_across} {
+    incr skipped
+    eco_trial_log "ends: $mine and $peer on $layer at [expr {$a1 / double($dbu)}] [expr {$b1 / double($dbu)}]: box not across the tracks, left"
+    continue
+  }
+  set lo [expr {$along == 0 ? $a1 : $b1}]
+  set hi [expr {$along == 0 ? $a2 : $b2}]
+  # The held shape's end in the box
+  set peer_end ""
+  foreach rect [eco_ends_rects [$block findNet $peer] $layer] {
+    if {![eco_ends_touch $rect [list $a1 $b1 $a2 $b2]]} {
+      continue
+    }
+    foreach end [list [lindex $rect $along] [lindex $rect [expr {$along + 2}]]] {
+      if {$end >= $lo - 1 && $end <= $hi + 1} {
+        set peer_end $end
+      }
+    }
+  }
+  # The routed shape's end in the box, and which way it points
+  set best ""
+  foreach rect [eco_ends_rects [$block findNet $mine] $layer] {
+    if {![eco_ends_touch $rect [list $a1 $b1 $a2 $b2]]} {
+      continue
+    }
+    set low  [lindex $rect $along]
+    set high [lindex $rect [expr {$along + 2}]]
+    if {$low >= $lo - 1 && $low <= $hi + 1} {
+      if {$best eq "" || ([lindex $best 0] eq "low" && $low < [lindex $best 1])} {
+        set best [list low $low $rect]
+      }
+    }
+    if {$high >= $lo - 1 && $high <= $hi + 1} {
+      if {$best eq "" || ([lindex $best 0] eq "high" && $high > [lindex $best 1])} {
+        set best [list high $high $rect]
+      }
+    }
+  }
+  if {$best eq "" || $peer_end eq ""} {
+    incr skipped
+    eco_trial_log "ends: $mine and $peer on $layer at [expr {$a1 / double($dbu)}] [expr {$b1 / double($dbu)}]: no line end in the box, left"
+    continue
+  }
+  lassign $best side end rect
+  set reach [expr {round(0.010 * $dbu)}]
+  if {$side eq "low"} {
+    set new [expr {min($end, $peer_end - $reach)}]
+  } else {
+    set new [expr {max($end, $peer_end + $reach)}]
+  }
+  if {$new == $end} {
+    incr skipped
+    continue
+  }
+  # Point at the old end, in the middle of the shape's width
+  set c1 [lindex $rect $across]
+  set c2 [lindex $rect [expr {$across + 2}]]
+  set mid [expr {($c1 + $c2) / 2}]
+  set d1 [expr {$c1 - $mid}]
+  set d2 [expr {$c2 - $mid}]
+  set a [expr {min($new, $end) - $end}]
+  set b [expr {max($new, $end) - $end}]
+  if {$along == 0} {
+    puts $file [list $mine $layer $end $mid $a $d1 $b $d2]
+  } else {
+    puts $file [list $mine $layer $mid $end $d1 $a $d2 $b]
+  }
+  dict set nets $mine 1
+  incr extended
+}
+close $file
+eco_trial_log "ends: [llength $markers] markers; $extended corner spacings mended by extending [dict size $nets] routed nets, $skipped left, $other of other kinds"
