@@ -258,8 +258,8 @@ guard`` and exit code 1.
 
 The cells that the layout adds are given in the table below, from the
 cone copy's and the edit stage's logs and the sign-off command's
-``frozen`` and ``goals`` figures of run eco_tile (``runs/eco_z0.rst``
-sections 14 and 15).
+``frozen`` and ``goals`` figures of runs eco_tile and eco_ends, which are
+the same (``runs/eco_z0.rst`` sections 14, 15 and 17).
 
 =============================== ==========
 Group                           Cells
@@ -318,20 +318,22 @@ database, ``signoff run signoff/btag_slice_eco.toml --record`` into
 
 The points below were not met or not checked.
 
-* ``make eco-layout`` on run trim's base (run ``eco_tile``,
-  ``runs/eco_z0.rst`` section 15) passes setup, hold, slew, clock slew
-  and LVS at sign-off, and misses the corner spacings of the routing check
-  (81 on M2, 194 on M3) and of the deck (27 and 59), between nets that
-  the held-wire route laid and held wires. The held-wire router judges no
-  corner spacing against special wires, and the route rounds that release
-  the named held nets did not converge in five rounds.
+* ``make eco-layout`` on run trim's base (run ``eco_ends``,
+  ``runs/eco_z0.rst`` section 17) passes setup, hold, slew, clock slew,
+  LVS and every clock tree target, and misses, in the routing check, one
+  corner spacing on M3 and, at one line end that the line-end step
+  lengthened (``_066779_``, M2), three end-of-line keep-outs and one
+  end-of-line spacing against ``net25044``; the deck finds the corner
+  spacing. The corner spacing lies on an edge of the rule check's tiles,
+  whose markers ``eco_z0_drc.tcl`` leaves out as clipping artefacts; the
+  line-end step does not look ahead for other shapes on the track, and a
+  net that it lengthened gets no keep-out when it is routed again, so five
+  rounds gave the same shapes. Run ``eco_tile`` had 275 corner spacings in
+  the routing check and 86 in the deck.
 * The ECO adds 299 cells against the specification's 250. The cut stays
   a ripple, as the ECO synthesis maps it; a delay mapping of the copied
   cut would take about 150 more cells in all, and the window's next state
   and the readback were not written by hand.
-* ``u_bdt.u_row_hi``'s clock pin leads the register mean by 60.4 ps at SS
-  in run eco_tile (target 40 to 60): every lead at SS is 3.7 ps above the
-  base's, and the wire that moved them was not traced.
 * No mutant of the command's draw, nor of three more draws (seeds 2 to 4),
   lies in a line of the patch, so the strength of the ``z0_*`` runs against
   a fault of the cut rests on their boundary cases alone.

@@ -26,7 +26,10 @@
 # Lef58EolKeepOut markers send nothing: the rule check finds them at the
 # same density between the base's own nets (77 of 128 markers in a
 # 60 x 60 um box of the signed-off base), and sign-off's routing check
-# named none on either revision.
+# named none on the signed-off base or on run eco_tile. On run eco_ends it
+# named three, all at the one line end that the line-end step had
+# lengthened into another net's end-of-line zone (runs/eco_z0.rst section
+# 17), where the rounds sent the net for its end-of-line spacing anyway.
 #
 # Exit 0: no marker names a routed net or a cell, 10: nets to route again,
 # 11: markers left but no net to send. Any file or line that cannot be
@@ -35,6 +38,10 @@
 import argparse
 import re
 import sys
+
+# The count that ends the router's or the check's log is read as the
+# release rounds of the base's hold route read it
+from route_markers import final_count
 
 CLEAN = 0
 AGAIN = 10
@@ -50,23 +57,6 @@ def read_names(path):
             return {line.strip() for line in file if line.strip()}
     except FileNotFoundError:
         sys.exit("route_spots: no list %s" % path)
-
-
-def final_count(path, check):
-    pattern = (r"check_drc: (\d+) markers after the filter" if check
-               else r"DRT-0199\]\s+Number of violations = (\d+)")
-    counts = []
-    try:
-        with open(path) as file:
-            for line in file:
-                match = re.search(pattern, line)
-                if match:
-                    counts.append(int(match.group(1)))
-    except FileNotFoundError:
-        sys.exit("route_spots: no log %s" % path)
-    if not counts:
-        sys.exit("route_spots: %s gives no count of violations" % path)
-    return counts[-1]
 
 
 def read_markers(path, count):

@@ -25,10 +25,10 @@ btag_slice_eco,die_area_um2,51455.2
 btag_slice_eco,eco_cells_added_moved,299
 btag_slice_eco,excepted_endpoints,0
 btag_slice_eco,exceptions,3
-btag_slice_eco,hold_slack_ns,0.004044
+btag_slice_eco,hold_slack_ns,0.002881
 btag_slice_eco,period_ns,1.0396
-btag_slice_eco,power_mw,112.238
-btag_slice_eco,setup_slack_ns,0.003822
+btag_slice_eco,power_mw,112.232
+btag_slice_eco,setup_slack_ns,0.003181
 btag_slice_eco,synth_cells,159401
 btag_slice_eco,timed_endpoints,77717
-btag_slice_eco,wire_length_um,767426
+btag_slice_eco,wire_length_um,767333

@@ -14,15 +14,17 @@ The base revision is **signed off**: the whole sign-off run of run
 `trim` (flow of commit b22592a) on its final database ended SIGNOFF PASS,
 and the project's own checks, the clock tree check among them, pass on
 the same database (`runs/signoff_trim.rst`). The ECO revision is **not
-signed off**: its layout of run `eco_tile` (flow of commit a82fc00) meets
-timing, slew, clock slew and LVS at sign-off, and misses the corner
-spacings beside its routed nets, its cell budget and one macro clock lead
-(below).
+signed off**: its layout of run `eco_ends` (flow of commit eb179f6) meets
+timing, slew, clock slew, LVS and every clock tree target, and misses its
+cell budget, one corner spacing and the end-of-line rules at one
+lengthened line end (below).
 
-**Release 1.0** is git tag `v1.0`: the base revision signed off, and the
-ECO revision delivered from its best routed database (run `eco_tile`)
-with the misses listed in `signoff/pending`. The hand-off views of both
-revisions are those of `runs/views.rst` sections 7 and 9.
+**Release 1.0** is git tag `v1.0` (commit 3158068): the base revision
+signed off, and the ECO revision delivered from its best routed database
+at that commit (run `eco_tile`) with the misses listed in
+`signoff/pending` there. The hand-off views of both revisions are those
+of `runs/views.rst` sections 7 and 9. The ECO layout of run `eco_ends`
+came later; its views have not been written.
 
 ## Results
 
@@ -49,27 +51,27 @@ it; the records are in `runs/`.
 | Power on the workload at TT | | 112.1 mW | sign-off, run `trim`, b22592a | figure |
 
 The ECO revision is **not signed off**. Its layout on run `trim`'s base
-(run `eco_tile`, flow of commit a82fc00) and its whole sign-off run are
-recorded in `runs/eco_z0.rst` section 15; its function checks in
+(run `eco_ends`, flow of commit eb179f6) and its whole sign-off run are
+recorded in `runs/eco_z0.rst` section 17; its function checks in
 `runs/eco_function.rst`.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, the base's five surviving mutants | ECO sign-off, run `eco_tile`, a82fc00 | met |
-| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_tile`, a82fc00 | met |
-| Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_tile`, a82fc00 | missed |
-| Setup at SS, extracted | 0 | +3.80 ps (func; worst endpoint `u_cfg.push_word[102]`, a readback byte) | ECO sign-off, run `eco_tile`, a82fc00 | met |
-| Hold at SS and FF, extracted | 0 | +4.00 ps at FF, +7.20 ps at SS | ECO sign-off, run `eco_tile`, a82fc00 | met |
-| Slew | 320 ps | 285.4 ps at SS, worst at a base scan enable | ECO sign-off, run `eco_tile`, a82fc00 | met |
-| Clock slew | 60 ps | 47.9 ps at TT, at the cut register `u_lane0.z0_reject_q` | ECO sign-off, run `eco_tile`, a82fc00 | met |
-| LVS | clean | clean | ECO sign-off, run `eco_tile`, a82fc00 | met |
-| DRC | clean | 86 corner spacings (M2 27, M3 59) | ECO sign-off, run `eco_tile`, a82fc00 | missed |
-| Routing | clean | 275 corner spacings (M2 81, M3 194), no short | ECO sign-off, run `eco_tile`, a82fc00 | missed |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 46.5 ps at SS, 24.9 ps at FF | `make eco-clock-tree`, run `eco_tile`, a82fc00 | met |
-| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 46.8 to 60.4 ps at SS (`u_bdt.u_row_hi` 0.4 ps over), 23.6 to 30.7 ps at FF | `make eco-clock-tree`, run `eco_tile`, a82fc00 | missed |
-| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 112.2 mW on the workload | ECO sign-off, run `eco_tile`, a82fc00 | met |
-| SLVT share | at most 28% | 8.12% | `make eco-check-slvt`, run `eco_tile`, a82fc00 | met |
-| Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scan-flush`, `eco-four-state`, `eco-fit-loop`, run `eco_tile`, a82fc00 | met |
+| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, the base's five surviving mutants | ECO sign-off, run `eco_ends`, eb179f6 | met |
+| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_ends`, eb179f6 | met |
+| Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_ends`, eb179f6 | missed |
+| Setup at SS, extracted | 0 | +3.18 ps (func; worst endpoint `u_cfg.invsig[89]`) | ECO sign-off, run `eco_ends`, eb179f6 | met |
+| Hold at SS and FF, extracted | 0 | +2.88 ps at FF, +3.99 ps at SS | ECO sign-off, run `eco_ends`, eb179f6 | met |
+| Slew | 320 ps | 284.9 ps at SS, worst at a base scan enable | ECO sign-off, run `eco_ends`, eb179f6 | met |
+| Clock slew | 60 ps | 48.4 ps at TT, at the cut register `u_lane0.z0_reject_q` | ECO sign-off, run `eco_ends`, eb179f6 | met |
+| LVS | clean | clean | ECO sign-off, run `eco_ends`, eb179f6 | met |
+| DRC | clean | 1 corner spacing (M3) | ECO sign-off, run `eco_ends`, eb179f6 | missed |
+| Routing | clean | 1 corner spacing (M3); 3 end-of-line keep-outs and 1 end-of-line spacing at one lengthened line end (M2) | ECO sign-off, run `eco_ends`, eb179f6 | missed |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 45.5 ps at SS, 26.3 ps at FF | `make eco-clock-tree`, run `eco_ends`, eb179f6 | met |
+| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 43.1 to 57.1 ps at SS, 21.0 to 28.2 ps at FF | `make eco-clock-tree`, run `eco_ends`, eb179f6 | met |
+| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 112.2 mW on the workload | ECO sign-off, run `eco_ends`, eb179f6 | met |
+| SLVT share | at most 28% | 8.12% | `make eco-check-slvt`, run `eco_ends`, eb179f6 | met |
+| Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scan-flush`, `eco-four-state`, `eco-fit-loop`, run `eco_ends`, eb179f6 | met |
 
 ## What is closed and open
 
@@ -88,25 +90,33 @@ configuration stand in `eco/`, `tests/cases/z0_*` and
 `signoff/btag_slice_eco.toml`; its bench, coverage and mutants pass on
 the patched RTL (`runs/eco_function.rst`). The ECO's layout stages place
 new flops on chosen clock leaves, size new cells for slew, route base
-nets that cross new flops anew, steer the held-wire route rounds by a
-rule check on the touched tiles, and swap threshold voltages on the
-routed result (`eco/README.rst` section 5); its setup, hold, slew, clock
-slew, LVS and skew now pass. The views of both revisions were written and
-read back from the final databases of runs `trim` and `eco_tile` with
-their sign-off extractions (`runs/views.rst` sections 7 and 9).
+nets that cross new flops anew, route the changed nets with every other
+wire held and with the tracks beside the clock trunk kept free, route
+again in later rounds only the nets that the markers name, lengthen line
+ends at the corner spacings that the held-wire router cannot see, and
+swap threshold voltages on the routed result (`eco/README.rst` section
+5); its setup, hold, slew, clock slew, LVS, skew and macro leads pass
+(run `eco_ends`). The views of both revisions were written and read back
+from the final databases of runs `trim` and `eco_tile` with their
+sign-off extractions (`runs/views.rst` sections 7 and 9).
 
-Open, and listed in `signoff/pending`: the ECO revision's corner spacings
-(routing check and deck), its cell count (299 against 250) and the clock
-lead of `u_bdt.u_row_hi` (60.4 ps against 60 at SS), and so its sign-off.
-The corner spacings lie between nets of the held-wire route and held
-wires: that router judges no corner spacing against held (special)
-wires, and five rounds that released the held nets named by the rule
-check did not converge (`runs/eco_z0.rst` section 15). The base was signed
-off from its cached stages (detailed route of run `tree`, commit 05c7940,
-whose inputs did not change), not from a clean checkout in one `make
-signoff`, and neither was the ECO revision. CI took 17 min 18 s on an
-otherwise idle machine and about 22 minutes beside other runs, against
-the aim of 20 (`runs/ci_time.rst`). Five mutants survive; `tb/README.rst` gives the
+Open, and listed in `signoff/pending`: the ECO revision's cell count
+(299 against 250), one corner spacing on M3 that lies on an edge of the
+rule check's tiles (whose markers the route rounds leave out), and one
+line end that the line-end step lengthened into another net's
+end-of-line zone, which five rounds repeated (`runs/eco_z0.rst` section
+17); so the ECO revision is not signed off. The base was signed off from
+its cached stages (detailed route of run `tree`, commit 05c7940, whose
+inputs did not change). One `make signoff` from a clean checkout of
+commit 3158068 (run `clean`, `runs/clean_base.rst`) repeated synthesis to
+global route line for line, but its detailed route came out slightly
+different, and the timing ECO's hold route then stopped the build after
+five rounds with corner spacings left: the base's flow does not yet
+rebuild to GDS from a clean checkout, and the ECO revision was not built
+that way either. The hold route still releases held nets as the ECO's
+rounds did before run `eco_ends`. CI took 17 min 18 s on an otherwise
+idle machine and about 22 minutes beside other runs, against the aim of
+20 (`runs/ci_time.rst`). Five mutants survive; `tb/README.rst` gives the
 reason for each.
 
 ## Documents
@@ -141,10 +151,11 @@ self-checks, the four-state reset check, the fit-loop check and the chain
 flush, each with its self-test, the self-test of the testbench's
 fitted-pair figure against a damaged lane, the flow through global
 placement, the constraint, floorplan and SLVT checks with their self-tests,
-and `signoff run --early` on the placed database, and the self-test of
-the held-wire routes' marker release. The ECO revision adds its bench,
+and `signoff run --early` on the placed database, and the self-tests of
+the held-wire routes' marker release and of the ECO route rounds' net
+choice and line-end patches. The ECO revision adds its bench,
 coverage and mutants and its four-state check with self-test, on the
-patched RTL. These run as 34 parts side by side within 15 threads, each
+patched RTL. These run as 35 parts side by side within 15 threads, each
 with its own log in `build/ci/logs`, and every part is counted in the
 last line. A whole run of the 34 parts from a fresh clone of commit
 4e5dad6 with an empty HOME took 17 min 18 s with no other run on the
