@@ -45,7 +45,8 @@ CTS_INPUTS       = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/bt
 ROUTE_INPUTS     = flow/route.mk flow/grt_pre.tcl constraints/btag_slice_func.sdc
 ECO_INPUTS       = flow/eco.tcl flow/eco_clock.tcl flow/eco_swap.tcl constraints/btag_slice_func.sdc
 ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/eco_hold.tcl flow/eco_trial_route.tcl flow/eco_trial_wires.tcl \
-                   flow/eco_z0_check.tcl flow/eco_drc.tcl flow/eco_supply.tcl eco/route_markers.py
+                   flow/route_rounds.sh flow/eco_z0_route.tcl flow/eco_z0_ends.tcl \
+                   flow/eco_z0_check.tcl flow/eco_drc.tcl flow/eco_supply.tcl eco/route_spots.py eco/def_patches.py
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -146,7 +147,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 
 # Hold misses that the swaps leave get a delay buffer each (eco_hold.tcl),
 # and only the nets that the buffers split are routed, with every other
-# wire held (eco_trial_route.tcl). A failed step takes the database away,
+# wire held (flow/route_rounds.sh). A failed step takes the database away,
 # so that make cannot take a half-repaired one for done.
 HOLD_DIR = $(RESULTS)/eco_hold
 # The hold route's rounds end at pass 13 of the router (run trim's route
@@ -164,40 +165,24 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_route.sum
 	  RUN_LOG_NAME_STEM=5_5_eco_hold_edit || { rm -f $@; exit 1; }
 	@test -f $(HOLD_DIR)/none.txt || $(MAKE) --no-print-directory hold-route || { rm -f $@; exit 1; }
 
-# The route runs in the rounds of the late change (eco/eco.mk): each round
-# after the first also routes the held nets that the last one's markers
-# name. Where the router ends clean, the spliced database is checked
-# (eco_z0_check.tcl: held wires unchanged, and the router's rule check
-# around the routed nets, eco_drc.tcl), and that check's markers release
-# held nets in the same way, since the router of the held-wire session
-# judges no corner spacing against held wires. A marker left after the
-# last round fails the stage. The list of released nets is kept (the stage
-# empties the folder first), so 'make hold-route' alone goes on from it.
+# The route runs in the rounds of flow/route_rounds.sh, as the late
+# change's does: each round after the first starts from the last spliced
+# DEF and routes only the nets that the last markers name, with every
+# other net held; the rule check around the routed nets runs in the check
+# session (eco_drc.tcl, boxes around whole nets), and line ends at corner
+# spacings are lengthened. The rounds of runs trim and clean instead
+# released the held nets that the markers named and routed every changed
+# net again from the patched DEF; on run clean's route their corner
+# spacings did not fall (15, 11, 14, 19: runs/clean_base.rst section 3).
+# Markers left after the last round are judged by the sign-off run.
+RR_BASE = RR_DIR=$(CURDIR)/$(HOLD_DIR) RR_LOGS=$(CURDIR)/$(LOGS) RR_STEM=5_5_eco_hold \
+          RR_FLOW=$(CURDIR)/flow RR_TOOLS=$(CURDIR)/eco RR_ENV='$(HOLD_ENV)' RR_ORFS='$(ORFS)' \
+          RR_PRELOAD=$(JEMALLOC) RR_PASSES=$(HOLD_ROUTE_PASSES) RR_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+          RR_DRC_SCRIPT= RR_ENDS=1
+
 .PHONY: hold-route
 hold-route:
-	@round=1; while :; do \
-	  rm -f $(HOLD_DIR)/spliced.def $(HOLD_DIR)/route_drc.rpt $(HOLD_DIR)/check_drc.rpt $(HOLD_DIR)/eco_z0.odb; \
-	  echo "hold-route: round $$round"; \
-	  LD_PRELOAD=$(JEMALLOC) $(HOLD_ENV) $(ORFS) DETAILED_ROUTE_END_ITERATION=$(HOLD_ROUTE_PASSES) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/eco_trial_route.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_route_$$round || exit 1; \
-	  test -f $(HOLD_DIR)/spliced.def || { echo "hold-route: spliced.def not written"; exit 1; }; \
-	  python3 eco/route_markers.py $(LOGS)/5_5_eco_hold_route_$$round.log $(HOLD_DIR)/route_drc.rpt \
-	    $(HOLD_DIR)/changed_nets.txt $(HOLD_DIR)/released_nets.txt; status=$$?; \
-	  if [ $$status -eq 0 ]; then \
-	    $(HOLD_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl \
-	      RUN_LOG_NAME_STEM=5_5_eco_hold_check_$$round || exit 1; \
-	    python3 eco/route_markers.py --check $(LOGS)/5_5_eco_hold_check_$$round.log $(HOLD_DIR)/check_drc.rpt \
-	      $(HOLD_DIR)/changed_nets.txt $(HOLD_DIR)/released_nets.txt; status=$$?; \
-	    cp $(HOLD_DIR)/check_drc.rpt $(HOLD_DIR)/check_drc_$$round.rpt; \
-	  fi; \
-	  case $$status in \
-	    0) break ;; \
-	    10) test $$round -lt $(ECO_ROUTE_ROUNDS) || { echo "hold-route: markers left after $$round rounds"; exit 1; } ;; \
-	    11) echo "hold-route: markers left with no held net to release"; exit 1 ;; \
-	    *) exit 1 ;; \
-	  esac; \
-	  round=$$((round + 1)); \
-	done
+	$(RR_BASE) bash flow/route_rounds.sh
 	test -f $(HOLD_DIR)/eco_z0.odb || { echo "hold-route: eco_z0.odb not written"; exit 1; }
 	cp $(HOLD_DIR)/eco_z0.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_supply.tcl RUN_LOG_NAME_STEM=5_5_eco_supply
@@ -574,12 +559,9 @@ pair-figure-selftest:
 # ---------------------------------------------------------------------------
 # Marker release of the held-wire routes on written cases
 # ---------------------------------------------------------------------------
-.PHONY: route-markers-selftest route-spots-selftest
+.PHONY: route-spots-selftest
 
-route-markers-selftest:
-	scripts/route_markers_selftest.sh build/selftest_route_markers
-
-# The nets and keep-outs of the ECO's route rounds (eco/route_spots.py)
+# The nets and keep-outs of the route rounds (eco/route_spots.py)
 route-spots-selftest:
 	scripts/route_spots_selftest.sh build/selftest_route_spots
 
@@ -627,7 +609,6 @@ CI_PARTS = \
   four-state-selftest            1        -         \
   ci-model                       1        -         \
   pair-figure-selftest           2        -         \
-  route-markers-selftest         1        -         \
   route-spots-selftest           1        -         \
   eco-bench                      1        eco-rtl   \
   eco-coverage                   1        eco-rtl   \
@@ -667,7 +648,6 @@ CI_COMMAND_four-state-selftest        = $(CI_MAKE) four-state-selftest
 CI_COMMAND_fit-loop                   = $(CI_MAKE) fit-loop
 CI_COMMAND_fit-loop-selftest          = $(CI_MAKE) fit-loop-selftest
 CI_COMMAND_pair-figure-selftest       = $(CI_MAKE) pair-figure-selftest
-CI_COMMAND_route-markers-selftest     = $(CI_MAKE) route-markers-selftest
 CI_COMMAND_route-spots-selftest       = $(CI_MAKE) route-spots-selftest
 
 # Checks on the placed design. scan_flush.sh sets its own 4 threads.

@@ -189,71 +189,18 @@ ECO_ROUTE_ROUNDS ?= 5
 # ECO_ENDS=0 leaves this step out.
 ECO_ENDS ?= 1
 
-# The round's folder is the shell's $$trial
-ECO_ROUTE_RUN = LD_PRELOAD=$(JEMALLOC) $(ECO_STAGE_ENV) ECO_TRIAL_DIR=$$trial $(ECO_ORFS) \
-                DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_route.tcl
+# The rounds are flow/route_rounds.sh's, which the base's hold route also
+# runs.
+ECO_RR = RR_DIR=$(CURDIR)/$(ECO_LAYOUT) RR_LOGS=$(CURDIR)/$(LOGS_ECO) RR_STEM=eco_z0 \
+         RR_FLOW=$(CURDIR)/flow RR_TOOLS=$(CURDIR)/eco RR_ENV='$(ECO_STAGE_ENV)' RR_ORFS='$(ECO_ORFS)' \
+         RR_PRELOAD=$(JEMALLOC) RR_PASSES=$(ECO_ROUTE_PASSES) RR_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+         RR_DRC_SCRIPT=$(if $(filter 0,$(ECO_DRC_CHECK)),none,eco_z0_drc.tcl) RR_ENDS=$(ECO_ENDS)
 
-$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def eco/route_spots.py flow/eco_z0_route.tcl flow/eco_trial_route.tcl \
-                           flow/eco_z0_check.tcl flow/eco_drc.tcl flow/eco_z0_drc.tcl flow/eco_z0_ends.tcl eco/def_patches.py
-	rm -rf $@ $(ECO_LAYOUT)/released_nets.txt $(ECO_LAYOUT)/keepouts.txt $(ECO_LAYOUT)/again.txt $(ECO_LAYOUT)/round_* \
-	  $(ECO_LAYOUT)/ends*.txt $(ECO_LAYOUT)/check_drc_*.rpt $(ECO_LAYOUT)/route_drc_*.rpt
-	@touch $(ECO_LAYOUT)/released_nets.txt $(ECO_LAYOUT)/keepouts.txt
-	@round=1; while :; do \
-	  rm -f $(ECO_LAYOUT)/route_drc.rpt $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/eco_z0.odb; \
-	  echo "eco-layout: route round $$round"; \
-	  if [ $$round -eq 1 ]; then \
-	    dir=$(ECO_LAYOUT); trial=$(CURDIR)/$$dir; rm -f $@; \
-	    $(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=eco_z0_route_1 || exit 1; \
-	  else \
-	    dir=$(ECO_LAYOUT)/round_$$round; trial=$(CURDIR)/$$dir; mkdir -p $$dir; \
-	    mv $@ $$dir/patched.def; cp $(ECO_LAYOUT)/again.txt $$dir/changed_nets.txt; \
-	    cp $(ECO_LAYOUT)/keepouts.txt $$dir/keepouts.txt; \
-	    $(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=eco_z0_route_$$round || exit 1; \
-	    test -f $$dir/spliced.def || { echo "eco-layout: $$dir/spliced.def not written"; exit 1; }; \
-	    cp $$dir/spliced.def $@; \
-	    sort -u $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt > $(ECO_LAYOUT)/routed_before.txt; \
-	    sort -u $$dir/changed_nets.txt | comm -23 - $(ECO_LAYOUT)/routed_before.txt >> $(ECO_LAYOUT)/released_nets.txt; \
-	  fi; \
-	  test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }; \
-	  if [ -f $$dir/route_drc.rpt ]; then cp $$dir/route_drc.rpt $(ECO_LAYOUT)/route_drc_$$round.rpt; fi; \
-	  python3 eco/route_spots.py $(LOGS_ECO)/eco_z0_route_$$round.log $$dir/route_drc.rpt $$dir/changed_nets.txt \
-	    --again $(ECO_LAYOUT)/again.txt --keepouts $(ECO_LAYOUT)/keepouts.txt; status=$$?; \
-	  if [ $$status -eq 0 ]; then \
-	    $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl \
-	      RUN_LOG_NAME_STEM=eco_z0_check_$$round || exit 1; \
-	  fi; \
-	  if [ $$status -eq 0 ] && [ "$(ECO_DRC_CHECK)" != 0 ]; then \
-	    $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_drc.tcl \
-	      RUN_LOG_NAME_STEM=eco_z0_drc_$$round || exit 1; \
-	    if [ "$(ECO_ENDS)" != 0 ] && grep -q "^violation type: Corner Spacing" $(ECO_LAYOUT)/check_drc.rpt; then \
-	      cp $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/check_drc_$${round}_before_ends.rpt; \
-	      $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_ends.tcl \
-	        RUN_LOG_NAME_STEM=eco_z0_ends_$$round || exit 1; \
-	      test -f $(ECO_LAYOUT)/ends.txt || { echo "eco-layout: $(ECO_LAYOUT)/ends.txt not written"; exit 1; }; \
-	      if [ -s $(ECO_LAYOUT)/ends.txt ]; then \
-	        cp $(ECO_LAYOUT)/ends.txt $(ECO_LAYOUT)/ends_$$round.txt; \
-	        python3 eco/def_patches.py $(ECO_LAYOUT)/ends.txt $@ $@.ends || exit 1; \
-	        mv $@.ends $@; rm -f $(ECO_LAYOUT)/eco_z0.odb $(ECO_LAYOUT)/check_drc.rpt; \
-	        $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_check.tcl \
-	          RUN_LOG_NAME_STEM=eco_z0_check_$${round}_ends || exit 1; \
-	        $(ECO_STAGE_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_z0_drc.tcl \
-	          RUN_LOG_NAME_STEM=eco_z0_drc_$${round}_ends || exit 1; \
-	        cp $(LOGS_ECO)/eco_z0_drc_$${round}_ends.log $(LOGS_ECO)/eco_z0_drc_$$round.log; \
-	      fi; \
-	    fi; \
-	    python3 eco/route_spots.py --check $(LOGS_ECO)/eco_z0_drc_$$round.log $(ECO_LAYOUT)/check_drc.rpt \
-	      $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/released_nets.txt \
-	      --again $(ECO_LAYOUT)/again.txt --keepouts $(ECO_LAYOUT)/keepouts.txt; status=$$?; \
-	    cp $(ECO_LAYOUT)/check_drc.rpt $(ECO_LAYOUT)/check_drc_$$round.rpt; \
-	  fi; \
-	  case $$status in \
-	    0) break ;; \
-	    10) if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then echo "eco-layout: markers left after $$round rounds"; break; fi ;; \
-	    11) echo "eco-layout: markers left with no net to send"; break ;; \
-	    *) exit 1 ;; \
-	  esac; \
-	  round=$$((round + 1)); \
-	done
+$(ECO_LAYOUT)/spliced.def: $(ECO_LAYOUT)/patched.def flow/route_rounds.sh eco/route_spots.py flow/eco_z0_route.tcl \
+                           flow/eco_trial_route.tcl flow/eco_z0_check.tcl flow/eco_drc.tcl flow/eco_z0_drc.tcl \
+                           flow/eco_z0_ends.tcl eco/def_patches.py
+	$(ECO_RR) bash flow/route_rounds.sh || { rm -f $@; exit 1; }
+	@test -f $@ || { echo "eco-layout: $@ not written"; exit 1; }
 
 # The last round's check wrote eco_z0.odb where the router ended clean;
 # otherwise the check runs here. The DEF round trip drops the global

@@ -2,8 +2,9 @@
 # ---------------------------------------------------------------------------
 # route_spots.py : nets to route again, and keep-out spots, from markers
 # ---------------------------------------------------------------------------
-# The ECO's route rounds (eco/eco.mk). The next round routes the nets sent
-# here, with every other net held.
+# The route rounds of the held-wire method (flow/route_rounds.sh), in the
+# base's hold route and in the late change's route. The next round routes
+# the nets sent here, with every other net held.
 #
 # * A marker of the rule check after the splice (eco_drc.tcl, --check) that
 #   names a routed net sends that net. A corner spacing, which the router of
@@ -39,10 +40,6 @@ import argparse
 import re
 import sys
 
-# The count that ends the router's or the check's log is read as the
-# release rounds of the base's hold route read it
-from route_markers import final_count
-
 CLEAN = 0
 AGAIN = 10
 STUCK = 11
@@ -57,6 +54,25 @@ def read_names(path):
             return {line.strip() for line in file if line.strip()}
     except FileNotFoundError:
         sys.exit("route_spots: no list %s" % path)
+
+
+def final_count(path, check):
+    # The router's log ends with its count; the check's log (eco_drc.tcl)
+    # with the count of markers that it kept
+    pattern = (r"check_drc: (\d+) markers after the filter" if check
+               else r"DRT-0199\]\s+Number of violations = (\d+)")
+    counts = []
+    try:
+        with open(path) as file:
+            for line in file:
+                match = re.search(pattern, line)
+                if match:
+                    counts.append(int(match.group(1)))
+    except FileNotFoundError:
+        sys.exit("route_spots: no log %s" % path)
+    if not counts:
+        sys.exit("route_spots: %s gives no count of violations" % path)
+    return counts[-1]
 
 
 def read_markers(path, count):

@@ -9,8 +9,8 @@
 # section 7). This file runs the router's own checker (drt::check_drc) on
 # the spliced database, where every net is a normal one, in boxes around
 # the nets that the stage routed, and writes its markers in the format of
-# detailed_route -output_drc, so that eco/route_markers.py can release the
-# held nets that they name for the next round.
+# detailed_route -output_drc, so that eco/route_spots.py can take the
+# nets that they name into the next round.
 #
 # The checker splits a box into worker tiles of 7 global-route cells
 # (3.99 um) and clips shapes at their edges, which gives markers on a tile

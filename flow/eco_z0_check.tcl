@@ -108,8 +108,8 @@ foreach name [lrange $missing 0 9] {
 # ---------------------------------------------------------------------------
 # The router's rule check around the routed nets (eco_drc.tcl)
 # ---------------------------------------------------------------------------
-# Its markers go to check_drc.rpt; eco/route_markers.py --check releases
-# the held nets that they name for another round.
+# Its markers go to check_drc.rpt; eco/route_spots.py --check takes the
+# nets that they name into the next round (flow/route_rounds.sh).
 # ECO_DRC_CHECK=0 leaves the check out: on the ECO's 611 routed nets, in
 # 118 boxes, one session passed 35 GB after 36 minutes and was stopped
 # (runs/eco_z0.rst section 14).

@@ -11,7 +11,7 @@
 # those tiles are gathered in blocks of ECO_DRC_BLOCK x ECO_DRC_BLOCK tiles
 # (8, 32 um), and each block's occupied tiles make one box. The boxes lie
 # on tile edges, where eco_drc.tcl's filter already drops clipped shapes.
-# Its markers go to check_drc.rpt for eco/route_markers.py --check, as
+# Its markers go to check_drc.rpt for eco/route_spots.py --check, as
 # those of eco_drc.tcl.
 
 set flow_dir [file dirname [file normalize [info script]]]

@@ -24,7 +24,7 @@ run() {
   local name=$1 mode=$2 log=$3 report=$4 status=$5 text=$6
   local again=$work/$name.again keepouts=$work/$name.keepouts out=$work/$name.out
   : > "$keepouts"
-  python3 eco/route_spots.py $mode "$cases/$log" "$cases/$report" "$cases/route_markers_changed.txt" \
+  python3 eco/route_spots.py $mode "$cases/$log" "$cases/$report" "$cases/route_spots_changed.txt" \
     --again "$again" --keepouts "$keepouts" > "$out" 2>&1
   local got=$?
   if [ $got -ne "$status" ] || ! grep -qF "$text" "$out"; then
@@ -51,17 +51,17 @@ run() {
 run mixed   --check route_spots_four.log     route_spots_mixed.rpt      10 "4 markers: 2 name a routed net or a cell, 1 held nets only, 1 Lef58EolKeepOut not counted" \
   "held_d routed_a" 1
 # End-of-line keep-outs and held nets alone leave the round clean
-run eol     --check route_markers_two.log    route_spots_eol.rpt        0  "0 name a routed net or a cell" "" 0
+run eol     --check route_spots_two.log    route_spots_eol.rpt        0  "0 name a routed net or a cell" "" 0
 # The router's report is counted from the last count in its log; a short
 # that the router left between a routed and a held net sends the held net,
 # with no keep-out, and a marker of held nets alone leaves the round clean
 run short   ""      route_spots_router.log   route_spots_short.rpt      10 "1 markers: 1 name a routed net or a cell" "held_b" 0
-run router  ""      route_spots_router.log   route_markers_held.rpt     0  "1 markers: 0 name a routed net"
+run router  ""      route_spots_router.log   route_spots_held.rpt     0  "1 markers: 0 name a routed net"
 # An unparsed line, a count that the report does not hold and a log
 # without a count stop the script
-run unparsed --check route_markers_one.log   route_markers_unparsed.rpt 1  "unparsed line"
-run count   --check route_markers_one.log    route_markers_corner.rpt   1  "2 markers in"
-run nocount --check route_markers_nocount.log route_markers_corner.rpt  1  "gives no count of violations"
+run unparsed --check route_spots_one.log   route_spots_unparsed.rpt 1  "unparsed line"
+run count   --check route_spots_one.log    route_spots_corner.rpt   1  "2 markers in"
+run nocount --check route_spots_nocount.log route_spots_corner.rpt  1  "gives no count of violations"
 
 # patch NAME LIST STATUS TEXT [DEF-LINE]
 patch() {

@@ -151,11 +151,11 @@ self-checks, the four-state reset check, the fit-loop check and the chain
 flush, each with its self-test, the self-test of the testbench's
 fitted-pair figure against a damaged lane, the flow through global
 placement, the constraint, floorplan and SLVT checks with their self-tests,
-and `signoff run --early` on the placed database, and the self-tests of
-the held-wire routes' marker release and of the ECO route rounds' net
-choice and line-end patches. The ECO revision adds its bench,
-coverage and mutants and its four-state check with self-test, on the
-patched RTL. These run as 35 parts side by side within 15 threads, each
+and `signoff run --early` on the placed database, and the self-test of
+the held-wire route rounds' net choice and line-end patches. The ECO
+revision adds its bench, coverage and mutants and its four-state check
+with self-test, on the patched RTL. These run as 34 parts side by side
+within 15 threads, each
 with its own log in `build/ci/logs`, and every part is counted in the
 last line. A whole run of the 34 parts from a fresh clone of commit
 4e5dad6 with an empty HOME took 17 min 18 s with no other run on the
