@@ -99,6 +99,16 @@ proc eco_ends_rects {net layer} {
   return $rects
 }
 
+# A variant of this step may define eco_ends_allowed before it sources this
+# file, to refuse an extension: it gets the routed net, the layer, the
+# shape's rectangle, the end's side (low or high) and the old and new end,
+# all in database units, and returns 1 to extend or 0 to leave the marker.
+if {[info procs eco_ends_allowed] eq ""} {
+  proc eco_ends_allowed {net layer rect side end new} {
+    return 1
+  }
+}
+
 proc eco_ends_touch {rect box} {
   lassign $rect x1 y1 x2 y2
   lassign $box a1 b1 a2 b2
@@ -204,6 +214,11 @@ foreach marker $markers {
   }
   if {$new == $end} {
     incr skipped
+    continue
+  }
+  if {![eco_ends_allowed $mine $layer $rect $side $end $new]} {
+    incr skipped
+    eco_trial_log "ends: $mine on $layer at [expr {$end / double($dbu)}]: extension refused, left"
     continue
   }
   # Point at the old end, in the middle of the shape's width

@@ -165,6 +165,12 @@ proc eco_z0_keepouts {} {
     close $file
   }
   eco_trial_log "keep-outs: $spots obstructions at earlier markers"
+
+  # A variant of this step may define eco_z0_more_keepouts before it
+  # sources this file, for obstructions of its own
+  if {[info procs eco_z0_more_keepouts] ne ""} {
+    eco_z0_more_keepouts $block
+  }
 }
 
 # The keep-outs go in just ahead of the global route, once the held nets

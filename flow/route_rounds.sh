@@ -49,6 +49,12 @@
 #              none (no rule check: the rounds end where the router ends
 #              clean; the late change's ECO_DRC_CHECK=0)
 #   RR_ENDS    1 to lengthen line ends at corner spacings, 0 not to
+# and, where a caller takes its own variant of a step (a script that
+# sources the shared one and changes a procedure or a setting), so that
+# the other caller's stamped inputs stay as they are:
+#   RR_ROUTE_SCRIPT  the route of a round (default eco_z0_route.tcl)
+#   RR_ENDS_SCRIPT   the line-end step (default eco_z0_ends.tcl)
+#   RR_SPOTS         the marker reader in RR_TOOLS (default route_spots.py)
 # Exit 0 when the stage wrote eco_z0.odb (markers may be left, as said
 # above), another code when a step failed.
 
@@ -59,6 +65,9 @@ for name in RR_DIR RR_LOGS RR_STEM RR_FLOW RR_TOOLS RR_ENV RR_ORFS RR_PRELOAD RR
     echo "route_rounds: $name not set"; exit 2
   fi
 done
+RR_ROUTE_SCRIPT=${RR_ROUTE_SCRIPT:-eco_z0_route.tcl}
+RR_ENDS_SCRIPT=${RR_ENDS_SCRIPT:-eco_z0_ends.tcl}
+RR_SPOTS=${RR_SPOTS:-route_spots.py}
 case "$RR_DIR" in /*) ;; *) echo "route_rounds: RR_DIR $RR_DIR is not absolute"; exit 2 ;; esac
 test -f "$RR_DIR/patched.def" || { echo "route_rounds: no $RR_DIR/patched.def"; exit 2; }
 test -f "$RR_DIR/changed_nets.txt" || { echo "route_rounds: no $RR_DIR/changed_nets.txt"; exit 2; }
@@ -76,7 +85,7 @@ run_stage() {
 run_route() {
   local trial=$1 stem=$2
   eval "LD_PRELOAD=$RR_PRELOAD $RR_ENV ECO_TRIAL_DIR=$trial $RR_ORFS DETAILED_ROUTE_END_ITERATION=$RR_PASSES \
-        run RUN_SCRIPT=$RR_FLOW/eco_z0_route.tcl RUN_LOG_NAME_STEM=$stem"
+        run RUN_SCRIPT=$RR_FLOW/$RR_ROUTE_SCRIPT RUN_LOG_NAME_STEM=$stem"
 }
 
 # The check of the spliced DEF and the rule check; sets check_log to the
@@ -125,7 +134,7 @@ while :; do
   if [ -f "$dir/route_drc.rpt" ]; then
     cp "$dir/route_drc.rpt" "$RR_DIR/route_drc_$round.rpt"
   fi
-  python3 "$RR_TOOLS/route_spots.py" "$RR_LOGS/${RR_STEM}_route_$round.log" "$dir/route_drc.rpt" "$dir/changed_nets.txt" \
+  python3 "$RR_TOOLS/$RR_SPOTS" "$RR_LOGS/${RR_STEM}_route_$round.log" "$dir/route_drc.rpt" "$dir/changed_nets.txt" \
     --again "$RR_DIR/again.txt" --keepouts "$RR_DIR/keepouts.txt"
   status=$?
   if [ $status -eq 0 ]; then
@@ -136,7 +145,7 @@ while :; do
     fi
     if [ "$RR_ENDS" = 1 ] && grep -q "^violation type: Corner Spacing" "$RR_DIR/check_drc.rpt"; then
       cp "$RR_DIR/check_drc.rpt" "$RR_DIR/check_drc_${round}_before_ends.rpt"
-      run_stage "${RR_STEM}_ends_$round" eco_z0_ends.tcl || exit 1
+      run_stage "${RR_STEM}_ends_$round" "$RR_ENDS_SCRIPT" || exit 1
       test -f "$RR_DIR/ends.txt" || { say "$RR_DIR/ends.txt not written"; exit 1; }
       if [ -s "$RR_DIR/ends.txt" ]; then
         cp "$RR_DIR/ends.txt" "$RR_DIR/ends_$round.txt"
@@ -146,7 +155,7 @@ while :; do
         run_checks "${round}_ends" || exit 1
       fi
     fi
-    python3 "$RR_TOOLS/route_spots.py" --check "$check_log" "$RR_DIR/check_drc.rpt" \
+    python3 "$RR_TOOLS/$RR_SPOTS" --check "$check_log" "$RR_DIR/check_drc.rpt" \
       "$RR_DIR/changed_nets.txt" "$RR_DIR/released_nets.txt" \
       --again "$RR_DIR/again.txt" --keepouts "$RR_DIR/keepouts.txt"
     status=$?
