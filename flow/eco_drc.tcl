@@ -19,6 +19,15 @@
 # between two nets that a tile edge crosses, and a marker of one net within
 # 20 nm of a tile edge, are left out and counted in the log; a real marker
 # there is lost that way, and sign-off's own check then finds it.
+# Corner spacings are the exception: the router of the held-wire session
+# does not judge them against held wires, and on run eco_ends one on M3 at
+# 169.335 87.780 um lay on a tile edge, the rounds never saw it, and
+# sign-off's routing check and deck both found it (runs/eco_z0.rst section
+# 17). A corner spacing between two nets on an edge is kept where the
+# database's own shapes of both nets (wires, patches and via pads on the
+# marker's layer, not clipped) have a convex corner in the marker's box: a
+# corner of a rectangle with no other rectangle of the same net covering
+# the points just outside it. A clipped shape's false line end has none.
 
 proc eco_drc_box {shapes} {
   set x1 1e12
@@ -130,6 +139,110 @@ proc eco_drc_on_edge {low high tile window} {
   return [expr {$first * $tile <= $high + $window}]
 }
 
+# Rectangles of a net on one layer: wires, patches and via pads (database
+# units)
+proc eco_drc_rects {net layer} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set rects {}
+  if {[$net getWire] eq "NULL"} {
+    return $rects
+  }
+  foreach shape [eco_trial_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "L"} {
+      lassign $shape kind name a1 b1 a2 b2
+      if {$name eq $layer} {
+        lappend rects [list $a1 $b1 $a2 $b2]
+      }
+    } else {
+      lassign $shape kind name x y
+      set via [$tech findVia $name]
+      if {$via eq "NULL"} {
+        set via [$block findVia $name]
+      }
+      foreach box [$via getBoxes] {
+        set box_layer [$box getTechLayer]
+        if {$box_layer ne "NULL" && [$box_layer getName] eq $layer} {
+          lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $rects
+}
+
+proc eco_drc_covered {rects x y} {
+  foreach rect $rects {
+    lassign $rect a1 b1 a2 b2
+    if {$x >= $a1 && $x <= $a2 && $y >= $b1 && $y <= $b2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Convex corners of the rectangles in the box (1 unit of tolerance), each
+# {x y sx sy} with (sx, sy) the outward direction
+proc eco_drc_corners_in {rects box} {
+  lassign $box c1 d1 c2 d2
+  set corners {}
+  foreach rect $rects {
+    lassign $rect a1 b1 a2 b2
+    foreach {x sx} [list $a1 -1 $a2 1] {
+      foreach {y sy} [list $b1 -1 $b2 1] {
+        if {$x < $c1 - 1 || $x > $c2 + 1 || $y < $d1 - 1 || $y > $d2 + 1} {
+          continue
+        }
+        if {![eco_drc_covered $rects [expr {$x + $sx}] [expr {$y - $sy}]] &&
+            ![eco_drc_covered $rects [expr {$x - $sx}] [expr {$y + $sy}]] &&
+            ![eco_drc_covered $rects [expr {$x + $sx}] [expr {$y + $sy}]]} {
+          lappend corners [list $x $y $sx $sy]
+        }
+      }
+    }
+  }
+  return $corners
+}
+
+# 1 where a corner spacing marker (box in um) between two nets has a
+# convex corner of each net's own shapes in its box, the two facing each
+# other across both axes. Corners whose shapes overlap along one axis, by
+# as little as 1 nm, run side by side and are judged by the spacing rule,
+# which the full check does: on run eco_ends' database six such markers on
+# tile edges were named by this check and by neither of sign-off's checks.
+proc eco_drc_real_corner {block sources layer x1 y1 x2 y2} {
+  set names {}
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[string match "net:*" $source]} {
+      lappend names [string range $source 4 end]
+    }
+  }
+  if {[llength $names] != 2} {
+    return 0
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  set found {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      eco_trial_fail "check_drc names net $name, which the database does not hold"
+    }
+    lappend found [eco_drc_corners_in [eco_drc_rects $net $layer] $box]
+  }
+  foreach first [lindex $found 0] {
+    lassign $first x y sx sy
+    foreach second [lindex $found 1] {
+      lassign $second u v su sv
+      if {($u - $x) * $sx > 0 && ($v - $y) * $sy > 0 && ($x - $u) * $su > 0 && ($y - $v) * $sv > 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Check around the named nets; writes the kept markers to report and
 # returns {kept edge}
 proc eco_drc_check {block names report scratch} {
@@ -145,6 +258,7 @@ proc eco_drc_check {block names report scratch} {
   set seen [dict create]
   set kept {}
   set edge 0
+  set corners 0
   set index 0
   foreach box $boxes {
     incr index
@@ -160,8 +274,13 @@ proc eco_drc_check {block names report scratch} {
       # edge; a marker between two nets counts unless the edge crosses it
       set window [expr {[llength $sources] > 1 ? 0.005 : 0.02}]
       if {[eco_drc_on_edge $x1 $x2 $tile $window] || [eco_drc_on_edge $y1 $y2 $tile $window]} {
-        incr edge
-        continue
+        if {$type eq "Corner Spacing" && [eco_drc_real_corner $block $sources $layer $x1 $y1 $x2 $y2]} {
+          incr corners
+          eco_trial_log "check_drc: kept on a tile edge: Corner Spacing $sources on $layer at $x1 $y1"
+        } else {
+          incr edge
+          continue
+        }
       }
       lappend kept $text
     }
@@ -172,6 +291,7 @@ proc eco_drc_check {block names report scratch} {
     puts $file $text
   }
   close $file
+  eco_trial_log "check_drc: $corners corner spacings on tile edges kept, where both nets' shapes have a corner in the box"
   eco_trial_log "check_drc: [llength $kept] markers after the filter, $edge on tile edges left out"
   return [list [llength $kept] $edge]
 }

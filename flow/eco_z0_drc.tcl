@@ -10,7 +10,8 @@
 # and checks only the checker's own tiles that a routed shape touches:
 # those tiles are gathered in blocks of ECO_DRC_BLOCK x ECO_DRC_BLOCK tiles
 # (8, 32 um), and each block's occupied tiles make one box. The boxes lie
-# on tile edges, where eco_drc.tcl's filter already drops clipped shapes.
+# on tile edges, where eco_drc.tcl's filter already drops clipped shapes
+# (and keeps the corner spacings there that the database's shapes show).
 # Its markers go to check_drc.rpt for eco/route_spots.py --check, as
 # those of eco_drc.tcl.
 

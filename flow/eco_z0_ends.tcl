@@ -1,17 +1,18 @@
 # ---------------------------------------------------------------------------
-# eco_z0_ends.tcl : line-end extensions for the corner spacings of the ECO
+# eco_z0_ends.tcl : line-end extensions for the corner spacings of the
+# route rounds (flow/route_rounds.sh: the base's hold route and the late
+# change's route)
 # ---------------------------------------------------------------------------
 # The held-wire session's router judges no corner spacing against held
-# wires, so the rule check after the splice (eco_z0_drc.tcl) finds corner
+# wires, so the rule check after the splice (eco_drc.tcl) finds corner
 # spacings between a routed net and a held one: two line ends on adjacent
 # tracks whose ends lie less than 8.7 nm apart along the track, so that
 # their corners are nearer than the rule's 20 nm (18 nm across the tracks).
 # This stage reads the spliced database (eco_z0.odb) and the check's
 # report, and for each such marker lengthens the routed net's shape at
 # that end, on its own track and at its own width, until its end lies
-# 10 nm past the held shape's end: the ends then run side by side for
-# 10 nm (spacing 18 nm, legal), or the corners stand 10 nm apart along
-# the track (20.6 nm). Held nets are not touched. The extensions are
+# 10 nm past the held shape's end (or less, below): the ends then run side
+# by side (spacing 18 nm, legal). Held nets are not touched. The extensions are
 # written to ends.txt as DEF patch rectangles (net, layer, point and
 # offsets in database units), which eco/def_patches.py adds to the spliced
 # DEF; the check and the rule check then run again on the result.
@@ -99,13 +100,152 @@ proc eco_ends_rects {net layer} {
   return $rects
 }
 
-# A variant of this step may define eco_ends_allowed before it sources this
-# file, to refuse an extension: it gets the routed net, the layer, the
-# shape's rectangle, the end's side (low or high) and the old and new end,
-# all in database units, and returns 1 to extend or 0 to leave the marker.
-if {[info procs eco_ends_allowed] eq ""} {
-  proc eco_ends_allowed {net layer rect side end new} {
-    return 1
+# Shapes of other nets near the markers, read once on first use: for each
+# marker layer, the rectangles (wires, patches and via pads) of every net
+# that lie within 0.2 um of a corner spacing's box, each {x1 y1 x2 y2 net}.
+set eco_ends_near ""
+
+proc eco_ends_read_near {markers} {
+  global eco_ends_near
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$tech getDbUnitsPerMicron]
+  set margin [expr {round(0.2 * $dbu)}]
+  set cell   $dbu
+  # Cells of 1 um that the grown marker boxes touch, by layer
+  set cells [dict create]
+  foreach marker $markers {
+    lassign $marker type sources box
+    if {$type ne "Corner Spacing" || $box eq ""} {
+      continue
+    }
+    lassign $box layer a1 b1 a2 b2
+    for {set i [expr {($a1 - $margin) / $cell}]} {$i <= ($a2 + $margin) / $cell} {incr i} {
+      for {set j [expr {($b1 - $margin) / $cell}]} {$j <= ($b2 + $margin) / $cell} {incr j} {
+        dict set cells [list $layer $i $j] 1
+      }
+    }
+  }
+  set eco_ends_near [dict create]
+  set kept 0
+  foreach net [$block getNets] {
+    set rects {}
+    if {[$net getWire] ne "NULL"} {
+      foreach shape [eco_trial_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "L"} {
+          lappend rects [lrange $shape 1 end]
+        } else {
+          lassign $shape kind name x y
+          set via [$tech findVia $name]
+          if {$via eq "NULL"} {
+            set via [$block findVia $name]
+          }
+          foreach box [$via getBoxes] {
+            set box_layer [$box getTechLayer]
+            if {$box_layer ne "NULL"} {
+              lappend rects [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                  [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          lappend rects [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    foreach rect $rects {
+      lassign $rect layer x1 y1 x2 y2
+      set near 0
+      for {set i [expr {$x1 / $cell}]} {$i <= $x2 / $cell && !$near} {incr i} {
+        for {set j [expr {$y1 / $cell}]} {$j <= $y2 / $cell} {incr j} {
+          if {[dict exists $cells [list $layer $i $j]]} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        dict lappend eco_ends_near $layer [list $x1 $y1 $x2 $y2 [$net getName]]
+        incr kept
+      }
+    }
+  }
+  eco_trial_log "ends: $kept shapes of all nets near the corner spacings read"
+}
+
+# The end that an extension makes. The step's own end lies 10 nm past the
+# held shape's end; where another net's shape on the same track would then
+# stand within 32 nm of the new end (the layer's end-of-line spacing, 31 nm
+# end to end), a shorter overlap is taken, down to 1 nm (ends that overlap
+# by 1 nm run side by side and meet the spacing rule, as the full check
+# judged six such pairs on run eco_ends' database), and where none is free
+# the marker is left. On run eco_ends the 10 nm extension of _066779_ on M2
+# came within 26 nm of net25044's line end, and five rounds repeated it
+# (runs/eco_z0.rst section 17).
+# A variant of this step may define eco_ends_choose before it sources this
+# file: it gets the routed net, the layer, the shape's rectangle, the end's
+# side (low or high), the old end and the end that the 10 nm rule gives,
+# all in database units, and returns the end to make; the old end leaves
+# the marker.
+if {[info procs eco_ends_choose] eq ""} {
+  proc eco_ends_choose {net layer rect side end new} {
+    global eco_ends_near markers
+    set tech [ord::get_db_tech]
+    set dbu  [$tech getDbUnitsPerMicron]
+    if {$eco_ends_near eq ""} {
+      eco_ends_read_near $markers
+    }
+    set along  [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL" ? 0 : 1}]
+    set across [expr {1 - $along}]
+    set side_gap [expr {round(0.0125 * $dbu)}]
+    set eol      [expr {round(0.032 * $dbu)}]
+    set reach    [expr {round(0.010 * $dbu)}]
+    set c1 [expr {[lindex $rect $across] - $side_gap}]
+    set c2 [expr {[lindex $rect [expr {$across + 2}]] + $side_gap}]
+    set others {}
+    if {[dict exists $eco_ends_near $layer]} {
+      foreach shape [dict get $eco_ends_near $layer] {
+        if {[lindex $shape 4] eq $net} {
+          continue
+        }
+        set s1 [lindex $shape $across]
+        set s2 [lindex $shape [expr {$across + 2}]]
+        if {$s2 > $c1 && $s1 < $c2} {
+          lappend others [list [lindex $shape $along] [lindex $shape [expr {$along + 2}]] [lindex $shape 4]]
+        }
+      }
+    }
+    set peer [expr {$side eq "low" ? $new + $reach : $new - $reach}]
+    for {set overlap $reach} {$overlap >= 1} {incr overlap -1} {
+      set candidate [expr {$side eq "low" ? $peer - $overlap : $peer + $overlap}]
+      if {($side eq "low" && $candidate >= $end) || ($side eq "high" && $candidate <= $end)} {
+        break
+      }
+      set blocked ""
+      foreach other $others {
+        lassign $other lo hi name
+        if {$side eq "low" && $hi > $candidate - $eol && $lo < $end} {
+          set blocked $name
+          break
+        }
+        if {$side eq "high" && $lo < $candidate + $eol && $hi > $end} {
+          set blocked $name
+          break
+        }
+      }
+      if {$blocked eq ""} {
+        if {$overlap < $reach} {
+          eco_trial_log "ends: $net on $layer: overlap $overlap nm, since a longer one comes within 32 nm of another net's shape"
+        }
+        return $candidate
+      }
+    }
+    eco_trial_log "ends: $net on $layer: every extension comes within 32 nm of $blocked"
+    return $end
   }
 }
 
@@ -216,7 +356,8 @@ foreach marker $markers {
     incr skipped
     continue
   }
-  if {![eco_ends_allowed $mine $layer $rect $side $end $new]} {
+  set new [eco_ends_choose $mine $layer $rect $side $end $new]
+  if {$new == $end} {
     incr skipped
     eco_trial_log "ends: $mine on $layer at [expr {$end / double($dbu)}]: extension refused, left"
     continue
