@@ -139,39 +139,6 @@ proc eco_drc_on_edge {low high tile window} {
   return [expr {$first * $tile <= $high + $window}]
 }
 
-# Rectangles of a net on one layer: wires, patches and via pads (database
-# units)
-proc eco_drc_rects {net layer} {
-  set block [ord::get_db_block]
-  set tech  [ord::get_db_tech]
-  set rects {}
-  if {[$net getWire] eq "NULL"} {
-    return $rects
-  }
-  foreach shape [eco_trial_shapes [$net getWire]] {
-    if {[lindex $shape 0] eq "L"} {
-      lassign $shape kind name a1 b1 a2 b2
-      if {$name eq $layer} {
-        lappend rects [list $a1 $b1 $a2 $b2]
-      }
-    } else {
-      lassign $shape kind name x y
-      set via [$tech findVia $name]
-      if {$via eq "NULL"} {
-        set via [$block findVia $name]
-      }
-      foreach box [$via getBoxes] {
-        set box_layer [$box getTechLayer]
-        if {$box_layer ne "NULL" && [$box_layer getName] eq $layer} {
-          lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
-    }
-  }
-  return $rects
-}
-
 proc eco_drc_covered {rects x y} {
   foreach rect $rects {
     lassign $rect a1 b1 a2 b2
@@ -229,7 +196,7 @@ proc eco_drc_real_corner {block sources layer x1 y1 x2 y2} {
     if {$net eq "NULL"} {
       eco_trial_fail "check_drc names net $name, which the database does not hold"
     }
-    lappend found [eco_drc_corners_in [eco_drc_rects $net $layer] $box]
+    lappend found [eco_drc_corners_in [eco_trial_net_rects $net $layer] $box]
   }
   foreach first [lindex $found 0] {
     lassign $first x y sx sy

@@ -85,6 +85,48 @@ proc eco_trial_shapes {wire} {
   return $shapes
 }
 
+# Rectangles of shapes in the form above, each {layer x1 y1 x2 y2}: wires
+# and patches as they are, vias as their pads and cuts; with a layer name,
+# only those on that layer
+proc eco_trial_rects {shapes {layer ""}} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set rects {}
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "L"} {
+      if {$layer eq "" || [lindex $shape 1] eq $layer} {
+        lappend rects [lrange $shape 1 end]
+      }
+      continue
+    }
+    lassign $shape kind name x y
+    set via [$tech findVia $name]
+    if {$via eq "NULL"} {
+      set via [$block findVia $name]
+    }
+    foreach box [$via getBoxes] {
+      set box_layer [$box getTechLayer]
+      if {$box_layer ne "NULL" && ($layer eq "" || [$box_layer getName] eq $layer)} {
+        lappend rects [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  return $rects
+}
+
+# Rectangles of a routed net on one layer, each {x1 y1 x2 y2}
+proc eco_trial_net_rects {net layer} {
+  if {[$net getWire] eq "NULL"} {
+    return {}
+  }
+  set rects {}
+  foreach rect [eco_trial_rects [eco_trial_shapes [$net getWire]] $layer] {
+    lappend rects [lrange $rect 1 end]
+  }
+  return $rects
+}
+
 # Shapes of a special net, in the same form
 proc eco_trial_special_shapes {net} {
   set shapes {}

@@ -68,38 +68,6 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Rectangles of a net on one layer: wires and patches, and the via pads
-proc eco_ends_rects {net layer} {
-  set rects {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $rects
-  }
-  set block [ord::get_db_block]
-  set tech  [ord::get_db_tech]
-  foreach shape [eco_trial_shapes $wire] {
-    if {[lindex $shape 0] eq "L"} {
-      lassign $shape kind name x1 y1 x2 y2
-      if {$name eq $layer} {
-        lappend rects [list $x1 $y1 $x2 $y2]
-      }
-    } else {
-      lassign $shape kind name x y
-      set via [$tech findVia $name]
-      if {$via eq "NULL"} {
-        set via [$block findVia $name]
-      }
-      foreach box [$via getBoxes] {
-        if {[[$box getTechLayer] getName] eq $layer} {
-          lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
-    }
-  }
-  return $rects
-}
-
 # Shapes of other nets near the markers, read once on first use: for each
 # marker layer, the rectangles (wires, patches and via pads) of every net
 # that lie within 0.2 um of a corner spacing's box, each {x1 y1 x2 y2 net}.
@@ -131,24 +99,7 @@ proc eco_ends_read_near {markers} {
   foreach net [$block getNets] {
     set rects {}
     if {[$net getWire] ne "NULL"} {
-      foreach shape [eco_trial_shapes [$net getWire]] {
-        if {[lindex $shape 0] eq "L"} {
-          lappend rects [lrange $shape 1 end]
-        } else {
-          lassign $shape kind name x y
-          set via [$tech findVia $name]
-          if {$via eq "NULL"} {
-            set via [$block findVia $name]
-          }
-          foreach box [$via getBoxes] {
-            set box_layer [$box getTechLayer]
-            if {$box_layer ne "NULL"} {
-              lappend rects [list [$box_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                                  [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-            }
-          }
-        }
-      }
+      set rects [eco_trial_rects [eco_trial_shapes [$net getWire]]]
     }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
@@ -311,7 +262,7 @@ foreach marker $markers {
   set hi [expr {$along == 0 ? $a2 : $b2}]
   # The held shape's end in the box
   set peer_end ""
-  foreach rect [eco_ends_rects [$block findNet $peer] $layer] {
+  foreach rect [eco_trial_net_rects [$block findNet $peer] $layer] {
     if {![eco_ends_touch $rect [list $a1 $b1 $a2 $b2]]} {
       continue
     }
@@ -323,7 +274,7 @@ foreach marker $markers {
   }
   # The routed shape's end in the box, and which way it points
   set best ""
-  foreach rect [eco_ends_rects [$block findNet $mine] $layer] {
+  foreach rect [eco_trial_net_rects [$block findNet $mine] $layer] {
     if {![eco_ends_touch $rect [list $a1 $b1 $a2 $b2]]} {
       continue
     }
