@@ -342,7 +342,7 @@ proc eco_vt_endpoint {end} {
 # time the trimmed tree
 source $root/flow/eco_clock.tcl
 eco_clock_summary "routed" [eco_clock_state]
-eco_clock_trim
+eco_clock_trim_stepped
 
 # Setup: the slowest LVT cell on the worst path under the margin
 array set vt_done {}

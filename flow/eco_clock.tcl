@@ -204,8 +204,10 @@ proc eco_clock_try {inst before} {
   }
   eco_log [format "vt: clock %s to SLVT (%s) not kept: excess %.1f to %.1f ps" $name [$old getName] $before $after]
   $inst swapMaster $old
+  lappend ::clock_refused $name
   return 0
 }
+set clock_refused {}
 
 proc eco_clock_trim {} {
   set tries 0
@@ -263,6 +265,36 @@ proc eco_clock_trim {} {
     }
   }
   eco_clock_summary "trim" [eco_clock_state]
+}
+
+# The trim at the narrowed targets, and where an item still misses a target
+# itself, again with the margin halved and then with none, the swaps that
+# an earlier pass refused tried anew. A macro chain can be pulled both
+# ways by the narrowed targets: on run clean's route the trim left
+# u_bdt.u_row_hi's lead at 19.8 ps at FF (target 20 to 40, narrowed 23)
+# and 54.3 ps at SS (target 40 to 60, narrowed 57), and the next repeater's
+# swap, which raises the lead at both corners, was refused for the SS side
+# (runs/clean_base.rst section 5). The margin is set back afterwards, for
+# eco_clock_guard.
+proc eco_clock_trim_stepped {} {
+  set margin $::clock_margin
+  foreach step [list $margin [expr {$margin / 2.0}] 0] {
+    set ::clock_margin 0
+    set missed [eco_clock_excess [eco_clock_state]]
+    set ::clock_margin $step
+    if {$step != $margin} {
+      if {$missed <= 0} {
+        break
+      }
+      eco_log [format "clock: %.1f ps over the targets themselves; trim again with a margin of %.1f ps" $missed $step]
+      foreach name $::clock_refused {
+        unset -nocomplain ::vt_tried($name)
+      }
+      set ::clock_refused {}
+    }
+    eco_clock_trim
+  }
+  set ::clock_margin $margin
 }
 
 # For eco_vt_try: 1 where a swap of this instance leaves the clock excess

@@ -92,3 +92,142 @@ commit 3158068: the run gave no final database, and no sign-off.
 The fix that the ECO's rounds now have (named nets only, with the rest
 held, and line ends lengthened at corner spacings) was not applied to the
 base's hold route in this run.
+
+4. Hold route in the late change's rounds, tried on run clean's database
+========================================================================
+
+Change
+------
+
+``make hold-route`` now runs ``flow/route_rounds.sh``, the rounds that
+the late change's route also runs (commits 83b11a5 to 6762474; the ECO's
+loop moved there from ``eco/eco.mk``):
+
+* Round 1 routes the hold buffers' nets from the patched DEF with every
+  other net held (``flow/eco_z0_route.tcl``, which keeps the tracks beside
+  the clock trunk on M4 and above free).
+* Each later round starts from the last spliced DEF and routes only the
+  nets that the last markers name, with everything else held, the earlier
+  rounds' routes too (``eco/route_spots.py``, into which the count reader
+  of ``eco/route_markers.py`` moved; the release script and its self-test
+  are gone).
+* After each splice the rule check around the routed nets
+  (``flow/eco_drc.tcl``) now keeps the corner spacings on the checker's
+  tile edges whose two nets have facing corners, and the line ends at
+  corner spacings are lengthened, less than 10 nm where a longer end would
+  come within 32 nm of another net's shape (``flow/eco_z0_ends.tcl``;
+  ``eco_z0.rst`` section 18).
+* Markers left after the last round no longer stop the build: the
+  sign-off run's routing check and deck judge them.
+
+Trial
+-----
+
+A clone of commit 6762474 was given a copy of run clean's build folder
+(its stamps found synthesis to the timing ECO unchanged) and ran ``make
+final`` at 6 threads, beside run clean2 (section 5). The timing ECO's
+files of run clean were taken as they were; the hold stage ran anew from
+them:
+
+=========================== ========== ========= ===============================================
+Step                        Time       Peak      Result
+=========================== ========== ========= ===============================================
+Hold buffers (select, edit) 5 min      n/a       39 buffers, 78 changed nets
+Round 1 route               10 min     13.9 GB   router markers 86, 7, then 6 (routed against
+                                                 held); 6 held nets sent
+Round 2 route               3 min      7.6 GB    31, 0
+Check and rule check        3 min                65 markers: 14 corner spacings, 51 end-of-line
+                                                 keep-outs of one net
+Line-end step               1 min                14 corner spacings mended on 11 routed nets
+Check and rule check again  3 min                51 markers, all end-of-line keep-outs of one
+                                                 net: clean after 2 rounds
+=========================== ========== ========= ===============================================
+
+The check found the held wires of all 167,346 unchanged nets of the base
+with their shapes, and 45 nets of the base routed anew: the 39 that the
+buffers split and the 6 released ones. Run clean's own hold route, on the same
+files, had stopped after five rounds with 15, 11, 14 and 19 corner
+spacings (section 3).
+
+Sign-off of the trial (run clean_hold)
+--------------------------------------
+
+``signoff run signoff/btag_slice.toml -j 6`` on the trial's final
+database (30 min 23 s, without ``--record``) ended::
+
+  figures: ... setup_slack_ns=0.004033 hold_slack_ns=0.002695 ...
+  SIGNOFF PASS btag_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=================================== ======================
+Figure                              Run clean_hold
+=================================== ======================
+Setup at SS (func)                  +4.03 ps
+Hold at FF / SS                     +2.70 / +5.96 ps
+Clock slew, clock skew              44.9 ps, 45.0 ps
+Routing check, deck                 0, 0
+Static IR drop at TT                0.80%
+Power on the workload at TT         112.1 mW
+=================================== ======================
+
+This is run clean's route (commit 3158068's flow up to the timing ECO,
+from a clean checkout) with the hold route of commit 6762474; it is not a
+rebuild from one clean checkout. The hold margin at FF is 0.30 ps under
+the plan's 3 ps for the late change.
+
+Own scripts of the trial
+------------------------
+
+``make signoff-scripts`` (4 threads) on the same database and extraction
+passed the constraint, floorplan, SLVT, four-state, chain-flush and
+fit-loop checks and the clock tree check's self-test, and failed the clock
+tree check at FF by 0.2 ps on one macro:
+
+::
+
+  clock_tree_check: every clock tree target met at SS
+  FAIL macro offset u_bdt.u_row_hi.u_macro: too late, 19.8 ps ahead of the register mean (target 20 to 40)
+  clock_tree_check: 1 failures at FF
+  signoff-scripts: 1 failed
+
+5. Clock trim in steps
+======================
+
+Diagnosis
+---------
+
+The timing ECO's clock trim (``flow/eco_clock.tcl``) swaps clock buffers
+to SLVT where the excess over the tree targets, each narrowed by 3 ps,
+falls. On run clean's route it ended with the same 19.8 ps that the clock
+tree check read at sign-off:
+
+::
+
+  eco: clock routed: skew 63.1 ps at SS, 33.2 ps at FF; macro leads 22.0 to 54.8 ps at SS macro leads 11.4 to 28.2 ps at FF; excess 94.0 ps over the narrowed targets
+  eco: clock trim: skew 47.0 ps at SS, 27.1 ps at FF; macro leads 43.9 to 57.6 ps at SS macro leads 19.8 to 28.1 ps at FF; excess 3.8 ps over the narrowed targets
+  eco: vt: clock clkbuf_macro_rep_0_1 to SLVT (BUFx12_ASAP7_75t_L) not kept: excess 17.7 to 18.9 ps
+
+``u_bdt.u_row_hi``'s chain leads the registers by 54.3 ps at SS and 19.8
+ps at FF. A swap in the chain raises the lead at SS by about twice what it
+gives at FF, so the narrowed window (23 ps at FF, 57 ps at SS) cannot be
+met by it, and the trim refused the next repeater for the SS side. Run
+trim's route left 20.9 ps at FF on the same chain, 0.9 ps inside the
+target.
+
+Fix
+---
+
+``eco_clock_trim_stepped`` (``flow/eco_clock.tcl``, called by
+``flow/eco.tcl``) runs the trim at the narrowed targets and, where an item
+still misses a target itself, again with the margin halved and then with
+none, trying the refused swaps anew. On run clean's routed database (the
+timing ECO alone, 4 threads, in the trial clone of section 4; stopped after
+the clock trim):
+
+::
+
+  eco: clock: 0.2 ps over the targets themselves; trim again with a margin of 1.5 ps
+  eco: vt: clock clkbuf_macro_rep_0_1 to SLVT (BUFx12_ASAP7_75t_L): excess 1.7 to 1.3 ps
+  eco: clock trim: skew 47.0 ps at SS, 27.1 ps at FF; macro leads 43.9 to 59.2 ps at SS macro leads 20.9 to 28.1 ps at FF; excess 1.3 ps over the narrowed targets
+
+Every lead is then inside its target at the stage's own extraction, with
+0.8 ps to spare at SS and 0.9 ps at FF.
