@@ -226,16 +226,22 @@ Stage                    Work
                          as special wires (``eco_trial_route.tcl``), spliced
                          into the patched DEF, with obstructions on the
                          tracks beside the clock trunk on M4 and above, and
-                         at the boxes of earlier markers; run in rounds,
-                         each later round from the last spliced DEF,
-                         routing only the nets that the last round's
-                         markers name (``route_spots.py``) with the earlier
-                         rounds' routes held
+                         at the boxes of earlier markers; run in rounds
+                         (``flow/route_rounds.sh``, which the base's hold
+                         route also runs), each later round from the last
+                         spliced DEF, routing only the nets that the last
+                         round's markers name (``route_spots.py``) with the
+                         earlier rounds' routes held
 ``eco_z0_check.tcl``     the spliced DEF read back, every held net that was
                          not routed in a round compared with the base
 ``eco_z0_drc.tcl``       where the router ended clean, the router's rule
                          check on the tiles that routed shapes touch; its
-                         markers name the nets of the next round
+                         markers name the nets of the next round; corner
+                         spacings on tile edges are kept where both nets'
+                         own shapes have facing corners (``eco_drc.tcl``)
+``eco_z0_ends.tcl``      routed line ends at corner spacings lengthened,
+                         10 nm past the held end or less where another
+                         net's shape on the track would come within 32 nm
 ``eco_supply.tcl``       supply pins that the DEF round trip left open
 ``eco_z0_vt.tcl``        LVT and SLVT swaps for setup at SS and hold at FF
                          on the routed result, timed on OpenROAD's
@@ -324,12 +330,15 @@ The points below were not met or not checked.
   corner spacing on M3 and, at one line end that the line-end step
   lengthened (``_066779_``, M2), three end-of-line keep-outs and one
   end-of-line spacing against ``net25044``; the deck finds the corner
-  spacing. The corner spacing lies on an edge of the rule check's tiles,
-  whose markers ``eco_z0_drc.tcl`` leaves out as clipping artefacts; the
-  line-end step does not look ahead for other shapes on the track, and a
-  net that it lengthened gets no keep-out when it is routed again, so five
+  spacing. The corner spacing lay on an edge of the rule check's tiles,
+  whose markers the check then left out as clipping artefacts; the
+  line-end step did not look ahead for other shapes on the track, so five
   rounds gave the same shapes. Run ``eco_tile`` had 275 corner spacings in
-  the routing check and 86 in the deck.
+  the routing check and 86 in the deck. Both causes are mended in the
+  shared route scripts (``runs/eco_z0.rst`` section 18: the check now
+  keeps that corner spacing, and the step makes a 4 nm overlap at
+  ``_066779_``), tried on run eco_ends' files only: no whole ECO layout
+  has been run with them.
 * The ECO adds 299 cells against the specification's 250. The cut stays
   a ripple, as the ECO synthesis maps it; a delay mapping of the copied
   cut would take about 150 more cells in all, and the window's next state
