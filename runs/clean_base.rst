@@ -231,3 +231,115 @@ the clock trim):
 
 Every lead is then inside its target at the stage's own extraction, with
 0.8 ps to spare at SS and 0.9 ps at FF.
+
+6. Run clean2: the base from a clean checkout to SIGNOFF PASS
+=============================================================
+
+Run
+---
+
+Commit 6762474 was cloned into a new folder, its ``build/`` linked to an
+empty folder, and ``make signoff-run signoff-scripts`` (the base's half of
+``make signoff``: the final database and GDS, the whole sign-off run with
+``--record``, and the own scripts; the ECO half was left out, since both
+take longer than one session) started at 03:42 at the Makefile's 8
+threads. At 05:10, while the detailed route ran, the clone was moved
+forward to commit d59c58f, whose changes to 6762474 are the clock trim in
+steps (``flow/eco.tcl``, ``flow/eco_clock.tcl``, section 5) and this
+record; the timing ECO stage had not started, and every stage before it
+had run from files that d59c58f leaves as they are. Every stage of the
+build therefore ran from d59c58f's files, in one make from an empty
+build folder, but the clone was not at d59c58f when make started. Nothing
+else ran in the clone.
+
+Stages
+------
+
+================================ ============ ============ ======================================
+Stage                            Ended        Peak         Result
+================================ ============ ============ ======================================
+Synthesis                        03:48:44     n/a          157,949 cells
+Floorplan, macros, taps, grid    03:49:53     n/a
+Placement                        04:01:02     n/a
+Clock tree                       04:12:10     n/a
+Global route                     04:57:27     n/a
+Detailed route                   06:04:05     42.8 GB      markers 47,193, 6,067, 4,249, 133, 0
+Timing ECO (trim and swaps)      06:13:04     n/a          70 swaps; 9 hold endpoints missed
+Hold buffers (select, edit)      06:17:57     n/a          18 buffers, 36 changed nets
+Hold route, round 1              06:23:08     10.4 GB      router markers 33, 2, then 1; 1 net sent
+Hold route, round 2              06:25:32     7.2 GB       0; check: 4 corner spacings and 23
+                                                           end-of-line keep-outs of one net
+Line-end step, check again       06:31:07                  4 corner spacings mended on 3 nets;
+                                                           23 keep-outs of one net left: clean
+                                                           after 2 rounds
+Final database and GDS           06:37:32
+================================ ============ ============ ======================================
+
+The detailed route gave run tree's markers pass for pass (run clean's,
+whose first start the out-of-memory killer stopped, had given 47,325 and
+5,982), and the timing ECO's clock trim ended where run trim's had (macro
+leads 20.9 to 28.3 ps at FF after the trim), so the stepped trim of
+section 5 had nothing to do here:
+
+::
+
+  eco: clock trim: skew 46.0 ps at SS, 25.8 ps at FF; macro leads 43.2 to 56.8 ps at SS macro leads 20.9 to 28.3 ps at FF; excess 2.7 ps over the narrowed targets
+
+Sign-off
+--------
+
+The whole sign-off run (8 threads, ``--record``, 06:37 to 07:02) ended::
+
+  figures: ... setup_slack_ns=0.005668 hold_slack_ns=0.003018 ...
+  SIGNOFF PASS btag_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================== ======================
+Figure                              Run clean2
+=================================== ======================
+Setup at SS (func; shift)           +5.67 ps; +6695 ps
+Hold at FF / SS                     +3.02 / +4.44 ps
+Slew at SS, worst                   285 ps (limit 320)
+Clock slew at TT, clock skew        45.8 ps, 42.7 ps
+Routing check, deck                 0, 0 (deck on 105 of 522 windows)
+LVS shorts, opens                   0, 0
+Static IR drop at TT, VDD and VSS   0.80%, 0.69%
+Power on the workload at TT         112.1 mW
+Cells (buffers and ties aside)      148,353
+Wire length                         754,454 um
+=================================== ======================
+
+Setup and hold equal run trim's (+5.67 ps, +3.02 ps at FF, +4.44 ps at
+SS), which made the same detailed route and timing ECO from cached stages;
+its hold route, in the old release rounds, had routed other shapes. The
+figures written to ``runs/signoff.csv`` by this run replace run trim's.
+
+Own scripts
+-----------
+
+``make signoff-scripts`` on the same database and extraction ended
+``signoff-scripts: 0 failed`` (the whole make: 3 h 34 min, ``EXIT 0``):
+
+::
+
+  PASS fit loop: 16 cycles (limit 16), 17 loops regular
+  slvt_share: 13455 of 167579 cells SLVT, 8.03% (limit 28%)
+  four-state run: 84 cycles, 15 of 15 readback words matched, 0 errors
+  scan flush: PASS 16 chains
+  PASS skew over all registers: ... 45.5 ps (target 50)
+  clock_tree_check: every clock tree target met at SS
+  PASS skew over all registers: ... 25.8 ps (target 30)
+  clock_tree_check: every clock tree target met at FF
+  signoff-scripts: 0 failed
+
+The macro leads are 43.1 to 56.7 ps at SS (target 40 to 60) and 20.9 to
+28.2 ps at FF (target 20 to 40); the constraint and floorplan checks and
+the clock tree check's self-test passed.
+
+What this run does not show
+---------------------------
+
+* The ECO revision was not built: ``make signoff`` would go on with
+  ``eco-signoff`` on this base, which takes about as long again.
+* The clone was moved forward once during the run (above); a make that
+  starts at the commit it ends at has not been run.
+* The deck judged 105 of the die's 522 windows, as in every sign-off run.

@@ -8,10 +8,10 @@ btag_slice,core_area_um2,49005.9
 btag_slice,die_area_um2,51455.2
 btag_slice,excepted_endpoints,0
 btag_slice,exceptions,3
-btag_slice,hold_slack_ns,0.003017
+btag_slice,hold_slack_ns,0.003018
 btag_slice,period_ns,1.0396
 btag_slice,power_mw,112.079
-btag_slice,setup_slack_ns,0.005667
+btag_slice,setup_slack_ns,0.005668
 btag_slice,synth_cells,157949
 btag_slice,timed_endpoints,77677
 btag_slice,wire_length_um,754454
