@@ -95,9 +95,9 @@ ECO_PUSH_REGISTERS := $(foreach bit,$(ECO_PUSH_BITS),'u_cfg.push_word[$(bit)]$$*
 ECO_LANE_REGISTERS := $(foreach lane,0 1,'u_lane$(lane).stage_valid[2]$$*' 'u_lane$(lane).z0_reject_q*')
 
 # The stages run at a pinned thread count, since the router's result
-# depends on it: 8 since run eco_tile (4 before), which halves the route
-# rounds' time with nothing else routing beside them.
-ECO_THREADS ?= 8
+# depends on it: 6 since run eco_rounds, which ran beside a base build
+# at 8 (8 from run eco_tile to run eco_ends, 4 before).
+ECO_THREADS ?= 6
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -8,23 +8,27 @@ ASAP7, accepts one jet every 24 cycles with 16 fitted pairs, and is hardened
 flat with ten SRAM macros. A second revision adds the z0 pair cut as a
 functional ECO on the routed base.
 
-![Final database of run trim: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/trim_base.png)
+![Final database of runs trim and clean2 (the two give the same picture): cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/trim_base.png)
 
-The base revision is **signed off**: the whole sign-off run of run
-`trim` (flow of commit b22592a) on its final database ended SIGNOFF PASS,
-and the project's own checks, the clock tree check among them, pass on
-the same database (`runs/signoff_trim.rst`). The ECO revision is **not
-signed off**: its layout of run `eco_ends` (flow of commit eb179f6) meets
-timing, slew, clock slew, LVS and every clock tree target, and misses its
-cell budget, one corner spacing and the end-of-line rules at one
-lengthened line end (below).
+The base revision is **signed off**: in run `clean2` one make from a
+clean checkout with an empty build folder rebuilt it from RTL to GDS
+(flow of commit d59c58f; the make started at 6762474 and the clone was
+moved forward to d59c58f before its timing ECO stage, whose clock trim
+that commit changes), its whole sign-off run ended SIGNOFF PASS, and the
+project's own checks, the clock tree check among them, pass on the same
+database (`runs/clean_base.rst` section 6). The ECO revision is **not
+signed off**: its layout of run `eco_rounds` (flow of commit 612be37, on
+run trim's base) meets timing, slew, clock slew, LVS, the routing check,
+the deck and every clock tree target, and misses its cell budget (299
+cells against 250); it has not yet been laid out on run clean2's base.
 
 **Release 1.0** is git tag `v1.0` (commit 3158068): the base revision
 signed off, and the ECO revision delivered from its best routed database
 at that commit (run `eco_tile`) with the misses listed in
 `signoff/pending` there. The hand-off views of both revisions are those
-of `runs/views.rst` sections 7 and 9. The ECO layout of run `eco_ends`
-came later; its views have not been written.
+of `runs/views.rst` sections 7 and 9. The ECO layouts of runs `eco_ends`
+and `eco_rounds` and the base of run `clean2` came later; their views
+have not been written.
 
 ## Results
 
@@ -34,42 +38,43 @@ it; the records are in `runs/`.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `trim`, b22592a | met |
-| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `trim`, b22592a | met |
-| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `trim`, b22592a | met |
-| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `trim`, b22592a | met |
-| Cell count | 1.5 x 200,000 | 148,350, buffers and ties aside | sign-off, run `trim`, b22592a | met |
-| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `trim`, b22592a | met |
-| SLVT share | at most 28% | 8.03% | `make check-slvt`, run `trim`, b22592a | met |
-| Setup at SS, extracted | 1039.6 ps | +5.67 ps, both modes | sign-off, run `trim`, b22592a | met, with the plan's 3 ps margin |
-| Hold at SS and FF, extracted | 0 | +3.02 ps at FF, +4.44 ps at SS | sign-off, run `trim`, b22592a | met, with the plan's 3 ps margin |
-| Clock slew | 60 ps | 45.8 ps at TT | sign-off, run `trim`, b22592a | met |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 45.5 ps at SS, 25.8 ps at FF | `make clock-tree`, run `trim`, b22592a | met |
-| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 43.1 to 56.7 ps at SS, 20.9 to 28.2 ps at FF | `make clock-tree`, run `trim`, b22592a | met |
-| Routing, antennas, DRC, LVS | clean | routing, deck and LVS clean; antennas not judged (the kit has no antenna rules) | sign-off, run `trim`, b22592a | met |
-| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `trim`, b22592a | met |
-| Power on the workload at TT | | 112.1 mW | sign-off, run `trim`, b22592a | figure |
+| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `clean2`, d59c58f | met |
+| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `clean2`, d59c58f | met |
+| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `clean2`, d59c58f | met |
+| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `clean2`, d59c58f | met |
+| Cell count | 1.5 x 200,000 | 148,353, buffers and ties aside | sign-off, run `clean2`, d59c58f | met |
+| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `clean2`, d59c58f | met |
+| SLVT share | at most 28% | 8.03% | `make check-slvt`, run `clean2`, d59c58f | met |
+| Setup at SS, extracted | 1039.6 ps | +5.67 ps, both modes | sign-off, run `clean2`, d59c58f | met, with the plan's 3 ps margin |
+| Hold at SS and FF, extracted | 0 | +3.02 ps at FF, +4.44 ps at SS | sign-off, run `clean2`, d59c58f | met, with the plan's 3 ps margin |
+| Clock slew | 60 ps | 45.8 ps at TT | sign-off, run `clean2`, d59c58f | met |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 45.5 ps at SS, 25.8 ps at FF | `make clock-tree`, run `clean2`, d59c58f | met |
+| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 43.1 to 56.7 ps at SS, 20.9 to 28.2 ps at FF | `make clock-tree`, run `clean2`, d59c58f | met |
+| Routing, antennas, DRC, LVS | clean | routing, deck and LVS clean; antennas not judged (the kit has no antenna rules) | sign-off, run `clean2`, d59c58f | met |
+| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `clean2`, d59c58f | met |
+| Power on the workload at TT | | 112.1 mW | sign-off, run `clean2`, d59c58f | figure |
 
 The ECO revision is **not signed off**. Its layout on run `trim`'s base
-(run `eco_ends`, flow of commit eb179f6) and its whole sign-off run are
-recorded in `runs/eco_z0.rst` section 17; its function checks in
-`runs/eco_function.rst`.
+(run `eco_rounds`, flow of commit 612be37, at 6 threads) and its whole
+sign-off run are recorded in `runs/eco_z0.rst` section 19; its function
+checks in `runs/eco_function.rst`. The chain flush, four-state and
+fit-loop rows are run `eco_ends`'s, whose netlist the same patch made.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, the base's five surviving mutants | ECO sign-off, run `eco_ends`, eb179f6 | met |
-| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_ends`, eb179f6 | met |
-| Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_ends`, eb179f6 | missed |
-| Setup at SS, extracted | 0 | +3.18 ps (func; worst endpoint `u_cfg.invsig[89]`) | ECO sign-off, run `eco_ends`, eb179f6 | met |
-| Hold at SS and FF, extracted | 0 | +2.88 ps at FF, +3.99 ps at SS | ECO sign-off, run `eco_ends`, eb179f6 | met |
-| Slew | 320 ps | 284.9 ps at SS, worst at a base scan enable | ECO sign-off, run `eco_ends`, eb179f6 | met |
-| Clock slew | 60 ps | 48.4 ps at TT, at the cut register `u_lane0.z0_reject_q` | ECO sign-off, run `eco_ends`, eb179f6 | met |
-| LVS | clean | clean | ECO sign-off, run `eco_ends`, eb179f6 | met |
-| DRC | clean | 1 corner spacing (M3) | ECO sign-off, run `eco_ends`, eb179f6 | missed |
-| Routing | clean | 1 corner spacing (M3); 3 end-of-line keep-outs and 1 end-of-line spacing at one lengthened line end (M2) | ECO sign-off, run `eco_ends`, eb179f6 | missed |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 45.5 ps at SS, 26.3 ps at FF | `make eco-clock-tree`, run `eco_ends`, eb179f6 | met |
-| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 43.1 to 57.1 ps at SS, 21.0 to 28.2 ps at FF | `make eco-clock-tree`, run `eco_ends`, eb179f6 | met |
-| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 112.2 mW on the workload | ECO sign-off, run `eco_ends`, eb179f6 | met |
+| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, the base's five surviving mutants | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_rounds`, 612be37 | missed |
+| Setup at SS, extracted | 0 | +3.19 ps (func) | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| Hold at SS and FF, extracted | 0 | +2.88 ps at FF, +3.99 ps at SS | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| Slew | 320 ps | 284.9 ps at SS, worst at a base scan enable | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| Clock slew | 60 ps | 48.4 ps at TT, at the cut register `u_lane0.z0_reject_q` | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| LVS | clean | clean | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| DRC | clean | clean | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| Routing | clean | clean | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 45.5 ps at SS, 26.3 ps at FF | `make eco-clock-tree`, run `eco_rounds`, 612be37 | met |
+| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 43.1 to 57.1 ps at SS, 21.0 to 28.4 ps at FF | `make eco-clock-tree`, run `eco_rounds`, 612be37 | met |
+| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 112.2 mW on the workload | ECO sign-off, run `eco_rounds`, 612be37 | met |
 | SLVT share | at most 28% | 8.12% | `make eco-check-slvt`, run `eco_ends`, eb179f6 | met |
 | Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scan-flush`, `eco-four-state`, `eco-fit-loop`, run `eco_ends`, eb179f6 | met |
 
@@ -79,10 +84,13 @@ Closed: the specification and its ECO revision (`doc/interface.rst`), the
 reference model with the ECO option, the frozen RTL, the testbench with its
 measured pair figure, coverage and mutants, the four-state, chain-flush and
 fit-loop checks, constraints for both modes, and the base revision from RTL
-to GDS with its sign-off (SIGNOFF PASS, run `trim`): the timing ECO on the
-routed database trims the clock tree and swaps threshold voltages, then
-routes hold buffers with every other wire held, in rounds that a rule check
-after each splice steers (`runs/signoff_trim.rst`). The project's own
+to GDS from a clean checkout with its sign-off (SIGNOFF PASS, run
+`clean2`): the timing ECO on the routed database trims the clock tree and
+swaps threshold voltages, then routes hold buffers with every other wire
+held, in the route rounds that the ECO also runs (`flow/route_rounds.sh`:
+later rounds route only the nets that the last markers name, a rule check
+after each splice steers them, and line ends at corner spacings are
+lengthened) (`runs/clean_base.rst` sections 4 to 6). The project's own
 checks pass on the base's final database, the clock tree check among
 them, and the plan's 3 ps margins for the late change hold at every
 endpoint. The ECO revision's patch, cases, checks and sign-off
@@ -95,28 +103,20 @@ wire held and with the tracks beside the clock trunk kept free, route
 again in later rounds only the nets that the markers name, lengthen line
 ends at the corner spacings that the held-wire router cannot see, and
 swap threshold voltages on the routed result (`eco/README.rst` section
-5); its setup, hold, slew, clock slew, LVS, skew and macro leads pass
-(run `eco_ends`). The views of both revisions were written and read back
-from the final databases of runs `trim` and `eco_tile` with their
-sign-off extractions (`runs/views.rst` sections 7 and 9).
+5); its setup, hold, slew, clock slew, LVS, routing check, deck, skew
+and macro leads pass (run `eco_rounds`). The views of both revisions
+were written and read back from the final databases of runs `trim` and
+`eco_tile` with their sign-off extractions (`runs/views.rst` sections 7
+and 9).
 
 Open, and listed in `signoff/pending`: the ECO revision's cell count
-(299 against 250), one corner spacing on M3 that lies on an edge of the
-rule check's tiles (whose markers the route rounds leave out), and one
-line end that the line-end step lengthened into another net's
-end-of-line zone, which five rounds repeated (`runs/eco_z0.rst` section
-17); so the ECO revision is not signed off. The base was signed off from
-its cached stages (detailed route of run `tree`, commit 05c7940, whose
-inputs did not change). One `make signoff` from a clean checkout of
-commit 3158068 (run `clean`, `runs/clean_base.rst`) repeated synthesis to
-global route line for line, but its detailed route came out slightly
-different, and the timing ECO's hold route then stopped the build after
-five rounds with corner spacings left: the base's flow does not yet
-rebuild to GDS from a clean checkout, and the ECO revision was not built
-that way either. The hold route still releases held nets as the ECO's
-rounds did before run `eco_ends`. CI took 17 min 18 s on an otherwise
-idle machine and about 22 minutes beside other runs, against the aim of
-20 (`runs/ci_time.rst`). Five mutants survive; `tb/README.rst` gives the
+(299 against 250), so the ECO revision is not signed off. The ECO layout
+has not been built from a clean checkout, nor on run clean2's base: run
+clean2 made the base only, since both revisions take longer than one
+session. The base's make of run clean2 started one commit before the one
+it ended at (above). CI took 17 min 18 s on an otherwise idle machine
+and about 22 minutes beside other runs, against the aim of 20
+(`runs/ci_time.rst`). Five mutants survive; `tb/README.rst` gives the
 reason for each.
 
 ## Documents
