@@ -38,8 +38,9 @@ The static IR-drop limit of 3% per rail is shared between the block and the
 chip grid, since their drops add. The block's own share, with every M7 strap
 held at the supply, is given in the table below for the TT workload of the
 whole sign-off run of run ``trim`` (flow of commit b22592a, the same as
-runs ``tree`` and ``margins`` gave), with what is left for the chip grid up
-to the M7 straps.
+runs ``tree`` and ``margins`` gave, and as run ``clean2``, the base rebuilt
+from a clean checkout, gave with the flow of commit d59c58f), with what is
+left for the chip grid up to the M7 straps.
 
 ======== ================ =================
 Rail     Block drop       Left for the chip

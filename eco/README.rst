@@ -324,21 +324,14 @@ database, ``signoff run signoff/btag_slice_eco.toml --record`` into
 
 The points below were not met or not checked.
 
-* ``make eco-layout`` on run trim's base (run ``eco_ends``,
-  ``runs/eco_z0.rst`` section 17) passes setup, hold, slew, clock slew,
-  LVS and every clock tree target, and misses, in the routing check, one
-  corner spacing on M3 and, at one line end that the line-end step
-  lengthened (``_066779_``, M2), three end-of-line keep-outs and one
-  end-of-line spacing against ``net25044``; the deck finds the corner
-  spacing. The corner spacing lay on an edge of the rule check's tiles,
-  whose markers the check then left out as clipping artefacts; the
-  line-end step did not look ahead for other shapes on the track, so five
-  rounds gave the same shapes. Run ``eco_tile`` had 275 corner spacings in
-  the routing check and 86 in the deck. Both causes are mended in the
-  shared route scripts (``runs/eco_z0.rst`` section 18: the check now
-  keeps that corner spacing, and the step makes a 4 nm overlap at
-  ``_066779_``), tried on run eco_ends' files only: no whole ECO layout
-  has been run with them.
+* The ECO has not been laid out on run clean2's base, which the flow now
+  builds from a clean checkout (``runs/clean_base.rst`` section 6). On run
+  trim's base, run ``eco_rounds`` (``runs/eco_z0.rst`` section 19) passes
+  setup, hold, slew, clock slew, LVS, the routing check, the deck and
+  every clock tree target; ``make eco-scripts`` was not run on it. Run
+  ``eco_ends`` before it had left one corner spacing on a tile edge of the
+  rule check and an end-of-line spacing at one lengthened line end, and
+  run ``eco_tile`` 275 corner spacings (sections 15 to 18).
 * The ECO adds 299 cells against the specification's 250. The cut stays
   a ripple, as the ECO synthesis maps it; a delay mapping of the copied
   cut would take about 150 more cells in all, and the window's next state

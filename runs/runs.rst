@@ -45,7 +45,9 @@ routed database given the hold route of commit 6762474; its row is the
 sign-off command's. Run clean2 is the base rebuilt in one make from a
 clean checkout (commit 6762474, moved forward to d59c58f before its timing
 ECO); its detail-route and Vt ECO rows are the timing ECO stage's
-extraction, its sign-off row the sign-off command's. The
+extraction, its sign-off row the sign-off command's. Run eco_rounds is
+the ECO with the route rounds of commit 612be37 on run trim's base; its
+row is the ECO sign-off command's, with the deck's markers as DRC. The
 record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, the hand-off views of both revisions in ``views.rst``,
@@ -92,6 +94,7 @@ clean_hold sign-off     +4.03     0         +2.70      0          0     n/a     
 clean2     detail route -6.96     -40.33    -2.60      0          0     n/a          ``clean_base.rst``
 clean2     Vt ECO       +5.67     0         -0.81      0          0     n/a          ``clean_base.rst``
 clean2     sign-off     +5.67     0         +3.02      0          0     n/a          ``clean_base.rst``
+eco_rounds ECO sign-off +3.19     0         +2.88      0          0     n/a          ``eco_z0.rst``
 eco_ends   ECO route    -13.19    n/a       +2.88      0          n/a   n/a          ``eco_z0.rst``
 eco_ends   ECO sign-off +3.18     0         +2.88      0          1     n/a          ``eco_z0.rst``
 eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
