@@ -243,3 +243,31 @@ sign-off run ended SIGNOFF OPEN), so these views come from its best routed
 database, not a signed-off one. They replace section 8's. The longest
 clock latency at SS is 11.2 ps below run eco_trim's, since the window
 flops joined the earliest control leaves.
+
+10. Base views of run clean2
+============================
+
+``make views-revision REVISION=base NUM_CORES=4``, in the clone of run
+clean2 (``clean_base.rst`` section 6) after its sign-off, wrote the base's
+views from run clean2's final database with the SS, TT and FF SPEFs of its
+whole sign-off run (SIGNOFF PASS) into ``build/views/base``, and read them
+back:
+
+::
+
+  check_views: 7 copied views equal their sources
+  check_views: btag_slice_ss.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 291.4 to 376.5 ps
+  check_views: btag_slice_tt.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 226.2 to 287.3 ps
+  check_views: btag_slice_ff.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 184.8 to 239.3 ps
+  check_views: views_top links u_slice to btag_slice (287.010 x 179.280 um, 233 pins)
+  check_views: views_top at SS, clk to dec_valid 500.8 ps, 180 inputs timed, hold requirement up to 273.5 ps
+  check_views: views_top at TT, clk to dec_valid 367.5 ps, 180 inputs timed, hold requirement up to 206.4 ps
+  check_views: views_top at FF, clk to dec_valid 292.9 ps, 180 inputs timed, hold requirement up to 171.9 ps
+  check_views: 11 views in build/views/base, every one present, read back and alike
+  check_view_sdc: btag_slice_func.sdc read on btag_slice.v (167680 instances) with no warning, 1 clock
+  check_view_sdc: btag_slice_shift.sdc read on btag_slice.v (167680 instances) with no warning, 1 clock
+
+Every figure equals run trim's views (section 7). The LEF and the
+netlist are byte for byte those of run trim; the GDS and the Liberty
+files differ (the hold route's wires, and the models' contents were not
+compared line by line). These views are not part of release 1.0.

@@ -26,9 +26,10 @@ cells against 250); it has not yet been laid out on run clean2's base.
 signed off, and the ECO revision delivered from its best routed database
 at that commit (run `eco_tile`) with the misses listed in
 `signoff/pending` there. The hand-off views of both revisions are those
-of `runs/views.rst` sections 7 and 9. The ECO layouts of runs `eco_ends`
-and `eco_rounds` and the base of run `clean2` came later; their views
-have not been written.
+of `runs/views.rst` sections 7 and 9. The base of run `clean2` and the
+ECO layouts of runs `eco_ends` and `eco_rounds` came later; the base's
+views of run clean2 were written and read back (`runs/views.rst`
+section 10), the ECO's have not been written.
 
 ## Results
 
