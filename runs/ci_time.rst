@@ -278,3 +278,18 @@ same 34 parts, ended as below with no other run on the machine:
 The parts and their threads are those of section 8; the 4 to 5 minutes
 against sections 7 and 8 are the time that the other runs beside them
 took from the parts.
+
+10. Whole run with the route-spots self-test alone
+==================================================
+
+The self-test of ``eco/route_spots.py`` joined the table at commit
+eb179f6, and a fresh clone of commit b9cd6ba ended with ``35 passed, 0
+failed`` in 17 min 46 s. ``route-markers-selftest`` left the table with
+the release script that it tested (commit 83b11a5). ``.ci/run`` in a fresh
+clone of commit 4061710, with an empty HOME, the 34 parts and no other run
+on the machine, ended:
+
+::
+
+  34 passed, 0 failed
+  real	17m34.778s

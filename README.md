@@ -115,7 +115,7 @@ Open, and listed in `signoff/pending`: the ECO revision's cell count
 has not been built from a clean checkout, nor on run clean2's base: run
 clean2 made the base only, since both revisions take longer than one
 session. The base's make of run clean2 started one commit before the one
-it ended at (above). CI took 17 min 18 s on an otherwise idle machine
+it ended at (above). CI took 17 min 35 s on an otherwise idle machine
 and about 22 minutes beside other runs, against the aim of 20
 (`runs/ci_time.rst`). Five mutants survive; `tb/README.rst` gives the
 reason for each.
@@ -159,10 +159,10 @@ with self-test, on the patched RTL. These run as 34 parts side by side
 within 15 threads, each
 with its own log in `build/ci/logs`, and every part is counted in the
 last line. A whole run of the 34 parts from a fresh clone of commit
-4e5dad6 with an empty HOME took 17 min 18 s with no other run on the
-machine (`runs/ci_time.rst` section 9), and 21 min 48 s for commit 0927c5d
-beside the ECO route at 4 threads (section 8), so the statement of
-work's aim of 20 min is met only on an idle machine.
+4061710 with an empty HOME took 17 min 35 s with no other run on the
+machine (`runs/ci_time.rst` section 10), and 21 min 48 s for commit
+0927c5d beside the ECO route at 4 threads (section 8), so the statement
+of work's aim of 20 min is met only on an idle machine.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `timing-eco` (the timing ECO on the routed database: a clock tree trim
