@@ -421,21 +421,24 @@ module cfg_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      push_valid  <= 4'd0;
-      table_write <= 1'b0;
+      push_valid <= 4'd0;
     end else begin
-      push_valid  <= {entries[3].valid, entries[2].valid, entries[1].valid, entries[0].valid};
-      table_write <= tree_write_slot[0] || tree_write_slot[1];
+      push_valid <= {entries[3].valid, entries[2].valid, entries[1].valid, entries[0].valid};
     end
   end
 
+  // A tree-row write is a memory write, like the track-table writes above:
+  // no reset, so a write whose last word was taken before a reset started
+  // reaches the macros whatever the reset's arrival. The event registers of
+  // the receiver, which are reset, keep new writes out during a reset.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       push_word[i]         <= entries[i].word;
       push_tree[i]         <= entries[i].tree;
       push_tree_address[i] <= entries[i].tree_address;
     end
-    table_row <= tree_write_slot[1] ? tree_row_slot[1] : tree_row_slot[0];
+    table_write <= tree_write_slot[0] || tree_write_slot[1];
+    table_row   <= tree_write_slot[1] ? tree_row_slot[1] : tree_row_slot[0];
   end
 
 endmodule
