@@ -91,9 +91,13 @@ what is still open.
      - An 18 x 18 multiplier does not fit one loop stage at SS.
      - high
      - Operand widths cut to the fit's precision, wide products over two
-       stages, lookups out of multiplier stages, every stage held to 85% of
-       the period at placement.
-     - ``runs/r7_multiply_trial.rst`` and placed stage timing in ``runs/``.
+       stages, lookups out of multiplier stages, the stages sized to 85% of
+       the period in a placed multiply-add trial. The flow places and
+       repairs against the full period.
+     - ``runs/r7_multiply_trial.rst`` (one stage placed at SS),
+       ``runs/place_trial.rst`` (whole slice placed, worst setup slack
+       -33.7 ps against the plan's acceptance of -52 ps) and setup at
+       sign-off on every recorded run.
    * - R8
      - The middle of the south edge falls inside a lane-1 bank channel.
      - medium

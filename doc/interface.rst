@@ -136,8 +136,8 @@ both streams together. Words are taken in port order (``trk0`` before
 4. While a packet is open, a word on the other stream with ``first`` = 0 is
    dropped and counted in FRAME_DROPS.
 5. A configuration word inside a list breaks the list, which is discarded at
-   that word. A track word inside a packet breaks the packet, which is
-   discarded at that word. Either frame is then closed, and the word itself is
+   that word. A track word on the packet's own stream breaks the packet,
+   which is discarded at that word. Either frame is then closed, and the word itself is
    dropped without a count.
 6. A word with ``last`` = 1 closes its frame.
 
@@ -199,12 +199,14 @@ Bits   Field     Type   Meaning
 A seed is matched to an accepted list by tag. A seed on the port at cycle a
 can match the list whose last word is on the port at cycle T if
 ``T - 24 <= a <= T + 24``. Among several seeds that can match, the one that
-arrived first is taken, and it is removed from the seed queue. A list without
-a match gets the ``seed_missing`` flag and all seed fields read as 0.
+arrived first is taken, and it is removed from the seed queue. The match is
+made at cycle T + 24, and the taken seed leaves the queue in that cycle. A
+list without a match gets the ``seed_missing`` flag and all seed fields read as 0.
 
 The seed queue holds four seeds. A seed that arrives while four are held is
-dropped. A seed that is still unmatched after cycle ``a + 48`` is removed.
-Both cases add 1 to SEED_DROPS and set the ``seed_drop`` flag of the next
+dropped. A seed that is still unmatched at cycle ``a + 48`` is removed in
+that cycle. A match or removal takes effect after the seed arriving in the
+same cycle has been handled. Both cases add 1 to SEED_DROPS and set the ``seed_drop`` flag of the next
 record header. Seeds arrive whatever the ``run`` bit is, so the seed of an
 ignored or discarded list is removed by age. Tags repeat every 16 lists,
 which is 384 cycles at full rate, so a removed seed can never match a later
@@ -263,7 +265,8 @@ Bits   Field         Meaning
 24     too_close     the list ended less than 24 cycles after the previous one
 23     broken        the list was broken by framing (section 4.1)
 22:21  (zero)        0
-20:16  tracks        tracks of the list received before the discard, 0 .. 16
+20:16  tracks        tracks of the list up to and including the word that
+                     discards it, a 17th track not counted, 0 .. 16
 15:0   discards      LIST_DISCARDS after this discard
 ====== ============= ==========================================================
 
@@ -280,7 +283,9 @@ sent at the first cycle from t + 8 on that carries no record word.
 
 The ``idle`` status bit is 1 when no taken list is in flight. It falls at the
 first word of a taken list and rises when every taken list has been
-discarded or has sent the last word of its record.
+discarded or has sent the last word of its record. ``idle`` rises in the cycle
+after the last word of the record (T + 135), so an access in cycle T + 134
+finds ``idle`` = 0.
 
 6. Registers and tables
 =======================
@@ -326,14 +331,16 @@ and it is never refused.
 
 CONTROL, STATUS, the counters and the reserved addresses can be accessed at
 any time. CUT registers, the track tables and the tree table can be accessed
-only while ``run`` = 0 and ``idle`` = 1; any other access to them is refused.
+only while ``run`` = 0 and ``idle`` = 1; any other access to them, whatever
+its address bits, is refused.
 Space 3 is reserved: its reads return 0 and its writes are ignored, at any
 time.
 
 An access takes effect in port order. A read returns the value that follows
 from every word on earlier port cycles and from a ``trk0`` word in its own
 cycle. Counters and flags also change on events inside the slice (seed
-removal, record transmission); a read in the same cycle as such an event
+removal, a list without a seed at T + 24, a word dropped at its queue cycle
+t + 3, record transmission); a read in the same cycle as such an event
 may return the value before or after it, and the order is free.
 
 6.3 Track tables
@@ -506,9 +513,10 @@ of trees 0 to 23, as s17, so it cannot overflow.
 ``rst_n`` is synchronous and active low. A reset lasts at least 8 cycles
 (``rst_n`` sampled low at 8 consecutive rising edges). The reset clears every
 control state to its reset value: the framing (no frame open), the accepted
-list count, the pipeline valid bits, the seed queue, the readback queue, the
-flags and counters, and the control registers. The track tables and the tree
-table keep their contents.
+list count and the list spacing, the pipeline valid bits, the seed queue, the
+readback queue, the flags and counters, and the control registers. The first
+list after a reset is therefore never too close. The track tables and the
+tree table keep their contents.
 
 Words on any input while ``rst_n`` is sampled low are ignored and not
 counted. The first word that can be taken is the one sampled at the first

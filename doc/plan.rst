@@ -84,12 +84,22 @@ SDFH clock to output                          -73
 SDFH setup                                    -24
 5% late derate on the remaining path          -46
 Usable logic time                             about 866
-Held at placement (85% of the period)         884 per stage
+Stage size in the multiply trial (85%)        884
 ============================================= ===========
 
 An 18 x 18 Booth multiplier needs 900 to 1,000 ps of LVT logic, so the fit
 operands are cut to 12 to 17 bits and the widest products take two stages.
-The measurement that fixed this is recorded in ``runs/r7_multiply_trial.rst``.
+The RTL's stages were sized in a placed trial of one multiply-add stage at
+SS, which had to fit 85% of the period (``runs/r7_multiply_trial.rst``).
+
+The flow itself applies no stage budget. Placement, the repair after the
+clock tree and the repair after global route all read the functional
+constraints at the full period of 1039.6 ps with the 30 ps setup
+uncertainty, and no script scales the period. The repairs keep 5 ps
+(after the tree) and 11 ps (after global route) of setup slack on top
+(section 4.1). The placed design is accepted with a worst setup slack down
+to -52 ps, 5% of the period, because the later repairs close the rest. The
+placed trial read -33.7 ps (``runs/place_trial.rst``).
 
 4.1 Margins for the late change
 -------------------------------
@@ -359,17 +369,17 @@ branch met both offsets.
 9.1 Tree targets
 ----------------
 
-The clock tree is held to the figures in the table below. They follow from
-the stage budget of section 4. Each stage is held to 884 ps at placement,
-where the clock is still ideal, and the setup uncertainty takes 30 ps, so
-125.6 ps of the period are left for the tree and the routed wires. The skew
-over all registers may take 50 ps of it. The 5% derate on the clock network
-adds up to 10% of the insertion delay to a path whose launch and capture
-branches part at the root, so an insertion delay of 500 ps takes another
-50 ps. The remaining 25.6 ps cover the growth of the routed wires over their
-placement estimates. The stages of the fit loop lie inside one clock-gate
-group, and the skew there is held to 35 ps, which gives those stages 15 ps
-more. The FF figures are the SS ones scaled by 0.6, which is the ratio of
+The clock tree is held to the figures in the table below. They are targets
+that the clock tree check applies at sign-off, not shares of a placement
+budget: placement works to the full period (section 4), so the skew and
+the derate on the tree come out of the slack that the routed design keeps,
+and the setup sign-off judges the result. The skew over all registers is
+held to 50 ps. The 5% derate on the clock network adds up to 10% of the
+insertion delay to a path whose launch and capture branches part at the
+root, so an insertion delay of 500 ps costs such a path up to 50 ps. The
+stages of the fit loop lie inside one clock-gate group, and the skew there
+is held to 35 ps. Run ``clean2`` met every figure at both corners
+(``runs/clean_base.rst`` section 6). The FF figures are the SS ones scaled by 0.6, which is the ratio of
 the LVT BUFx12 delay at FF to that at SS. Each macro clock pin must lie
 within 10 ps of its set offset ahead of the register mean.
 

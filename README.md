@@ -35,7 +35,10 @@ section 10), the ECO's have not been written.
 
 The table below compares the targets with the measured results of the
 base revision. Each figure names its run and the commit whose flow made
-it; the records are in `runs/`.
+it; the records are in `runs/`. The macros' timing and power views are
+typical only (`doc/plan.rst` section 3), so setup and hold at SS and FF
+and the workload power are estimates for the paths through the macros;
+their rows say so.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -46,14 +49,14 @@ it; the records are in `runs/`.
 | Cell count | 1.5 x 200,000 | 148,353, buffers and ties aside | sign-off, run `clean2`, d59c58f | met |
 | Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `clean2`, d59c58f | met |
 | SLVT share | at most 28% | 8.03% | `make check-slvt`, run `clean2`, d59c58f | met |
-| Setup at SS, extracted | 1039.6 ps | +5.67 ps, both modes | sign-off, run `clean2`, d59c58f | met, with the plan's 3 ps margin |
-| Hold at SS and FF, extracted | 0 | +3.02 ps at FF, +4.44 ps at SS | sign-off, run `clean2`, d59c58f | met, with the plan's 3 ps margin |
+| Setup at SS, extracted | 1039.6 ps | +5.67 ps, both modes | sign-off, run `clean2`, d59c58f | met, with the plan's 3 ps margin; estimate through the macros |
+| Hold at SS and FF, extracted | 0 | +3.02 ps at FF, +4.44 ps at SS | sign-off, run `clean2`, d59c58f | met, with the plan's 3 ps margin; estimate through the macros |
 | Clock slew | 60 ps | 45.8 ps at TT | sign-off, run `clean2`, d59c58f | met |
 | Skew over all registers | 50 ps at SS, 30 ps at FF | 45.5 ps at SS, 25.8 ps at FF | `make clock-tree`, run `clean2`, d59c58f | met |
 | Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 43.1 to 56.7 ps at SS, 20.9 to 28.2 ps at FF | `make clock-tree`, run `clean2`, d59c58f | met |
 | Routing, antennas, DRC, LVS | clean | routing, deck and LVS clean; antennas not judged (the kit has no antenna rules) | sign-off, run `clean2`, d59c58f | met |
 | Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `clean2`, d59c58f | met |
-| Power on the workload at TT | | 112.1 mW | sign-off, run `clean2`, d59c58f | figure |
+| Power on the workload at TT | | 112.1 mW | sign-off, run `clean2`, d59c58f | figure, estimate for the macros |
 
 The ECO revision is **not signed off**. Its layout on run `trim`'s base
 (run `eco_rounds`, flow of commit 612be37, at 6 threads) and its whole
@@ -66,8 +69,8 @@ fit-loop rows are run `eco_ends`'s, whose netlist the same patch made.
 | Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, the base's five surviving mutants | ECO sign-off, run `eco_rounds`, 612be37 | met |
 | Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_rounds`, 612be37 | met |
 | Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_rounds`, 612be37 | missed |
-| Setup at SS, extracted | 0 | +3.19 ps (func) | ECO sign-off, run `eco_rounds`, 612be37 | met |
-| Hold at SS and FF, extracted | 0 | +2.88 ps at FF, +3.99 ps at SS | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| Setup at SS, extracted | 0 | +3.19 ps (func) | ECO sign-off, run `eco_rounds`, 612be37 | met; estimate through the macros |
+| Hold at SS and FF, extracted | 0 | +2.88 ps at FF, +3.99 ps at SS | ECO sign-off, run `eco_rounds`, 612be37 | met; estimate through the macros |
 | Slew | 320 ps | 284.9 ps at SS, worst at a base scan enable | ECO sign-off, run `eco_rounds`, 612be37 | met |
 | Clock slew | 60 ps | 48.4 ps at TT, at the cut register `u_lane0.z0_reject_q` | ECO sign-off, run `eco_rounds`, 612be37 | met |
 | LVS | clean | clean | ECO sign-off, run `eco_rounds`, 612be37 | met |
@@ -75,7 +78,7 @@ fit-loop rows are run `eco_ends`'s, whose netlist the same patch made.
 | Routing | clean | clean | ECO sign-off, run `eco_rounds`, 612be37 | met |
 | Skew over all registers | 50 ps at SS, 30 ps at FF | 45.5 ps at SS, 26.3 ps at FF | `make eco-clock-tree`, run `eco_rounds`, 612be37 | met |
 | Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 43.1 to 57.1 ps at SS, 21.0 to 28.4 ps at FF | `make eco-clock-tree`, run `eco_rounds`, 612be37 | met |
-| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 112.2 mW on the workload | ECO sign-off, run `eco_rounds`, 612be37 | met |
+| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 112.2 mW on the workload | ECO sign-off, run `eco_rounds`, 612be37 | met; power an estimate for the macros |
 | SLVT share | at most 28% | 8.12% | `make eco-check-slvt`, run `eco_ends`, eb179f6 | met |
 | Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scan-flush`, `eco-four-state`, `eco-fit-loop`, run `eco_ends`, eb179f6 | met |
 
