@@ -38,7 +38,8 @@
       "+test=degenerate",
       "+test=spacing",
       "+test=idle",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=reset_write"
     ]
   },
   "spec": "doc/interface.rst",

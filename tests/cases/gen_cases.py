@@ -517,6 +517,72 @@ def run_reset_release(trees):
     return bench
 
 
+def run_reset_write(trees):
+    bench = Bench("reset_write", 1010)
+    rng = bench.rng
+    row_index = 40
+    contents = []
+    cycle = setup(bench, trees, run=0)
+
+    def fresh_row(old):
+        while True:
+            row = rng.getrandbits(512)
+            if all((row ^ old) >> (16 * chunk) & 0xFFFF for chunk in range(32)):
+                return row
+
+    def fresh_entry(old, mask):
+        while True:
+            value = rng.getrandbits(16) & mask
+            if value != old:
+                return value
+
+    def read_back(cycle, space, entries):
+        for number, (address, value) in enumerate(entries):
+            bench.read(cycle + 2 * number, number & 1, space, address)
+            contents.append((space << 12 | address, value))
+        return cycle + 2 * len(entries)
+
+    def row_chunks(row):
+        return [(row_index << 5 | chunk, row >> (16 * chunk) & 0xFFFF) for chunk in range(32)]
+
+    # Old contents of the row
+    row = fresh_row(0)
+    cycle = bench.tree_write(cycle, 0, row_index, row) + 1
+    cycle = read_back(cycle, bm.SPACE_TREE, row_chunks(row)) + 16
+
+    # Reset from each of the 8 cycles after a tree-row packet's last word
+    for stream in range(2):
+        for delay in range(1, 9):
+            row = fresh_row(row)
+            last = bench.tree_write(cycle, stream, row_index, row)
+            bench.reset(last + delay, 8)
+            cycle = read_back(last + delay + 8, bm.SPACE_TREE, row_chunks(row)) + 16
+
+    # The same after 16 cycles of track-table writes on both streams. The
+    # order of the entries is drawn again each time, so the pair written in
+    # the last cycle moves.
+    invsig = list(bench.marks["invsig"])
+    zcode = list(bench.marks["zcode"])
+    for delay in range(1, 9):
+        invsig = [fresh_entry(old, 0xFF) for old in invsig]
+        zcode = [fresh_entry(old, 0xF) for old in zcode]
+        order = rng.sample(range(16), 16)
+        for number, index in enumerate(order):
+            bench.write(cycle + number, 0, bm.SPACE_TRACK, index, invsig[index])
+            bench.write(cycle + number, 1, bm.SPACE_TRACK, 16 + index, zcode[index])
+        last = cycle + 15
+        bench.reset(last + delay, 8)
+        entries = []
+        for index in order[::-1]:
+            entries += [(index, invsig[index]), (16 + index, zcode[index])]
+        cycle = read_back(last + delay + 8, bm.SPACE_TRACK, entries) + 16
+
+    bench.extend(cycle)
+    bench.marks["contents"] = contents
+    bench.marks["expect"] = {"records": 0, "status": 0, "broken": 0, "readback": len(contents)}
+    return bench
+
+
 def run_config(trees):
     bench = Bench("config", 404)
     rng = bench.rng
@@ -1254,10 +1320,16 @@ def run_z0_rate(trees):
 # window. Each gets a copy named z0_<run> with the ECO revision's words.
 ECO_CHANGED = ("config",)
 
+# Base runs that the ECO revision's bench leaves out, because it already holds
+# the twelve runs that the sign-off command allows. Their words are still
+# compared with the ECO revision's.
+ECO_LEFT_OUT = ("reset_write",)
+
 RUNS = [("workload", run_workload), ("reset_mid", run_reset_mid),
         ("reset_release", run_reset_release), ("config", run_config),
         ("contract", run_contract), ("degenerate", run_degenerate),
-        ("spacing", run_spacing), ("idle", run_idle), ("overflow", run_overflow)]
+        ("spacing", run_spacing), ("idle", run_idle), ("overflow", run_overflow),
+        ("reset_write", run_reset_write)]
 
 ECO_RUNS = [("z0_cut", run_z0_cut), ("z0_window", run_z0_window), ("z0_rate", run_z0_rate)]
 
@@ -1305,6 +1377,16 @@ def check(bench, model):
         found["readback"] = kinds.count(bm.KIND_READBACK)
     if found != bench.marks["expect"]:
         raise SystemExit(f"{bench.name}: found {found}, written for {bench.marks['expect']}")
+    if "contents" in bench.marks:
+        sent = [((word >> 16) & 0x3FFF, word & 0xFFFF) for _, word in model.outputs
+                if word >> 30 == bm.KIND_READBACK]
+        wrong = [(number, read, written) for number, (read, written)
+                 in enumerate(zip(sent, bench.marks["contents"])) if read != written]
+        if wrong:
+            number, read, written = wrong[0]
+            raise SystemExit(f"{bench.name}: readback {number} is {read[0]:#06x} = {read[1]:#06x}, "
+                             f"the contents written are {written[0]:#06x} = {written[1]:#06x} "
+                             f"({len(wrong)} words differ)")
     done = [record for record in model.records if "header_cycle" in record]
     if bench.name == "workload":
         assert all(record["flags"] == 0 and record["pairs"] == record["fitted"] == 16
@@ -1411,7 +1493,8 @@ def main():
         same = eco_model.outputs == model.outputs
         print(f"    ECO revision: {'same' if same else 'other'} words, {rejected} rejected pairs")
         if same:
-            eco_total += cycles
+            if name not in ECO_LEFT_OUT:
+                eco_total += cycles
             continue
         changed.append(name)
         free_order(f"z0_{name}", eco_model)

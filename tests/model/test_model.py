@@ -13,7 +13,7 @@ import btag_model as bm  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 RUNS = ("workload", "reset_mid", "reset_release", "config", "contract", "degenerate",
-        "spacing", "idle", "overflow")
+        "spacing", "idle", "overflow", "reset_write")
 ECO_RUNS = ("z0_config", "z0_cut", "z0_window", "z0_rate")
 ECO_CHANGED = ("config",)
 
