@@ -55,8 +55,9 @@ what is still open.
        counted after reset until a first word, a 2-bit kind on every
        decision word.
      - Runs ``reset_release`` (release in each cycle of a list and of a
-       packet) and ``reset_mid`` (reset during a list, a packet and a
-       record).
+       packet), ``reset_mid`` (reset during a list, a packet and a
+       record) and ``reset_write`` (reset from each of the 8 cycles after
+       a table write's last word, then the row or entries read back).
    * - R3
      - Clearing ``run`` does not stop jets already in flight, so a table
        write reaches the single-port tree macros while they are still read.

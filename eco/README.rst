@@ -300,19 +300,22 @@ the ECO database with the patched RTL. Its ``[frozen]`` table starts from the
 base's final database and keeps ports, pins, outline and clock tree, with the
 eight window flip-flops and the two cut registers excepted as new sinks of
 the control-register leaves and of the ``stage_valid[2]`` leaves.
-Its own goal bounds cells added plus cells moved by 250. The bench runs the
-eight base runs whose words the cut does not change and the four ``z0_*``
-runs. The base run ``config`` is left out, because it reads 0 at address 0x15
-and ``z0_config`` replaces it.
+Its own goal bounds cells added plus cells moved by 250. The bench plays the
+nine base runs whose words the cut does not change and three runs of its own,
+twelve runs in all, the most that the sign-off command allows. The base run
+``config`` reads 0 at address 0x15, so the bench plays its stimulus, with the
+ECO revision's words, as the first part of ``z0_registers``, ahead of the
+window's own cases.
 
-The function groups were run on the patched copy of this revision, each
-with its own ``--out`` folder (``runs/eco_function.rst``). Design, bench,
-coverage and mutants passed. All twelve bench runs passed with the base's
-figures (24 cycles per jet, latency 134 cycles, spread 0, 16 fitted pairs).
-Coverage reached 99.25% of lines and 97.74% of branches, with every line
-and branch of the patch reached. The mutants gave 27 of 30 and 18 of 20,
-and the five survivors are the base's. The lock was not compared (N/A),
-because the worktree has no lock folder beside it.
+The function groups were first run with ``z0_config`` and ``z0_window`` as
+separate runs and without ``reset_write`` (``runs/eco_function.rst``), each
+group with its own ``--out`` folder. The mutants gave 27 of 30 and 18 of 20
+there, and the five survivors are the base's. They have not been run on the
+present bench. Lock, design, bench and coverage were run again on the present
+bench and passed, with the base's figures (24 cycles per jet, latency 134
+cycles, spread 0, 16 fitted pairs). Coverage reached 99.25% of lines (1,451
+of 1,462) and 97.74% of branches (563 of 576), with every line and branch of
+the patch reached.
 
 ``make signoff`` signs off this revision after the base, through
 ``eco-signoff``: ECO synthesis, ``eco-layout`` on the base's final

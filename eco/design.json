@@ -38,9 +38,9 @@
       "+test=spacing",
       "+test=idle",
       "+test=overflow",
-      "+test=z0_config",
+      "+test=reset_write",
+      "+test=z0_registers",
       "+test=z0_cut",
-      "+test=z0_window",
       "+test=z0_rate"
     ]
   },

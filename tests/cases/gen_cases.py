@@ -3,6 +3,7 @@
 # gen_cases.py : stimulus and expected words of the bench runs
 # ---------------------------------------------------------------------------
 
+import itertools
 import math
 import os
 import random
@@ -116,6 +117,33 @@ class Bench:
 
     def seed(self, cycle, tag, seed):
         self.put(cycle, "jet", bm.seed_word(tag, seed["pt"], seed["eta"], seed["phi"], seed["z0"]))
+
+
+class Chain:
+    """Runs played one after another, each from its own reset."""
+
+    def __init__(self, name, parts):
+        self.name = name
+        self.parts = parts
+        self.starts = []
+        self.marks = {"expect": {}, "rejected": {}}
+        keys = parts[0].marks["expect"].keys()
+        start = 0
+        for part in parts:
+            if part.marks["expect"].keys() != keys:
+                raise SystemExit(f"{name}: part {part.name} counts {sorted(part.marks['expect'])}, "
+                                 f"part {parts[0].name} {sorted(keys)}")
+            self.starts.append(start)
+            for key, count in part.marks["expect"].items():
+                self.marks["expect"][key] = self.marks["expect"].get(key, 0) + count
+            for end, count in part.marks.get("rejected", {}).items():
+                self.marks["rejected"][start + end] = count
+            start += part.end
+        self.end = start
+
+    def stimulus(self):
+        for part in self.parts:
+            yield from part.stimulus()
 
 
 def row_packet(row_index, row, payload=10):
@@ -750,7 +778,7 @@ def run_config(trees):
         tracks, seed = physics_jet(rng, 12)
         jet(bench, end + 24 * n, 10 + n, tracks, seed, offset=3)
     bench.extend(end + 24 + LATENCY + 12)
-    bench.marks["expect"] = {"records": 9, "status": 2, "broken": 0}
+    bench.marks["expect"] = {"records": 9, "status": 2, "broken": 0, "readback": 192}
     return bench
 
 
@@ -1317,13 +1345,9 @@ def run_z0_rate(trees):
 
 
 # Base runs whose expected words change in the ECO revision at the reset
-# window. Each gets a copy named z0_<run> with the ECO revision's words.
+# window. The ECO revision's bench plays each of them as the first part of
+# one of its own runs.
 ECO_CHANGED = ("config",)
-
-# Base runs that the ECO revision's bench leaves out, because it already holds
-# the twelve runs that the sign-off command allows. Their words are still
-# compared with the ECO revision's.
-ECO_LEFT_OUT = ("reset_write",)
 
 RUNS = [("workload", run_workload), ("reset_mid", run_reset_mid),
         ("reset_release", run_reset_release), ("config", run_config),
@@ -1331,7 +1355,13 @@ RUNS = [("workload", run_workload), ("reset_mid", run_reset_mid),
         ("spacing", run_spacing), ("idle", run_idle), ("overflow", run_overflow),
         ("reset_write", run_reset_write)]
 
-ECO_RUNS = [("z0_cut", run_z0_cut), ("z0_window", run_z0_window), ("z0_rate", run_z0_rate)]
+# ECO revision runs and their parts. A part named after a base run is that
+# run's stimulus. The sign-off command allows twelve runs a bench, so the
+# configuration run and the window's own cases share one run.
+ECO_PARTS = {"z0_cut": run_z0_cut, "z0_window": run_z0_window, "z0_rate": run_z0_rate}
+
+ECO_RUNS = [("z0_registers", ("config", "z0_window")), ("z0_cut", ("z0_cut",)),
+            ("z0_rate", ("z0_rate",))]
 
 
 # ---------------------------------------------------------------------------
@@ -1359,6 +1389,31 @@ def build(name, function, eco=False):
     check(bench, model)
     if eco:
         check_cut(bench, model, simulate(bench))
+    return bench, model
+
+
+def build_eco(name, parts, played):
+    """An ECO revision run, its parts built alone and then played in order."""
+    benches = [played[part] if part in played else build(part, ECO_PARTS[part], eco=True)[0]
+               for part in parts]
+    if len(benches) == 1:
+        return benches[0], simulate(benches[0], eco=True)
+    bench = Chain(name, benches)
+    model = simulate(bench, eco=True)
+    free_order(name, model)
+    check(bench, model)
+    check_cut(bench, model, simulate(bench))
+
+    # Each part must give the words that it gives alone, so that no case is
+    # lost to the state that an earlier part leaves behind.
+    alone = []
+    for start, part in zip(bench.starts, benches):
+        alone += [(start + cycle, word) for cycle, word in simulate(part, eco=True).outputs]
+    if model.outputs != alone:
+        pairs = itertools.zip_longest(model.outputs, alone)
+        number = next(n for n, (mine, theirs) in enumerate(pairs) if mine != theirs)
+        raise SystemExit(f"{name}: the parts give other words together than alone, "
+                         f"from word {number}")
     return bench, model
 
 
@@ -1425,8 +1480,8 @@ def check_cut(bench, model, base):
             f"{bench.name}: jet ending at {end} rejects {rejected_pairs(record)}, feature 6 shows {lost}"
 
 
-def write_files(bench, model, name=None):
-    name = name or bench.name
+def write_files(bench, model):
+    name = bench.name
     stimulus = list(bench.stimulus())
     with open(os.path.join(HERE, f"{name}.stim.hex"), "w") as out:
         out.write(f"{len(stimulus):041X}\n")
@@ -1478,10 +1533,12 @@ def main():
     base_total = 0
     eco_total = 0
     changed = []
+    played = {}
 
     # Base runs, each also replayed on the ECO revision at the reset window
     for name, function in RUNS:
         bench, model = build(name, function)
+        played[name] = bench
         cycles = write_files(bench, model)
         limit_cycles(name, cycles)
         base_total += cycles
@@ -1493,20 +1550,19 @@ def main():
         same = eco_model.outputs == model.outputs
         print(f"    ECO revision: {'same' if same else 'other'} words, {rejected} rejected pairs")
         if same:
-            if name not in ECO_LEFT_OUT:
-                eco_total += cycles
-            continue
-        changed.append(name)
-        free_order(f"z0_{name}", eco_model)
-        eco_total += write_files(bench, eco_model, f"z0_{name}")
-        summary(f"z0_{name}", bench, eco_model, cycles)
+            eco_total += cycles
+        else:
+            changed.append(name)
     if tuple(changed) != ECO_CHANGED:
         raise SystemExit(f"base runs that change in the ECO revision: {changed}, "
                          f"listed {list(ECO_CHANGED)}")
+    lead = [parts[0] for _, parts in ECO_RUNS if parts[0] in played]
+    if sorted(lead) != sorted(ECO_CHANGED):
+        raise SystemExit(f"base runs that lead an ECO run: {lead}, listed {list(ECO_CHANGED)}")
 
     # ECO revision runs
-    for name, function in ECO_RUNS:
-        bench, model = build(name, function, eco=True)
+    for name, parts in ECO_RUNS:
+        bench, model = build_eco(name, parts, played)
         cycles = write_files(bench, model)
         limit_cycles(name, cycles)
         eco_total += cycles

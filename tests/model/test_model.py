@@ -14,8 +14,8 @@ import btag_model as bm  # noqa: E402
 CASES = os.path.join(ROOT, "tests", "cases")
 RUNS = ("workload", "reset_mid", "reset_release", "config", "contract", "degenerate",
         "spacing", "idle", "overflow", "reset_write")
-ECO_RUNS = ("z0_config", "z0_cut", "z0_window", "z0_rate")
-ECO_CHANGED = ("config",)
+ECO_RUNS = ("z0_registers", "z0_cut", "z0_rate")
+ECO_CHANGED = {"config": "z0_registers"}
 
 
 # ---------------------------------------------------------------------------
@@ -183,6 +183,14 @@ def read_hex(path):
         return [int(line, 16) for line in lines if line.strip()]
 
 
+def check_leading_part(name, part):
+    """The ECO run starts with the whole stimulus of the base run."""
+    stimulus = read_hex(os.path.join(CASES, f"{name}.stim.hex"))
+    lead = read_hex(os.path.join(CASES, f"{part}.stim.hex"))
+    assert stimulus[0] > lead[0] and stimulus[1:lead[0] + 1] == lead[1:], \
+        f"{name} does not start with the stimulus of {part}"
+
+
 def check_committed_run(name, stim_path=None, eco=False):
     """The committed expected words are those of the model for the committed stimulus."""
     stimulus = read_hex(stim_path or os.path.join(CASES, f"{name}.stim.hex"))
@@ -261,10 +269,7 @@ def test_committed_eco_runs():
 def test_base_runs_on_eco():
     for name in RUNS:
         if name in ECO_CHANGED:
-            stimulus = os.path.join(CASES, f"{name}.stim.hex")
-            assert read_hex(stimulus) == read_hex(os.path.join(CASES, f"z0_{name}.stim.hex")), \
-                f"z0_{name} has another stimulus than {name}"
-            check_committed_run(f"z0_{name}", stimulus, eco=True)
+            check_leading_part(ECO_CHANGED[name], name)
         else:
             check_committed_run(name, eco=True)
 
@@ -318,7 +323,9 @@ def test_checks_fail_on_wrong_input():
         lambda: check_port_timing({30, 31, 32, 33, 34}, set()),
         lambda: check_committed_run("overflow", os.path.join(CASES, "idle.stim.hex")),
         lambda: check_committed_run("z0_cut"),
-        lambda: check_committed_run("z0_config", os.path.join(CASES, "config.stim.hex")),
+        lambda: check_committed_run("z0_registers"),
+        lambda: check_leading_part("z0_registers", "idle"),
+        lambda: check_leading_part("z0_cut", "config"),
         lambda: check_z0_pair(100, 137, 37, True),
         lambda: check_z0_pair(4095, -4096, 255, False),
         lambda: check_all_rejected([0, 255], 255),
