@@ -453,25 +453,27 @@ stage for the change.
 12. RTL freeze
 ==============
 
-The RTL is frozen at commit 6e4eacf, the last change to ``rtl/``. From here
-on an RTL change needs a reason from a report, a review finding or a failing
-test, and CI runs coverage on every landing. The synthesized and floorplan
-figures of the frozen RTL are given in the table below. They come from
-``make synth`` and ``make floorplan`` of flow variant ``base``.
+The RTL was frozen at commit 6e4eacf. An RTL change needs a reason from a
+report, a review finding or a failing test, and CI runs coverage on every
+landing. The one change since is commit e2c8e8b, which takes the reset off
+the tree-row write register of ``cfg_regs`` after run ``reset_write`` failed
+on it; both revisions were laid out again from that RTL (run ``clean3``).
+The synthesized and floorplan figures of the RTL are given in the table
+below. They come from ``make synth`` and ``make floorplan`` of flow variant
+``base`` in run ``clean3``.
 
 =================================== ==============================================
 Figure                              Value
 =================================== ==============================================
-Synthesized cells                   157,959 (157,949 standard cells, 10 macros)
-Synthesized area                    25,706.7 um2 (macros about 5,780 um2)
+Synthesized cells                   158,954 (158,944 standard cells, 10 macros)
+Synthesized area                    25,788.2 um2 (macros about 5,780 um2)
 Scan registers                      18,873 SDFH
 Core                                280.098 x 174.960 um (1.601:1)
 Die                                 287.010 x 179.280 um
-Starting utilization                56.04% (cells after scan swap, taps, macros)
+Starting utilization                56.19% (cells after scan swap, taps, macros)
 =================================== ==============================================
 
 The cell count is three times the first estimate of 48,000. Section 5.1
 gives the cause and the corrected plan of about 150,000 cells, which the
-sign-off size check meets (run ``size`` of the synthesized netlist, 157,959
-cells against 300,000). The outline of this table is fixed in the floorplan
+sign-off size check meets (300,000 allowed). The outline of this table is fixed in the floorplan
 from here on (section 7).

@@ -165,23 +165,25 @@ the flow.
 =======
 
 The cells that the patch adds are counted in the table below by
-``make eco-count``, on the ECO synthesis (``make eco-synth``) against the base
-synthesis of the frozen revision. A logic cell counts for a group when the
-group's registers are its only readers. Flat synthesis maps the whole slice
-in one ABC run, so the two netlists differ almost everywhere (157,959 against
-159,047 cells), and only this cone count measures the patch.
+``make eco-count``, on the ECO synthesis (``make eco-synth``) against the
+base revision's synthesis, both from run ``clean3``. A logic cell counts
+for a group when the group's registers are its only readers. Flat synthesis
+maps the whole slice in one ABC run, so the two netlists differ almost
+everywhere (158,954 against 159,629 cells), and only this cone count measures
+the patch.
 
 =============================== ========== ========== ==========
 Group                           Budget     Registers  Cells added
 =============================== ========== ========== ==========
-Lane 0                          100        0          93
-Lane 1                          100        0          88
-Configuration block             30         8          21
-Total                           250                   202
+Lane 0                          100        1          89
+Lane 1                          100        1          88
+Configuration block             30         8          145
+Total                           250                   322
 =============================== ========== ========== ==========
 
 The configuration block's figure is the least certain, because the readback
-cones hold about 950 cells of base logic that ABC maps afresh in every run.
+cones hold 893 cells of base logic that ABC maps afresh in every run (1,030
+in the ECO synthesis), and the layout does not copy them (section 5).
 With the same ``cfg_regs`` and a first form of the lane cut (a signed
 difference compared against plus and minus the window) the count gave 108 and
 101 cells in the lanes and 58 in the configuration block, 267 in all. The
