@@ -73,20 +73,51 @@ foreach corner {ss tt ff} {
 # ---------------------------------------------------------------------------
 # An endpoint gets one buffer ahead of its pin, if its setup slack at every
 # corner leaves room for the buffer's delay at SS.
-set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
-hold_log "[llength $ends] hold endpoints under $margin ps"
-if {[llength $ends] == 0} {
-  set file [open $hold_dir/none.txt w]
-  close $file
-  hold_log "nothing to repair"
-  exit 0
+#
+# Port budgets count from the register nearest the mean clock arrival. With
+# the three corners in this session that register is chosen for all three,
+# whereas sign-off times one corner a session against that corner's own
+# nearest register, so a port path here is off by the register's distance
+# from each corner's mean. Port paths are judged with the largest of these
+# distances taken off their slack.
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set port_offset 0.0
+foreach {key reference} [array get ::clock_arrival::chosen clk,*] {
+  set rising [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1]
+  dict for {corner time} [dict get $rising clk] {
+    set distance [sta::time_sta_ui [expr {abs($time - [dict get $clock_means $corner])}]]
+    set port_offset [expr {max($port_offset, $distance)}]
+  }
+}
+hold_log [format "port paths judged %.2f ps short, the reference register's largest distance from a corner's mean" $port_offset]
+
+proc hold_on_port {pin} {
+  return [expr {[llength [get_ports -quiet [get_full_name $pin]]] > 0}]
 }
 
 # Path objects lapse at the next search, so each endpoint is kept as its
 # pin and its hold slack first.
+set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max [expr {$margin + $port_offset}]]
 set found {}
 foreach end $ends {
-  lappend found [list [get_property [lindex [get_property $end points] end] pin] [expr {[get_property $end slack]}]]
+  set points [get_property $end points]
+  set first [get_property [lindex $points 0] pin]
+  set last [get_property [lindex $points end] pin]
+  set slack [get_property $end slack]
+  if {[hold_on_port $first] || [hold_on_port $last]} {
+    set slack [expr {$slack - $port_offset}]
+  }
+  if {$slack < $margin} {
+    lappend found [list $last $slack]
+  }
+}
+hold_log "[llength $found] hold endpoints under $margin ps"
+if {[llength $found] == 0} {
+  set file [open $hold_dir/none.txt w]
+  close $file
+  hold_log "nothing to repair"
+  exit 0
 }
 set targets {}
 foreach entry $found {
