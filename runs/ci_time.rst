@@ -293,3 +293,19 @@ on the machine, ended:
 
   34 passed, 0 failed
   real	17m34.778s
+
+11. Whole run beside the base's hold route
+==========================================
+
+``.ci/run`` in a fresh clone of commit 1e3b41f (the bench with run
+``reset_write``, the ECO bench with ``z0_registers``), with an empty HOME
+and the same 34 parts, ran from 21:56 while run clean3_hold's hold route
+used 8 threads (``clean3.rst`` section 3):
+
+::
+
+  34 passed, 0 failed
+  real	29m39.021s
+
+The run beside the route took 12 minutes more than section 10's on an idle
+machine, so the aim of 20 minutes holds only with the machine to itself.

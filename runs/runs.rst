@@ -47,7 +47,12 @@ clean checkout (commit 6762474, moved forward to d59c58f before its timing
 ECO); its detail-route and Vt ECO rows are the timing ECO stage's
 extraction, its sign-off row the sign-off command's. Run eco_rounds is
 the ECO with the route rounds of commit 612be37 on run trim's base; its
-row is the ECO sign-off command's, with the deck's markers as DRC. The
+row is the ECO sign-off command's, with the deck's markers as DRC. Run
+clean3 is the mended RTL of commit e2c8e8b from an empty build folder; its
+detail-route row is the timing ECO stage's extraction, and its sign-off
+row the sign-off command's hold, which it failed at input ports. Run
+clean3_hold is run clean3 with the hold stage of commit 1e3b41f; its row
+is the sign-off command's, with the routing check's marker as DRC. The
 record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, the hand-off views of both revisions in ``views.rst``,
@@ -55,51 +60,54 @@ and the function checks and own scripts of the z0 ECO in
 ``eco_function.rst``. None has a row here, because they measure none of
 these figures.
 
-========== ============ ========= ========= ========== ========== ===== ============ ==========================================
-Run        Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC   Area (um2)   Record
-========== ============ ========= ========= ========== ========== ===== ============ ==========================================
-r7_trial   placement    n/a       n/a       n/a        n/a        n/a   n/a          ``r7_multiply_trial.rst``
-units      synthesis    n/a       n/a       n/a        n/a        n/a   n/a          ``first_synthesis.rst``
-bringup    placement    n/a       n/a       n/a        0          n/a   n/a          ``flow_bringup.rst``
-trial      placement    -33.7     -53.5     -12.5      0          n/a   27,454       ``place_trial.rst``
-base       placement    n/a       n/a       n/a        n/a        n/a   27,230       ``cts_base.rst``
-base       clock tree   +5.0      0         +10.0      n/a        n/a   28,256       ``cts_base.rst``
-base       global route +5.0      0         +10.0      0          n/a   28,356       ``route_base.rst``
-base       detail route -2.8      -18.7     -3.6       0          0     28,508       ``route_base.rst``, ``signoff_base.rst``
-base       timing ECO   +8.7      0         +3.2       0          0     n/a          ``eco_base.rst``
-rebuild    clock tree   +5.2      0         +10.0      n/a        n/a   n/a          ``rebuild_base.rst``
-rebuild    global route +1.3      0         +10.0      0          n/a   n/a          ``rebuild_base.rst``
-rebuild    detail route +2.0      0         -1.9       0          0     n/a          ``rebuild_base.rst``
-rebuild    ECO, placed  +10.5     0         +10.0      n/a        n/a   n/a          ``rebuild_base.rst``
-margins    global route -0.4      n/a       +15.0      0          n/a   n/a          ``margins_base.rst``
-margins    detail route -0.36     -0.36     -1.51      0          0     n/a          ``margins_base.rst``
-margins    ECO, placed  +10.3     0         +10.0      n/a        n/a   n/a          ``margins_base.rst``
-margins    ECO, routed  -10.42    n/a       +8.88      0          0     n/a          ``margins_base.rst``
-margins    Vt ECO       +3.73     0         +0.49      0          0     n/a          ``vt_eco_base.rst``
-tree       clock tree   +4.37     0         +9.27      n/a        n/a   n/a          ``tree_base.rst``
-tree       global route -6.55     -243.1    +14.00     0          n/a   n/a          ``tree_base.rst``
-tree       detail route -6.96     -40.33    -2.60      0          0     n/a          ``signoff_tree.rst``
-tree       Vt ECO       +5.29     0         -0.66      0          0     n/a          ``signoff_tree.rst``
-tree       hold ECO     +5.30     0         +1.90      0          0     n/a          ``signoff_tree.rst``
-tree       sign-off     +5.29     0         +1.84      0          5     n/a          ``signoff_tree.rst``
-trim       Vt ECO       +5.67     0         -0.81      0          0     n/a          ``signoff_trim.rst``
-trim       sign-off     +5.67     0         +3.02      0          0     n/a          ``signoff_trim.rst``
-eco_trim   ECO place    -56.59    n/a       n/a        n/a        n/a   n/a          ``eco_z0.rst``
-eco_trim   ECO sign-off -26.66    -38.21    -1.49      0          78    n/a          ``eco_z0.rst``
-eco_tile   ECO place    -42.44    n/a       n/a        n/a        n/a   n/a          ``eco_z0.rst``
-eco_tile   ECO route    -12.58    n/a       n/a        0          n/a   n/a          ``eco_z0.rst``
-eco_tile   ECO sign-off +3.80     0         +4.00      0          86    n/a          ``eco_z0.rst``
-clean      detail route -4.32     -16.31    -4.30      0          0     n/a          ``clean_base.rst``
-clean_hold sign-off     +4.03     0         +2.70      0          0     n/a          ``clean_base.rst``
-clean2     detail route -6.96     -40.33    -2.60      0          0     n/a          ``clean_base.rst``
-clean2     Vt ECO       +5.67     0         -0.81      0          0     n/a          ``clean_base.rst``
-clean2     sign-off     +5.67     0         +3.02      0          0     n/a          ``clean_base.rst``
-eco_rounds ECO sign-off +3.19     0         +2.88      0          0     n/a          ``eco_z0.rst``
-eco_ends   ECO route    -13.19    n/a       +2.88      0          n/a   n/a          ``eco_z0.rst``
-eco_ends   ECO sign-off +3.18     0         +2.88      0          1     n/a          ``eco_z0.rst``
-eco_trial  ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
-eco_trial  ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
-eco_z0     ECO route    -340.63   -726.83   -13.72     0          94    n/a          ``eco_z0.rst``
-eco_z1     ECO place    -123.66   n/a       -6.13      n/a        n/a   n/a          ``eco_z0.rst``
-eco_z2     ECO place    -97.49    n/a       +0.49      n/a        n/a   n/a          ``eco_z0.rst``
-========== ============ ========= ========= ========== ========== ===== ============ ==========================================
+=========== ============ ========= ========= ========== ========== ===== ============ ==========================================
+Run         Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC   Area (um2)   Record
+=========== ============ ========= ========= ========== ========== ===== ============ ==========================================
+r7_trial    placement    n/a       n/a       n/a        n/a        n/a   n/a          ``r7_multiply_trial.rst``
+units       synthesis    n/a       n/a       n/a        n/a        n/a   n/a          ``first_synthesis.rst``
+bringup     placement    n/a       n/a       n/a        0          n/a   n/a          ``flow_bringup.rst``
+trial       placement    -33.7     -53.5     -12.5      0          n/a   27,454       ``place_trial.rst``
+base        placement    n/a       n/a       n/a        n/a        n/a   27,230       ``cts_base.rst``
+base        clock tree   +5.0      0         +10.0      n/a        n/a   28,256       ``cts_base.rst``
+base        global route +5.0      0         +10.0      0          n/a   28,356       ``route_base.rst``
+base        detail route -2.8      -18.7     -3.6       0          0     28,508       ``route_base.rst``, ``signoff_base.rst``
+base        timing ECO   +8.7      0         +3.2       0          0     n/a          ``eco_base.rst``
+rebuild     clock tree   +5.2      0         +10.0      n/a        n/a   n/a          ``rebuild_base.rst``
+rebuild     global route +1.3      0         +10.0      0          n/a   n/a          ``rebuild_base.rst``
+rebuild     detail route +2.0      0         -1.9       0          0     n/a          ``rebuild_base.rst``
+rebuild     ECO, placed  +10.5     0         +10.0      n/a        n/a   n/a          ``rebuild_base.rst``
+margins     global route -0.4      n/a       +15.0      0          n/a   n/a          ``margins_base.rst``
+margins     detail route -0.36     -0.36     -1.51      0          0     n/a          ``margins_base.rst``
+margins     ECO, placed  +10.3     0         +10.0      n/a        n/a   n/a          ``margins_base.rst``
+margins     ECO, routed  -10.42    n/a       +8.88      0          0     n/a          ``margins_base.rst``
+margins     Vt ECO       +3.73     0         +0.49      0          0     n/a          ``vt_eco_base.rst``
+tree        clock tree   +4.37     0         +9.27      n/a        n/a   n/a          ``tree_base.rst``
+tree        global route -6.55     -243.1    +14.00     0          n/a   n/a          ``tree_base.rst``
+tree        detail route -6.96     -40.33    -2.60      0          0     n/a          ``signoff_tree.rst``
+tree        Vt ECO       +5.29     0         -0.66      0          0     n/a          ``signoff_tree.rst``
+tree        hold ECO     +5.30     0         +1.90      0          0     n/a          ``signoff_tree.rst``
+tree        sign-off     +5.29     0         +1.84      0          5     n/a          ``signoff_tree.rst``
+trim        Vt ECO       +5.67     0         -0.81      0          0     n/a          ``signoff_trim.rst``
+trim        sign-off     +5.67     0         +3.02      0          0     n/a          ``signoff_trim.rst``
+eco_trim    ECO place    -56.59    n/a       n/a        n/a        n/a   n/a          ``eco_z0.rst``
+eco_trim    ECO sign-off -26.66    -38.21    -1.49      0          78    n/a          ``eco_z0.rst``
+eco_tile    ECO place    -42.44    n/a       n/a        n/a        n/a   n/a          ``eco_z0.rst``
+eco_tile    ECO route    -12.58    n/a       n/a        0          n/a   n/a          ``eco_z0.rst``
+eco_tile    ECO sign-off +3.80     0         +4.00      0          86    n/a          ``eco_z0.rst``
+clean       detail route -4.32     -16.31    -4.30      0          0     n/a          ``clean_base.rst``
+clean_hold  sign-off     +4.03     0         +2.70      0          0     n/a          ``clean_base.rst``
+clean2      detail route -6.96     -40.33    -2.60      0          0     n/a          ``clean_base.rst``
+clean2      Vt ECO       +5.67     0         -0.81      0          0     n/a          ``clean_base.rst``
+clean2      sign-off     +5.67     0         +3.02      0          0     n/a          ``clean_base.rst``
+eco_rounds  ECO sign-off +3.19     0         +2.88      0          0     n/a          ``eco_z0.rst``
+clean3      detail route +10.21    0         -2.36      0          0     n/a          ``clean3.rst``
+clean3      sign-off     n/a       n/a       -1.02      n/a        n/a   n/a          ``clean3.rst``
+clean3_hold sign-off     +10.21    0         +2.66      0          1     n/a          ``clean3.rst``
+eco_ends    ECO route    -13.19    n/a       +2.88      0          n/a   n/a          ``eco_z0.rst``
+eco_ends    ECO sign-off +3.18     0         +2.88      0          1     n/a          ``eco_z0.rst``
+eco_trial   ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``
+eco_trial   ECO route 3  +3.76     0         +0.48      0          0     n/a          ``eco_route_trial.rst``
+eco_z0      ECO route    -340.63   -726.83   -13.72     0          94    n/a          ``eco_z0.rst``
+eco_z1      ECO place    -123.66   n/a       -6.13      n/a        n/a   n/a          ``eco_z0.rst``
+eco_z2      ECO place    -97.49    n/a       +0.49      n/a        n/a   n/a          ``eco_z0.rst``
+=========== ============ ========= ========= ========== ========== ===== ============ ==========================================

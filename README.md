@@ -8,28 +8,25 @@ ASAP7, accepts one jet every 24 cycles with 16 fitted pairs, and is hardened
 flat with ten SRAM macros. A second revision adds the z0 pair cut as a
 functional ECO on the routed base.
 
-![Final database of runs trim and clean2 (the two give the same picture): cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/trim_base.png)
+![Final database of run clean3_hold: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/clean3_base.png)
 
-The base revision is **signed off**: in run `clean2` one make from a
-clean checkout with an empty build folder rebuilt it from RTL to GDS
-(flow of commit d59c58f; the make started at 6762474 and the clone was
-moved forward to d59c58f before its timing ECO stage, whose clock trim
-that commit changes), its whole sign-off run ended SIGNOFF PASS, and the
-project's own checks, the clock tree check among them, pass on the same
-database (`runs/clean_base.rst` section 6). The ECO revision is **not
-signed off**: its layout of run `eco_rounds` (flow of commit 612be37, on
-run trim's base) meets timing, slew, clock slew, LVS, the routing check,
-the deck and every clock tree target, and misses its cell budget (299
-cells against 250); it has not yet been laid out on run clean2's base.
+The RTL of commit e2c8e8b writes a tree-row packet whose last word was
+taken before a reset, which the RTL of both laid-out revisions before it
+lost when the reset started in the next cycle (bench run `reset_write`).
+Neither revision is signed off on this RTL. The base revision was built
+from an empty build folder to its timing ECO in run `clean3` and given
+its hold stage again at commit 1e3b41f in run `clean3_hold`, whose whole
+sign-off run passed every check but one: the routing check found one
+corner spacing on M3 between a hold buffer's net and a held net, which
+stands in `signoff/pending` (`runs/clean3.rst`). The ECO revision was
+not laid out on this RTL; its figures below are those of run
+`eco_rounds`, on run trim's base, whose RTL lost the write.
 
-**Release 1.0** is git tag `v1.0` (commit 3158068): the base revision
-signed off, and the ECO revision delivered from its best routed database
-at that commit (run `eco_tile`) with the misses listed in
-`signoff/pending` there. The hand-off views of both revisions are those
-of `runs/views.rst` sections 7 and 9. The base of run `clean2` and the
-ECO layouts of runs `eco_ends` and `eco_rounds` came later; the base's
-views of run clean2 were written and read back (`runs/views.rst`
-section 10), the ECO's have not been written.
+**Release 1.0** is git tag `v1.0` (commit 3158068), made before the
+mend: its base revision signed off, its ECO revision delivered from run
+`eco_tile`, and its views those of `runs/views.rst` sections 7 and 9.
+Its RTL loses a tree-row write that a reset meets in the next cycle. No
+views have been written from the mended RTL.
 
 ## Results
 
@@ -42,27 +39,31 @@ their rows say so.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `clean2`, d59c58f | met |
-| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `clean2`, d59c58f | met |
-| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `clean2`, d59c58f | met |
-| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `clean2`, d59c58f | met |
-| Cell count | 1.5 x 200,000 | 148,353, buffers and ties aside | sign-off, run `clean2`, d59c58f | met |
-| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `clean2`, d59c58f | met |
-| SLVT share | at most 28% | 8.03% | `make check-slvt`, run `clean2`, d59c58f | met |
-| Setup at SS, extracted | 1039.6 ps | +5.67 ps, both modes | sign-off, run `clean2`, d59c58f | met, with the plan's 3 ps margin; estimate through the macros |
-| Hold at SS and FF, extracted | 0 | +3.02 ps at FF, +4.44 ps at SS | sign-off, run `clean2`, d59c58f | met, with the plan's 3 ps margin; estimate through the macros |
-| Clock slew | 60 ps | 45.8 ps at TT | sign-off, run `clean2`, d59c58f | met |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 45.5 ps at SS, 25.8 ps at FF | `make clock-tree`, run `clean2`, d59c58f | met |
-| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 43.1 to 56.7 ps at SS, 20.9 to 28.2 ps at FF | `make clock-tree`, run `clean2`, d59c58f | met |
-| Routing, antennas, DRC, LVS | clean | routing, deck and LVS clean; antennas not judged (the kit has no antenna rules) | sign-off, run `clean2`, d59c58f | met |
-| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `clean2`, d59c58f | met |
-| Power on the workload at TT | | 112.1 mW | sign-off, run `clean2`, d59c58f | figure, estimate for the macros |
+| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `clean3_hold`, 1e3b41f | met |
+| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `clean3_hold`, 1e3b41f | met |
+| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `clean3_hold`, 1e3b41f | met |
+| Tree-row and track-table writes kept through a reset | kept | kept for a reset from each of the 8 cycles after the last word | sign-off bench `reset_write`, run `clean3_hold`, 1e3b41f | met |
+| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `clean3_hold`, 1e3b41f | met |
+| Cell count | 1.5 x 200,000 | 149,293, buffers and ties aside | sign-off, run `clean3_hold`, 1e3b41f | met |
+| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `clean3_hold`, 1e3b41f | met |
+| SLVT share | at most 28% | 7.20% | `make check-slvt`, run `clean3_hold`, 1e3b41f | met |
+| Setup at SS, extracted | 1039.6 ps | +10.21 ps, both modes | sign-off, run `clean3_hold`, 1e3b41f | met, with the plan's 3 ps margin; estimate through the macros |
+| Hold at SS and FF, extracted | 0 | +2.66 ps at FF, +2.81 ps at SS | sign-off, run `clean3_hold`, 1e3b41f | met, 0.34 ps under the plan's 3 ps margin at FF; estimate through the macros |
+| Clock slew | 60 ps | 52.8 ps at TT | sign-off, run `clean3_hold`, 1e3b41f | met |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 46.7 ps at SS, 28.4 ps at FF | `make clock-tree`, run `clean3_hold`, 1e3b41f | met |
+| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 44.3 to 58.3 ps at SS, 17.8 to 30.5 ps at FF | `make clock-tree`, run `clean3_hold`, 1e3b41f | missed at FF by `u_bdt.u_row_hi` (17.8 ps) |
+| Routing, antennas, DRC, LVS | clean | one corner spacing on M3 in the routing check; deck and LVS clean; antennas not judged (the kit has no antenna rules) | sign-off, run `clean3_hold`, 1e3b41f | missed (routing) |
+| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `clean3_hold`, 1e3b41f | met |
+| Power on the workload at TT | | 109.6 mW | sign-off, run `clean3_hold`, 1e3b41f | figure, estimate for the macros |
 
-The ECO revision is **not signed off**. Its layout on run `trim`'s base
-(run `eco_rounds`, flow of commit 612be37, at 6 threads) and its whole
-sign-off run are recorded in `runs/eco_z0.rst` section 19; its function
-checks in `runs/eco_function.rst`. The chain flush, four-state and
-fit-loop rows are run `eco_ends`'s, whose netlist the same patch made.
+The ECO revision is **not signed off**. The table below gives its layout
+on run `trim`'s base (run `eco_rounds`, flow of commit 612be37, at 6
+threads), whose RTL predates the mend of the tree-row write, and its
+whole sign-off run (`runs/eco_z0.rst` section 19); its function checks
+are in `runs/eco_function.rst`. The chain flush, four-state and fit-loop
+rows are run `eco_ends`'s, whose netlist the same patch made. The bench
+row is that RTL's; on the mended RTL the ECO bench passes its twelve
+runs, `reset_write` among them, by hand and in CI.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -85,43 +86,33 @@ fit-loop rows are run `eco_ends`'s, whose netlist the same patch made.
 ## What is closed and open
 
 Closed: the specification and its ECO revision (`doc/interface.rst`), the
-reference model with the ECO option, the frozen RTL, the testbench with its
-measured pair figure, coverage and mutants, the four-state, chain-flush and
-fit-loop checks, constraints for both modes, and the base revision from RTL
-to GDS from a clean checkout with its sign-off (SIGNOFF PASS, run
-`clean2`): the timing ECO on the routed database trims the clock tree and
-swaps threshold voltages, then routes hold buffers with every other wire
-held, in the route rounds that the ECO also runs (`flow/route_rounds.sh`:
-later rounds route only the nets that the last markers name, a rule check
-after each splice steers them, and line ends at corner spacings are
-lengthened) (`runs/clean_base.rst` sections 4 to 6). The project's own
-checks pass on the base's final database, the clock tree check among
-them, and the plan's 3 ps margins for the late change hold at every
-endpoint. The ECO revision's patch, cases, checks and sign-off
-configuration stand in `eco/`, `tests/cases/z0_*` and
-`signoff/btag_slice_eco.toml`; its bench, coverage and mutants pass on
-the patched RTL (`runs/eco_function.rst`). The ECO's layout stages place
-new flops on chosen clock leaves, size new cells for slew, route base
-nets that cross new flops anew, route the changed nets with every other
-wire held and with the tracks beside the clock trunk kept free, route
-again in later rounds only the nets that the markers name, lengthen line
-ends at the corner spacings that the held-wire router cannot see, and
-swap threshold voltages on the routed result (`eco/README.rst` section
-5); its setup, hold, slew, clock slew, LVS, routing check, deck, skew
-and macro leads pass (run `eco_rounds`). The views of both revisions
-were written and read back from the final databases of runs `trim` and
-`eco_tile` with their sign-off extractions (`runs/views.rst` sections 7
-and 9).
+reference model with the ECO option, the RTL with the tree-row write
+mended, the testbench with its measured pair figure, coverage and
+mutants, the four-state, chain-flush and fit-loop checks, and
+constraints for both modes. The flow builds the base from RTL to GDS:
+the timing ECO on the routed database trims the clock tree and swaps
+threshold voltages, then routes hold buffers with every other wire held,
+in the route rounds that the ECO also runs (`flow/route_rounds.sh`),
+with port paths judged against each corner's mean clock arrival
+(`runs/clean3.rst` section 3). The ECO revision's patch, cases, checks
+and sign-off configuration stand in `eco/`, `tests/cases/z0_*` and
+`signoff/btag_slice_eco.toml`; its layout stages are described in
+`eco/README.rst` section 5.
 
-Open, and listed in `signoff/pending`: the ECO revision's cell count
-(299 against 250), so the ECO revision is not signed off. The ECO layout
-has not been built from a clean checkout, nor on run clean2's base: run
-clean2 made the base only, since both revisions take longer than one
-session. The base's make of run clean2 started one commit before the one
-it ended at (above). CI took 17 min 35 s on an otherwise idle machine
-and about 22 minutes beside other runs, against the aim of 20
-(`runs/ci_time.rst`). Five mutants survive; `tb/README.rst` gives the
-reason for each.
+Open, and listed in `signoff/pending`: the base's one corner spacing
+after the hold route of run clean3_hold, which the rule check after the
+splice left out among the markers on its tiles' edges, and the ECO
+revision's cell count (299 against 250 on run trim's base). The ECO
+revision has not been laid out on the mended RTL: its layout on run
+clean3_hold's base started during that base's sign-off and had not ended
+when the session closed. Outside `signoff`, the clock tree check of run clean3_hold misses one
+target: `u_bdt.u_row_hi`'s clock pin leads the register mean by 17.8 ps
+at FF against 20, where the clock trim had already swapped every
+repeater of its own chain. Its hold at FF is 0.34 ps under the plan's
+3 ps margin for the late change. No views exist of the
+mended RTL. CI took 17 min 35 s on an otherwise idle machine and 29 min
+39 s beside the hold route (`runs/ci_time.rst`), against the aim of 20.
+Five mutants survive; `tb/README.rst` gives the reason for each.
 
 ## Documents
 
