@@ -10,10 +10,9 @@ functional ECO on the routed base.
 
 ![Final database of run clean3_hold: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/clean3_base.png)
 
-The RTL of commit e2c8e8b writes a tree-row packet whose last word was
-taken before a reset, which the RTL of both laid-out revisions before it
-lost when the reset started in the next cycle (bench run `reset_write`).
-Neither revision is signed off on this RTL. The base revision was built
+The RTL completes a tree-row write whose last word was taken before a
+reset, whatever cycle the reset starts in (bench run `reset_write`,
+since commit e2c8e8b). Neither revision is signed off on this RTL. The base revision was built
 from an empty build folder to its timing ECO in run `clean3` and given
 its hold stage again at commit 1e3b41f in run `clean3_hold`, whose whole
 sign-off run passed every check but one: the routing check found one
