@@ -172,12 +172,38 @@ proc eco_drc_corners_in {rects box} {
   return $corners
 }
 
+# 1 where one of the first net's convex corners and one of the second's
+# face each other: outward directions opposite, the second corner on the
+# first's outward side along both axes, apart along at least one. Corners
+# level along one axis (the two shapes touch there, run length 0) face each
+# other too: on run clean3_hold's database sign-off's routing check found a
+# corner spacing between two M3 ends whose y extents met at 108.173 um,
+# 18 nm apart in x, which a strict test left out (runs/clean3.rst section
+# 3). Corners whose shapes overlap along one axis, by as little as 1 nm,
+# run side by side and are judged by the spacing rule, which the full
+# check does: on run eco_ends' database six such markers on tile edges were
+# named by this check and by neither of sign-off's checks.
+proc eco_drc_facing {firsts seconds} {
+  foreach first $firsts {
+    lassign $first x y sx sy
+    foreach second $seconds {
+      lassign $second u v su sv
+      if {$su != -$sx || $sv != -$sy} {
+        continue
+      }
+      set dx [expr {($u - $x) * $sx}]
+      set dy [expr {($v - $y) * $sy}]
+      if {$dx >= 0 && $dy >= 0 && $dx + $dy > 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # 1 where a corner spacing marker (box in um) between two nets has a
 # convex corner of each net's own shapes in its box, the two facing each
-# other across both axes. Corners whose shapes overlap along one axis, by
-# as little as 1 nm, run side by side and are judged by the spacing rule,
-# which the full check does: on run eco_ends' database six such markers on
-# tile edges were named by this check and by neither of sign-off's checks.
+# other (eco_drc_facing)
 proc eco_drc_real_corner {block sources layer x1 y1 x2 y2} {
   set names {}
   foreach source [regexp -all -inline {\S+} $sources] {
@@ -198,16 +224,7 @@ proc eco_drc_real_corner {block sources layer x1 y1 x2 y2} {
     }
     lappend found [eco_drc_corners_in [eco_trial_net_rects $net $layer] $box]
   }
-  foreach first [lindex $found 0] {
-    lassign $first x y sx sy
-    foreach second [lindex $found 1] {
-      lassign $second u v su sv
-      if {($u - $x) * $sx > 0 && ($v - $y) * $sy > 0 && ($x - $u) * $su > 0 && ($y - $v) * $sv > 0} {
-        return 1
-      }
-    }
-  }
-  return 0
+  return [eco_drc_facing [lindex $found 0] [lindex $found 1]]
 }
 
 # Check around the named nets; writes the kept markers to report and

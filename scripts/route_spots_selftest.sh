@@ -10,7 +10,10 @@
 # where it sends nets, the list and the number of keep-outs. The rounds'
 # line-end patches are added to the spliced DEF by def_patches.py, whose
 # cases name the exit status and a line of its output or of the DEF that
-# it writes. A case that does not give them fails the self-test.
+# it writes. The rule check's filter of corner spacings on the checker's
+# tile edges (flow/eco_drc.tcl, eco_drc_facing) runs on the corner pairs of
+# tests/cases/eco_drc_facing.tcl. A case that does not give them fails the
+# self-test.
 
 set -u
 cases=tests/cases
@@ -88,6 +91,18 @@ patch patch-good   def_patches_good.txt   0 "1 patches on 1 nets" "NEW M3 ( 3000
 patch patch-plain  def_patches_plain.txt  1 "net plain has no routing"
 patch patch-absent def_patches_absent.txt 1 "1 nets not found"
 patch patch-short  def_patches_short.txt  1 "unparsed line"
+
+# The rule check's tile-edge filter (flow/eco_drc.tcl) keeps a corner
+# spacing where both nets' corners face each other, level ones included
+out=$work/eco_drc_facing.out
+${OPENROAD:-openroad -exit -no_init} $cases/eco_drc_facing.tcl > "$out" 2>&1
+got=$?
+if [ $got -ne 0 ] || ! grep -qF "5 cases, 0 failed" "$out"; then
+  echo "route-spots-selftest: eco_drc_facing FAILED: exit $got (see $out)"
+  failed=$((failed + 1))
+else
+  echo "route-spots-selftest: eco_drc_facing gave exit 0 (5 cases, 0 failed)"
+fi
 
 echo "route-spots-selftest: $failed failed"
 test $failed -eq 0
