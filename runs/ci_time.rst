@@ -309,3 +309,19 @@ used 8 threads (``clean3.rst`` section 3):
 
 The run beside the route took 12 minutes more than section 10's on an idle
 machine, so the aim of 20 minutes holds only with the machine to itself.
+
+12. Whole run beside the base's own scripts
+===========================================
+
+``.ci/run`` in a fresh clone of commit 6b69157 (section 11's tests with
+the run records and README of run clean3_hold), with an empty HOME and the
+same 34 parts, ran while ``make signoff-scripts`` of run clean3_hold ended
+on the same machine:
+
+::
+
+  34 passed, 0 failed
+  real	35m59s
+
+The place-gp part's synthesis shared the machine with those scripts, so
+this run too is over the aim of 20 minutes.
