@@ -2,9 +2,9 @@
 .. clean3.rst : both revisions after the tree-row write mend
 .. ---------------------------------------------------------------------------
 
-====================================================
-Runs clean3 and clean3_hold: the mended RTL to GDS
-====================================================
+==================================================================
+Runs clean3, clean3_hold and clean3_edge: the mended RTL to GDS
+==================================================================
 
 1. Run clean3
 =============
@@ -149,20 +149,24 @@ plan's 3 ps margin at FF and 0.19 ps at SS; the margin is the late change's
 
 The ECO (``make eco-signoff``) started at 22:45 on run clean3_hold's
 final database, once the base sign-off's extraction was written, and was
-still in its first route round when this record was written. Its edit
-stage added 297 cells and removed 2. It has no result here.
+stopped at 23:37 in its first route round, to leave the machine to CI.
+Its edit stage added 297 cells and removed 2. It has no result; the ECO
+of section 9 ran on run clean3_edge's base.
 
 5. What these runs do not show
 ==============================
 
-* Neither revision is signed off on the mended RTL: the base misses one
-  corner spacing, and the ECO revision was not finished.
-* Run clean3_hold is not a build from an empty folder: its stages up to
-  the timing ECO are run clean3's, copied with their stamps.
+* Runs clean3 and clean3_hold sign off neither revision: clean3_hold's
+  base misses one corner spacing, which run clean3_edge mends (section
+  7); the ECO revision is judged in section 9.
+* Runs clean3_hold and clean3_edge are not builds from an empty folder:
+  their stages up to the timing ECO are run clean3's, copied with their
+  stamps, and clean3_edge's hold stage ran in clean3_hold's folder.
 * The macro clock lead at FF (17.9 ps against 20 after the trim) is the
   timing ECO stage's figure. ``make signoff-scripts`` ran on run
   clean3_hold's database from 23:25 (section 6).
-* No views were written from either run.
+* Views were written from run clean3_edge only (``views.rst`` section
+  11).
 
 6. Own scripts on run clean3_hold
 =================================
@@ -188,3 +192,128 @@ ps at SS and 17.8 to 30.5 ps at FF. The clock trim could lift
 chain was SLVT already (section 1); a swap of a shared buffer or a new
 repeater was not tried. The clock tree check's self-test was still running
 when this record was written.
+
+7. Run clean3_edge: corner spacings level along one axis
+========================================================
+
+The rule check after each splice (``flow/eco_drc.tcl``) leaves out the
+markers on its checker's tile edges, except corner spacings whose two
+nets have convex corners facing each other in the marker's box. The
+marker that sign-off found on run clean3_hold (section 3) has a box of
+zero height, (79.794, 108.173) to (79.812, 108.173) um on M3: the end of
+``net21640`` and the end of ``net22164`` meet level in y, 18 nm apart in
+x. The filter asked for corners apart along both axes, so it left the
+marker out. A check in a box around the spot on run clean3_hold's hold
+database reported it; with the filter of commit 4f57e0b (corners level
+along one axis face each other too), the check around that stage's
+routed nets keeps this marker and no other tile-edge marker (1 kept, 280
+left out, 13 minutes at 4 threads).
+
+Run clean3_edge is run clean3_hold's build folder with the hold stage and
+the final database made again at commit 4f57e0b (8 threads, 01:23 to
+02:24); the stamps found every stage up to the timing ECO unchanged:
+
+=========================== ========== ===============================================
+Step                        Ended      Result
+=========================== ========== ===============================================
+Hold selection, buffers     01:31      50 buffers, 100 changed nets (as in section 3)
+Hold route, rounds 1 and 2  01:49      router markers 2 in round 1 (2 nets sent on),
+                                       0 in round 2
+Rule check, line-end step   02:13      116 markers, 1 corner spacing on a tile edge
+                                       kept; 30 corner spacings mended on 21 nets, 86
+                                       end-of-line keep-outs of held nets; clean after
+                                       2 rounds
+Final database and GDS      02:24
+=========================== ========== ===============================================
+
+Its sign-off run (8 threads, ``--record``, 02:24 to 03:07, beside the ECO
+at 6 threads) passed the routing check and every other check; it ended
+``SIGNOFF FAIL`` only because the pending row ``btag_slice:routing``
+then named nothing that failed. Commit 0219a49 removed the row, and the
+whole run again on the same database (8 threads, ``--record``, its own
+output folder, 03:08 to 03:57, beside the ECO) ended::
+
+  PASS  routing      5 of 5 items passed, 2664 s
+  SIGNOFF PASS btag_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================== ======================
+Figure                              Run clean3_edge
+=================================== ======================
+Setup at SS (func; shift)           +10.21 ps; +6716 ps
+Hold at FF / SS / TT                +2.66 / +2.81 / +3.83 ps
+Clock slew at TT, clock skew        52.8 ps, 45.0 ps
+Routing check, deck                 0 markers, 0
+LVS                                 clean
+Static IR drop at TT, VDD and VSS   0.80%, 0.69%
+Power on the workload at TT         109.6 mW
+Cells (buffers and ties aside)      149,293
+Wire length                         751,041 um
+=================================== ======================
+
+Timing, power and wire length equal run clean3_hold's: the line-end
+patches add metal of a few nanometres. Hold at FF is still 0.34 ps under
+the plan's 3 ps margin for the late change; the worst hold path runs from
+``u_lane0.phi_pipe[0][82]`` to a scan input of ``u_loader``.
+
+8. Own scripts on run clean3_edge, and the macro clock lead
+===========================================================
+
+``make signoff-scripts`` on run clean3_edge's final database and the
+sign-off extraction of section 7 reported:
+
+::
+
+  slvt_share: 12187 of 169199 cells SLVT, 7.20% (limit 28%)
+  four-state run: 84 cycles, 15 of 15 readback words matched, 0 errors
+  scan flush: PASS 16 chains
+  PASS fit loop: 16 cycles (limit 16), 17 loops regular
+  clock_tree_check: every clock tree target met at SS
+  PASS skew over all registers: earliest u_lane1.phi_pipe\[1\]\[195\]$_DFF_P_, latest u_cfg.invsig\[49\]$_DFF_P_, 28.4 ps (target 30)
+  FAIL macro offset u_bdt.u_row_hi.u_macro: too late, 17.8 ps ahead of the register mean (target 20 to 40)
+  clock_tree_check: 1 failures at FF
+  signoff-scripts: 1 failed
+
+The constraint and floorplan checks and the clock tree check's
+self-test (six damaged trees and a missing database, each rejected)
+passed.
+
+The clock tree is run clean3_hold's (the hold stage adds no clock
+buffer), so ``u_bdt.u_row_hi`` still leads the register mean by 17.8 ps
+at FF, against 20, and by 58.3 ps at SS, against at most 60. Its clock
+runs through ten buffers from the clock input at the south edge, east
+along the core and then north to the macro's pin at the north-east
+corner, about 280 um of wire. A trial in OpenSTA on run clean3_hold's
+database and sign-off extraction (not a flow stage; the cell replaced in
+memory, the parasitics kept) measured two moves on that chain:
+
+=========================================== ================ ================
+Change                                      Lead at FF (ps)  Lead at SS (ps)
+=========================================== ================ ================
+None                                        17.8             58.3
+``clkbuf_macro_tap_0`` BUFx4 to BUFx12 SLVT 20.4             65.2
+``clkbuf_macro_rep_0_1`` BUFx12 to BUFx16f  19.3             61.1
+=========================================== ================ ================
+
+The two moves shifted the lead at SS 2.7 and 1.9 times as far as at FF:
+a cell on this chain takes about twice as long at SS (the tap 29.1 ps
+against 15.3, a repeater 25.3 against 13.9). The FF lead needs 2.2 ps
+more while the SS lead has 1.7 ps to spare, so a faster cell on the
+chain, which moves SS at least as far as FF, cannot meet both. Sign-off reads SS and FF with one
+set of RC rules, so a shorter wire moves both leads alike; a shorter
+chain wire on the upper layers together with slower cells could meet
+both. That needs the chain routed again and was not tried. The target stays missed at FF.
+
+9. The ECO revision on run clean3_edge
+======================================
+
+``make eco-signoff NUM_CORES=6`` started at 02:27 on run clean3_edge's
+final database, once the base sign-off's extraction was written. Its edit
+stage gave 628 changed nets, 297 new cells and 2 removed, as on run
+clean3_hold's base (section 4). Round 1 of its route (6 threads, 168,702
+held nets) went from 2,799 router markers after pass 0 to 81 after
+pass 7, with a peak of 21.9 GB; in pass 8, the first on stubborn tiles,
+the router grew to 26 GB in two minutes while the base's sign-off run,
+its own scripts and views shared the machine, and the kernel ended it at
+03:20 for want of memory (47 GB in all). ``make views-revision
+REVISION=eco``, which the same script ran next, started the ECO's layout
+again at 03:20 from the same edit.

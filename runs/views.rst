@@ -271,3 +271,35 @@ Every figure equals run trim's views (section 7). The LEF and the
 netlist are byte for byte those of run trim; the GDS and the Liberty
 files differ (the hold route's wires, and the models' contents were not
 compared line by line). These views are not part of release 1.0.
+
+11. Base views of run clean3_edge
+=================================
+
+``make views-revision REVISION=base NUM_CORES=4``, in the clone of run
+clean3_edge (``clean3.rst`` section 7, the RTL with the tree-row write
+mended), wrote the base's views from that run's final database with the
+SS, TT and FF SPEFs of its first whole sign-off run into
+``build/views/base``, and read them back (03:35 to 03:44):
+
+::
+
+  check_views: 7 copied views equal their sources
+  check_views: btag_slice_ss.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 282.2 to 365.6 ps
+  check_views: btag_slice_tt.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 217.3 to 280.2 ps
+  check_views: btag_slice_ff.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 177.4 to 231.3 ps
+  check_views: views_top links u_slice to btag_slice (287.010 x 179.280 um, 233 pins)
+  check_views: views_top at SS, clk to dec_valid 442.7 ps, 180 inputs timed, hold requirement up to 290.9 ps
+  check_views: views_top at TT, clk to dec_valid 330.2 ps, 180 inputs timed, hold requirement up to 215.0 ps
+  check_views: views_top at FF, clk to dec_valid 266.0 ps, 180 inputs timed, hold requirement up to 176.1 ps
+  check_views: 11 views in build/views/base, every one present, read back and alike
+  check_view_sdc: btag_slice_func.sdc read on btag_slice.v (169299 instances) with no warning, 1 clock
+  check_view_sdc: btag_slice_shift.sdc read on btag_slice.v (169299 instances) with no warning, 1 clock
+
+That sign-off run failed only on the pending row that it made obsolete;
+the run of the same database after the row's removal is the one of record
+(``clean3.rst`` section 7), and its extraction was not used here. Clock
+latencies and the clock-to-output of ``dec_valid`` are 9 to 58 ps shorter
+than run clean2's views (section 10), a different layout of another RTL;
+the difference was not traced path by path. The hold requirement at the
+inputs is up to 17.4 ps longer at SS. These views are not part of release
+1.0.

@@ -8,24 +8,23 @@ ASAP7, accepts one jet every 24 cycles with 16 fitted pairs, and is hardened
 flat with ten SRAM macros. A second revision adds the z0 pair cut as a
 functional ECO on the routed base.
 
-![Final database of run clean3_hold: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/clean3_base.png)
+![Final database of run clean3_edge: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/clean3_base.png)
 
 The RTL completes a tree-row write whose last word was taken before a
 reset, whatever cycle the reset starts in (bench run `reset_write`,
-since commit e2c8e8b). Neither revision is signed off on this RTL. The base revision was built
-from an empty build folder to its timing ECO in run `clean3` and given
-its hold stage again at commit 1e3b41f in run `clean3_hold`, whose whole
-sign-off run passed every check but one: the routing check found one
-corner spacing on M3 between a hold buffer's net and a held net, which
-stands in `signoff/pending` (`runs/clean3.rst`). The ECO revision was
-not laid out on this RTL; its figures below are those of run
-`eco_rounds`, on run trim's base, whose RTL lost the write.
+since commit e2c8e8b). The base revision of this RTL is **signed off**:
+run `clean3` built it from an empty build folder to its timing ECO, run
+`clean3_edge` gave it the hold stage of commit 4f57e0b, and the whole
+sign-off run of that database at commit 0219a49 ended SIGNOFF PASS
+(`runs/clean3.rst` section 7). The ECO revision is not signed off on
+this RTL; its figures below are those of run `eco_rounds`, on run
+trim's base, whose RTL lost the write.
 
 **Release 1.0** is git tag `v1.0` (commit 3158068), made before the
 mend: its base revision signed off, its ECO revision delivered from run
 `eco_tile`, and its views those of `runs/views.rst` sections 7 and 9.
-Its RTL loses a tree-row write that a reset meets in the next cycle. No
-views have been written from the mended RTL.
+Its RTL loses a tree-row write that a reset meets in the next cycle. The
+base views of the mended RTL are those of `runs/views.rst` section 11.
 
 ## Results
 
@@ -38,22 +37,22 @@ their rows say so.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `clean3_hold`, 1e3b41f | met |
-| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `clean3_hold`, 1e3b41f | met |
-| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `clean3_hold`, 1e3b41f | met |
-| Tree-row and track-table writes kept through a reset | kept | kept for a reset from each of the 8 cycles after the last word | sign-off bench `reset_write`, run `clean3_hold`, 1e3b41f | met |
-| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `clean3_hold`, 1e3b41f | met |
-| Cell count | 1.5 x 200,000 | 149,293, buffers and ties aside | sign-off, run `clean3_hold`, 1e3b41f | met |
-| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `clean3_hold`, 1e3b41f | met |
-| SLVT share | at most 28% | 7.20% | `make check-slvt`, run `clean3_hold`, 1e3b41f | met |
-| Setup at SS, extracted | 1039.6 ps | +10.21 ps, both modes | sign-off, run `clean3_hold`, 1e3b41f | met, with the plan's 3 ps margin; estimate through the macros |
-| Hold at SS and FF, extracted | 0 | +2.66 ps at FF, +2.81 ps at SS | sign-off, run `clean3_hold`, 1e3b41f | met, 0.34 ps under the plan's 3 ps margin at FF; estimate through the macros |
-| Clock slew | 60 ps | 52.8 ps at TT | sign-off, run `clean3_hold`, 1e3b41f | met |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 46.7 ps at SS, 28.4 ps at FF | `make clock-tree`, run `clean3_hold`, 1e3b41f | met |
-| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 44.3 to 58.3 ps at SS, 17.8 to 30.5 ps at FF | `make clock-tree`, run `clean3_hold`, 1e3b41f | missed at FF by `u_bdt.u_row_hi` (17.8 ps) |
-| Routing, antennas, DRC, LVS | clean | one corner spacing on M3 in the routing check; deck and LVS clean; antennas not judged (the kit has no antenna rules) | sign-off, run `clean3_hold`, 1e3b41f | missed (routing) |
-| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `clean3_hold`, 1e3b41f | met |
-| Power on the workload at TT | | 109.6 mW | sign-off, run `clean3_hold`, 1e3b41f | figure, estimate for the macros |
+| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `clean3_edge`, 4f57e0b | met |
+| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `clean3_edge`, 4f57e0b | met |
+| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `clean3_edge`, 4f57e0b | met |
+| Tree-row and track-table writes kept through a reset | kept | kept for a reset from each of the 8 cycles after the last word | sign-off bench `reset_write`, run `clean3_edge`, 4f57e0b | met |
+| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `clean3_edge`, 4f57e0b | met |
+| Cell count | 1.5 x 200,000 | 149,293, buffers and ties aside | sign-off, run `clean3_edge`, 4f57e0b | met |
+| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `clean3_edge`, 4f57e0b | met |
+| SLVT share | at most 28% | 7.20% | `make check-slvt`, run `clean3_edge`, 4f57e0b | met |
+| Setup at SS, extracted | 1039.6 ps | +10.21 ps, both modes | sign-off, run `clean3_edge`, 4f57e0b | met, with the plan's 3 ps margin; estimate through the macros |
+| Hold at SS and FF, extracted | 0 | +2.66 ps at FF, +2.81 ps at SS | sign-off, run `clean3_edge`, 4f57e0b | met, 0.34 ps under the plan's 3 ps margin at FF; estimate through the macros |
+| Clock slew | 60 ps | 52.8 ps at TT | sign-off, run `clean3_edge`, 4f57e0b | met |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 46.7 ps at SS, 28.4 ps at FF | `make clock-tree`, run `clean3_edge`, 4f57e0b | met |
+| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 44.3 to 58.3 ps at SS, 17.8 to 30.5 ps at FF | `make clock-tree`, run `clean3_edge`, 4f57e0b | missed at FF by `u_bdt.u_row_hi` (17.8 ps) |
+| Routing, antennas, DRC, LVS | clean | clean; antennas not judged (the kit has no antenna rules) | sign-off, run `clean3_edge`, 4f57e0b | met |
+| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `clean3_edge`, 4f57e0b | met |
+| Power on the workload at TT | | 109.6 mW | sign-off, run `clean3_edge`, 4f57e0b | figure, estimate for the macros |
 
 The ECO revision is **not signed off**. The table below gives its layout
 on run `trim`'s base (run `eco_rounds`, flow of commit 612be37, at 6
@@ -93,24 +92,25 @@ the timing ECO on the routed database trims the clock tree and swaps
 threshold voltages, then routes hold buffers with every other wire held,
 in the route rounds that the ECO also runs (`flow/route_rounds.sh`),
 with port paths judged against each corner's mean clock arrival
-(`runs/clean3.rst` section 3). The ECO revision's patch, cases, checks
+(`runs/clean3.rst` section 3), and a rule check after each splice that
+keeps corner spacings on its tiles' edges, level ones included
+(section 7). The ECO revision's patch, cases, checks
 and sign-off configuration stand in `eco/`, `tests/cases/z0_*` and
 `signoff/btag_slice_eco.toml`; its layout stages are described in
 `eco/README.rst` section 5.
 
-Open, and listed in `signoff/pending`: the base's one corner spacing
-after the hold route of run clean3_hold, which the rule check after the
-splice left out among the markers on its tiles' edges, and the ECO
-revision's cell count (299 against 250 on run trim's base). The ECO
-revision has not been laid out on the mended RTL: its layout on run
-clean3_hold's base started during that base's sign-off and had not ended
-when the session closed. Outside `signoff`, the clock tree check of run clean3_hold misses one
-target: `u_bdt.u_row_hi`'s clock pin leads the register mean by 17.8 ps
-at FF against 20, where the clock trim had already swapped every
-repeater of its own chain. Its hold at FF is 0.34 ps under the plan's
-3 ps margin for the late change. No views exist of the
-mended RTL. CI took 17 min 35 s on an otherwise idle machine and 29 min
-39 s beside the hold route (`runs/ci_time.rst`), against the aim of 20.
+Open, and listed in `signoff/pending`: the ECO revision's cell count
+(299 against 250 on run trim's base). The ECO revision has not been
+signed off on the mended RTL (`runs/clean3.rst` section 9). Outside
+`signoff`, the clock tree check of run clean3_edge misses one target:
+`u_bdt.u_row_hi`'s clock pin leads the register mean by 17.8 ps at FF
+against 20, while its lead at SS is 58.3 ps against at most 60. A faster
+cell on its chain moves the SS lead further than the FF lead, so no swap
+or resize meets both; the chain would have to be routed again
+(`runs/clean3.rst` section 8). Hold at FF is 0.34 ps under the plan's
+3 ps margin for the late change. CI took 17 min 35 s on an otherwise
+idle machine and 29 min 39 s to 35 min 59 s beside other runs
+(`runs/ci_time.rst`), against the aim of 20.
 Five mutants survive; `tb/README.rst` gives the reason for each.
 
 ## Documents
