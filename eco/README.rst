@@ -329,8 +329,13 @@ database, ``signoff run signoff/btag_slice_eco.toml --record`` into
 
 The points below were not met or not checked.
 
-* The ECO has not been laid out on run clean2's base, which the flow now
-  builds from a clean checkout (``runs/clean_base.rst`` section 6). On run
+* On run clean3_edge's base (the RTL with the tree-row write mended,
+  ``runs/clean3.rst`` section 9) the layout routed clean in three rounds,
+  but sign-off finds one hold miss at every corner (-6.19 ps at FF) at
+  the scan input of ``u_lane1.z0_reject_q``, which no stage of the ECO
+  buffers, and the clock tree check finds lane 1's gated group 43.7 ps
+  wide at SS (target 35) with that register last; that sign-off run was
+  stopped before its routing, deck, LVS and power checks ended. On run
   trim's base, run ``eco_rounds`` (``runs/eco_z0.rst`` section 19) passes
   setup, hold, slew, clock slew, LVS, the routing check, the deck and
   every clock tree target; ``make eco-scripts`` was not run on it. Run

@@ -325,3 +325,16 @@ on the same machine:
 
 The place-gp part's synthesis shared the machine with those scripts, so
 this run too is over the aim of 20 minutes.
+
+13. Whole run beside the ECO's route rounds
+===========================================
+
+``.ci/run`` in a fresh clone of commit 4cab7fb (the rule check's
+tile-edge filter and its cases in the route-spots self-test), with an
+empty HOME and the same 34 parts, ran from 04:19 while the ECO's route
+rounds used 6 threads (``clean3.rst`` section 9):
+
+::
+
+  34 passed, 0 failed
+  real	38m10.884s

@@ -158,7 +158,8 @@ of section 9 ran on run clean3_edge's base.
 
 * Runs clean3 and clean3_hold sign off neither revision: clean3_hold's
   base misses one corner spacing, which run clean3_edge mends (section
-  7); the ECO revision is judged in section 9.
+  7); the ECO revision's layout on run clean3_edge fails hold at one
+  scan input and has no sign-off verdict (section 9).
 * Runs clean3_hold and clean3_edge are not builds from an empty folder:
   their stages up to the timing ECO are run clean3's, copied with their
   stamps, and clean3_edge's hold stage ran in clean3_hold's folder.
@@ -316,4 +317,64 @@ the router grew to 26 GB in two minutes while the base's sign-off run,
 its own scripts and views shared the machine, and the kernel ended it at
 03:20 for want of memory (47 GB in all). ``make views-revision
 REVISION=eco``, which the same script ran next, started the ECO's layout
-again at 03:20 from the same edit.
+again at 03:20 from the same edit, and the route rounds ran as below (6
+threads; from 03:57 alone on the machine but for CI from 04:19 to 04:57):
+
+=========== ======== ============================================== ==============================================
+Round       Ended    Route                                          Check after the splice
+=========== ======== ============================================== ==============================================
+1           04:18    628 nets; router markers 2,799 after pass 0,   not run: 65 router markers send 57 nets
+                     81 after pass 7, 65 after pass 8; peak 32 GB
+2           04:38    57 nets; 5, then 0 markers; peak 13.0 GB       427 markers: 256 corner spacings mended on 175
+                                                                    nets; then 4 markers name routed nets and
+                                                                    send 4 nets with 4 keep-outs
+3           05:13    4 nets; 0 markers                              7 corner spacings mended on 4 nets; 171
+                                                                    end-of-line keep-outs of held nets: clean
+=========== ======== ============================================== ==============================================
+
+The rounds ended clean at 05:43. The threshold-voltage stage (its own
+extraction, three corners in one session) found no setup path under its
+3 ps margin at SS and six hold endpoints under 3 ps at FF, the worst at
+-6.08 ps; it kept 3 of 6 swaps and left three endpoints under the
+margin, the worst at -6.19 ps. The final database and GDS were written
+at 06:01.
+
+The ECO's sign-off run (``make eco-signoff-run``, 8 threads) started at
+06:01:48. By 06:16 these checks had ended:
+
+::
+
+  PASS  lock, size, placement, bench (15 of 15), structure, design, grid, coverage,
+        crossings, macros, equiv, frozen, electrical, parasitics, corners
+  FAIL  slack        30 of 36 items passed, 749 s
+          fail hold/func/SS: -0.001431 ns (at least 0), u_lane1.phi_pipe[0][240]$_DFF_P_/QN to u_lane1.z0_reject_q$_SDFF_PN0_/SI; 1 of 38811 endpoints miss
+          fail hold/func/TT: -0.003567 ns (at least 0), same path
+          fail hold/func/FF: -0.006187 ns (at least 0), same path
+          (and the same three in mode shift)
+
+Setup at SS is +3.8 ps. One hold path misses at every corner: the scan
+input of lane 1's cut register ``z0_reject_q``, fed straight from
+``u_lane1.phi_pipe[0][240]``. The ECO's stages have no hold buffer step;
+its threshold-voltage stage tried the cut register's SLVT twin and did
+not keep it. The run was stopped at 06:16, before the routing check, the
+deck, LVS, power, IR drop, the gate-level runs, mutants and goals had
+ended, to leave the machine to CI ahead of this record. The ECO revision
+therefore has no sign-off verdict on the mended RTL, and it fails hold.
+
+``make eco-scripts`` on this database and the sign-off run's extraction
+(06:05 to 06:16) reported:
+
+::
+
+  four-state run: 84 cycles, 15 of 15 readback words matched, 0 errors
+  PASS fit loop: 16 cycles (limit 16), 17 loops regular
+  scan flush: PASS 16 chains
+  slvt_share: 12338 of 169494 cells SLVT, 7.28% (limit 28%)
+  PASS skew over all registers: earliest u_lane1.phi_pipe\[1\]\[195\]$_DFF_P_, latest u_cfg.invsig\[49\]$_DFF_P_, 46.8 ps (target 50)
+  FAIL group skew u_lane1.u_lane_gate.u_icg: earliest u_lane1.phi_pipe\[1\]\[195\]$_DFF_P_, latest u_lane1.z0_reject_q$_SDFF_PN0_, 43.7 ps over 6128 registers (target 35)
+  clock_tree_check: 1 failures at SS
+
+The same cut register is the latest sink of lane 1's gated group at SS.
+The FF half of the clock tree check and its self-test had not ended when
+the scripts were stopped with the sign-off run. ECO views: ``views.rst``
+section 12.

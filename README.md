@@ -16,15 +16,20 @@ since commit e2c8e8b). The base revision of this RTL is **signed off**:
 run `clean3` built it from an empty build folder to its timing ECO, run
 `clean3_edge` gave it the hold stage of commit 4f57e0b, and the whole
 sign-off run of that database at commit 0219a49 ended SIGNOFF PASS
-(`runs/clean3.rst` section 7). The ECO revision is not signed off on
-this RTL; its figures below are those of run `eco_rounds`, on run
-trim's base, whose RTL lost the write.
+(`runs/clean3.rst` section 7). The ECO revision is **not signed off**
+on this RTL: its layout on run clean3_edge's base routed clean in three
+rounds, but misses hold by 6.19 ps at FF (1.43 ps at SS) at one path, the
+scan input of lane 1's new cut register `u_lane1.z0_reject_q`, and its
+sign-off run was stopped before its end (`runs/clean3.rst` section 9).
+The ECO table below gives run `eco_rounds`, on run trim's base, whose
+RTL lost the write.
 
 **Release 1.0** is git tag `v1.0` (commit 3158068), made before the
 mend: its base revision signed off, its ECO revision delivered from run
 `eco_tile`, and its views those of `runs/views.rst` sections 7 and 9.
 Its RTL loses a tree-row write that a reset meets in the next cycle. The
-base views of the mended RTL are those of `runs/views.rst` section 11.
+base views of the mended RTL are those of `runs/views.rst` section 11,
+and its ECO views, from a database without a verdict, section 12.
 
 ## Results
 
@@ -101,7 +106,12 @@ and sign-off configuration stand in `eco/`, `tests/cases/z0_*` and
 
 Open, and listed in `signoff/pending`: the ECO revision's cell count
 (299 against 250 on run trim's base). The ECO revision has not been
-signed off on the mended RTL (`runs/clean3.rst` section 9). Outside
+signed off on the mended RTL: on run clean3_edge's base it misses hold at
+the scan input of `u_lane1.z0_reject_q` (-6.19 ps at FF), for which the
+ECO's stages have no hold-buffer step, and lane 1's gated clock group
+spreads 43.7 ps at SS against 35 with that register last; the rest of
+its sign-off (routing, deck, LVS, power, gate-level runs, mutants,
+goals) was not run to the end (`runs/clean3.rst` section 9). Outside
 `signoff`, the clock tree check of run clean3_edge misses one target:
 `u_bdt.u_row_hi`'s clock pin leads the register mean by 17.8 ps at FF
 against 20, while its lead at SS is 58.3 ps against at most 60. A faster
@@ -146,7 +156,8 @@ flush, each with its self-test, the self-test of the testbench's
 fitted-pair figure against a damaged lane, the flow through global
 placement, the constraint, floorplan and SLVT checks with their self-tests,
 and `signoff run --early` on the placed database, and the self-test of
-the held-wire route rounds' net choice and line-end patches. The ECO
+the held-wire route rounds' net choice, line-end patches and
+the tile-edge filter of corner spacings. The ECO
 revision adds its bench, coverage and mutants and its four-state check
 with self-test, on the patched RTL. These run as 34 parts side by side
 within 15 threads, each
