@@ -443,6 +443,37 @@ proc eco_key_less {a b} {
   return 0
 }
 
+# Scan enable of a flop from the register of its leaf nearest to the
+# point {x y}; returns that register
+proc eco_scan_enable {flop point} {
+  set leaf [[$flop findITerm CLK] getNet]
+  set nearest ""
+  set best_distance 1e12
+  lassign $point x y
+  foreach sink [eco_sinks $leaf] {
+    set enable [$sink findITerm SE]
+    if {$sink eq $flop || $enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      continue
+    }
+    lassign [eco_center [list $sink]] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $sink
+    }
+  }
+  if {$nearest eq ""} {
+    eco_fail "leaf [$leaf getName] has no register with a scan enable"
+  }
+  set pin [$flop findITerm SE]
+  if {[$pin getNet] ne "NULL"} {
+    dict set ::changed [[$pin getNet] getName] 1
+    $pin disconnect
+  }
+  $pin connect [eco_net [[[$nearest findITerm SE] getNet] getName]]
+  return $nearest
+}
+
 set place [dict create]
 set leaves_taken [dict create]
 foreach flop $new_flops {
@@ -499,27 +530,7 @@ foreach flop $new_flops {
   dict set leaves_of $root $leaves
   set sinks [eco_sinks $leaf]
   dict set place [$flop getName] [eco_center [lsearch -all -inline -not $sinks $flop]]
-
-  # Scan enable from the nearest register of the leaf
-  set nearest ""
-  set best_distance 1e12
-  lassign [dict get $place [$flop getName]] x y
-  foreach sink $sinks {
-    set enable [$sink findITerm SE]
-    if {$sink eq $flop || $enable eq "NULL" || [$enable getNet] eq "NULL"} {
-      continue
-    }
-    lassign [eco_center [list $sink]] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set nearest $sink
-    }
-  }
-  if {$nearest eq ""} {
-    eco_fail "leaf $best has no register with a scan enable"
-  }
-  [$flop findITerm SE] connect [eco_net [[[$nearest findITerm SE] getNet] getName]]
+  set nearest [eco_scan_enable $flop [dict get $place [$flop getName]]]
   eco_log "[$flop getName] on $best ([llength $sinks] sinks), scan enable of [$nearest getName]"
 }
 
@@ -594,11 +605,14 @@ proc eco_leaf_of {inst} {
 
 set splice_reach [expr {60 * [$block getDbUnitsPerMicron]}]
 set spliced {}
-foreach flop $new_flops {
+
+# Splice a flop standing at {x y} into a chain by the rule above
+proc eco_splice {flop point} {
+  global chains leaves_of flop_root splice_reach changed spliced
   set own [eco_leaf_of $flop]
   set leaves [dict get $leaves_of [dict get $flop_root [$flop getName]]]
   set shortest [tcl::mathfunc::min {*}[lmap {name links} $chains {llength $links}]]
-  lassign [dict get $place [$flop getName]] x y
+  lassign $point x y
   set best ""
   set best_key ""
   dict for {name links} $chains {
@@ -656,10 +670,45 @@ foreach flop $new_flops {
   $input connect $output
   dict set changed [$link getName] 1
   dict set changed [$output getName] 1
+  # The next register's link is now the new flop's output
+  set links [lreplace $links $index $index [list $next $output]]
   dict set chains $name [linsert $links $index [list $flop $link]]
   lappend spliced [list [$flop getName] $name [$next getName]]
   eco_log [format "%s spliced into %s ahead of %s, %s, %.1f um away" [$flop getName] $name [$next getName] \
              $rule [expr {$best_distance / 1000.0}]]
+}
+
+# Take a spliced flop out of its chain again: the next register reads the
+# flop's link once more
+proc eco_unsplice {flop} {
+  global chains changed spliced
+  dict for {name links} $chains {
+    set index [lsearch -exact [lmap entry $links {lindex $entry 0}] $flop]
+    if {$index < 0} {
+      continue
+    }
+    if {$index + 1 >= [llength $links]} {
+      eco_fail "[$flop getName] ends chain $name"
+    }
+    set link [lindex $links $index 1]
+    set next [lindex $links $index+1 0]
+    set input [$next findITerm SI]
+    $input disconnect
+    $input connect $link
+    [$flop findITerm SI] disconnect
+    dict set changed [$link getName] 1
+    dict set changed [[[$flop findITerm QN] getNet] getName] 1
+    set links [lreplace $links $index+1 $index+1 [list $next $link]]
+    dict set chains $name [lreplace $links $index $index]
+    set spliced [lsearch -all -inline -not -index 0 -exact $spliced [$flop getName]]
+    eco_log "[$flop getName] taken out of $name ahead of [$next getName]"
+    return
+  }
+  eco_fail "[$flop getName] is in no scan chain"
+}
+
+foreach flop $new_flops {
+  eco_splice $flop [dict get $place [$flop getName]]
 }
 set lengths [lmap {name links} $chains {llength $links}]
 eco_log "scan chains now of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
@@ -1002,44 +1051,53 @@ proc eco_net_slew {net} {
   return $worst
 }
 
-for {set round 1} {$round <= 8} {incr round} {
-  set grown_for_slew 0
-  set over 0
+# Grow the drivers of new cells' nets over the slew target; returns the
+# number of cells grown
+proc eco_slew_rounds {label} {
+  global new_cells slew_target
+  set total 0
+  for {set round 1} {$round <= 8} {incr round} {
+    set grown_for_slew 0
+    set over 0
+    foreach inst $new_cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[eco_net_slew $net] <= $slew_target} {
+          continue
+        }
+        incr over
+        set stronger [eco_stronger [$inst getMaster]]
+        if {$stronger ne "NULL"} {
+          $inst swapMaster $stronger
+          incr grown_for_slew
+        }
+      }
+    }
+    incr total $grown_for_slew
+    eco_log "$label: slew round $round: $over nets of new cells over $slew_target ps, $grown_for_slew drivers made larger"
+    if {$grown_for_slew == 0} {
+      break
+    }
+  }
+  set left {}
   foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[eco_net_slew $net] <= $slew_target} {
-        continue
-      }
-      incr over
-      set stronger [eco_stronger [$inst getMaster]]
-      if {$stronger ne "NULL"} {
-        $inst swapMaster $stronger
-        incr grown_for_slew
+      if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        set value [eco_net_slew $net]
+        if {$value > $slew_target} {
+          lappend left [format "%s %.1f ps" [$net getName] $value]
+        }
       }
     }
   }
-  eco_log "slew round $round: $over nets of new cells over $slew_target ps, $grown_for_slew drivers made larger"
-  if {$grown_for_slew == 0} {
-    break
-  }
+  eco_log "$label: nets of new cells over $slew_target ps: [llength $left] [join [lrange $left 0 9] {, }]"
+  return $total
 }
-set left {}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      set value [eco_net_slew $net]
-      if {$value > $slew_target} {
-        lappend left [format "%s %.1f ps" [$net getName] $value]
-      }
-    }
-  }
-}
-eco_log "nets of new cells over $slew_target ps after sizing: [llength $left] [join [lrange $left 0 9] {, }]"
+eco_slew_rounds "after sizing"
 foreach flop $new_flops {
   eco_log [format "%s is %s, its output %.1f ps at SS estimated" [$flop getName] [[$flop getMaster] getName] \
              [eco_net_slew [[$flop findITerm QN] getNet]]]
@@ -1071,6 +1129,85 @@ foreach entry $held {
   }
 }
 estimate_parasitics -placement
+
+# Legalise the cells in free with every other cell locked; a locked cell
+# that moves stops the stage
+proc eco_legalise {free label} {
+  global block held new_cells
+  set locked {}
+  foreach entry $held {
+    lappend locked [list [lindex $entry 0] [[lindex $entry 0] getLocation]]
+  }
+  foreach inst $new_cells {
+    if {$inst ni $free} {
+      lappend locked [list $inst [$inst getLocation]]
+    }
+  }
+  foreach entry $locked {
+    [lindex $entry 0] setPlacementStatus LOCKED
+  }
+  foreach inst $free {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach entry $locked {
+    [lindex $entry 0] setPlacementStatus PLACED
+  }
+  foreach entry $locked {
+    lassign $entry inst location
+    if {[$inst getLocation] ne $location} {
+      eco_fail "locked cell [$inst getName] moved in legalisation ($label)"
+    }
+  }
+}
+set leaf_moved {}
+
+# The register ahead of a flop in its scan chain
+proc eco_ahead {flop} {
+  global chains
+  dict for {name links} $chains {
+    set index [lsearch -exact [lmap entry $links {lindex $entry 0}] $flop]
+    if {$index > 0} {
+      return [lindex $links $index-1 0]
+    }
+  }
+  eco_fail "[$flop getName] has no register ahead of it in a scan chain"
+}
+
+# Delay buffers ahead of a flop's scan input, in series, placed at the
+# flop and legalised with every other cell locked. Each is a new cell and
+# counts against the ECO's cell limit. ECO_SI_DELAY_BUFFERS sets their
+# number (2 unless set).
+set si_delay_buffers [expr {[info exists ::env(ECO_SI_DELAY_BUFFERS)] && $::env(ECO_SI_DELAY_BUFFERS) ne "" ?
+                            $::env(ECO_SI_DELAY_BUFFERS) : 2}]
+proc eco_si_delay {flop count} {
+  global block new_cells fresh changed
+  set master [eco_master BUFx2_ASAP7_75t_L]
+  set pin [$flop findITerm SI]
+  set input [$pin getNet]
+  $pin disconnect
+  lassign [eco_center [list $flop]] x y
+  set stem "eco_z0_si_delay_[lindex [split [$flop getName] .] 0]"
+  set buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${stem}_$index]
+    eco_supply $buffer
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${stem}_net_$index]
+    $output setSigType SIGNAL
+    [$buffer findITerm Y] connect $output
+    dict set changed [$input getName] 1
+    dict set changed [$output getName] 1
+    lappend new_cells $buffer
+    dict set fresh [$buffer getName] 1
+    lappend buffers $buffer
+    set input $output
+  }
+  $pin connect $input
+  eco_legalise $buffers "delay buffers of [$flop getName]"
+}
 
 # A cut register whose worst path starts on another leaf of its clock
 # moves to that leaf, so that the two clock paths are common up to the
@@ -1110,10 +1247,39 @@ foreach flop $new_flops {
   foreach name [list $own $leaf] {
     dict set changed $name 1
   }
+  # The scan input was spliced behind a register of the first leaf. It is
+  # spliced again by the same rule for the new leaf, and where the register
+  # ahead of it still stands on another leaf, delay buffers go ahead of the
+  # scan input. On run clean3_edge's base, lane 1's cut register moved to
+  # leaf 402, whose buffer stands 89 um away, kept its scan input behind a
+  # register of leaf 478, and missed hold there by 6.19 ps at FF.
+  lassign [eco_center [list $flop]] fx fy
+  eco_unsplice $flop
+  eco_splice $flop [list $fx $fy]
+  set ahead [eco_ahead $flop]
+  if {[eco_leaf_of $ahead] ne $leaf} {
+    eco_si_delay $flop $si_delay_buffers
+    eco_log [format "%s: scan input from %s on %s, %d delay buffers ahead of it" [$flop getName] \
+               [$ahead getName] [eco_leaf_of $ahead] $si_delay_buffers]
+  }
+  lappend leaf_moved $flop
   estimate_parasitics -placement
   set path [lindex [find_timing_paths -path_delay max -to [eco_sta_pin $flop D] -group_path_count 1] 0]
   eco_log [format "%s: worst path from %s on %s; moved from %s to that leaf, setup %.2f to %.2f ps (estimated)" \
              [$flop getName] $start_inst $leaf $own $before [get_property $path slack]]
+}
+if {[llength $leaf_moved]} {
+  set lengths [lmap {name links} $chains {llength $links}]
+  eco_log "scan chains now of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+}
+# Hold at the new flops' scan inputs, estimated at SS (the slow corner's
+# libraries only are loaded here); sign-off judges FF
+foreach flop $new_flops {
+  set path [lindex [find_timing_paths -path_delay min -to [eco_sta_pin $flop SI] -group_path_count 1] 0]
+  if {$path ne ""} {
+    eco_log [format "%s: scan input hold %.2f ps at SS (estimated), from %s" [$flop getName] \
+               [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  }
 }
 eco_slack_report "after sizing"
 # Worst setup into each group of changed registers
