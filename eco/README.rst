@@ -216,9 +216,13 @@ Stage                    Work
                          worst path's launching register; each window flop
                          on the earliest leaf of its clock among those with
                          the fewest new flops; each spliced behind a
-                         register of its own clock; new cells legalised with
-                         every other cell locked, sized and swapped in Vt
-                         for setup and sized for a slew of 250 ps at SS
+                         register of its own clock, a cut register spliced
+                         again once it has moved to another leaf, with two
+                         BUFx2 delay buffers ahead of its scan input where
+                         the register ahead of it is not on its leaf; new
+                         cells legalised with every other cell locked,
+                         sized and swapped in Vt for setup and sized for a
+                         slew of 250 ps at SS
                          (placement estimate), the base cells that drive
                          them swapped in Vt or grown in place, fillers
                          replaced only where a new cell stands; base nets
@@ -292,6 +296,10 @@ one gate each (32), the four queue entries a decode of five cells each, and
 the window's next state and polarity the rest, where synthesis had shared
 this logic with cells that the layout cannot reach.
 
+On run clean3_edge's base (run eco_edge, ``runs/clean3.rst`` section 10)
+the edit made 297 cells, and the two delay buffers ahead of lane 1's cut
+register's scan input bring the sign-off command's count to 299.
+
 6. Sign-off
 ===========
 
@@ -329,19 +337,22 @@ database, ``signoff run signoff/btag_slice_eco.toml --record`` into
 
 The points below were not met or not checked.
 
-* On run clean3_edge's base (the RTL with the tree-row write mended,
-  ``runs/clean3.rst`` section 9) the layout routed clean in three rounds,
-  but sign-off finds one hold miss at every corner (-6.19 ps at FF) at
-  the scan input of ``u_lane1.z0_reject_q``, which no stage of the ECO
-  buffers, and the clock tree check finds lane 1's gated group 43.7 ps
-  wide at SS (target 35) with that register last; that sign-off run was
-  stopped before its routing, deck, LVS and power checks ended. On run
-  trim's base, run ``eco_rounds`` (``runs/eco_z0.rst`` section 19) passes
-  setup, hold, slew, clock slew, LVS, the routing check, the deck and
-  every clock tree target; ``make eco-scripts`` was not run on it. Run
-  ``eco_ends`` before it had left one corner spacing on a tile edge of the
-  rule check and an end-of-line spacing at one lengthened line end, and
-  run ``eco_tile`` 275 corner spacings (sections 15 to 18).
+* On run clean3_edge's base (the RTL with the tree-row write mended),
+  run eco_edge (``runs/clean3.rst`` section 10) routes clean and passes
+  every sign-off check but the clock slew and the pending cell goal:
+  lane 1's cut register ``u_lane1.z0_reject_q`` sits 89 um from the
+  buffer of leaf 402, to which the edit moves it for setup, and its
+  clock pin sees 89.1 ps at TT against 60. The same branch makes it the latest register of lane
+  1's gated group (43.7 ps at SS against 35, 21.7 ps at FF against 21).
+  On any of the 12 leaves whose buffer stands within 25 um of it, its
+  worst path misses setup by 2.86 to 14.49 ps (OpenSTA on run
+  eco_edge's extraction), and moved beside leaf 402's registers without
+  its cone it missed by 41.91 ps in the edit's estimate. The register
+  and its cone need placing together for the leaf that clocks them; not
+  tried. On run trim's base, run ``eco_rounds`` (``runs/eco_z0.rst``
+  section 19) passes setup, hold, slew, clock slew, LVS, the routing
+  check, the deck and every clock tree target; ``make eco-scripts`` was
+  not run on it.
 * The ECO adds 299 cells against the specification's 250. The cut stays
   a ripple, as the ECO synthesis maps it; a delay mapping of the copied
   cut would take about 150 more cells in all, and the window's next state

@@ -338,3 +338,22 @@ rounds used 6 threads (``clean3.rst`` section 9):
 
   34 passed, 0 failed
   real	38m10.884s
+
+14. Whole run on an idle machine after the mend
+===============================================
+
+``.ci/run`` in a fresh clone of commit 28c1615 (section 13's tests with
+the ECO records of run clean3_edge), with an empty HOME, the same 34 parts
+and no other run on the machine, ended:
+
+::
+
+  34 passed, 0 failed
+  real	33m50.199s
+
+The part ``place-gp`` (8 threads) was the whole critical path, 29 min 2 s
+of it: synthesis took 10 min (ABC alone 465 s) and the timing- and
+routability-driven global placement 828 s. Section 10's idle run, before
+the RTL mend of commit e2c8e8b, took 17 min 35 s in all; its part times
+were not kept, so the growth is not traced to a step. CI is over the aim
+of 20 minutes on an idle machine too.

@@ -378,3 +378,111 @@ The same cut register is the latest sink of lane 1's gated group at SS.
 The FF half of the clock tree check and its self-test had not ended when
 the scripts were stopped with the sign-off run. ECO views: ``views.rst``
 section 12.
+
+10. Run eco_edge: the cut register's scan input spliced again
+=============================================================
+
+Cause of section 9's hold miss. The edit stage puts each cut register on
+the latest leaf that launches into it, splices its scan input behind a
+register of that leaf, and after sizing moves its clock pin to the leaf
+of its worst path's launching register. On run clean3_edge's base, lane
+1's cut register went from leaf 478 to leaf 402 in that step, but its
+scan input stayed behind ``u_lane1.phi_pipe[0][240]`` on leaf 478, and
+the register itself stayed at (45.2, 9.6) um while leaf 402's buffer
+stands at (133.9, 5.0) um, at the lane's other end: its clock pin hangs
+on an 89 um branch of leaf 402, whose other 14 sinks lie between x =
+129.6 and 139.1 um. Commit cd8ed20 makes the edit stage splice a moved
+register again by the same rule, and put two BUFx2 delay buffers ahead
+of its scan input where the register ahead of it still stands on
+another leaf. It leaves the register, and its branch, where they were.
+
+A first form of the change also moved the register beside leaf 402's
+nearest register (89.5 um) and took its scan input from there. Its edit
+stage (not routed) gave lane 1's cut path -41.91 ps of setup by the
+placement estimate, against +24.60 ps with the branch. An OpenSTA
+report of one path from ``u_lane1.z0_pipe[0][104]`` on the two edits'
+databases, both by placement estimate, shows where the 87 ps went: the
+capture clock came 55.6 ps earlier without the branch (the estimate
+gives clock wires 51 ohm/um), the longer data net from the cone's last
+gate at (74.2, 45.2) um added 22.4 ps, and the larger flop's setup time
+9.1 ps. The form was dropped.
+
+The edit of commit cd8ed20 ran from 08:05 to 08:12 (``make
+build/eco_z0/patched.def``, 6 threads) on run clean3_edge's final
+database: 631 changed nets, 299 new cells and 2 removed. Lane 0's cut
+register, moved from leaf 154 to leaf 144, was spliced again behind
+``u_lane0.z0_pipe[0][91]`` on its new leaf, 46.9 um away. Lane 1's, on
+leaf 402, found no register of that leaf within the splice rule's 60 um
+and went behind ``u_lane1.phi_pipe[0][240]`` again, now through the two
+delay buffers. Hold at that scan input at FF, placement estimate, went
+from -18.93 ps (section 9's database) to +6.67 ps; sign-off had measured
+-6.19 ps on section 9's routed database. ``make eco-layout NUM_CORES=6``
+then ran from 08:13, alone on the machine, and reused that edit. Its
+route rounds:
+
+=========== ======== ============================================== ==============================================
+Round       Ended    Route                                          Check after the splice
+=========== ======== ============================================== ==============================================
+1           09:08    631 nets; router markers 2,835 after pass 0,   not run: 69 router markers send 59 nets
+                     69 after pass 8; peak 32.7 GB
+2           09:26    59 nets; 494, then 0 markers; peak 14.0 GB     423 markers: 248 corner spacings mended on 174
+                                                                    nets; then 3 markers name routed nets and
+                                                                    send 3 nets with 3 keep-outs
+3           10:01    3 nets; 34, then 0 markers; peak 7.7 GB        7 corner spacings mended on 3 nets; 175
+                                                                    end-of-line keep-outs of held nets: clean
+=========== ======== ============================================== ==============================================
+
+The rounds ended clean at 10:25. The threshold-voltage stage found no
+setup path under its 3 ps margin at SS and five hold endpoints under
+3 ps at FF, the worst at +1.69 ps; it kept 3 of 5 swaps and left two
+under the margin, the worst at +2.73 ps. The final database and GDS were
+written at 10:41.
+
+``make eco-signoff-run`` (8 threads) ran from 10:41 to 11:27 and ended:
+
+::
+
+  PASS  lock, size, bench (15 of 15), placement, structure, grid, design, coverage,
+        crossings, macros, equiv, frozen, electrical, mutants, parasitics,
+        slack (36 of 36), corners, lvs, exceptions, constrained, sdc, power,
+        gatesim (24 of 24), ir, routing, drc, rtl
+  FAIL  clocks       8 of 10 items passed, 1403 s
+          fail slew/func/TT: 89.129 ps (at most 60), u_lane1.z0_reject_q$_SDFF_PN0_/CLK; 14 of 18883 pins over
+          fail slew/shift/TT: 89.129 ps (at most 60), u_lane1.z0_reject_q$_SDFF_PN0_/CLK; 14 of 18883 pins over
+  OPEN  goals        5 of 6 items passed, 0 s
+          fail eco_cells_added_moved: 299 (at most 250) [open: ...]
+  SIGNOFF FAIL btag_slice_eco (not signed off): 27 passed; failed: clocks; open: goals
+
+Setup at SS is +3.08 ps (``u_cfg.state_base[79]`` to
+``u_cfg.push_word[66]``), hold +2.45 ps at SS, +3.89 at TT and +2.73 at
+FF, all inside the slice's logic and port paths; lane 1's scan input
+now holds by +18.2 ps at FF and +44.8 ps at SS (OpenSTA on the sign-off
+extraction). IR drop is 0.80% on VDD and 0.69% on VSS, power 109.8 mW on
+the workload at TT, wire length 763,590 um. The clock slew miss is the
+89 um branch: leaf 402's BUFx2 drives it, and all 14 pins over the limit
+are that leaf's. The section 9 run was stopped before this check ended,
+so the branch's slew was not seen there. The goal row is the pending
+one: the 299 cells are the edit's 297 and the two delay buffers.
+
+``make eco-scripts`` on this database and its sign-off extraction (10:44
+to 11:05): four-state (15 of 15 readback words) and its self-test, fit
+loop (16 cycles), chain flush (16 chains) and SLVT share (7.28%) pass,
+and the clock tree check's self-test passes. The clock tree check fails
+three targets: lane 1's gated group spreads 43.7 ps at SS (target 35)
+and 21.7 ps at FF (target 21), with ``u_lane1.z0_reject_q`` last in
+both, and ``u_bdt.u_row_hi``'s clock pin leads the register mean by
+18.0 ps at FF (target 20 to 40), as on the base (section 8). ECO views:
+``views.rst`` section 13.
+
+After the run, OpenSTA on this database with the sign-off extraction at
+SS reconnected lane 1's cut register to each of the 12 leaves of lane
+1's clock whose buffer stands within 25 um of it (the changed leaf net
+then has no parasitics, as a short branch would have almost none). Its
+worst setup path then starts at ``u_lane1.z0_pipe[1][104]`` on leaf 402
+and misses by 2.86 to 14.49 ps; on leaf 402 with the branch it meets by
+55.05 ps. The cut's two operands sit at the lane's two ends (leaf 478
+near x = 45 um, leaf 402 near x = 139 um), and only a clock path shared
+with leaf 402 up to the leaf recovers the slow corner's derating on
+that operand's paths. The ECO revision therefore still needs its cut
+register placed beside the leaf that clocks it, with its cone placed and
+sized again for that place; no edit or route of that form has run.

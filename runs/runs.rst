@@ -54,7 +54,9 @@ row the sign-off command's hold, which it failed at input ports. Run
 clean3_hold is run clean3 with the hold stage of commit 1e3b41f; its row
 is the sign-off command's, with the routing check's marker as DRC. Run
 clean3_edge is run clean3_hold with the hold stage of commit 4f57e0b; its
-row is its SIGNOFF PASS run's. The record of each run is the ``.rst`` file
+row is its SIGNOFF PASS run's. Run eco_edge is the ECO of commit cd8ed20
+on run clean3_edge's base; its row is the ECO sign-off command's, which
+failed its clock slew check. The record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, the hand-off views of both revisions in ``views.rst``,
 and the function checks and own scripts of the z0 ECO in
@@ -105,6 +107,7 @@ clean3      detail route +10.21    0         -2.36      0          0     n/a    
 clean3      sign-off     n/a       n/a       -1.02      n/a        n/a   n/a          ``clean3.rst``
 clean3_hold sign-off     +10.21    0         +2.66      0          1     n/a          ``clean3.rst``
 clean3_edge sign-off     +10.21    0         +2.66      0          0     n/a          ``clean3.rst``
+eco_edge    ECO sign-off +3.08     0         +2.73      0          0     n/a          ``clean3.rst``
 eco_ends    ECO route    -13.19    n/a       +2.88      0          n/a   n/a          ``eco_z0.rst``
 eco_ends    ECO sign-off +3.18     0         +2.88      0          1     n/a          ``eco_z0.rst``
 eco_trial   ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``

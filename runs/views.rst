@@ -330,3 +330,30 @@ run's extraction, into ``build/views/eco``, and read them back (06:05 to
 The ECO revision is not signed off on this base (``clean3.rst`` section
 9), so these views come from a database without a sign-off verdict.
 They replace section 9's.
+
+13. ECO views of run eco_edge
+=============================
+
+``make views-revision REVISION=eco NUM_CORES=4`` wrote the ECO
+revision's views from run eco_edge's database (``clean3.rst`` section
+10), with the SS, TT and FF SPEFs of its sign-off run's extraction, each
+corner's Liberty in a session of its own, into ``build/views/eco``, and
+read them back (10:44 to 10:51):
+
+::
+
+  check_views: 7 copied views equal their sources
+  check_views: btag_slice_ss.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 282.3 to 365.9 ps
+  check_views: btag_slice_tt.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 217.9 to 280.5 ps
+  check_views: btag_slice_ff.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 177.9 to 231.6 ps
+  check_views: views_top links u_slice to btag_slice (287.010 x 179.280 um, 233 pins)
+  check_views: views_top at SS, clk to dec_valid 442.6 ps, 180 inputs timed, hold requirement up to 290.4 ps
+  check_views: views_top at TT, clk to dec_valid 330.2 ps, 180 inputs timed, hold requirement up to 214.7 ps
+  check_views: views_top at FF, clk to dec_valid 265.9 ps, 180 inputs timed, hold requirement up to 176.2 ps
+  check_views: 11 views in build/views/eco, every one present, read back and alike
+  check_view_sdc: btag_slice_func.sdc read on btag_slice.v (169596 instances) with no warning, 1 clock
+  check_view_sdc: btag_slice_shift.sdc read on btag_slice.v (169596 instances) with no warning, 1 clock
+
+The database failed sign-off's clock slew check (``clean3.rst`` section
+10), so these views come from a database that is not signed off. They
+replace section 12's.

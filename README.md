@@ -16,20 +16,22 @@ since commit e2c8e8b). The base revision of this RTL is **signed off**:
 run `clean3` built it from an empty build folder to its timing ECO, run
 `clean3_edge` gave it the hold stage of commit 4f57e0b, and the whole
 sign-off run of that database at commit 0219a49 ended SIGNOFF PASS
-(`runs/clean3.rst` section 7). The ECO revision is **not signed off**
-on this RTL: its layout on run clean3_edge's base routed clean in three
-rounds, but misses hold by 6.19 ps at FF (1.43 ps at SS) at one path, the
-scan input of lane 1's new cut register `u_lane1.z0_reject_q`, and its
-sign-off run was stopped before its end (`runs/clean3.rst` section 9).
-The ECO table below gives run `eco_rounds`, on run trim's base, whose
-RTL lost the write.
+(`runs/clean3.rst` section 7). The ECO revision is **not signed off**:
+its layout on run clean3_edge's base (run `eco_edge`, commit cd8ed20)
+routes clean and passes every sign-off check but two. Its clock slew
+check fails at lane 1's new cut register `u_lane1.z0_reject_q`, whose
+clock pin hangs on an 89 um branch of the leaf that the ECO's edit
+stage gives it for setup (89.1 ps at TT against 60), and its cell count
+(299 against 250) stands in `signoff/pending` (`runs/clean3.rst`
+section 10).
 
 **Release 1.0** is git tag `v1.0` (commit 3158068), made before the
 mend: its base revision signed off, its ECO revision delivered from run
 `eco_tile`, and its views those of `runs/views.rst` sections 7 and 9.
 Its RTL loses a tree-row write that a reset meets in the next cycle. The
 base views of the mended RTL are those of `runs/views.rst` section 11,
-and its ECO views, from a database without a verdict, section 12.
+and its ECO views, from run eco_edge's database, which is not signed
+off, section 13.
 
 ## Results
 
@@ -60,31 +62,30 @@ their rows say so.
 | Power on the workload at TT | | 109.6 mW | sign-off, run `clean3_edge`, 4f57e0b | figure, estimate for the macros |
 
 The ECO revision is **not signed off**. The table below gives its layout
-on run `trim`'s base (run `eco_rounds`, flow of commit 612be37, at 6
-threads), whose RTL predates the mend of the tree-row write, and its
-whole sign-off run (`runs/eco_z0.rst` section 19); its function checks
-are in `runs/eco_function.rst`. The chain flush, four-state and fit-loop
-rows are run `eco_ends`'s, whose netlist the same patch made. The bench
-row is that RTL's; on the mended RTL the ECO bench passes its twelve
-runs, `reset_write` among them, by hand and in CI.
+on run `clean3_edge`'s base (run `eco_edge`, flow of commit cd8ed20, at
+6 threads), its whole sign-off run and its own scripts
+(`runs/clean3.rst` section 10).
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, the base's five surviving mutants | ECO sign-off, run `eco_rounds`, 612be37 | met |
-| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_rounds`, 612be37 | met |
-| Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_rounds`, 612be37 | missed |
-| Setup at SS, extracted | 0 | +3.19 ps (func) | ECO sign-off, run `eco_rounds`, 612be37 | met; estimate through the macros |
-| Hold at SS and FF, extracted | 0 | +2.88 ps at FF, +3.99 ps at SS | ECO sign-off, run `eco_rounds`, 612be37 | met; estimate through the macros |
-| Slew | 320 ps | 284.9 ps at SS, worst at a base scan enable | ECO sign-off, run `eco_rounds`, 612be37 | met |
-| Clock slew | 60 ps | 48.4 ps at TT, at the cut register `u_lane0.z0_reject_q` | ECO sign-off, run `eco_rounds`, 612be37 | met |
-| LVS | clean | clean | ECO sign-off, run `eco_rounds`, 612be37 | met |
-| DRC | clean | clean | ECO sign-off, run `eco_rounds`, 612be37 | met |
-| Routing | clean | clean | ECO sign-off, run `eco_rounds`, 612be37 | met |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 45.5 ps at SS, 26.3 ps at FF | `make eco-clock-tree`, run `eco_rounds`, 612be37 | met |
-| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 43.1 to 57.1 ps at SS, 21.0 to 28.4 ps at FF | `make eco-clock-tree`, run `eco_rounds`, 612be37 | met |
-| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 112.2 mW on the workload | ECO sign-off, run `eco_rounds`, 612be37 | met; power an estimate for the macros |
-| SLVT share | at most 28% | 8.12% | `make eco-check-slvt`, run `eco_ends`, eb179f6 | met |
-| Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scan-flush`, `eco-four-state`, `eco-fit-loop`, run `eco_ends`, eb179f6 | met |
+| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, `reset_write` among them; 99.25% of lines; 27 of 30 and 18 of 20 mutants caught, the base's five survivors | ECO sign-off, run `eco_edge`, cd8ed20 | met |
+| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_edge`, cd8ed20 | met |
+| Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_edge`, cd8ed20 | missed |
+| Setup at SS, extracted | 0 | +3.08 ps | ECO sign-off, run `eco_edge`, cd8ed20 | met; estimate through the macros |
+| Hold at SS and FF, extracted | 0 | +2.73 ps at FF, +2.45 ps at SS | ECO sign-off, run `eco_edge`, cd8ed20 | met, under the plan's 3 ps margin; estimate through the macros |
+| Slew | 320 ps | 304.5 ps at SS | ECO sign-off, run `eco_edge`, cd8ed20 | met |
+| Clock slew | 60 ps | 89.1 ps at TT, at `u_lane1.z0_reject_q`; 14 pins of its leaf over | ECO sign-off, run `eco_edge`, cd8ed20 | missed |
+| LVS, DRC, routing | clean | clean | ECO sign-off, run `eco_edge`, cd8ed20 | met |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 46.7 ps at SS, 28.4 ps at FF | `make eco-clock-tree`, run `eco_edge`, cd8ed20 | met |
+| Skew inside a clock-gate group | 35 ps at SS, 21 ps at FF | 43.7 ps at SS, 21.7 ps at FF, in lane 1's group, `u_lane1.z0_reject_q` last | `make eco-clock-tree`, run `eco_edge`, cd8ed20 | missed |
+| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 44.6 to 58.5 ps at SS, 18.0 to 30.2 ps at FF | `make eco-clock-tree`, run `eco_edge`, cd8ed20 | missed at FF by `u_bdt.u_row_hi` (18.0 ps) |
+| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 109.8 mW on the workload | ECO sign-off, run `eco_edge`, cd8ed20 | met; power an estimate for the macros |
+| SLVT share | at most 28% | 7.28% | `make eco-check-slvt`, run `eco_edge`, cd8ed20 | met |
+| Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scripts`, run `eco_edge`, cd8ed20 | met |
+
+On run trim's base, whose RTL predates the mend, the same ECO (run
+`eco_rounds`, commit 612be37) passed every sign-off check but the cell
+count (`runs/eco_z0.rst` section 19).
 
 ## What is closed and open
 
@@ -105,22 +106,24 @@ and sign-off configuration stand in `eco/`, `tests/cases/z0_*` and
 `eco/README.rst` section 5.
 
 Open, and listed in `signoff/pending`: the ECO revision's cell count
-(299 against 250 on run trim's base). The ECO revision has not been
-signed off on the mended RTL: on run clean3_edge's base it misses hold at
-the scan input of `u_lane1.z0_reject_q` (-6.19 ps at FF), for which the
-ECO's stages have no hold-buffer step, and lane 1's gated clock group
-spreads 43.7 ps at SS against 35 with that register last; the rest of
-its sign-off (routing, deck, LVS, power, gate-level runs, mutants,
-goals) was not run to the end (`runs/clean3.rst` section 9). Outside
-`signoff`, the clock tree check of run clean3_edge misses one target:
+(299 against 250, run eco_edge). The ECO revision fails sign-off's clock
+slew check, and the plan's group skew target, at lane 1's cut register:
+the edit stage moves its clock pin to the leaf of its worst path's
+launching register for setup, and leaves the register 89 um from that
+leaf's buffer. On any leaf whose buffer stands near it, the cut path
+misses setup by 2.86 to 14.49 ps at SS; the register and its cone would
+have to be placed together for the leaf that clocks them, which no run
+has tried (`runs/clean3.rst` section 10). Outside `signoff`, the clock
+tree check of both revisions misses one more target:
 `u_bdt.u_row_hi`'s clock pin leads the register mean by 17.8 ps at FF
-against 20, while its lead at SS is 58.3 ps against at most 60. A faster
-cell on its chain moves the SS lead further than the FF lead, so no swap
-or resize meets both; the chain would have to be routed again
-(`runs/clean3.rst` section 8). Hold at FF is 0.34 ps under the plan's
-3 ps margin for the late change. CI took 17 min 35 s on an otherwise
-idle machine and 29 min 39 s to 35 min 59 s beside other runs
-(`runs/ci_time.rst`), against the aim of 20.
+(18.0 ps on the ECO) against 20, while its lead at SS is 58.3 ps
+against at most 60. A faster cell on its chain moves the SS lead further
+than the FF lead, so no swap or resize meets both; the chain would have
+to be routed again (`runs/clean3.rst` section 8). Hold at FF is 0.34 ps
+(base) and 0.27 ps (ECO) under the plan's 3 ps margin for the late
+change. CI took 17 min 35 s on an otherwise idle machine before the
+mend of the tree-row write and 33 min 50 s after it, and up to 38 min
+beside other runs (`runs/ci_time.rst`), against the aim of 20.
 Five mutants survive; `tb/README.rst` gives the reason for each.
 
 ## Documents
@@ -163,10 +166,11 @@ with self-test, on the patched RTL. These run as 34 parts side by side
 within 15 threads, each
 with its own log in `build/ci/logs`, and every part is counted in the
 last line. A whole run of the 34 parts from a fresh clone of commit
-4061710 with an empty HOME took 17 min 35 s with no other run on the
-machine (`runs/ci_time.rst` section 10), and 21 min 48 s for commit
-0927c5d beside the ECO route at 4 threads (section 8), so the statement
-of work's aim of 20 min is met only on an idle machine.
+28c1615 with an empty HOME took 33 min 50 s with no other run on the
+machine, 29 min of it in the part `place-gp` (synthesis and global
+placement), where commit 4061710, before the RTL mend, took 17 min 35 s
+(`runs/ci_time.rst` sections 10 and 14). The statement of work's aim of
+20 min is not met.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `timing-eco` (the timing ECO on the routed database: a clock tree trim
@@ -186,3 +190,11 @@ layout (`make eco-layout`). `make views` writes the hand-off views of both
 revisions (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) to
 `build/views/base` and `build/views/eco` and reads them back
 (`doc/integration.rst` section 5). Results go to `build/`.
+
+Three scripts stand outside the build and CI: `flow/eco_trial_edit.tcl`,
+`eco_trial_check.tcl` and `eco_trial_timing.tcl` are the edit, check and
+timing stages of the routing trial in `runs/eco_route_trial.rst`, which
+ran them at commit c5dd425 on a copy of the base of commit 0c75a09, in
+the way that record gives. Its route and wire-signature scripts
+(`eco_trial_route.tcl`, `eco_trial_wires.tcl`) serve the ECO's layout
+and the base's hold route.
