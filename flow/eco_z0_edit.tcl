@@ -1114,22 +1114,6 @@ if {[llength [$block getInsts]] != $count_before} {
 }
 eco_log "$resized of [llength $new_cells] new cells resized or swapped"
 
-# Sized cells may overlap their neighbours: legalise the new cells again
-foreach entry $held {
-  [lindex $entry 0] setPlacementStatus LOCKED
-}
-detailed_placement
-foreach entry $held {
-  [lindex $entry 0] setPlacementStatus PLACED
-}
-foreach entry $held {
-  lassign $entry inst location
-  if {[$inst getLocation] ne $location} {
-    eco_fail "held cell [$inst getName] moved in the second legalisation"
-  }
-}
-estimate_parasitics -placement
-
 # Legalise the cells in free with every other cell locked; a locked cell
 # that moves stops the stage
 proc eco_legalise {free label} {
@@ -1160,6 +1144,10 @@ proc eco_legalise {free label} {
     }
   }
 }
+# Sized cells may overlap their neighbours: legalise the new cells again
+eco_legalise $new_cells "second legalisation"
+estimate_parasitics -placement
+
 set leaf_moved {}
 
 # The register ahead of a flop in its scan chain
