@@ -37,10 +37,11 @@ chip grid lands on the whole block from M8 up.
 The static IR-drop limit of 3% per rail is shared between the block and the
 chip grid, since their drops add. The block's own share, with every M7 strap
 held at the supply, is given in the table below for the TT workload of the
-whole sign-off run of run ``trim`` (flow of commit b22592a, the same as
-runs ``tree`` and ``margins`` gave, and as run ``clean2``, the base rebuilt
-from a clean checkout, gave with the flow of commit d59c58f), with what is
-left for the chip grid up to the M7 straps.
+whole sign-off run of run ``clean3_edge`` (the RTL with the tree-row
+write mended; runs ``trim``, ``tree``, ``margins`` and ``clean2`` gave the
+same figures before the mend, and the ECO revision's run ``eco_edge``
+gives them too), with what is left for the chip grid up to the M7
+straps.
 
 ======== ================ =================
 Rail     Block drop       Left for the chip
@@ -173,26 +174,27 @@ byte.
 -----------
 
 The base's views were written and read back from the final database of
-run ``trim`` (flow of commit b22592a) with the extraction of its whole
-sign-off run, which ended SIGNOFF PASS, and the ECO revision's from run
-``eco_tile`` (flow of commit a82fc00) with the extraction of its own
-sign-off run, which ended SIGNOFF OPEN on corner spacings and its cell
-count (``runs/views.rst`` sections 7 and 9). The ECO revision is not
-signed off (``signoff/pending``). The figures that the
-check printed are given in the table below, with times in ps.
+run ``clean3_edge`` (the RTL with the tree-row write mended, hold stage
+of commit 4f57e0b) with the extraction of its whole sign-off run, which
+ended SIGNOFF PASS, and the ECO revision's from run ``eco_edge`` (flow
+of commit cd8ed20) with the extraction of its own sign-off run, which
+ended SIGNOFF FAIL on the clock slew at lane 1's cut register, with its
+cell count open (``runs/views.rst`` sections 11 and 13). The ECO
+revision is not signed off. The figures that the check printed are
+given in the table below, with times in ps.
 
 ======================================== ========== ==========
 Figure                                   Base       ECO
 ======================================== ========== ==========
-Instances in the netlist                 167,680    167,977
-``clk`` to ``dec_valid`` at SS           500.8      504.4
-``clk`` to ``dec_valid`` at TT           367.5      370.2
-``clk`` to ``dec_valid`` at FF           292.9      295.1
-Clock tree path at SS, min               291.4      291.4
-Clock tree path at SS, max               376.5      381.9
-Clock tree path at FF, min               184.8      185.1
-Clock tree path at FF, max               239.3      240.7
-Largest hold requirement at FF           171.9      172.6
+Instances in the netlist                 169,299    169,596
+``clk`` to ``dec_valid`` at SS           442.7      442.6
+``clk`` to ``dec_valid`` at TT           330.2      330.2
+``clk`` to ``dec_valid`` at FF           266.0      265.9
+Clock tree path at SS, min               282.2      282.3
+Clock tree path at SS, max               365.6      365.9
+Clock tree path at FF, min               177.4      177.9
+Clock tree path at FF, max               231.3      231.6
+Largest hold requirement at FF           176.1      176.2
 ======================================== ========== ==========
 
 Each model of both revisions holds 411 timing arcs and the LEF's 233 pins,

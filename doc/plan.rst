@@ -457,8 +457,9 @@ The RTL was frozen at commit 6e4eacf. An RTL change needs a reason from a
 report, a review finding or a failing test, and CI runs coverage on every
 landing. The one change since is commit e2c8e8b, which takes the reset off
 the tree-row write register of ``cfg_regs`` after run ``reset_write`` failed
-on it; the base was laid out again from that RTL (runs ``clean3`` and
-``clean3_hold``).
+on it; the base was laid out again from that RTL (runs ``clean3``,
+``clean3_hold`` and ``clean3_edge``), and the ECO revision on that base
+(run ``eco_edge``).
 The synthesized and floorplan figures of the RTL are given in the table
 below. They come from ``make synth`` and ``make floorplan`` of flow variant
 ``base`` in run ``clean3``.
