@@ -139,14 +139,16 @@ timing-eco: $(RESULTS)/6_1_fill.odb
 # Where every wire is to stand, eco.tcl writes only its list of
 # threshold-voltage swaps, and eco_swap.tcl makes them on 5_route.odb.
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
-	rm -f $@ $(RESULTS)/5_4_eco_swaps.txt
+	rm -f $@ $(RESULTS)/5_4_eco_swaps.txt $(RESULTS)/5_4_eco_resized_nets.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test -f $@ || test -f $(RESULTS)/5_4_eco_swaps.txt || { echo "eco: neither $@ nor its swap list written"; exit 1; }
 	test -f $@ || $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	@test -f $@ || { echo "eco: $@ not written"; exit 1; }
+	@test -f $(RESULTS)/5_4_eco_resized_nets.txt || { echo "eco: 5_4_eco_resized_nets.txt not written"; rm -f $@; exit 1; }
 
 # Hold misses that the swaps leave get a delay buffer each (eco_hold.tcl),
-# and only the nets that the buffers split are routed, with every other
+# and only the nets that the buffers split, and those of a clock repeater
+# that the trim put in a narrower outline, are routed, with every other
 # wire held (flow/route_rounds.sh). A failed step takes the database away,
 # so that make cannot take a half-repaired one for done.
 HOLD_DIR = $(RESULTS)/eco_hold

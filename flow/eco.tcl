@@ -654,5 +654,8 @@ dict for {name net} $dirty {
 eco_log "$new new, $resized resized and $moved moved cells; [dict size $dirty] nets changed, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
 
+# Every net whose pins changed is routed again from here, so the hold
+# stage gets no net to route for a cell's outline (eco_swap.tcl)
+close [open $results/5_4_eco_resized_nets.txt w]
 write_db $results/5_4_eco.odb
 eco_log "wrote $results/5_4_eco.odb"

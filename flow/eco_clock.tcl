@@ -19,8 +19,16 @@
 #                    too late, and the buffers on the latest register's
 #                    clock path for the skew, and keeps a swap only where
 #                    the excess over the targets falls;
+#   eco_clock_size   where a late macro's own repeater has no twin left,
+#                    tries it in each narrower buffer master of either
+#                    threshold voltage, and keeps the one that lowers the
+#                    excess most, if it does;
 #   eco_clock_guard  tells eco_vt_try whether a swap of a clock buffer for
 #                    hold leaves the excess no larger than before.
+#
+# A narrower master stands at the old origin inside the old outline, but
+# its pins lie elsewhere, so eco_swap.tcl lists the nets of each such cell
+# for the hold stage, which routes them again (eco_hold.tcl).
 #
 # The targets are those of doc/plan.rst section 9.1, each narrowed by
 # ECO_CLOCK_MARGIN (ps, default 3) for the difference between this
@@ -209,6 +217,79 @@ proc eco_clock_try {inst before} {
 }
 set clock_refused {}
 
+# A macro chain's repeaters are the tree stage's BUFx12, sized from
+# placement parasitics. On run clean3's route u_bdt.u_row_hi led the
+# register mean by 17.8 ps at FF (target 20 to 40) and 58.3 ps at SS (40
+# to 60) with every repeater SLVT: a faster cell moves the SS lead about
+# twice as far as the FF lead, so no twin meets both. A narrower repeater
+# loads the stage before it less, and in OpenSTA on that database with
+# the sign-off extraction one such cell raised the FF lead by up to 3 ps
+# while it lowered the SS lead (BUFx6f LVT in place of
+# clkbuf_macro_rep_0_4: +2.23 ps at FF, -0.94 ps at SS). A size stands
+# only where the worst clock-pin slew at TT on its output net stays under
+# ECO_CLOCK_SIZE_SLEW (ps, default 45; sign-off's limit is 60).
+set clock_size_slew [expr {[info exists ::env(ECO_CLOCK_SIZE_SLEW)] ? $::env(ECO_CLOCK_SIZE_SLEW) : 45}]
+set clock_size_masters {}
+foreach stem {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+  foreach vt {L SL} {
+    set master [$::db findMaster ${stem}_ASAP7_75t_$vt]
+    if {$master ne "NULL" && [llength [get_lib_cells -quiet */${stem}_ASAP7_75t_$vt]]} {
+      lappend clock_size_masters $master
+    }
+  }
+}
+array set clock_size_tried {}
+
+# Worst slew at TT over the input pins that an instance's output drives
+proc eco_clock_out_slew {inst} {
+  set worst 0.0
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set pin [get_pins -quiet "[string map {\\[ [ \\] ]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      error "eco_clock: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set worst [expr {max($worst, [eco_slew_tt $pin])}]
+  }
+  return $worst
+}
+
+proc eco_clock_size {inst before} {
+  set name [$inst getName]
+  if {[info exists ::clock_size_tried($name)]} {
+    return 0
+  }
+  set ::clock_size_tried($name) 1
+  set old [$inst getMaster]
+  set best ""
+  set best_excess $before
+  foreach master $::clock_size_masters {
+    if {$master eq $old || [$master getWidth] > [$old getWidth] || [$master getHeight] != [$old getHeight]} {
+      continue
+    }
+    $inst swapMaster $master
+    set after [eco_clock_excess [eco_clock_state]]
+    set slew [eco_clock_out_slew $inst]
+    if {$after < $best_excess - 0.05 && $slew <= $::clock_size_slew} {
+      set best $master
+      set best_excess $after
+    }
+  }
+  $inst swapMaster $old
+  if {$best eq ""} {
+    eco_log [format "clock: %s (%s) no narrower master lowers the excess of %.1f ps" $name [$old getName] $before]
+    return 0
+  }
+  $inst swapMaster $best
+  lappend ::vt_swaps [list $name [$old getName] [$best getName] clock_size]
+  eco_log [format "clock: %s %s to %s: excess %.1f to %.1f ps, output slew %.1f ps at TT" $name [$old getName] \
+             [$best getName] $before $best_excess [eco_clock_out_slew $inst]]
+  return 1
+}
+
 proc eco_clock_trim {} {
   set tries 0
   array set done {}
@@ -253,6 +334,10 @@ proc eco_clock_trim {} {
     foreach inst $candidates {
       incr tries
       if {[eco_clock_try $inst $excess]} {
+        set kept 1
+        break
+      }
+      if {$what ne "skew" && [eco_clock_size $inst $excess]} {
         set kept 1
         break
       }

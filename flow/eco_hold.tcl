@@ -48,6 +48,29 @@ read_db $results/6_1_fill.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
+
+# Nets of clock repeaters that the trim put in a narrower outline: their
+# pins moved, so they are routed again with the buffers' nets, and the
+# edit session runs for them even where no endpoint needs a buffer
+# (eco_swap.tcl writes the list)
+set resized_file $results/5_4_eco_resized_nets.txt
+if {![file exists $resized_file]} {
+  hold_fail "no list of resized cells' nets $resized_file"
+}
+set file [open $resized_file]
+set resized_nets {}
+foreach name [split [read $file] "\n"] {
+  set name [string trim $name]
+  if {$name eq ""} {
+    continue
+  }
+  if {[$block findNet $name] eq "NULL"} {
+    hold_fail "$resized_file: no net $name"
+  }
+  lappend resized_nets $name
+}
+close $file
+hold_log "[llength $resized_nets] nets of resized clock repeaters to route again"
 set ::env(SCAN_EN_FREE) 1
 set ::clock_tree_built 1
 source $::env(BTAG_FLOW_SDC)
@@ -113,7 +136,7 @@ foreach end $ends {
   }
 }
 hold_log "[llength $found] hold endpoints under $margin ps"
-if {[llength $found] == 0} {
+if {[llength $found] == 0 && [llength $resized_nets] == 0} {
   set file [open $hold_dir/none.txt w]
   close $file
   hold_log "nothing to repair"
@@ -130,7 +153,7 @@ foreach entry $found {
   }
   lappend targets [list $name $hold $setup]
 }
-if {[llength $targets] == 0} {
+if {[llength $found] && [llength $targets] == 0} {
   hold_fail "no endpoint under the margin has room for a buffer"
 }
 set file [open $hold_dir/targets.txt w]
@@ -189,6 +212,9 @@ proc hold_iterm {name} {
 }
 
 set changed [dict create]
+foreach name $resized_nets {
+  dict set changed $name 1
+}
 set new_cells {}
 set count 0
 foreach target $targets {

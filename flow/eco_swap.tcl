@@ -8,7 +8,15 @@
 # swaps each cell of eco.tcl's list (one Tcl list a line: instance as the
 # database names it, master before, master after), checks that the wires
 # are those of the routed database, and writes 5_4_eco.odb. No library is
-# read: a swap between twins of one outline needs only the LEF masters.
+# read: a swap needs only the LEF masters.
+#
+# A swap between twins keeps the outline and the pins. The clock trim may
+# also put a repeater in a narrower master of the same height
+# (eco_clock.tcl): it stands at the old origin inside the old outline, its
+# pins move, and the signal nets on them are listed in
+# 5_4_eco_resized_nets.txt, which the hold stage routes again
+# (eco_hold.tcl). The list is written every time, empty where no cell
+# changed its outline.
 
 set results $::env(RESULTS_DIR)
 
@@ -49,6 +57,8 @@ set before [eco_swap_wires $block]
 
 set file [open $list_file]
 set swaps 0
+set resized 0
+set resized_nets [dict create]
 set number 0
 foreach line [split [read $file] "\n"] {
   incr number
@@ -70,12 +80,29 @@ foreach line [split [read $file] "\n"] {
   if {$master eq "NULL"} {
     eco_swap_fail "line $number: no master $new"
   }
+  set outline [$inst getMaster]
+  if {[$master getHeight] != [$outline getHeight] || [$master getWidth] > [$outline getWidth]} {
+    eco_swap_fail "line $number: $new does not fit inside the outline of $old"
+  }
   if {![$inst swapMaster $master] || [[$inst getMaster] getName] ne $new} {
     eco_swap_fail "line $number: $name could not be swapped to $new"
+  }
+  if {[$master getWidth] != [$outline getWidth]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set resized_nets [$net getName] 1
+      }
+    }
+    incr resized
   }
   incr swaps
 }
 close $file
+set file [open $results/5_4_eco_resized_nets.txt w]
+puts -nonewline $file [join [dict keys $resized_nets] "\n"]
+close $file
+puts "eco_swap: $resized cells in a narrower outline, [dict size $resized_nets] nets listed in 5_4_eco_resized_nets.txt"
 
 set after [eco_swap_wires $block]
 if {$before ne $after} {
