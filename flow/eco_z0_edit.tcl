@@ -1197,64 +1197,133 @@ proc eco_si_delay {flop count} {
   eco_legalise $buffers "delay buffers of [$flop getName]"
 }
 
-# A cut register whose worst path starts on another leaf of its clock
-# moves to that leaf, so that the two clock paths are common up to the
-# leaf and the slow corner's derating of the parted part no longer counts
-# against the path. In run eco_trim the worst path ran from leaf 178 to
-# the cut register on leaf 164, whose clock paths part at
-# clkbuf_2_1_0_u_lane0.lane_clk: with equal arrivals at both leaves, the
-# derated part after it cost 12.2 ps of the 26.66 ps miss at sign-off.
+# A cut register stands at the centre of the leaf that clocks it, and the
+# leaf is chosen by the setup of the paths into it. The
+# candidates are the leaf it joined above, the leaf of its worst path's
+# launch register, and every leaf of its clock whose sinks' centre lies
+# within ECO_CUT_LEAF_REACH um (25 unless set) of the cell that drives its
+# D pin; for each, the register is put at that centre and timed with
+# placement estimates, and the best worst slack wins. On the worst
+# launcher's leaf the clock paths are common up to the leaf, so the slow
+# corner's derating of a parted part no longer counts against the path (in
+# run eco_trim it cost 12.2 ps of a 26.66 ps miss at sign-off); a leaf
+# near the cone's last gate shortens the data net. Moved to leaf 402 by the
+# launcher rule alone, lane 1's cut register stayed at the other end of
+# the lane, 89 um from the leaf's buffer, and its clock pin's slew reached
+# 89.1 ps at TT against 60 (run eco_edge).
+set cut_leaf_reach [expr {([info exists ::env(ECO_CUT_LEAF_REACH)] && $::env(ECO_CUT_LEAF_REACH) ne "" ?
+                           $::env(ECO_CUT_LEAF_REACH) : 25) * [$block getDbUnitsPerMicron]}]
+
+# Centre of a leaf's register sinks, new flops aside
+proc eco_leaf_center {name} {
+  global fresh
+  set sinks {}
+  foreach sink [eco_sinks [eco_net $name]] {
+    if {![dict exists $fresh [$sink getName]]} {
+      lappend sinks $sink
+    }
+  }
+  if {![llength $sinks]} {
+    eco_fail "leaf $name has no register sink"
+  }
+  return [eco_center $sinks]
+}
+
+# Put a flop on a leaf at a point, by its centre
+proc eco_put {flop leaf point} {
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect [eco_net $leaf]
+  set master [$flop getMaster]
+  lassign $point x y
+  $flop setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $flop setPlacementStatus PLACED
+}
+
+# Worst setup slack into a flop's D pin, with placement estimates; returns
+# {slack startpoint}. The path behind the cut register is one level long,
+# and the slack report after sizing covers it.
+proc eco_cut_slack {flop} {
+  estimate_parasitics -placement
+  set path [lindex [find_timing_paths -path_delay max -to [eco_sta_pin $flop D] -group_path_count 1] 0]
+  if {$path eq ""} {
+    eco_fail "no timed path into [$flop getName]"
+  }
+  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+
 foreach flop $new_flops {
   set leaves [dict get $leaves_of [dict get $flop_root [$flop getName]]]
   lassign [eco_launch_leaves $flop $leaves] front_levels launch
   if {$front_levels <= [eco_reader_levels $flop] || ![dict size $launch]} {
     continue
   }
-  set path [lindex [find_timing_paths -path_delay max -to [eco_sta_pin $flop D] -group_path_count 1] 0]
-  if {$path eq ""} {
-    continue
-  }
-  set start [get_full_name [get_property $path startpoint]]
-  set start_inst [join [lrange [split $start /] 0 end-1] /]
-  set launcher [eco_inst $start_inst]
-  set clock_pin [$launcher findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  set leaf [[$clock_pin getNet] getName]
   set own [eco_leaf_of $flop]
-  if {$leaf eq $own || ![dict exists $launch $leaf]} {
-    eco_log [format "%s: worst path from %s, on its own leaf %s, %.2f ps" [$flop getName] $start_inst $own \
-               [get_property $path slack]]
-    continue
+  set own_point [eco_center [list $flop]]
+  lassign [eco_cut_slack $flop] before before_start
+  set candidates [dict create $own $own_point]
+  set path [lindex [find_timing_paths -path_delay max -to [eco_sta_pin $flop D] -group_path_count 1] 0]
+  set launcher [eco_inst [join [lrange [split [get_full_name [get_property $path startpoint]] /] 0 end-1] /]]
+  set launcher_leaf [eco_leaf_of $launcher]
+  if {[dict exists $launch $launcher_leaf]} {
+    dict set candidates $launcher_leaf [eco_leaf_center $launcher_leaf]
   }
-  set before [get_property $path slack]
-  [$flop findITerm CLK] disconnect
-  [$flop findITerm CLK] connect [eco_net $leaf]
-  dict unset changed $own
-  foreach name [list $own $leaf] {
-    dict set changed $name 1
+  set driver [[[$flop findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    eco_fail "[$flop getName] has no driver at its D pin"
   }
-  # The scan input was spliced behind a register of the first leaf. It is
-  # spliced again by the same rule for the new leaf, and where the register
-  # ahead of it still stands on another leaf, delay buffers go ahead of the
-  # scan input. On run clean3_edge's base, lane 1's cut register moved to
-  # leaf 402, whose buffer stands 89 um away, kept its scan input behind a
-  # register of leaf 478, and missed hold there by 6.19 ps at FF.
-  lassign [eco_center [list $flop]] fx fy
+  lassign [eco_center [list [$driver getInst]]] dx dy
+  foreach name [dict keys $leaves] {
+    set point [eco_leaf_center $name]
+    lassign $point cx cy
+    if {abs($cx - $dx) + abs($cy - $dy) <= $cut_leaf_reach} {
+      dict set candidates $name $point
+    }
+  }
+  set best ""
+  set best_slack ""
+  dict for {name point} $candidates {
+    eco_put $flop $name $point
+    lassign [eco_cut_slack $flop] slack start
+    lassign $point cx cy
+    eco_log [format "%s: on %s at (%.1f, %.1f) um, %.1f um from its D driver: setup %.2f ps from %s (estimated)" \
+               [$flop getName] $name [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] \
+               [expr {(abs($cx - $dx) + abs($cy - $dy)) / 1000.0}] $slack $start]
+    if {$best eq "" || $slack > $best_slack} {
+      set best $name
+      set best_slack $slack
+    }
+  }
+  eco_put $flop $best [dict get $candidates $best]
+  eco_legalise [list $flop] "cut register [$flop getName] on its leaf"
+  dict set changed $own 1
+  dict set changed $best 1
+  foreach pin {D QN SE} {
+    set net [[$flop findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set changed [$net getName] 1
+    }
+  }
+  set point [eco_center [list $flop]]
+  eco_scan_enable $flop $point
+  # The scan input was spliced behind a register near the first place. It
+  # is spliced again by the same rule at the new place, and where the
+  # register ahead of it still stands on another leaf, delay buffers go
+  # ahead of the scan input (in section 9 of run clean3's record, lane 1's
+  # cut register, moved to leaf 402, kept its scan input behind a register
+  # of leaf 478 and missed hold there by 6.19 ps at FF).
   eco_unsplice $flop
-  eco_splice $flop [list $fx $fy]
+  eco_splice $flop $point
   set ahead [eco_ahead $flop]
-  if {[eco_leaf_of $ahead] ne $leaf} {
+  if {[eco_leaf_of $ahead] ne $best} {
     eco_si_delay $flop $si_delay_buffers
     eco_log [format "%s: scan input from %s on %s, %d delay buffers ahead of it" [$flop getName] \
                [$ahead getName] [eco_leaf_of $ahead] $si_delay_buffers]
   }
   lappend leaf_moved $flop
-  estimate_parasitics -placement
-  set path [lindex [find_timing_paths -path_delay max -to [eco_sta_pin $flop D] -group_path_count 1] 0]
-  eco_log [format "%s: worst path from %s on %s; moved from %s to that leaf, setup %.2f to %.2f ps (estimated)" \
-             [$flop getName] $start_inst $leaf $own $before [get_property $path slack]]
+  lassign [eco_cut_slack $flop] after after_start
+  lassign $point fx fy
+  eco_log [format "%s: from %s to %s at (%.1f, %.1f) um; setup %.2f ps (from %s) to %.2f ps (from %s), estimated" \
+             [$flop getName] $own $best [expr {$fx / 1000.0}] [expr {$fy / 1000.0}] $before $before_start $after $after_start]
 }
 if {[llength $leaf_moved]} {
   set lengths [lmap {name links} $chains {llength $links}]
