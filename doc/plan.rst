@@ -378,19 +378,21 @@ held to 50 ps. The 5% derate on the clock network adds up to 10% of the
 insertion delay to a path whose launch and capture branches part at the
 root, so an insertion delay of 500 ps costs such a path up to 50 ps. The
 stages of the fit loop lie inside one clock-gate group, and the skew there
-is held to 35 ps. Run ``clean2`` met every figure at both corners
-(``runs/clean_base.rst`` section 6). The FF figures are the SS ones scaled by 0.6, which is the ratio of
-the LVT BUFx12 delay at FF to that at SS. Each macro clock pin must lie
-within 10 ps of its set offset ahead of the register mean.
+is held to 35 ps. The FF figures are the SS ones scaled by 0.6, which is
+the ratio of the LVT BUFx12 delay at FF to that at SS. Each macro clock
+pin must lie within 10 ps of its set offset ahead of the register mean.
+The last column gives the base's layout of record, run ``clean3_lead``,
+by the clock tree check on its sign-off extraction
+(``runs/lead.rst`` section 4).
 
-========================================== =========== ===========
-Figure (ps)                                SS          FF
-========================================== =========== ===========
-Insertion delay, latest register           500         300
-Skew over all registers                    50          30
-Skew inside one clock-gate group           35          21
-Macro clock pin ahead of the register mean 40 to 60    20 to 40
-========================================== =========== ===========
+========================================== =========== =========== ============================
+Figure (ps)                                SS          FF          Run clean3_lead, SS; FF
+========================================== =========== =========== ============================
+Insertion delay, latest register           500         300         411.5; 222.3
+Skew over all registers                    50          30          46.7; 28.4
+Skew inside one clock-gate group           35          21          24.9; 18.1 (worst group)
+Macro clock pin ahead of the register mean 40 to 60    20 to 40    44.4 to 52.9; 23.1 to 30.5
+========================================== =========== =========== ============================
 
 The figures are taken with the late clock arrivals at SS and the early ones
 at FF, on the registers' clock pins. The insertion delay is counted from the
@@ -407,12 +409,19 @@ ECO on the routed database therefore trims the tree before it repairs setup
 and hold (``flow/eco_clock.tcl``). It swaps LVT clock buffers for their SLVT
 twins, which have the same outline and pins, so no wire changes: the
 repeaters of a macro's own chain where that macro's pin is too late, and
-the buffers above the latest register where the skew is too large. A swap
-stands only if the excess over the targets of section 9.1, each narrowed by
-3 ps for the difference between the stage's extraction and the sign-off
-one, falls. The stage's hold swaps of clock buffers are held to the same
-rule. No target is moved: a pin that is too early has no remedy in this
-step, and is left to the check.
+the buffers above the latest register where the skew is too large. A
+macro repeater whose twin swap does not help is tried in each narrower
+buffer master of either threshold voltage: a cell on the chain that is
+merely faster moves the SS lead about twice as far as the FF lead, while a
+narrower repeater loads the stage ahead of it less and can raise the FF
+lead as it lowers the SS one. Such a cell stands inside the old outline,
+and the hold stage routes its nets again. A swap or size stands only if
+the excess over the targets of section 9.1, each narrowed by 3 ps for the
+difference between the stage's extraction and the sign-off one, falls,
+and a size only with its output's slew at TT under 45 ps. The stage's
+hold swaps of clock buffers are held to the same rule. No target is
+moved: a pin that is too early has no remedy in this step, and is left to
+the check.
 
 10. Scan
 ========
@@ -458,8 +467,8 @@ report, a review finding or a failing test, and CI runs coverage on every
 landing. The one change since is commit e2c8e8b, which takes the reset off
 the tree-row write register of ``cfg_regs`` after run ``reset_write`` failed
 on it; the base was laid out again from that RTL (runs ``clean3``,
-``clean3_hold`` and ``clean3_edge``), and the ECO revision on that base
-(run ``eco_edge``).
+``clean3_hold``, ``clean3_edge`` and ``clean3_lead``), and the ECO
+revision on that base (run ``eco_leaf``).
 The synthesized and floorplan figures of the RTL are given in the table
 below. They come from ``make synth`` and ``make floorplan`` of flow variant
 ``base`` in run ``clean3``.

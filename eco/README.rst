@@ -210,17 +210,21 @@ Stage                    Work
                          taken from the base, and the rest copied from the
                          ECO synthesis
 ``eco_z0_edit.tcl``      the cells and flops, the dead gates of the old
-                         cones removed; each cut register on the latest
-                         launching leaf of its clock (by the base's sign-off
-                         extraction) and, after sizing, on the leaf of its
-                         worst path's launching register; each window flop
-                         on the earliest leaf of its clock among those with
-                         the fewest new flops; each spliced behind a
-                         register of its own clock, a cut register spliced
-                         again once it has moved to another leaf, with two
-                         BUFx2 delay buffers ahead of its scan input where
-                         the register ahead of it is not on its leaf; new
-                         cells legalised with every other cell locked,
+                         cones removed; each cut register first on the
+                         latest launching leaf of its clock (by the base's
+                         sign-off extraction) and, after sizing, at the
+                         centre of the leaf that gives its D pin the best
+                         estimated setup among that leaf, its worst path's
+                         launching leaf and every leaf of its clock whose
+                         centre lies within 25 um of the gate that drives
+                         its D pin; each window flop on the earliest leaf
+                         of its clock among those with the fewest new
+                         flops; each spliced behind a register of its own
+                         clock, a cut register spliced again at its new
+                         place, with two BUFx2 delay buffers ahead of its
+                         scan input where the register ahead of it is not
+                         on its leaf; new cells legalised with every other
+                         cell locked,
                          sized and swapped in Vt for setup and sized for a
                          slew of 250 ps at SS
                          (placement estimate), the base cells that drive

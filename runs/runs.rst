@@ -56,7 +56,10 @@ is the sign-off command's, with the routing check's marker as DRC. Run
 clean3_edge is run clean3_hold with the hold stage of commit 4f57e0b; its
 row is its SIGNOFF PASS run's. Run eco_edge is the ECO of commit cd8ed20
 on run clean3_edge's base; its row is the ECO sign-off command's, which
-failed its clock slew check. The record of each run is the ``.rst`` file
+failed its clock slew check. Run clean3_lead is run clean3_edge's routed
+database with the timing ECO stage of commit 2846c73 and the stages after
+it made again; its Vt ECO row is that stage's extraction, its sign-off
+row its SIGNOFF PASS run's. The record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, the hand-off views of both revisions in ``views.rst``,
 and the function checks and own scripts of the z0 ECO in
@@ -108,6 +111,8 @@ clean3      sign-off     n/a       n/a       -1.02      n/a        n/a   n/a    
 clean3_hold sign-off     +10.21    0         +2.66      0          1     n/a          ``clean3.rst``
 clean3_edge sign-off     +10.21    0         +2.66      0          0     n/a          ``clean3.rst``
 eco_edge    ECO sign-off +3.08     0         +2.73      0          0     n/a          ``clean3.rst``
+clean3_lead Vt ECO       +10.21    0         +0.74      0          n/a   n/a          ``lead.rst``
+clean3_lead sign-off     +9.82     0         +2.67      0          0     n/a          ``lead.rst``
 eco_ends    ECO route    -13.19    n/a       +2.88      0          n/a   n/a          ``eco_z0.rst``
 eco_ends    ECO sign-off +3.18     0         +2.88      0          1     n/a          ``eco_z0.rst``
 eco_trial   ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``

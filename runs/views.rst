@@ -357,3 +357,30 @@ read them back (10:44 to 10:51):
 The database failed sign-off's clock slew check (``clean3.rst`` section
 10), so these views come from a database that is not signed off. They
 replace section 12's.
+
+14. Base views of run clean3_lead
+=================================
+
+``make views-revision REVISION=base NUM_CORES=4``, in the clone of run
+clean3_lead (``lead.rst`` section 3), wrote the base's views from that
+run's final database with the SS, TT and FF SPEFs of its whole sign-off
+run into ``build/views/base``, and read them back (15:46 to 15:50):
+
+::
+
+  check_views: 7 copied views equal their sources
+  check_views: btag_slice_ss.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 286.8 to 365.6 ps
+  check_views: btag_slice_tt.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 217.3 to 280.2 ps
+  check_views: btag_slice_ff.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 177.4 to 231.3 ps
+  check_views: views_top links u_slice to btag_slice (287.010 x 179.280 um, 233 pins)
+  check_views: views_top at SS, clk to dec_valid 442.6 ps, 180 inputs timed, hold requirement up to 290.9 ps
+  check_views: views_top at TT, clk to dec_valid 330.2 ps, 180 inputs timed, hold requirement up to 215.0 ps
+  check_views: views_top at FF, clk to dec_valid 265.9 ps, 180 inputs timed, hold requirement up to 176.1 ps
+  check_views: 11 views in build/views/base, every one present, read back and alike
+  check_view_sdc: btag_slice_func.sdc read on btag_slice.v (169298 instances) with no warning, 1 clock
+  check_view_sdc: btag_slice_shift.sdc read on btag_slice.v (169298 instances) with no warning, 1 clock
+
+The database is signed off (``lead.rst`` sections 3 and 4). The figures
+are within 0.1 ps of section 11's but for the earliest clock latency at
+SS, 286.8 ps against 282.2, a difference that was not traced to its
+paths. These views replace section 11's.

@@ -1,0 +1,173 @@
+.. ---------------------------------------------------------------------------
+.. lead.rst : the macro clock lead on the base, the cut registers' leaves on the ECO
+.. ---------------------------------------------------------------------------
+
+=============================================================
+Runs clean3_lead and eco_leaf: macro chains and cut registers
+=============================================================
+
+Run ``clean3_lead`` is the base of the mended RTL with the timing ECO
+stage and the stages after it made again, with a clock trim that may
+put a late macro's repeater in a narrower master. Run ``eco_leaf`` is
+the ECO revision on that base, with an edit stage that puts each cut
+register at the centre of the leaf that clocks it.
+
+1. Cell trial on u_bdt.u_row_hi's chain
+=======================================
+
+Run clean3_edge's clock tree check missed one target: ``u_bdt.u_row_hi``
+led the register mean by 17.8 ps at FF against 20 to 40, and by 58.3 ps
+at SS against 40 to 60 (``clean3.rst`` section 8). Its chain is a BUFx4
+tap and eight BUFx12 repeaters, all SLVT after the trim, so no twin swap
+was left, and a faster cell moves the SS lead about twice as far as the
+FF lead.
+
+OpenSTA on run clean3_hold's final database (the same clock tree) with
+the SS and FF SPEFs of its sign-off run, one corner a session, replaced
+each of the chain's nine cells and the shared buffer ahead of its tap in
+memory by each of twelve buffer masters from BUFx2 to BUFx24 in either
+threshold voltage, the parasitics kept, and measured the lead. Of the
+230 single changes, 41 raised the FF lead by more than 0.5 ps while they
+raised the SS lead by less than 1.5 ps, 25 of them a BUFx3, BUFx4f or
+BUFx6f in a BUFx12 repeater's place. Some of them:
+
+=================================================== ============ ============
+Change                                              FF lead (ps) SS lead (ps)
+=================================================== ============ ============
+None                                                17.83        58.34
+``clkbuf_macro_rep_0_4`` BUFx12 SLVT to BUFx6f LVT  +2.23        -0.94
+``clkbuf_macro_rep_0_5`` BUFx12 SLVT to BUFx6f LVT  +2.74        +0.30
+``clkbuf_macro_rep_0_6`` BUFx12 SLVT to BUFx4f SLVT +1.74        -2.27
+``clkbuf_macro_rep_0_7`` BUFx12 SLVT to BUFx6f SLVT +4.49        +6.02
+``clkbuf_macro_0`` BUFx12 SLVT to BUFx16f SLVT      +2.15        +4.81
+=================================================== ============ ============
+
+A narrower repeater has a smaller input pin, so the cell ahead of it,
+which also drives about 35 um of wire, is faster; its own delay grows
+less at FF than at SS. Commit 2846c73 lets the trim try each narrower
+master of either threshold voltage for a late macro's repeater whose twin
+swap is not kept, keep the one that lowers the excess over the narrowed
+targets most, and only with its output's clock-pin slew at TT under
+45 ps. The cell stays inside its old outline; the swap stage lists its
+nets and the hold stage routes them again with the hold buffers' nets.
+
+2. Run clean3_lead
+==================
+
+A clone of commit 0aa76a2 with the flow files of commit 2846c73 was
+given a copy of run clean3_edge's build folder (``build/flow`` only); the
+stamps found every stage up to the detailed route unchanged, and ``make
+final NUM_CORES=8`` ran the timing ECO and every stage after it, alone
+on the machine but for an edit-stage trial of the ECO (14:02 to 15:03):
+
+=========================== ========== ===============================================
+Step                        Ended      Result
+=========================== ========== ===============================================
+Timing ECO (trim and swaps) 14:12      43 swaps, 7 of them repeaters put in narrower
+                                       masters; setup +10.21 ps at SS, hold +0.74 ps
+                                       at FF (the stage's extraction)
+Hold selection, buffers     14:20      49 buffers; 108 changed nets, 10 of them the
+                                       narrower repeaters' nets
+Hold route, rounds 1 and 2  14:37      router markers 2 in round 1 (2 nets sent on),
+                                       0 in round 2
+Rule check, line-end step   14:56      116 markers, 1 corner spacing on a tile edge
+                                       kept; 29 corner spacings mended on 20 nets, 87
+                                       end-of-line keep-outs of held nets; clean after
+                                       2 rounds
+Final database and GDS      15:03
+=========================== ========== ===============================================
+
+The trim's lines, with the stage's own extraction (three corners in one
+session):
+
+::
+
+  eco: clock routed: skew 58.9 ps at SS, 31.4 ps at FF; macro leads 15.4 to 53.1 ps at SS macro leads 6.8 to 30.5 ps at FF; excess 74.4 ps over the narrowed targets
+  eco: clock: clkbuf_macro_0 BUFx12_ASAP7_75t_SL to BUFx10_ASAP7_75t_SL: excess 66.9 to 65.5 ps, output slew 19.4 ps at TT
+  eco: clock: clkbuf_macro_rep_0_7 BUFx12_ASAP7_75t_SL to BUFx6f_ASAP7_75t_SL: excess 59.5 to 48.9 ps, output slew 11.6 ps at TT
+  eco: clock: clkbuf_macro_rep_0_6 BUFx12_ASAP7_75t_SL to BUFx6f_ASAP7_75t_SL: excess 34.3 to 27.1 ps, output slew 25.0 ps at TT
+  eco: clock: clkbuf_macro_8 BUFx12_ASAP7_75t_SL to BUFx6f_ASAP7_75t_SL: excess 8.5 to 7.8 ps, output slew 26.1 ps at TT
+  eco: clock: clkbuf_macro_rep_0_5 BUFx12_ASAP7_75t_SL to BUFx3_ASAP7_75t_SL: excess 7.5 to 5.5 ps, output slew 21.8 ps at TT
+  eco: clock: clkbuf_macro_9 BUFx12_ASAP7_75t_SL to BUFx6f_ASAP7_75t_SL: excess 3.2 to 2.5 ps, output slew 26.1 ps at TT
+  eco: clock: clkbuf_macro_rep_8_5 BUFx12_ASAP7_75t_SL to BUFx3_ASAP7_75t_L: excess 2.5 to 1.9 ps, output slew 17.8 ps at TT
+  eco: clock trim: skew 46.7 ps at SS, 28.4 ps at FF; macro leads 44.4 to 53.0 ps at SS macro leads 23.0 to 30.5 ps at FF; excess 1.4 ps over the narrowed targets
+
+The excess left is the FF skew, 28.4 ps against the narrowed 27 (target
+30). In run clean3 the trim had ended at macro leads of 42.7 to 58.4 ps
+at SS and 17.9 to 30.5 ps at FF (``clean3.rst`` section 1).
+
+``runs/lead_base.png`` is this final database, drawn by ``make picture``
+(``PLACED_ODB`` set to it).
+
+3. Sign-off of run clean3_lead
+==============================
+
+After the final database was written, the clone was moved forward to
+commit 883e2c9, whose change is the ECO's edit stage only, and ``make
+signoff-run NUM_CORES=8`` (``--record``) ran from 15:03 to 15:30 beside
+the ECO's layout at 6 threads. It ended::
+
+  PASS  lock, size, placement, design, bench (13 of 13), structure, coverage, grid,
+        equiv, crossings, macros, lvs, electrical, parasitics, slack (36 of 36), corners,
+        gatesim (20 of 20), power, exceptions, constrained, clocks, sdc, ir, routing,
+        drc, mutants, rtl, goals
+  SIGNOFF PASS btag_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================== ======================
+Figure                              Run clean3_lead
+=================================== ======================
+Setup at SS (func; shift)           +9.82 ps; +6716 ps
+Hold at FF / SS / TT                +2.67 / +2.36 / +3.84 ps
+Clock slew at TT, clock skew        46.2 ps, 45.0 ps
+Port register skew at SS            20.1 ps (limit 52.0)
+Routing check, deck                 0 markers, 0
+LVS                                 clean
+Static IR drop at TT, VDD and VSS   0.80%, 0.69%
+Power on the workload at TT         109.6 mW
+Cells (buffers and ties aside)      149,293
+Wire length                         751,031 um
+=================================== ======================
+
+Setup is 0.39 ps and hold at SS 0.45 ps below run clean3_edge's. Hold
+is 0.33 ps under the plan's 3 ps margin for the late change at FF and
+0.64 ps at SS; the margin is the late change's (plan section 4.1), not a
+sign-off limit.
+
+4. Own scripts on run clean3_lead
+=================================
+
+``make signoff-scripts`` on run clean3_lead's final database and the
+sign-off extraction of section 3 (15:30 to 15:46, beside the ECO's
+layout) ended ``signoff-scripts: 0 failed``:
+
+::
+
+  slvt_share: 12181 of 169198 cells SLVT, 7.20% (limit 28%)
+  four-state run: 84 cycles, 15 of 15 readback words matched, 0 errors
+  scan flush: PASS 16 chains
+  PASS fit loop: 16 cycles (limit 16), 17 loops regular
+  PASS skew over all registers: earliest u_lane1.phi_pipe\[1\]\[195\]$_DFF_P_, latest u_cfg.invsig\[49\]$_DFF_P_, 46.7 ps (target 50)
+  clock_tree_check: every clock tree target met at SS
+  PASS skew over all registers: earliest u_lane1.phi_pipe\[1\]\[195\]$_DFF_P_, latest u_cfg.invsig\[49\]$_DFF_P_, 28.4 ps (target 30)
+  PASS macro offset u_bdt.u_row_hi.u_macro: 24.1 ps ahead of the register mean (target 20 to 40)
+  clock_tree_check: every clock tree target met at FF
+  signoff-scripts: 0 failed
+
+The constraint and floorplan checks and the clock tree check's self-test
+passed. The clock tree figures at both corners:
+
+======================================== ================ ================
+Figure (ps)                              SS               FF
+======================================== ================ ================
+Insertion delay, latest register         411.5            222.3
+Skew over all registers                  46.7             28.4
+Skew inside a clock-gate group, worst    24.9 (lane 1)    18.1 (lane 1)
+Macro clock pin ahead of the mean        44.4 to 52.9     23.1 to 30.5
+``u_bdt.u_row_hi``                       45.3             24.1
+======================================== ================ ================
+
+With the sign-off run of section 3 and these scripts, run clean3_lead
+signs the base revision off. The parts ran as ``make signoff-run`` and
+``make signoff-scripts``, the targets that ``make signoff`` calls in
+turn, on a database that ``make final`` had built; ``make signoff``
+itself was not run as one command.

@@ -8,29 +8,30 @@ ASAP7, accepts one jet every 24 cycles with 16 fitted pairs, and is hardened
 flat with ten SRAM macros. A second revision adds the z0 pair cut as a
 functional ECO on the routed base.
 
-![Final database of run clean3_edge: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/clean3_base.png)
+![Final database of run clean3_lead: cells, macros, keep-outs, pins and signal wires on M5 to M7](runs/lead_base.png)
 
 The RTL completes a tree-row write whose last word was taken before a
 reset, whatever cycle the reset starts in (bench run `reset_write`,
 since commit e2c8e8b). The base revision of this RTL is **signed off**:
-run `clean3` built it from an empty build folder to its timing ECO, run
-`clean3_edge` gave it the hold stage of commit 4f57e0b, and the whole
-sign-off run of that database at commit 0219a49 ended SIGNOFF PASS
-(`runs/clean3.rst` section 7). The ECO revision is **not signed off**:
-its layout on run clean3_edge's base (run `eco_edge`, commit cd8ed20)
-routes clean and passes every sign-off check but two. Its clock slew
-check fails at lane 1's new cut register `u_lane1.z0_reject_q`, whose
-clock pin hangs on an 89 um branch of the leaf that the ECO's edit
-stage gives it for setup (89.1 ps at TT against 60), and its cell count
-(299 against 250) stands in `signoff/pending` (`runs/clean3.rst`
-section 10).
+run `clean3` built it from an empty build folder to its detailed route,
+and run `clean3_lead` made the timing ECO and every stage after it
+again with the flow of commit 2846c73, whose clock trim may put a late
+macro's repeater in a narrower master. Its whole sign-off run ended
+SIGNOFF PASS and its own scripts (`make signoff-scripts`) failed none,
+every clock tree target met at both corners (`runs/lead.rst` sections
+3 and 4). The ECO revision is **not signed off**: its layout on run
+clean3_edge's base (run `eco_edge`, commit cd8ed20) failed sign-off's
+clock slew check at lane 1's cut register `u_lane1.z0_reject_q`, whose
+clock pin hung on an 89 um branch of its leaf (89.1 ps at TT against
+60), and its cell count (299 against 250) stands in `signoff/pending`
+(`runs/clean3.rst` section 10).
 
 **Release 1.0** is git tag `v1.0` (commit 3158068), made before the
 mend: its base revision signed off, its ECO revision delivered from run
 `eco_tile`, and its views those of `runs/views.rst` sections 7 and 9.
 Its RTL loses a tree-row write that a reset meets in the next cycle. The
-base views of the mended RTL are those of `runs/views.rst` section 11,
-and its ECO views, from run eco_edge's database, which is not signed
+base views of the mended RTL are those of `runs/views.rst` section 14
+(run clean3_lead), and its ECO views, from run eco_edge's database, which is not signed
 off, section 13.
 
 ## Results
@@ -44,22 +45,23 @@ their rows say so.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `clean3_edge`, 4f57e0b | met |
-| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `clean3_edge`, 4f57e0b | met |
-| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `clean3_edge`, 4f57e0b | met |
-| Tree-row and track-table writes kept through a reset | kept | kept for a reset from each of the 8 cycles after the last word | sign-off bench `reset_write`, run `clean3_edge`, 4f57e0b | met |
-| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `clean3_edge`, 4f57e0b | met |
-| Cell count | 1.5 x 200,000 | 149,293, buffers and ties aside | sign-off, run `clean3_edge`, 4f57e0b | met |
-| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `clean3_edge`, 4f57e0b | met |
-| SLVT share | at most 28% | 7.20% | `make check-slvt`, run `clean3_edge`, 4f57e0b | met |
-| Setup at SS, extracted | 1039.6 ps | +10.21 ps, both modes | sign-off, run `clean3_edge`, 4f57e0b | met, with the plan's 3 ps margin; estimate through the macros |
-| Hold at SS and FF, extracted | 0 | +2.66 ps at FF, +2.81 ps at SS | sign-off, run `clean3_edge`, 4f57e0b | met, 0.34 ps under the plan's 3 ps margin at FF; estimate through the macros |
-| Clock slew | 60 ps | 52.8 ps at TT | sign-off, run `clean3_edge`, 4f57e0b | met |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 46.7 ps at SS, 28.4 ps at FF | `make clock-tree`, run `clean3_edge`, 4f57e0b | met |
-| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 44.3 to 58.3 ps at SS, 17.8 to 30.5 ps at FF | `make clock-tree`, run `clean3_edge`, 4f57e0b | missed at FF by `u_bdt.u_row_hi` (17.8 ps) |
-| Routing, antennas, DRC, LVS | clean | clean; antennas not judged (the kit has no antenna rules) | sign-off, run `clean3_edge`, 4f57e0b | met |
-| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `clean3_edge`, 4f57e0b | met |
-| Power on the workload at TT | | 109.6 mW | sign-off, run `clean3_edge`, 4f57e0b | figure, estimate for the macros |
+| Throughput | 24 cycles per jet | 24 | sign-off bench `workload`, run `clean3_lead`, 2846c73 | met |
+| Fitted pairs per jet, counted from the records | 16 | 16 | sign-off bench `workload`, run `clean3_lead`, 2846c73 | met |
+| Decision latency | fixed, at most 160 | 134, spread 0 | sign-off bench `workload`, run `clean3_lead`, 2846c73 | met |
+| Tree-row and track-table writes kept through a reset | kept | kept for a reset from each of the 8 cycles after the last word | sign-off bench `reset_write`, run `clean3_lead`, 2846c73 | met |
+| Fit iteration loop | at most 16 cycles | 16 | `make fit-loop`, run `clean3_lead`, 2846c73 | met |
+| Cell count | 1.5 x 200,000 | 149,293, buffers and ties aside | sign-off, run `clean3_lead`, 2846c73 | met |
+| Die area | at most 51,500 um2 | 51,455 um2 (287.010 x 179.280 um) | sign-off, run `clean3_lead`, 2846c73 | met |
+| SLVT share | at most 28% | 7.20% | `make check-slvt`, run `clean3_lead`, 2846c73 | met |
+| Setup at SS, extracted | 1039.6 ps | +9.82 ps, both modes | sign-off, run `clean3_lead`, 2846c73 | met, with the plan's 3 ps margin; estimate through the macros |
+| Hold at SS and FF, extracted | 0 | +2.67 ps at FF, +2.36 ps at SS | sign-off, run `clean3_lead`, 2846c73 | met, 0.33 ps (FF) and 0.64 ps (SS) under the plan's 3 ps margin; estimate through the macros |
+| Clock slew | 60 ps | 46.2 ps at TT | sign-off, run `clean3_lead`, 2846c73 | met |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 46.7 ps at SS, 28.4 ps at FF | `make clock-tree`, run `clean3_lead`, 2846c73 | met |
+| Skew inside a clock-gate group | 35 ps at SS, 21 ps at FF | 24.9 ps at SS, 18.1 ps at FF (lane 1) | `make clock-tree`, run `clean3_lead`, 2846c73 | met |
+| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 44.4 to 52.9 ps at SS, 23.1 to 30.5 ps at FF | `make clock-tree`, run `clean3_lead`, 2846c73 | met |
+| Routing, antennas, DRC, LVS | clean | clean; antennas not judged (the kit has no antenna rules) | sign-off, run `clean3_lead`, 2846c73 | met |
+| Static IR drop at TT | 3% per rail | 0.80% VDD, 0.69% VSS | sign-off, run `clean3_lead`, 2846c73 | met |
+| Power on the workload at TT | | 109.6 mW | sign-off, run `clean3_lead`, 2846c73 | figure, estimate for the macros |
 
 The ECO revision is **not signed off**. The table below gives its layout
 on run `clean3_edge`'s base (run `eco_edge`, flow of commit cd8ed20, at
@@ -107,21 +109,13 @@ and sign-off configuration stand in `eco/`, `tests/cases/z0_*` and
 
 Open, and listed in `signoff/pending`: the ECO revision's cell count
 (299 against 250, run eco_edge). The ECO revision fails sign-off's clock
-slew check, and the plan's group skew target, at lane 1's cut register:
-the edit stage moves its clock pin to the leaf of its worst path's
-launching register for setup, and leaves the register 89 um from that
-leaf's buffer. On any leaf whose buffer stands near it, the cut path
-misses setup by 2.86 to 14.49 ps at SS; the register and its cone would
-have to be placed together for the leaf that clocks them, which no run
-has tried (`runs/clean3.rst` section 10). Outside `signoff`, the clock
-tree check of both revisions misses one more target:
-`u_bdt.u_row_hi`'s clock pin leads the register mean by 17.8 ps at FF
-(18.0 ps on the ECO) against 20, while its lead at SS is 58.3 ps
-against at most 60. A faster cell on its chain moves the SS lead further
-than the FF lead, so no swap or resize meets both; the chain would have
-to be routed again (`runs/clean3.rst` section 8). Hold at FF is 0.34 ps
-(base) and 0.27 ps (ECO) under the plan's 3 ps margin for the late
-change. CI took 17 min 35 s on an otherwise idle machine before the
+slew check, and the plan's group skew target, at lane 1's cut register
+in run eco_edge, which stands 89 um from the buffer of the leaf that
+clocks it, and the clock tree check misses `u_bdt.u_row_hi`'s lead at
+FF there (18.0 ps against 20), as on run clean3_edge's base
+(`runs/clean3.rst` section 10). Hold at FF is 0.33 ps (base, run
+clean3_lead) and 0.27 ps (ECO, run eco_edge) under the plan's 3 ps
+margin for the late change. CI took 17 min 35 s on an otherwise idle machine before the
 mend of the tree-row write and 33 min 50 s after it, and up to 38 min
 beside other runs (`runs/ci_time.rst`), against the aim of 20.
 Five mutants survive; `tb/README.rst` gives the reason for each.
