@@ -1214,11 +1214,26 @@ proc eco_si_delay {flop count} {
 set cut_leaf_reach [expr {([info exists ::env(ECO_CUT_LEAF_REACH)] && $::env(ECO_CUT_LEAF_REACH) ne "" ?
                            $::env(ECO_CUT_LEAF_REACH) : 25) * [$block getDbUnitsPerMicron]}]
 
+# A net of the base by name, or a failure; unlike eco_net it does not
+# count the net as changed, since a candidate leaf that is not taken
+# keeps its wires
+proc eco_base_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    eco_fail "net $name is not in the base"
+  }
+  return $net
+}
+
 # Centre of a leaf's register sinks, new flops aside
 proc eco_leaf_center {name} {
   global fresh
   set sinks {}
-  foreach sink [eco_sinks [eco_net $name]] {
+  foreach sink [eco_sinks [eco_base_net $name]] {
     if {![dict exists $fresh [$sink getName]]} {
       lappend sinks $sink
     }
@@ -1232,7 +1247,7 @@ proc eco_leaf_center {name} {
 # Put a flop on a leaf at a point, by its centre
 proc eco_put {flop leaf point} {
   [$flop findITerm CLK] disconnect
-  [$flop findITerm CLK] connect [eco_net $leaf]
+  [$flop findITerm CLK] connect [eco_base_net $leaf]
   set master [$flop getMaster]
   lassign $point x y
   $flop setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
