@@ -37,7 +37,7 @@ chip grid lands on the whole block from M8 up.
 The static IR-drop limit of 3% per rail is shared between the block and the
 chip grid, since their drops add. The block's own share, with every M7 strap
 held at the supply, is given in the table below for the TT workload of the
-whole sign-off run of run ``clean3_edge`` (the RTL with the tree-row
+whole sign-off run of run ``clean3_lead`` (the RTL with the tree-row
 write mended; runs ``trim``, ``tree``, ``margins`` and ``clean2`` gave the
 same figures before the mend, and the ECO revision's run ``eco_edge``
 gives them too), with what is left for the chip grid up to the M7

@@ -171,3 +171,42 @@ signs the base revision off. The parts ran as ``make signoff-run`` and
 ``make signoff-scripts``, the targets that ``make signoff`` calls in
 turn, on a database that ``make final`` had built; ``make signoff``
 itself was not run as one command.
+
+5. Run eco_leaf: each cut register at the centre of its leaf
+============================================================
+
+In run eco_edge the edit stage moved lane 1's cut register
+``u_lane1.z0_reject_q`` to leaf 402, the leaf of its worst path's launch
+register, and left it at (45.2, 9.6) um while that leaf's buffer stands
+at (133.9, 5.0) um: its clock pin hung on an 89 um branch, which failed
+the clock slew limit and made it the latest register of lane 1's gated
+group (``clean3.rst`` section 10). Commit 883e2c9 times each cut register
+on every candidate leaf with the register put at that leaf's sinks'
+centre: the leaf it joined first, its worst launcher's leaf, and every
+leaf of its clock whose centre lies within 25 um of the gate that drives
+its D pin. The best setup by placement estimate wins, and the register
+is legalised there, takes its scan enable from that leaf and is spliced
+into its chain again. Commit ebe8281 mends the first form of the search,
+which looked each candidate leaf up through the edit's net lookup and so
+sent every leaf net of both lane clocks to the route (1,620 changed nets;
+the route of that form was stopped in its first round).
+
+The clone of run clean3_lead, moved forward to commit ebe8281, ran
+``make eco-layout NUM_CORES=12`` from 15:54, alone on the machine. The
+edit stage (15:54 to 16:17) gave 630 changed nets, 297 new cells and 2
+removed cells, with the base's sign-off extraction for the leaves'
+arrivals. Its search, by placement estimate:
+
+=========== ============ ============================== =================== ==================
+Register    Candidates   Setup on the first leaf (ps)   Leaf taken          Setup there (ps)
+=========== ============ ============================== =================== ==================
+Lane 0      15           +29.28 (leaf 154)              44, (72.9, 122.7)   +49.21
+Lane 1      48           -8.26 (leaf 478)               65, (76.5, 37.9)    +30.25
+=========== ============ ============================== =================== ==================
+
+Lane 1's register at leaf 402's centre, at the lane's other end from its
+cone, read -45.92 ps, and at the leaves within 25 um of its cone's last
+gate +8.88 to +31.39 ps. Both registers were spliced behind a register of
+their own new leaf, 1.1 and 1.2 um away, so no delay buffer was needed
+ahead of a scan input: the edit adds 297 cells, against 299 in run
+eco_edge.
