@@ -381,18 +381,24 @@ stages of the fit loop lie inside one clock-gate group, and the skew there
 is held to 35 ps. The FF figures are the SS ones scaled by 0.6, which is
 the ratio of the LVT BUFx12 delay at FF to that at SS. Each macro clock
 pin must lie within 10 ps of its set offset ahead of the register mean.
-The last column gives the base's layout of record, run ``clean3_lead``,
-by the clock tree check on its sign-off extraction
-(``runs/lead.rst`` section 4).
 
-========================================== =========== =========== ============================
-Figure (ps)                                SS          FF          Run clean3_lead, SS; FF
-========================================== =========== =========== ============================
-Insertion delay, latest register           500         300         411.5; 222.3
-Skew over all registers                    50          30          46.7; 28.4
-Skew inside one clock-gate group           35          21          24.9; 18.1 (worst group)
-Macro clock pin ahead of the register mean 40 to 60    20 to 40    44.4 to 52.9; 23.1 to 30.5
-========================================== =========== =========== ============================
+========================================== =========== ===========
+Figure (ps)                                SS          FF
+========================================== =========== ===========
+Insertion delay, latest register           500         300
+Skew over all registers                    50          30
+Skew inside one clock-gate group           35          21
+Macro clock pin ahead of the register mean 40 to 60    20 to 40
+========================================== =========== ===========
+
+The clock tree check reads its targets from the table above, which must
+keep its three columns. The base's layout of record, run
+``clean3_lead``, gives these figures at SS and FF by the clock tree
+check on its sign-off extraction (``runs/lead.rst`` section 4):
+insertion delay 411.5 and 222.3 ps, skew over all registers 46.7 and
+28.4 ps, skew inside the worst clock-gate group (lane 1) 24.9 and 18.1
+ps, and macro clock pins 44.4 to 52.9 and 23.1 to 30.5 ps ahead of the
+register mean.
 
 The figures are taken with the late clock arrivals at SS and the early ones
 at FF, on the registers' clock pins. The insertion delay is counted from the

@@ -357,3 +357,20 @@ routability-driven global placement 828 s. Section 10's idle run, before
 the RTL mend of commit e2c8e8b, took 17 min 35 s in all; its part times
 were not kept, so the growth is not traced to a step. CI is over the aim
 of 20 minutes on an idle machine too.
+
+15. Whole run beside the ECO's route, after the clock trim change
+=================================================================
+
+``.ci/run`` in a fresh clone of commit ecb0ca7 (the flow of run
+clean3_lead and the ECO edit of run eco_leaf; no CI part reads either),
+with an empty HOME and the same 34 parts, ran from 17:07 while run
+eco_leaf's third route round used 6 threads (``lead.rst`` section 6):
+
+::
+
+  34 passed, 0 failed
+  real	18m46.939s
+
+The part ``place-gp`` took 16 min 17 s, against 29 min 2 s in section
+14's idle run of the same RTL and flow; the difference was not traced to
+a step. CI met the aim of 20 minutes in this run.

@@ -210,3 +210,25 @@ gate +8.88 to +31.39 ps. Both registers were spliced behind a register of
 their own new leaf, 1.1 and 1.2 um away, so no delay buffer was needed
 ahead of a scan input: the edit adds 297 cells, against 299 in run
 eco_edge.
+
+6. Run eco_leaf: route rounds and final database
+================================================
+
+The route rounds (6 threads, the ECO's pinned count; ``NUM_CORES=12``
+on the command line reaches only the base's own sessions) ran alone on
+the machine but for CI from 17:07 (``ci_time.rst`` section 15):
+
+=========== ======== ============================================== ==============================================
+Round       Ended    Route                                          Check after the splice
+=========== ======== ============================================== ==============================================
+1           16:38    630 nets; router markers 2,804 after pass 0,   not run: 69 router markers send 56 nets
+                     69 after pass 8; peak 22.0 GB
+2           16:49    56 nets; 374, then 0 markers; peak 13.6 GB     437 markers: 248 corner spacings mended on 169
+                                                                    nets; then 4 markers name routed nets and
+                                                                    send 4 nets with 4 keep-outs
+3           17:10    4 nets; 65, then 0 markers; peak 8.2 GB        8 corner spacings mended on 4 nets; 189
+                                                                    end-of-line keep-outs of held nets: clean
+=========== ======== ============================================== ==============================================
+
+The rounds ended clean at 17:26, with every one of the base's 168,643
+unchanged nets in its routed shapes.
