@@ -39,7 +39,7 @@ chip grid, since their drops add. The block's own share, with every M7 strap
 held at the supply, is given in the table below for the TT workload of the
 whole sign-off run of run ``clean3_lead`` (the RTL with the tree-row
 write mended; runs ``trim``, ``tree``, ``margins`` and ``clean2`` gave the
-same figures before the mend, and the ECO revision's run ``eco_edge``
+same figures before the mend, and the ECO revision's run ``eco_leaf``
 gives them too), with what is left for the chip grid up to the M7
 straps.
 
@@ -174,25 +174,25 @@ byte.
 -----------
 
 The base's views were written and read back from the final database of
-run ``clean3_edge`` (the RTL with the tree-row write mended, hold stage
-of commit 4f57e0b) with the extraction of its whole sign-off run, which
-ended SIGNOFF PASS, and the ECO revision's from run ``eco_edge`` (flow
-of commit cd8ed20) with the extraction of its own sign-off run, which
-ended SIGNOFF FAIL on the clock slew at lane 1's cut register, with its
-cell count open (``runs/views.rst`` sections 11 and 13). The ECO
-revision is not signed off. The figures that the check printed are
-given in the table below, with times in ps.
+run ``clean3_lead`` (the RTL with the tree-row write mended, timing ECO
+stage of commit 2846c73) with the extraction of its whole sign-off run,
+which ended SIGNOFF PASS, and the ECO revision's from run ``eco_leaf``
+(flow of commit ebe8281) with the extraction of its first sign-off run
+on that database, whose second run failed the routing check on one
+end-of-line keep-out, with its cell count open (``runs/views.rst``
+sections 14 and 15). The ECO revision is not signed off. The figures
+that the check printed are given in the table below, with times in ps.
 
 ======================================== ========== ==========
 Figure                                   Base       ECO
 ======================================== ========== ==========
-Instances in the netlist                 169,299    169,596
-``clk`` to ``dec_valid`` at SS           442.7      442.6
+Instances in the netlist                 169,298    169,593
+``clk`` to ``dec_valid`` at SS           442.6      442.7
 ``clk`` to ``dec_valid`` at TT           330.2      330.2
-``clk`` to ``dec_valid`` at FF           266.0      265.9
-Clock tree path at SS, min               282.2      282.3
+``clk`` to ``dec_valid`` at FF           265.9      266.0
+Clock tree path at SS, min               286.8      287.6
 Clock tree path at SS, max               365.6      365.9
-Clock tree path at FF, min               177.4      177.9
+Clock tree path at FF, min               177.4      177.8
 Clock tree path at FF, max               231.3      231.6
 Largest hold requirement at FF           176.1      176.2
 ======================================== ========== ==========

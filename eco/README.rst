@@ -300,9 +300,10 @@ one gate each (32), the four queue entries a decode of five cells each, and
 the window's next state and polarity the rest, where synthesis had shared
 this logic with cells that the layout cannot reach.
 
-On run clean3_edge's base (run eco_edge, ``runs/clean3.rst`` section 10)
-the edit made 297 cells, and the two delay buffers ahead of lane 1's cut
-register's scan input bring the sign-off command's count to 299.
+On run clean3_lead's base (run eco_leaf, ``runs/lead.rst`` section 5)
+the edit made 297 cells; both cut registers were spliced behind a
+register of their own leaf, so no delay buffer was added, and the
+sign-off command counts 297.
 
 6. Sign-off
 ===========
@@ -341,23 +342,17 @@ database, ``signoff run signoff/btag_slice_eco.toml --record`` into
 
 The points below were not met or not checked.
 
-* On run clean3_edge's base (the RTL with the tree-row write mended),
-  run eco_edge (``runs/clean3.rst`` section 10) routes clean and passes
-  every sign-off check but the clock slew and the pending cell goal:
-  lane 1's cut register ``u_lane1.z0_reject_q`` sits 89 um from the
-  buffer of leaf 402, to which the edit moves it for setup, and its
-  clock pin sees 89.1 ps at TT against 60. The same branch makes it the latest register of lane
-  1's gated group (43.7 ps at SS against 35, 21.7 ps at FF against 21).
-  On any of the 12 leaves whose buffer stands within 25 um of it, its
-  worst path misses setup by 2.86 to 14.49 ps (OpenSTA on run
-  eco_edge's extraction), and moved beside leaf 402's registers without
-  its cone it missed by 41.91 ps in the edit's estimate. The register
-  and its cone need placing together for the leaf that clocks them; not
-  tried. On run trim's base, run ``eco_rounds`` (``runs/eco_z0.rst``
-  section 19) passes setup, hold, slew, clock slew, LVS, the routing
-  check, the deck and every clock tree target; ``make eco-scripts`` was
-  not run on it.
-* The ECO adds 299 cells against the specification's 250. The cut stays
+* On run clean3_lead's base (the RTL with the tree-row write mended),
+  run eco_leaf (``runs/lead.rst`` sections 5 to 8) passes every sign-off
+  check but the routing check and the pending cell goal, and its own
+  scripts pass. The routing check finds one end-of-line keep-out on M2
+  between ``net21536``, which the ECO routed, and the held base net
+  ``_061220_`` (3 markers). The route rounds' marker count
+  (``route_spots.py``) sends no net on for an end-of-line keep-out,
+  because the held-wire session reports such markers between held nets
+  that sign-off does not find; a rule that sends the routed net of such a
+  marker on has not been written or run.
+* The ECO adds 297 cells against the specification's 250. The cut stays
   a ripple, as the ECO synthesis maps it; a delay mapping of the copied
   cut would take about 150 more cells in all, and the window's next state
   and the readback were not written by hand.

@@ -232,3 +232,115 @@ Round       Ended    Route                                          Check after 
 
 The rounds ended clean at 17:26, with every one of the base's 168,643
 unchanged nets in its routed shapes.
+
+The threshold-voltage stage (its own extraction, three corners in one
+session) found one setup path under its 3 ps margin at SS (+2.77 ps) and
+two hold endpoints under 3 ps at FF, the worst at +2.59 ps; it kept 1
+of 7 swaps (``u_cfg.state_base[79]`` to SLVT) and left the two hold
+endpoints. The final database and GDS were written by 17:35.
+
+7. Sign-off of run eco_leaf
+===========================
+
+The first whole sign-off run (``make eco-signoff-run NUM_CORES=8``,
+from 17:35, clone at commit ebe8281) failed its clock check only on the
+pending row that run eco_edge's clock slew miss had left
+(``nothing fails under the pending row btag_slice_eco:clocks:slew/*:
+remove the row``); it was stopped at 17:55, before the routing check,
+the deck and the goals had ended. Commit 1dea5bb removed that row, and
+the whole run again on the same database (``make eco-signoff-run
+NUM_CORES=12``, ``--record``, its own output folder, 17:55 to 18:19)
+ended::
+
+  PASS  lock, size, placement, structure, bench (15 of 15), grid, design, equiv, macros,
+        coverage, crossings, mutants, frozen, parasitics, electrical, slack (36 of 36),
+        corners, gatesim (24 of 24), lvs, power, exceptions, constrained, clocks, sdc,
+        ir, drc, rtl
+  FAIL  routing      4 of 5 items passed, 1398 s
+          fail rules/Lef58EolKeepOut/M2: 3 in .../routing/violations.txt: _061220_ and net21536 at 163.134 96.804 um, ... 96.813 um, ... 96.822 um
+  OPEN  goals        5 of 6 items passed, 0 s
+          fail eco_cells_added_moved: 297 (at most 250) [open: ...]
+  SIGNOFF FAIL btag_slice_eco (not signed off): 27 passed; failed: routing; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+=================================== ======================
+Figure                              Run eco_leaf
+=================================== ======================
+Setup at SS (func; shift)           +4.08 ps; +6713 ps
+Hold at FF / SS / TT                +2.59 / +2.89 / +3.73 ps
+Clock slew at TT, clock skew        46.2 ps, 45.1 ps
+Slew at SS                          304.5 ps (limit 320)
+Routing check, deck                 3 markers, 0
+LVS                                 clean
+Static IR drop at TT, VDD and VSS   0.80%, 0.69%
+Power on the workload at TT         109.7 mW
+Cells added, moved                  297, 0
+Wire length                         763,138 um
+=================================== ======================
+
+The clock slew is the base's (46.2 ps at ``u_cfg.table_data[262]``), and
+the cut registers no longer stand apart from their leaves. The worst
+setup path runs from ``u_cfg.state_base[75]`` to ``u_cfg.push_word[66]``,
+in the configuration block's new logic.
+
+The three markers are one end-of-line keep-out on M2 at (163.134, 96.80
+to 96.82) um between ``net21536``, a net that the ECO routed in round 1,
+and ``_061220_``, a held net of the base. The rule check after the
+splice of round 3 reported it (``check_drc_3.rpt``), but ``route_spots.py`` counts no
+``Lef58EolKeepOut`` marker, whichever nets it names: in earlier runs the
+held-wire session reported such markers between held nets that the
+sign-off routing check did not find (175 in run eco_edge, whose routing
+check passed). So no round sent ``net21536`` on, and the rounds ended
+clean by their own count with 189 such markers uncounted. The miss
+stands in ``signoff/pending``; no route of that net again has run.
+
+8. Own scripts of run eco_leaf
+==============================
+
+``make eco-scripts`` first ran from 17:37 on the first sign-off run's
+extraction and failed the clock tree check and its self-test: the plan's
+tree table then had a fourth column with run clean3_lead's figures, and
+the check refused it (``FAIL targets: the tree table has 4 columns, not
+3``). Commit 83342bd put the table back to three columns. ``make
+eco-scripts`` on the second sign-off run's extraction (17:57 to 18:08)
+ended ``eco-scripts: 0 failed``:
+
+::
+
+  four-state run: 84 cycles, 15 of 15 readback words matched, 0 errors
+  four-state: SELF-TEST PASS
+  PASS fit loop: 16 cycles (limit 16), 17 loops regular
+  scan flush: PASS 16 chains
+  slvt_share: 12330 of 169493 cells SLVT, 7.27% (limit 28%)
+  PASS group skew u_lane1.u_lane_gate.u_icg: ... 24.8 ps over 6128 registers (target 35)
+  PASS macro offset u_bdt.u_row_hi.u_macro: 45.4 ps ahead of the register mean (target 40 to 60)
+  clock_tree_check: every clock tree target met at SS
+  PASS group skew u_lane1.u_lane_gate.u_icg: ... 18.1 ps over 6128 registers (target 21)
+  PASS macro offset u_bdt.u_row_hi.u_macro: 24.2 ps ahead of the register mean (target 20 to 40)
+  clock_tree_check: every clock tree target met at FF
+  eco-scripts: 0 failed
+
+Skew over all registers is 46.8 ps at SS and 28.5 ps at FF, and the
+macro leads 44.5 to 52.2 ps at SS and 23.2 to 30.2 ps at FF. Lane 1's
+cut register is no longer the latest of its group (43.7 ps at SS and
+21.7 ps at FF in run eco_edge). ``make views-revision REVISION=eco``
+wrote the ECO views from the first sign-off run's extraction of the same
+database (``views.rst`` section 15).
+
+9. What these runs do not show
+==============================
+
+* Run eco_leaf does not sign off the ECO revision: its routing check
+  finds one end-of-line keep-out (3 markers), and its cell count (297
+  against 250) is open. Both stand in ``signoff/pending``.
+* Neither revision was signed off by one ``make signoff`` command: the
+  base ran ``make final``, ``make signoff-run`` and ``make
+  signoff-scripts``, and the ECO ``make eco-layout``, ``make
+  eco-signoff-run`` and ``make eco-scripts``, the targets that ``make
+  signoff`` calls, side by side as sections 2 to 8 give. ``make
+  eco-signoff`` also runs ``make eco-synth``, whose stamps found the ECO
+  synthesis unchanged.
+* Run clean3_lead is not a build from an empty folder: its stages up to
+  the detailed route are run clean3's, copied with their stamps.
+* The leaf search times each candidate by placement estimate; the
+  chosen leaves were not compared with the others on the routed
+  extraction.

@@ -59,7 +59,10 @@ on run clean3_edge's base; its row is the ECO sign-off command's, which
 failed its clock slew check. Run clean3_lead is run clean3_edge's routed
 database with the timing ECO stage of commit 2846c73 and the stages after
 it made again; its Vt ECO row is that stage's extraction, its sign-off
-row its SIGNOFF PASS run's. The record of each run is the ``.rst`` file
+row its SIGNOFF PASS run's. Run eco_leaf is the ECO of commit ebe8281
+on run clean3_lead's base; its row is its second ECO sign-off run's,
+which failed the routing check on one end-of-line keep-out (its 3
+markers are the DRC column). The record of each run is the ``.rst`` file
 named in the last column. The time that CI takes is recorded in
 ``ci_time.rst``, the hand-off views of both revisions in ``views.rst``,
 and the function checks and own scripts of the z0 ECO in
@@ -113,6 +116,7 @@ clean3_edge sign-off     +10.21    0         +2.66      0          0     n/a    
 eco_edge    ECO sign-off +3.08     0         +2.73      0          0     n/a          ``clean3.rst``
 clean3_lead Vt ECO       +10.21    0         +0.74      0          n/a   n/a          ``lead.rst``
 clean3_lead sign-off     +9.82     0         +2.67      0          0     n/a          ``lead.rst``
+eco_leaf    ECO sign-off +4.08     0         +2.59      0          3     n/a          ``lead.rst``
 eco_ends    ECO route    -13.19    n/a       +2.88      0          n/a   n/a          ``eco_z0.rst``
 eco_ends    ECO sign-off +3.18     0         +2.88      0          1     n/a          ``eco_z0.rst``
 eco_trial   ECO route    +3.72     0         +0.48      0          18    n/a          ``eco_route_trial.rst``

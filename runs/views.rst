@@ -384,3 +384,32 @@ The database is signed off (``lead.rst`` sections 3 and 4). The figures
 are within 0.1 ps of section 11's but for the earliest clock latency at
 SS, 286.8 ps against 282.2, a difference that was not traced to its
 paths. These views replace section 11's.
+
+15. ECO views of run eco_leaf
+=============================
+
+``make views-revision REVISION=eco NUM_CORES=4`` wrote the ECO
+revision's views from run eco_leaf's database (``lead.rst`` section 6),
+with the SS, TT and FF SPEFs of its first sign-off run's extraction, each
+corner's Liberty in a session of its own, into ``build/views/eco``, and
+read them back (17:37 to 17:41):
+
+::
+
+  check_views: 7 copied views equal their sources
+  check_views: btag_slice_ss.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 287.6 to 365.9 ps
+  check_views: btag_slice_tt.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 217.9 to 280.5 ps
+  check_views: btag_slice_ff.lib, cell btag_slice, 233 ports as in the LEF, 411 timing arcs, clock latency 177.8 to 231.6 ps
+  check_views: views_top links u_slice to btag_slice (287.010 x 179.280 um, 233 pins)
+  check_views: views_top at SS, clk to dec_valid 442.7 ps, 180 inputs timed, hold requirement up to 290.5 ps
+  check_views: views_top at TT, clk to dec_valid 330.2 ps, 180 inputs timed, hold requirement up to 214.7 ps
+  check_views: views_top at FF, clk to dec_valid 266.0 ps, 180 inputs timed, hold requirement up to 176.2 ps
+  check_views: 11 views in build/views/eco, every one present, read back and alike
+  check_view_sdc: btag_slice_func.sdc read on btag_slice.v (169593 instances) with no warning, 1 clock
+  check_view_sdc: btag_slice_shift.sdc read on btag_slice.v (169593 instances) with no warning, 1 clock
+
+The first sign-off run was stopped before its routing check; the second
+run of the same database found one end-of-line keep-out there
+(``lead.rst`` section 7), so these views come from a database that is
+not signed off. Whether the second run's SPEFs equal the first's was not
+checked; their sizes are equal. They replace section 13's.

@@ -20,19 +20,24 @@ macro's repeater in a narrower master. Its whole sign-off run ended
 SIGNOFF PASS and its own scripts (`make signoff-scripts`) failed none,
 every clock tree target met at both corners (`runs/lead.rst` sections
 3 and 4). The ECO revision is **not signed off**: its layout on run
-clean3_edge's base (run `eco_edge`, commit cd8ed20) failed sign-off's
-clock slew check at lane 1's cut register `u_lane1.z0_reject_q`, whose
-clock pin hung on an 89 um branch of its leaf (89.1 ps at TT against
-60), and its cell count (299 against 250) stands in `signoff/pending`
-(`runs/clean3.rst` section 10).
+clean3_lead's base (run `eco_leaf`, commit ebe8281), with each new cut
+register at the centre of the clock leaf that the edit stage chose for
+its setup, passes every sign-off check but the routing check, which
+finds one end-of-line keep-out on M2 between a net that the ECO routed
+and a held net of the base (3 markers), and its own scripts pass, every
+clock tree target met. The routing miss and the cell count (297 against
+250) stand in `signoff/pending` (`runs/lead.rst` sections 5 to 8). For
+both revisions the layout, the sign-off run and the own scripts ran as
+the separate make targets that `make signoff` calls, side by side, not
+as one `make signoff` command (`runs/lead.rst` section 9).
 
 **Release 1.0** is git tag `v1.0` (commit 3158068), made before the
 mend: its base revision signed off, its ECO revision delivered from run
 `eco_tile`, and its views those of `runs/views.rst` sections 7 and 9.
 Its RTL loses a tree-row write that a reset meets in the next cycle. The
 base views of the mended RTL are those of `runs/views.rst` section 14
-(run clean3_lead), and its ECO views, from run eco_edge's database, which is not signed
-off, section 13.
+(run clean3_lead), and its ECO views, from run eco_leaf's database,
+which is not signed off, section 15.
 
 ## Results
 
@@ -64,26 +69,27 @@ their rows say so.
 | Power on the workload at TT | | 109.6 mW | sign-off, run `clean3_lead`, 2846c73 | figure, estimate for the macros |
 
 The ECO revision is **not signed off**. The table below gives its layout
-on run `clean3_edge`'s base (run `eco_edge`, flow of commit cd8ed20, at
-6 threads), its whole sign-off run and its own scripts
-(`runs/clean3.rst` section 10).
+on run `clean3_lead`'s base (run `eco_leaf`, flow of commit ebe8281, at
+the ECO's pinned 6 threads), its whole sign-off run and its own scripts
+(`runs/lead.rst` sections 5 to 8).
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, `reset_write` among them; 99.25% of lines; 27 of 30 and 18 of 20 mutants caught, the base's five survivors | ECO sign-off, run `eco_edge`, cd8ed20 | met |
-| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_edge`, cd8ed20 | met |
-| Cells added plus moved | at most 250 | 299 added, none moved | ECO sign-off, run `eco_edge`, cd8ed20 | missed |
-| Setup at SS, extracted | 0 | +3.08 ps | ECO sign-off, run `eco_edge`, cd8ed20 | met; estimate through the macros |
-| Hold at SS and FF, extracted | 0 | +2.73 ps at FF, +2.45 ps at SS | ECO sign-off, run `eco_edge`, cd8ed20 | met, under the plan's 3 ps margin; estimate through the macros |
-| Slew | 320 ps | 304.5 ps at SS | ECO sign-off, run `eco_edge`, cd8ed20 | met |
-| Clock slew | 60 ps | 89.1 ps at TT, at `u_lane1.z0_reject_q`; 14 pins of its leaf over | ECO sign-off, run `eco_edge`, cd8ed20 | missed |
-| LVS, DRC, routing | clean | clean | ECO sign-off, run `eco_edge`, cd8ed20 | met |
-| Skew over all registers | 50 ps at SS, 30 ps at FF | 46.7 ps at SS, 28.4 ps at FF | `make eco-clock-tree`, run `eco_edge`, cd8ed20 | met |
-| Skew inside a clock-gate group | 35 ps at SS, 21 ps at FF | 43.7 ps at SS, 21.7 ps at FF, in lane 1's group, `u_lane1.z0_reject_q` last | `make eco-clock-tree`, run `eco_edge`, cd8ed20 | missed |
-| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 44.6 to 58.5 ps at SS, 18.0 to 30.2 ps at FF | `make eco-clock-tree`, run `eco_edge`, cd8ed20 | missed at FF by `u_bdt.u_row_hi` (18.0 ps) |
-| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 109.8 mW on the workload | ECO sign-off, run `eco_edge`, cd8ed20 | met; power an estimate for the macros |
-| SLVT share | at most 28% | 7.28% | `make eco-check-slvt`, run `eco_edge`, cd8ed20 | met |
-| Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scripts`, run `eco_edge`, cd8ed20 | met |
+| Bench, coverage and mutants on the patched RTL | pass | pass: 15 of 15 bench items, `reset_write` among them; 99.25% of lines; 27 of 30 and 18 of 20 mutants caught, the base's five survivors | ECO sign-off, run `eco_leaf`, ebe8281 | met |
+| Equivalence with the patched RTL; ports, pins, outline and clock tree kept | pass | pass | ECO sign-off, run `eco_leaf`, ebe8281 | met |
+| Cells added plus moved | at most 250 | 297 added, none moved | ECO sign-off, run `eco_leaf`, ebe8281 | missed |
+| Setup at SS, extracted | 0 | +4.08 ps | ECO sign-off, run `eco_leaf`, ebe8281 | met; estimate through the macros |
+| Hold at SS and FF, extracted | 0 | +2.59 ps at FF, +2.89 ps at SS | ECO sign-off, run `eco_leaf`, ebe8281 | met, under the plan's 3 ps margin; estimate through the macros |
+| Slew | 320 ps | 304.5 ps at SS | ECO sign-off, run `eco_leaf`, ebe8281 | met |
+| Clock slew | 60 ps | 46.2 ps at TT | ECO sign-off, run `eco_leaf`, ebe8281 | met |
+| LVS, DRC | clean | clean | ECO sign-off, run `eco_leaf`, ebe8281 | met |
+| Routing | clean | 3 markers of one end-of-line keep-out on M2 at (163.134, 96.80 to 96.82) um | ECO sign-off, run `eco_leaf`, ebe8281 | missed |
+| Skew over all registers | 50 ps at SS, 30 ps at FF | 46.8 ps at SS, 28.5 ps at FF | `make eco-clock-tree`, run `eco_leaf`, ebe8281 | met |
+| Skew inside a clock-gate group | 35 ps at SS, 21 ps at FF | 24.8 ps at SS, 18.1 ps at FF (lane 1) | `make eco-clock-tree`, run `eco_leaf`, ebe8281 | met |
+| Macro clock lead | 40 to 60 ps at SS, 20 to 40 at FF | 44.5 to 52.2 ps at SS, 23.2 to 30.2 ps at FF | `make eco-clock-tree`, run `eco_leaf`, ebe8281 | met |
+| Static IR drop at TT; power | 3% per rail | 0.80% VDD, 0.69% VSS; 109.7 mW on the workload | ECO sign-off, run `eco_leaf`, ebe8281 | met; power an estimate for the macros |
+| SLVT share | at most 28% | 7.27% | `make eco-check-slvt`, run `eco_leaf`, ebe8281 | met |
+| Chain flush, four-state, fit loop | pass | pass (16 chains; 15 of 15 readback words; 16 cycles) | `make eco-scripts`, run `eco_leaf`, ebe8281 | met |
 
 On run trim's base, whose RTL predates the mend, the same ECO (run
 `eco_rounds`, commit 612be37) passed every sign-off check but the cell
@@ -96,8 +102,10 @@ reference model with the ECO option, the RTL with the tree-row write
 mended, the testbench with its measured pair figure, coverage and
 mutants, the four-state, chain-flush and fit-loop checks, and
 constraints for both modes. The flow builds the base from RTL to GDS:
-the timing ECO on the routed database trims the clock tree and swaps
-threshold voltages, then routes hold buffers with every other wire held,
+the timing ECO on the routed database trims the clock tree, with
+threshold-voltage swaps and narrower macro repeaters
+(`runs/lead.rst` section 1), and swaps threshold voltages, then routes
+hold buffers and the narrower repeaters' nets with every other wire held,
 in the route rounds that the ECO also runs (`flow/route_rounds.sh`),
 with port paths judged against each corner's mean clock arrival
 (`runs/clean3.rst` section 3), and a rule check after each splice that
@@ -108,16 +116,19 @@ and sign-off configuration stand in `eco/`, `tests/cases/z0_*` and
 `eco/README.rst` section 5.
 
 Open, and listed in `signoff/pending`: the ECO revision's cell count
-(299 against 250, run eco_edge). The ECO revision fails sign-off's clock
-slew check, and the plan's group skew target, at lane 1's cut register
-in run eco_edge, which stands 89 um from the buffer of the leaf that
-clocks it, and the clock tree check misses `u_bdt.u_row_hi`'s lead at
-FF there (18.0 ps against 20), as on run clean3_edge's base
-(`runs/clean3.rst` section 10). Hold at FF is 0.33 ps (base, run
-clean3_lead) and 0.27 ps (ECO, run eco_edge) under the plan's 3 ps
-margin for the late change. CI took 17 min 35 s on an otherwise idle machine before the
-mend of the tree-row write and 33 min 50 s after it, and up to 38 min
-beside other runs (`runs/ci_time.rst`), against the aim of 20.
+(297 against 250) and its routing check's end-of-line keep-out on M2 in
+run eco_leaf. The route rounds' marker count (`eco/route_spots.py`)
+sends no net on for an end-of-line keep-out, since the held-wire
+session reports such markers between held nets that sign-off does not
+find; this one names a net that the ECO routed, and sign-off finds it
+(`runs/lead.rst` section 7). No route of that net again has run. Hold
+at FF is 0.33 ps (base, run clean3_lead) and 0.41 ps (ECO, run
+eco_leaf) under the plan's 3 ps margin for the late change. CI took
+17 min 35 s on an otherwise idle machine before the mend of the
+tree-row write and 33 min 50 s after it, up to 38 min beside other runs,
+and 18 min 47 s in its last run, beside the ECO's route, a change in the
+part `place-gp` that was not traced (`runs/ci_time.rst`), against the
+aim of 20.
 Five mutants survive; `tb/README.rst` gives the reason for each.
 
 ## Documents
@@ -163,8 +174,11 @@ last line. A whole run of the 34 parts from a fresh clone of commit
 28c1615 with an empty HOME took 33 min 50 s with no other run on the
 machine, 29 min of it in the part `place-gp` (synthesis and global
 placement), where commit 4061710, before the RTL mend, took 17 min 35 s
-(`runs/ci_time.rst` sections 10 and 14). The statement of work's aim of
-20 min is not met.
+(`runs/ci_time.rst` sections 10 and 14). A run from a fresh clone of
+commit ecb0ca7, beside the ECO's route at 6 threads, took 18 min 47 s,
+16 min of it in `place-gp` (section 15); the difference from the idle
+run was not traced, so the statement of work's aim of 20 min is not
+shown to hold.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `timing-eco` (the timing ECO on the routed database: a clock tree trim
