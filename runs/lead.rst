@@ -42,13 +42,14 @@ None                                                17.83        58.34
 ``clkbuf_macro_0`` BUFx12 SLVT to BUFx16f SLVT      +2.15        +4.81
 =================================================== ============ ============
 
-A narrower repeater has a smaller input pin, so the cell ahead of it,
-which also drives about 35 um of wire, is faster; its own delay grows
-less at FF than at SS. Commit 2846c73 lets the trim try each narrower
-master of either threshold voltage for a late macro's repeater whose twin
-swap is not kept, keep the one that lowers the excess over the narrowed
-targets most, and only with its output's clock-pin slew at TT under
-45 ps. The cell stays inside its old outline; the swap stage lists its
+The cause was not traced stage by stage: a narrower repeater loads the
+cell ahead of it, which also drives about 35 um of wire, less, and its
+own delay differs between the corners in another ratio than the BUFx12's.
+Commit 2846c73 lets the trim try each narrower master of either
+threshold voltage for a late macro's repeater whose twin swap is not
+kept, and keep the one that lowers the excess over the narrowed targets
+most, only where the slew at TT at the pins that its output drives stays
+under 45 ps. The cell stays inside its old outline; the swap stage lists its
 nets and the hold stage routes them again with the hold buffers' nets.
 
 2. Run clean3_lead
@@ -105,7 +106,8 @@ at SS and 17.9 to 30.5 ps at FF (``clean3.rst`` section 1).
 After the final database was written, the clone was moved forward to
 commit 883e2c9, whose change is the ECO's edit stage only, and ``make
 signoff-run NUM_CORES=8`` (``--record``) ran from 15:03 to 15:30 beside
-the ECO's layout at 6 threads. It ended::
+a first ECO layout at 6 threads (the edit of commit 883e2c9, stopped in
+its first route round, section 5). It ended::
 
   PASS  lock, size, placement, design, bench (13 of 13), structure, coverage, grid,
         equiv, crossings, macros, lvs, electrical, parasitics, slack (36 of 36), corners,
@@ -192,7 +194,8 @@ sent every leaf net of both lane clocks to the route (1,620 changed nets;
 the route of that form was stopped in its first round).
 
 The clone of run clean3_lead, moved forward to commit ebe8281, ran
-``make eco-layout NUM_CORES=12`` from 15:54, alone on the machine. The
+``make eco-layout NUM_CORES=12`` from 15:54, alone on the machine (the
+ECO's stages keep their pinned 6 threads, section 6). The
 edit stage (15:54 to 16:17) gave 630 changed nets, 297 new cells and 2
 removed cells, with the base's sign-off extraction for the leaves'
 arrivals. Its search, by placement estimate:
