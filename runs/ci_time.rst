@@ -374,3 +374,20 @@ eco_leaf's third route round used 6 threads (``lead.rst`` section 6):
 The part ``place-gp`` took 16 min 17 s, against 29 min 2 s in section
 14's idle run of the same RTL and flow; the difference was not traced to
 a step. CI met the aim of 20 minutes in this run.
+
+16. Whole run on an idle machine after the clock trim change
+============================================================
+
+``.ci/run`` in a fresh clone of commit 2fe21c7 (the records of runs
+clean3_lead and eco_leaf on section 15's flow and tests), with an empty
+HOME, the same 34 parts and no other run on the machine, ended:
+
+::
+
+  34 passed, 0 failed
+  real	17m24.724s
+
+The part ``place-gp`` took 15 min 7 s. Section 14's idle run of the same
+RTL took 33 min 50 s, 29 min of it in that part; the RTL and the
+synthesis, floorplan and placement scripts did not change between the
+two runs, and the difference was not traced.

@@ -126,9 +126,9 @@ at FF is 0.33 ps (base, run clean3_lead) and 0.41 ps (ECO, run
 eco_leaf) under the plan's 3 ps margin for the late change. CI took
 17 min 35 s on an otherwise idle machine before the mend of the
 tree-row write and 33 min 50 s after it, up to 38 min beside other runs,
-and 18 min 47 s in its last run, beside the ECO's route, a change in the
-part `place-gp` that was not traced (`runs/ci_time.rst`), against the
-aim of 20.
+and 17 min 25 s in its last idle run, with the part `place-gp` 14 min
+shorter for no traced reason (`runs/ci_time.rst` sections 14 and 16),
+against the aim of 20.
 Five mutants survive; `tb/README.rst` gives the reason for each.
 
 ## Documents
@@ -175,10 +175,11 @@ last line. A whole run of the 34 parts from a fresh clone of commit
 machine, 29 min of it in the part `place-gp` (synthesis and global
 placement), where commit 4061710, before the RTL mend, took 17 min 35 s
 (`runs/ci_time.rst` sections 10 and 14). A run from a fresh clone of
-commit ecb0ca7, beside the ECO's route at 6 threads, took 18 min 47 s,
-16 min of it in `place-gp` (section 15); the difference from the idle
-run was not traced, so the statement of work's aim of 20 min is not
-shown to hold.
+commit 2fe21c7 with no other run on the machine took 17 min 25 s, 15 min
+of it in `place-gp` (section 16), within the statement of work's aim of
+20 min; the RTL and the synthesis, floorplan and placement scripts did
+not change between the two idle runs, and the difference was not traced,
+so the aim is met in the last run only.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `timing-eco` (the timing ECO on the routed database: a clock tree trim
