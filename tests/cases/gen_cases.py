@@ -487,8 +487,23 @@ def run_reset_mid(trees):
         end = jet(bench, after + 9, 13 + (delay is None), tracks, seed,
                   offset=rng.randint(-5, 5), slots=[(-8, 1)] + bench.layout(len(tracks) - 1, 8))
         cycle = end + (delay if delay is not None else LATENCY + 12)
-    bench.extend(cycle)
-    bench.marks["expect"] = {"records": 22, "status": 0, "broken": 0}
+
+    # A reset while the significance sort holds most of a list, which the
+    # reset loses, then a two-track jet whose record leaves: its single pair
+    # must come from its own two tracks. The list's 16 words take 10 cycles
+    # and the reset starts with its ninth cycle; the reset reaches the units
+    # two cycles later, after the words of the list's first cycles have
+    # reached the sort and before the list's end has.
+    tracks, _ = physics_jet(rng, 16)
+    list_start = bench.send_list(cycle + 10, 6, tracks, slots=bench.layout(16, 10))
+    reset_at = list_start + 8
+    bench.reset(reset_at, 8)
+    after = reset_at + 8
+    bench.write(after, 0, control, bm.CONTROL, 1)
+    tracks, seed = physics_jet(rng, 2)
+    end = jet(bench, after + 4, 7, tracks, seed, offset=2, slots=bench.layout(2, 2))
+    bench.extend(end + LATENCY + 12)
+    bench.marks["expect"] = {"records": 23, "status": 0, "broken": 0}
     return bench
 
 
